@@ -1,0 +1,644 @@
+caqueta_dsp specification
+=========================
+
+caqueta_dsp is a baseband DSP engine with four identical 16-bit lanes. It takes
+decoded macro-operations and block transfers from two lists in SRAM, and it
+exchanges packets with the neighbouring instances of an abutted row over a
+64-bit valid/ready stream. This document makes the design exact. Every format,
+latency and ordering rule that the testbench and the reference model need is
+given here once.
+
+Numbers are decimal unless written with a ``0x`` prefix. Bit fields are written
+``[high:low]``. A field marked reserved is written as zero and ignored on input.
+
+Data types and arithmetic
+-------------------------
+
+Samples, parameters and register-bank entries are 16-bit two's complement.
+Inside a lane every value is 40-bit two's complement. A 16-bit value is sign
+extended to 40 bits where it enters a unit. Additions and subtractions wrap at
+40 bits. The multiplier takes a 17-bit and a 16-bit signed operand and gives a
+33-bit signed product, which is sign extended to 40 bits.
+
+The store stage turns a 40-bit value ``v`` into a 16-bit result with the
+macro-operation's scale ``s`` (0 to 31):
+
+.. code-block:: none
+
+   s = 0 :  r = v
+   s > 0 :  r = (v + 2^(s-1)) >> s        (arithmetic shift, 41-bit sum)
+   result = min(max(r, -32768), 32767)
+
+The addition is done in 41 bits, so it never wraps, and the shift rounds half
+up (towards positive infinity).
+
+Lane word layout
+----------------
+
+A bank word, a register-bank row and a parameter word hold one 16-bit value for
+each lane. Lane ``l`` occupies bits ``[16l+15:16l]``. With ``LANES = 4`` every
+bit is used.
+
+Packets
+-------
+
+Every packet starts with a header word, marked by ``sop`` high, and carries
+``length`` payload words with ``sop`` low.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 63:60
+     - chain
+     - destination chain ID; for types 4 and 6 the source chain ID
+   * - 59:56
+     - type
+     - see the packet types below
+   * - 55:48
+     - reserved
+     -
+   * - 47:32
+     - length
+     - number of payload words (0 to 65535)
+   * - 31:0
+     - address
+     - meaning by type
+
+.. list-table:: Packet types
+   :header-rows: 1
+
+   * - type
+     - name
+     - address field
+     - payload word ``i``
+   * - 0
+     - sample
+     - bank word address in ``[9:0]``
+     - written to bank word ``address + i`` (modulo 1024)
+   * - 1
+     - configuration
+     - register index in ``[7:0]``
+     - written to register ``index + i`` (see Control registers)
+   * - 2
+     - macro-operation list
+     - list entry in ``[6:0]``
+     - written to entry ``entry + i`` (modulo 128)
+   * - 3
+     - transfer list
+     - list entry in ``[7:0]``
+     - bits ``[31:0]`` written to entry ``entry + i`` (modulo 256)
+   * - 4
+     - result
+     - ``[31:16]`` tag, ``[9:0]`` first bank word address
+     - the bank words, in address order
+   * - 5
+     - status request
+     - reserved
+     - none (``length`` is ignored and should be 0)
+   * - 6
+     - status reply
+     - reserved
+     - one status word (see Status word)
+   * - 7 to 15
+     - reserved
+     -
+     - dropped when addressed to this instance
+
+The instance's own chain ID is the value of ``chain_id_in`` registered in the
+previous cycle. A packet is consumed when its type is 0, 1, 2, 3 or 5 and its
+chain field equals the own chain ID. Every other packet, including every result
+and status reply whatever its chain field holds, is forwarded east unchanged.
+A consumed packet of a reserved type is dropped with its payload.
+
+A packet ends after its ``length`` payload words. A word with ``sop`` low that
+arrives when no packet is open is dropped. A word with ``sop`` high always
+starts a new packet, and a packet that was still open is cut short at that
+point. A forwarded packet that is cut short is forwarded as far as it came.
+After a reset the router drops every word until one with ``sop`` high.
+
+Status word
+~~~~~~~~~~~
+
+A status request addressed to this instance makes it send a status reply east,
+with its own chain ID, type 6, length 1 and address 0.
+
+.. list-table:: Status word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 0
+     - macro-operation queue busy
+   * - 1
+     - transfer queue busy
+   * - 15:8
+     - half-file owners, bit ``h`` is 1 when the compute side owns half file ``h``
+   * - 31:16
+     - results written to the register bank since reset, modulo 65536
+   * - 47:32
+     - sample words written to the banks since reset, modulo 65536
+   * - 63:48
+     - zero
+
+Control registers
+-----------------
+
+Configuration packets write 64-bit registers. Writes to other indices are
+ignored. No register can be read except through the status word.
+
+.. list-table:: Control registers
+   :header-rows: 1
+
+   * - index
+     - name
+     - fields
+   * - 0x00
+     - CONTROL
+     - bit 0 starts the macro-operation queue, bit 1 starts the transfer queue.
+       A start of a queue that is busy is ignored. The bits are not stored.
+   * - 0x01
+     - MOP_BASE
+     - ``[6:0]`` first macro-operation list entry
+   * - 0x02
+     - XFER_BASE
+     - ``[7:0]`` first transfer list entry
+   * - 0x08 to 0x0F
+     - PARAM0 to PARAM7
+     - parameter register ``index - 8`` of every lane, in the lane word layout
+
+MOP_BASE, XFER_BASE and the parameter registers reset to zero. A write to a
+parameter register while a macro-operation runs takes effect in the next cycle,
+and the bench does not do it.
+
+Register bank
+-------------
+
+Each lane has four files of eight 16-bit entries. A file is split into two half
+files, entries 0 to 3 and entries 4 to 7. Half file ``h`` (0 to 7) is half
+``h mod 2`` of file ``h / 2``. All lanes act on the same file and entry in
+every cycle, so this document speaks of a register-bank row: entry ``e`` of
+file ``f`` in every lane, which is one lane word.
+
+Every half file has one owner, the transfer side or the compute side. The owner
+is shared by all lanes and is the transfer side after reset.
+
+Macro-operations
+----------------
+
+The macro-operation queue holds four macro-operation registers, MOP0 to MOP3.
+Each holds a datapath configuration, three register-bank pointers, a parameter
+pointer, an inner count and a loop counter.
+
+Datapath
+~~~~~~~~
+
+Each lane has four units, each with a registered output: the multiplier (MUL),
+the shifter (SHF) and two ALUs (ALU1, ALU2). Each unit has two inputs, ``a``
+and ``b``, and each of the eight inputs selects its source through the
+connection multiplexer:
+
+.. list-table:: Input sources
+   :header-rows: 1
+
+   * - code
+     - source
+   * - 0
+     - MUL output register
+   * - 1
+     - SHF output register
+   * - 2
+     - ALU1 output register
+   * - 3
+     - ALU2 output register
+   * - 4
+     - operand register: RDA for an ``a`` input, RDB for a ``b`` input
+   * - 5
+     - parameter register PAR
+   * - 6, 7
+     - zero
+
+RDA, RDB and PAR are lane registers that the issue stage loads (see Timing).
+
+The units compute in every cycle from the values their sources hold in that
+cycle:
+
+* MUL: ``a[16:0] * b[15:0]``, both signed. The product reaches the MUL output
+  register two cycles after the operands are taken (two pipeline stages).
+* SHF, by the function ``shf_fn``, with ``n = shf_amount`` or, when
+  ``shf_var`` is 1, ``n = b[5:0]`` limited to 39:
+
+  ====== ==================================================
+  code   result
+  ====== ==================================================
+  0      ``a``
+  1      ``a >> n``, arithmetic
+  2      ``a << n``, keeping the low 40 bits
+  3      ``(a + 2^(n-1)) >> n``, arithmetic, in 41 bits, and ``a`` for ``n = 0``
+  ====== ==================================================
+
+* ALU1 and ALU2, by ``alu1_fn`` and ``alu2_fn``:
+
+  ====== ===================================
+  code   result
+  ====== ===================================
+  0      ``a + b``
+  1      ``a - b``
+  2      ``a``
+  3      ``-a``
+  4      ``max(a, b)``
+  5      ``min(a, b)``
+  6      ``abs(a)``
+  7      ``a + b`` saturated to 40 bits
+  ====== ===================================
+
+SHF, ALU1 and ALU2 take one cycle. An ALU result can therefore be taken by
+either ALU in the next cycle. That is the chaining path.
+
+An ALU input that selects the same ALU's own output is its chained input. In a
+restart cycle (see Timing) a chained input reads zero, so an accumulation
+starts afresh for each output.
+
+Pointers
+~~~~~~~~
+
+A ring is a run of ``files`` consecutive files that starts at file ``first``,
+and ``first + files`` must not exceed 4. A position in a ring is 0 to
+``8 * files - 1``, and position ``p`` is entry ``p mod 8`` of file
+``first + p / 8``. Pointer arithmetic is modulo the ring's size.
+
+Operand pointers A and B each have a ring, a start position, an iteration step
+of -1, 0 or +1, and a restart step of -16 to +15. For iteration ``k`` of an
+output (``k = 0`` to ``inner - 1``) pointer A reads position
+``startA + k * stepA``, and likewise B. When the last iteration of an output
+has issued, ``startA`` moves by the restart step, and so does ``startB``.
+
+The result pointer has a ring, a start position and a step of -16 to +15 for
+each output. Output ``j`` of a run is written at position
+``startR + j * stepR``, and ``startR`` is left at the position after the last
+output.
+
+The parameter pointer has a start (0 to 7) and an iteration step of -1, 0 or
++1. Iteration ``k`` reads parameter register ``(startP + k * stepP) mod 8``,
+so it returns to its start at each output.
+
+Timing
+~~~~~~
+
+The issue stage issues one iteration a cycle while a run is active. Call the
+cycle in which iteration ``k`` of an output issues ``t``.
+
+* In cycle ``t`` the register bank is read at the positions of A and B, and the
+  values are in RDA and RDB in cycle ``t + 1``.
+* The parameter register that iteration ``k`` names is in PAR in cycle
+  ``t + 1 + par_delay``.
+* If ``k = 0``, cycle ``t + acc_delay`` is a restart cycle.
+* If ``k = inner - 1``, the store stage takes the output register named by
+  ``store_src`` (0 MUL, 1 SHF, 2 ALU1, 3 ALU2) in cycle ``t + store_delay``.
+  It rounds and saturates the value by ``scale`` and writes the result into the
+  register-bank row of the result pointer at the end of the next cycle, so an
+  operand read from cycle ``t + store_delay + 2`` on sees it.
+
+The iterations of one output issue in consecutive cycles. Between outputs the
+issue stage can stop (a stall, or the end of a discrete run), and units then
+compute on stale values. A configuration whose stored value depends only on the
+output's own iterations and on chained inputs that the restart clears gives
+the same result whatever those gaps are. The results of other configurations
+are not defined.
+
+The 16-tap symmetric FIR uses ALU1 ``a + b`` on RDA and RDB, MUL on ALU1 and
+PAR with ``par_delay = 1``, ALU2 ``a + b`` on MUL and its own output with
+``acc_delay = 4``, and the store stage on ALU2 with ``store_delay = 5``. With an
+inner count of 8, pointer A stepping -1 from the newest sample, pointer B
+stepping +1 from the oldest, both restart steps +1, and coefficients
+``c0`` to ``c7`` in PAR0 to PAR7, output ``n`` is
+
+.. code-block:: none
+
+   sat16(round(sum(k = 0..7) c[k] * (x[n-k] + x[n-15+k]), scale))
+
+A lane gives one output every eight cycles.
+
+Macro-operation list
+~~~~~~~~~~~~~~~~~~~~
+
+The list holds 64-bit entries. The queue reads entries from MOP_BASE onwards and
+executes them in order. Bits ``[63:60]`` give the operation, and ``[59:58]``
+name the macro-operation register ``r`` where one is used.
+
+.. list-table:: Operations
+   :header-rows: 1
+
+   * - code
+     - name
+     - action
+   * - 0
+     - END
+     - waits until every result has been written, then stops the queue
+   * - 1
+     - DEFA
+     - loads the datapath half of register ``r``
+   * - 2
+     - DEFB
+     - loads the pointer half of register ``r`` and sets its pointers to their
+       start positions
+   * - 3
+     - RUN
+     - runs register ``r``
+   * - 4
+     - GIVE
+     - waits until every result has been written, then hands the half files in
+       ``[7:0]`` that the compute side owns to the transfer side
+   * - 5 to 15
+     - reserved
+     - skipped
+
+Every entry after a RUN waits until that run has written its last result, so a
+definition never changes while its results are in the pipeline.
+
+.. list-table:: DEFA fields
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 2:0, 5:3
+     - ``mul_a``, ``mul_b`` source
+   * - 8:6, 11:9
+     - ``shf_a``, ``shf_b`` source
+   * - 14:12, 17:15
+     - ``alu1_a``, ``alu1_b`` source
+   * - 20:18, 23:21
+     - ``alu2_a``, ``alu2_b`` source
+   * - 26:24
+     - ``alu1_fn``
+   * - 29:27
+     - ``alu2_fn``
+   * - 31:30
+     - ``shf_fn``
+   * - 37:32
+     - ``shf_amount`` (values over 39 act as 39)
+   * - 38
+     - ``shf_var``
+   * - 40:39
+     - ``store_src``
+   * - 45:41
+     - ``scale``
+   * - 49:46
+     - ``acc_delay`` (0 to 15)
+   * - 53:50
+     - ``store_delay`` (1 to 15)
+   * - 55:54
+     - ``par_delay`` (0 to 3)
+   * - 57:56
+     - reserved
+
+A pointer field of DEFB has this layout, here for pointer A in ``[15:0]``:
+
+.. list-table:: Operand pointer fields (A in 15:0, B in 31:16)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 1:0
+     - ring ``first`` file
+   * - 3:2
+     - ring ``files - 1``
+   * - 8:4
+     - start position
+   * - 10:9
+     - iteration step: 0 for 0, 1 for +1, 3 for -1, 2 reserved (acts as 0)
+   * - 15:11
+     - restart step, signed
+
+.. list-table:: Other DEFB fields
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 33:32
+     - result ring ``first`` file
+   * - 35:34
+     - result ring ``files - 1``
+   * - 40:36
+     - result start position
+   * - 45:41
+     - result step, signed
+   * - 48:46
+     - parameter start
+   * - 50:49
+     - parameter step, coded as the iteration step
+   * - 53:51
+     - ``inner - 1`` (inner count 1 to 8)
+   * - 55:54
+     - release pointer: 0 none, 1 A, 2 B, 3 none
+   * - 57:56
+     - reserved
+
+.. list-table:: RUN fields
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - count
+   * - 55
+     - load: the loop counter takes ``count`` before the run
+   * - 56
+     - restore: pointers A, B and R return to their start positions before the run
+   * - 57
+     - mode: 0 loop, 1 discrete
+
+A loop run issues outputs until the loop counter is zero, decrementing it once
+for each output. A discrete run issues one output and decrements the counter.
+A RUN with a loop counter of zero issues nothing and the queue moves on, in
+both modes. Pointers, the counter and the definition stay in the register
+after a run, so a stored macro-operation continues where it stopped.
+
+The file handshake
+------------------
+
+A half file moves between the two sides only as follows:
+
+* A SWAP descriptor hands half files to the compute side.
+* The release rule and GIVE hand them back to the transfer side.
+
+Transfer side
+~~~~~~~~~~~~~
+
+A load or store into a half file is dispatched only while the transfer side
+owns every half file that it touches. A SWAP waits until the transfer side owns
+every half file in its mask and every load dispatched before it has completed,
+and then hands them all over in one cycle.
+
+Compute side
+~~~~~~~~~~~~
+
+Before the first iteration of an output issues, the issue stage checks that the
+compute side owns every half file that pointers A and B read during the output
+and the half file that its result goes to. If not, the issue stage stalls all
+lanes before that output, and the units already in flight finish.
+
+When the last iteration of an output issues and the release pointer's start
+moves into another half file, the half file that it left is handed back in that
+cycle. A ring must be at least one half file longer than the window, so that
+the leading pointer never wraps into a half file that is still held from the
+previous lap.
+
+When the store stage writes a result and the result pointer's next position lies
+in another half file, the half file just written is handed back in that cycle.
+A half file of results is therefore handed back only once no result for it is
+left in the pipeline.
+
+Transfers
+---------
+
+The transfer list holds 32-bit entries. The queue reads entries from XFER_BASE
+onwards, decodes them in order and dispatches at most one transfer a cycle.
+Bits ``[31:28]`` give the operation.
+
+.. list-table:: Operations
+   :header-rows: 1
+
+   * - code
+     - name
+     - entries
+     - action
+   * - 0
+     - END
+     - 1
+     - waits until every transfer and send has completed, then stops the queue
+   * - 1
+     - LOAD
+     - 2
+     - moves bank words into the register bank
+   * - 2
+     - STORE
+     - 2
+     - moves register-bank rows into bank words
+   * - 3
+     - SWAP
+     - 1
+     - hands the half files in ``[7:0]`` to the compute side
+   * - 4
+     - SEND
+     - 2
+     - sends bank words east as a result packet
+   * - 5
+     - WAIT
+     - 1
+     - waits until the transfer side owns every half file in ``[7:0]`` and
+       every dispatched transfer has completed
+   * - 6 to 15
+     - reserved
+     - 1
+     - skipped
+
+.. list-table:: LOAD and STORE, first entry
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 27:26
+     - shape: 0 full file, 1 half file, 2 full row, 3 half row
+   * - 25:24
+     - file
+   * - 23
+     - half
+   * - 22:20
+     - entry (rows)
+   * - 19
+     - file pair of a half row (files 0 and 1, or 2 and 3)
+   * - 18:11
+     - ``repeat - 1`` (1 to 256 transfers)
+   * - 10:9
+     - ring ``first`` file for file shapes
+   * - 8:7
+     - ring ``files - 1`` for file shapes
+
+.. list-table:: LOAD and STORE, second entry
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 9:0
+     - bank word address ``a``
+   * - 19:10
+     - address stride between repetitions
+
+.. list-table:: Shapes
+   :header-rows: 1
+
+   * - shape
+     - words
+     - word ``i`` at bank address ``a + i``
+   * - full file
+     - 8
+     - entry ``i`` of the file
+   * - half file
+     - 4
+     - entry ``4 * half + i`` of the file
+   * - full row
+     - 4
+     - the entry of file ``i``
+   * - half row
+     - 2
+     - the entry of file ``2 * pair + i``
+
+Repetition ``r`` of a descriptor is a transfer of its own, at address
+``a + r * stride`` (modulo 1024). Its register-bank target moves on by ``r``
+units of its shape: a full file by ``r`` files and a half file by ``r`` half
+files, both within the ring, and a row by ``r`` entries modulo 8. A ring
+outside the files 0 to 3 is not defined.
+
+A SEND has ``[15:0]`` tag in its first entry and, in its second, the first bank
+word address in ``[9:0]`` and ``length - 1`` in ``[18:10]`` (1 to 512 words).
+It waits until every store dispatched before it has completed. The queue
+dispatches nothing more until the send has read its last bank word, so a later
+store cannot overtake it. The result packet carries the own chain ID, type 4,
+the length, and the tag and address.
+
+Address bits ``[1:0]`` of a bank word address select the bank and bits
+``[9:2]`` the row, so four consecutive words lie in four banks.
+
+Bank access
+-----------
+
+Each bank takes one access a cycle. The link's sample writer has fixed priority
+at every bank and so is never held up. The twelve channels (eight load, four
+store) and the result reader share the rest round-robin at each bank.
+
+Link
+----
+
+The forward path has three registers: the west input stage, a middle stage and
+the east output buffer. A forwarded word that is taken at the west edge in cycle
+``c`` is on ``e_data`` with ``e_valid`` high in cycle ``c + 3`` when the east
+link is free. Forwarded packets have priority at the east merge. A result or
+status packet starts only at a packet boundary, when no forwarded word is in
+the forward path and no forwarded header is at the west pins, and once started
+it is sent whole.
+
+``w_ready`` is registered. It is low in every cycle in which the link is in
+reset. ``e_ready`` acts in its own cycle: a word is taken by the neighbour in
+every cycle in which ``e_valid`` and ``e_ready`` are both high, and ``e_data``,
+``e_valid`` and ``e_sop`` hold while ``e_valid`` is high and ``e_ready`` is
+low.
+
+``chain_id_out`` is ``chain_id_in + 1`` (modulo 16), registered. The chain ID
+registers have no reset.
+
+Reset
+-----
+
+The block has one clock and one reset. ``rst_n`` is asynchronous, active low,
+and is synchronized to ``clk``. While ``test_mode`` is 1 the synchronizer is
+bypassed. Every flip-flop that has a reset is reset synchronously from the
+synchronized reset, which is pipelined to each unit. Every unit behind the link
+leaves reset no later than the link, so a word that is taken in the first cycle
+in which ``w_ready`` is high after a reset is kept.
+
+A reset clears both queues, the half-file owners (all to the transfer side),
+the control registers, the forward path and the output buffer. It does not
+clear the register bank, the banks or the lists.
