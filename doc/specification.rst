@@ -469,8 +469,8 @@ Transfer side
 
 A load or store into a half file is dispatched only while the transfer side
 owns every half file that it touches. A SWAP waits until the transfer side owns
-every half file in its mask and every load dispatched before it has completed,
-and then hands them all over in one cycle.
+every half file in its mask and every load and store dispatched before it has
+completed, and then hands them all over in one cycle.
 
 Compute side
 ~~~~~~~~~~~~

@@ -1,0 +1,143 @@
+caqueta_dsp design review
+=========================
+
+The plan was reviewed before any design work. The review took only the block
+implementation specification and the plan, worked concrete cases through them
+step by step and recomputed the budgets. Each fault that it could show is
+listed below with its failing case, the change made to the plan and the test or
+run that covers it. No target was relaxed.
+
+The test names are testbench runs (``test=NAME,seed=N``). A status of "written,
+not yet run" means that the run exists and has no result yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 18 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - With ``e_ready`` registered, the neighbour lowers ``w_ready`` at edge
+       ``k`` while the block still sees the ready of the cycle before. The
+       block loads the next word over the one it holds, which is lost or later
+       sent twice.
+     - serious
+     - ``e_ready`` holds the two-entry east output buffer in its own cycle.
+       ``w_ready`` stays registered from the skid buffer's occupancy.
+     - ``test=backpressure,seed=1`` and ``test=backpressure,seed=2``, and the
+       timing of the ``e_ready`` path within its 625 ps
+     - written, not yet run
+   * - R2
+     - ``w_ready`` is registered high at edge ``t`` and the reset reaches the
+       link in cycle ``t``. The word taken at ``t + 1`` is cleared by the
+       reset.
+     - serious
+     - ``w_ready`` is low in every cycle in which the link is in reset. Every
+       unit behind the link leaves reset no later than the link.
+     - ``test=reset``
+     - written, not yet run
+   * - R3
+     - A reset after a header and one payload word makes the next payload word
+       read as a header, which is then applied as configuration or forwarded
+       with a random length. A reset also cleared the chain IDs of the row.
+     - serious
+     - New ``w_sop`` and ``e_sop`` ports. After a reset the router drops words
+       until one with ``w_sop`` high. The chain ID registers have no reset.
+     - ``test=reset``
+     - written, not yet run
+   * - R4
+     - With ``x[n] = x[n-15] = 20000`` and a coefficient of 16384, the
+       symmetric pre-add wraps to -25536 in 16 bits, and the output is off by
+       2^30 before scaling.
+     - serious
+     - A 17 x 16 multiplier. Its 33-bit product equals the sum of the two
+       32-bit products and fits the 40-bit accumulator.
+     - ``test=fir_extremes`` and ``test=workload``
+     - written, not yet run
+   * - R5
+     - One parameter register serves the whole loop, so every tap uses ``c0``,
+       and ALU2 adds each product to the sum of the previous output.
+     - serious
+     - A parameter pointer that steps each iteration and returns to its start
+       for each output. A chained input reads zero in the restart cycle.
+     - ``test=fir_extremes`` and ``test=workload``
+     - written, not yet run
+   * - R6
+     - A half file of a sample ring released when a pointer leaves it is
+       reloaded while outputs still need it. Released at the end of the
+       macro-operation, the ring fills after nine outputs and the lanes read
+       stale samples.
+     - serious
+     - A half file is released when the trailing pointer's start passes it. A
+       ring is at least one half file longer than the window.
+     - handshake protocol model (``make model``) and ``test=ring_laps``
+     - written, not yet run
+   * - R7
+     - Under round-robin a sample word waits for bank 1 behind a store channel.
+       The forwarded header behind it leaves 4 cycles after arrival, and up to
+       13 with every channel busy.
+     - serious
+     - The sample writer has fixed priority at every bank. List writes from
+       configuration packets have priority over list fetches.
+     - ``test=contention``
+     - written, not yet run
+   * - R8
+     - The CSR's clock gate is enabled by the configuration write strobe,
+       which is 0 in reset. The CSR gets no clock edge and its start bit stays
+       unknown.
+     - serious
+     - Each unit's reset is ORed into the enables of its clock gates.
+     - four-state reset simulation (no control output unknown after reset)
+     - open, the script is not yet written
+   * - R9
+     - A result packet is ready in cycle 0 just as a forwarded header reaches
+       the west pins. The header leaves in cycle 6.
+     - moderate
+     - Forwarded packets have priority. A result packet starts only when no
+       forwarded word is in the forward path and no forwarded header is at the
+       west pins.
+     - ``test=contention``, with result packets pending
+     - written, not yet run
+   * - R10
+     - The cell table summed to 4 x 6,000 + 4 x 4,500 + 5,000 + 3,000 + 4,000
+       = 54,000, which gives 56.7% utilization in the 120 x 155 um outline.
+     - moderate
+     - The table was corrected to 50,000. The outline, pin heights and scan
+       bands are derived from the first synthesis, as fractions of the outline.
+     - cell count of the first synthesis and the floorplan's utilization
+       report
+     - figure comes from the first synthesis run (``runs/``)
+
+Smaller points
+--------------
+
+These points were taken into the plan without a row in the table:
+
+* The SRAM chip and write enables are held low while ``scan_en`` is 1.
+* Rounding is done in the store stage from all 40 bits.
+* The chaining budget was corrected to about 1.09 ns of logic.
+* The scan bands hold equal numbers of flip-flops.
+* A SWAP waits for the loads before it, and a SEND for the stores before it.
+* The register bank has four transfer read paths and four transfer write
+  paths.
+* A macro-operation definition takes two list entries.
+* The SRAM clock pins and the ungated registers are balanced with the gated
+  branches.
+
+Two points were left to the specification. What a RUN with a loop counter of
+zero does is defined there (section Macro-operation list). That the block does
+not track whether the modem overwrites bank data not yet used is stated in
+``doc/interface.rst`` (section Where requests meet).
+
+Not taken
+---------
+
+The plan allows three or four lanes, although the block implementation
+specification accepts three to five. A bank word carries one time step of four
+lanes, so five lanes would need two words for each time step and double every
+transfer. The cell count at four lanes decides the size, and a shortfall
+corrects the planned size instead of the lane count.

@@ -1,0 +1,327 @@
+caqueta_dsp plan
+================
+
+caqueta_dsp is a baseband DSP engine with four identical 16-bit lanes. It runs
+decoded macro-operations, which steer each lane's multiplier, shifter and two
+ALUs through a connection multiplexer, so results chain from unit to unit
+without passing through the register bank. A second queue moves blocks of data
+between four data banks and the register bank. The block is hardened as one
+flat level in ASAP7 at 800 MHz, with a planned size of about 50,000 cells and
+six SRAM macros. Four instances abut in a row in the modem.
+
+The macro-operation scheme and its loop counters follow Lee, *Low Power Digital
+Signal Processor Architecture for Multiple Standard Wireless Communications*,
+1998, Sections 3.2 and 3.3. The split data-management stream and the
+block-transfer shapes follow Sections 4.1, 4.2.2 and 5.1 of the same document.
+Its instruction encoding is not used. The formats and rules of this design are
+in ``doc/specification.rst``, and the ports in ``doc/interface.rst``.
+
+Targets
+-------
+
+The targets are those of the block implementation specification, section
+Targets, and none of them is relaxed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - item
+     - target
+   * - core clock
+     - 800 MHz (1.25 ns) at SS, 0.63 V, 100 C, with 5% OCV. Hold is also met
+       at FF. Uncertainty is 30 ps for setup and 10 ps for hold.
+   * - scan shift
+     - 100 MHz (10 ns)
+   * - port delays
+     - 625 ps outside the block on every stream, ready and chain ID port
+   * - forwarded packet
+     - at most 3 cycles from the west edge to the east edge when the east link
+       is free
+   * - 16-tap symmetric FIR
+     - one output every 8 cycles in each lane, bit-exact to the model
+   * - clock tree at SS
+     - insertion delay at most 350 ps, skew within 80 ps
+   * - threshold voltage mix
+     - SLVT at most 35% of cells, LVT unrestricted
+   * - outline
+     - a rectangle 1.3 times as tall as wide, frozen with the RTL
+   * - starting utilization
+     - 54%
+   * - routing layers
+     - signals on M1 to M7, M8 and M9 for power only
+   * - static IR drop
+     - at most 3% per rail
+   * - idle power
+     - standard-cell power at most 15% of full load, with the clock running,
+       both queues empty and the link quiet
+   * - timing models
+     - Liberty at SS, TT and FF, with port timing within 10 ps of the flat
+       extracted timing
+
+Data flow
+---------
+
+Samples enter on the west stream as packets, and the link unit writes them into
+the four data banks. The transfer queue moves blocks of words from the banks
+into the register bank. The macro-operation queue runs the lanes on the
+register bank, and the lanes write their rounded results back into it. The
+transfer queue then stores the results into the banks and sends them east as
+result packets. Packets addressed to other instances pass from the west edge to
+the east edge through the link's three-stage forward path.
+
+A bank word holds one time step of four lanes, with lane ``l`` in bits
+``[16l+15:16l]``. Loading one word fills the same register-bank entry in every
+lane, so each transfer and each macro-operation acts on all lanes at once.
+Word address bits ``[1:0]`` select the bank, so four consecutive time steps lie
+in four different banks. Because a word holds four lanes, the architecture
+allows three or four lanes. The lane count is 4.
+
+The two queues synchronize at file swaps, following the rules in the
+specification, section The file handshake. ``make model`` runs two protocol
+models of those rules, one of the messages between the queues and one of the
+macro-operation pipeline cycle by cycle.
+
+For the 16-tap symmetric FIR, each lane runs one multiply-accumulate a cycle
+and gives one output every eight cycles. In 32 cycles (four outputs of each
+lane) the banks see 16 accesses out of 128 slots: the link writes four time
+steps, the transfer queue loads one half file and stores one half file, and one
+result packet of four words is read.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 50 20
+
+   * - module
+     - instances
+     - function
+     - cell budget
+   * - ``caq_regbank``
+     - 4
+     - four files of eight 16-bit entries, operand read ports, result write
+       port, four transfer read and four transfer write paths
+     - 4 x 5,500
+   * - ``caq_lane``
+     - 4
+     - connection multiplexer, 17 x 16 multiplier in two stages, 40-bit
+       shifter, two 40-bit ALUs, eight parameter registers, store stage with
+       rounding and saturation
+     - 4 x 4,500
+   * - ``caq_channel``, ``caq_xbar``
+     - 12, 1
+     - eight load and four store channel engines, the crossbar and one
+       arbiter for each bank
+     - 4,500
+   * - ``caq_link``
+     - 1
+     - west input stage with skid buffer, packet router, forward path, east
+       merge and output buffer, sample writer, configuration decoder, chain ID
+       register
+     - 2,500
+   * - ``caq_mop_queue``, ``caq_xfer_queue``, ``caq_csr``
+     - 1 each
+     - list fetch and decode, the four macro-operation registers, transfer
+       dispatch, control and status registers
+     - 3,000
+   * - ``caq_sram_*``
+     - 6
+     - SRAM wrappers
+     - macros
+   * - ``caq_clock_gate``, ``caq_sync``
+     - many, 1
+     - clock gate and reset synchronizer wrappers
+     - in the units above
+
+The budgets add up to 50,000 cells. The first synthesis gives the real count,
+and if it is far from 50,000 the planned size is corrected, without padding or
+cutting the design.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (um)
+     - use
+   * - ``u_bank0`` to ``u_bank3``
+     - ``fakeram_256x64``
+     - 16.72 x 42.00
+     - data banks
+   * - ``u_mop_list``
+     - ``fakeram7_128x64``
+     - 16.72 x 21.60
+     - macro-operation list
+   * - ``u_xfer_list``
+     - ``fakeram7_256x32``
+     - 8.36 x 42.00
+     - transfer list
+
+The six macros take 4 x 16.72 x 42.00 + 16.72 x 21.60 + 8.36 x 42.00 =
+2,808.96 + 361.15 + 351.12 = 3,521.2 um2. All pins of these macros lie on the
+left edge in M4 in the R0 orientation, so a mirrored copy (MY) has its pins on
+the right.
+
+The macros have typical Liberty views only. Their arcs are derated by 10% at
+sign-off, twice the standard-cell derate, and any timing figure through them
+is an estimate. Read data comes about 218 ps after the clock in the typical
+view (240 ps with the derate, also an estimate), so each bank read is
+registered in the crossbar before it is distributed to the lanes. While
+``scan_en`` is 1 the chip and write enables of all SRAMs are held low, so
+shifting leaves the memories unchanged.
+
+Budgets
+-------
+
+Chaining path
+~~~~~~~~~~~~~
+
+An ALU result is registered at the unit output, passes the connection
+multiplexer and reaches either ALU's input in the next cycle. The logic
+available between the two registers at SS, with the 30 ps setup uncertainty
+and the 5% late derate, is
+
+.. code-block:: none
+
+   (1.25 - 0.03 - setup - clock-to-output) / 1.05
+
+The kit's LVT scan flip-flop at SS takes about 25 ps of setup and about 55 ps
+from clock to output at a light load, which leaves (1.25 - 0.03 - 0.08) / 1.05
+= 1.09 ns of logic. That holds a six-source multiplexer and a 40-bit ALU of
+about 0.6 ns (an estimate until the first synthesis). Rounding sits in the store
+stage after the units, so it never enters the chaining path.
+
+Ports
+~~~~~
+
+Each side of an abutted boundary has 625 ps of the period, measured from the
+mean clock arrival at the registers. Inside the block an input path has
+625 ps less 30 ps of uncertainty and about 25 ps of setup, about 570 ps, which
+the 5% derate turns into about 540 ps of cell and wire delay. An input meets a
+register through at most a buffer, with two exceptions. ``e_ready`` drives a
+buffer tree and a 2:1 multiplexer on the 67 east output flip-flops, about
+150 ps. The east merge compares the chain ID field of a header at the west pins
+with the block's ID, a 4-bit comparison. Each output comes straight from a
+register, so an output path has 595 ps for the clock-to-output delay and the
+wire to the pin.
+
+Clock tree
+~~~~~~~~~~
+
+The insertion delay at SS is budgeted as 150 ps for the trunk, 40 ps for the
+clock gate and 120 ps for the leaf tree, 310 ps against the 350 ps limit, which
+leaves 40 ps of margin.
+
+Idle power
+~~~~~~~~~~
+
+In idle only the clock trunk up to the gates, the link's input and output
+stages, the chain ID register and the reset pipeline are clocked, about 230
+flip-flops. The FIR workload clocks about 2,500 flip-flops and switches the
+datapath. The idle flip-flops alone draw about 9% (230 / 2,500) of the
+full-load flip-flop clock power. The rest of the 15% must cover leakage, which
+is the same in both states, and the shared clock trunk. SLVT cells cost most of
+the leakage, so they are kept to the paths that need them. Both flip-flop
+counts are the plan's estimates, and the margin is known only from the first
+power analysis of the placed design with the workload's activity.
+
+Floorplan
+---------
+
+The outline is a rectangle whose height ``H`` is 1.3 times its width ``W``. At
+54% starting utilization it follows from the cell area ``A_cells`` and the
+macro area of 3,521.2 um2:
+
+.. code-block:: none
+
+   A_core = (A_cells + 3521.2) / 0.54
+   W      = sqrt(A_core / 1.3)
+   H      = 1.3 * W
+
+The cell area comes from the first synthesis run, recorded in ``runs/``. The
+outline is frozen with the RTL, so pin heights and scan bands are given as
+fractions of it.
+
+.. code-block:: none
+
+    north
+   +-------------------------------------------------------------+
+   |   | bank0 MY |chan| bank1 R0 | bank2 MY |chan| bank3 R0 |   |
+   |   +-----------------------------------------------------+   |
+   | W   crossbar band: arbiters, channels, transfer queue     E |
+   |     and the link forward path                               |
+   |    +------------+------------+------------+------------+    |
+   |    |   lane 0   |   lane 1   |   lane 2   |   lane 3   |    |
+   |    |  regbank   |  regbank   |  regbank   |  regbank   |    |
+   |    |  compute   |  compute   |  compute   |  compute   |    |
+   |    +------------+------------+------------+------------+    |
+   | xfer_list MY | queues, CSR, reset, clock root | mop_list R0 |
+   +-------------- clk  rst_n  scan_en  test_mode ---------------+
+    south
+
+The banks form a row on the north edge as two mirrored pairs, bank0 (MY) with
+bank1 (R0) and bank2 (MY) with bank3 (R0), so the pins of each pair face a
+crossbar channel between them. Each bank has 139 signal pins, so a channel
+carries 278 signals south. With half of the vertical tracks of M3, M5 and M7
+usable (64 tracks per um in all), a channel about 9 um wide takes them.
+
+The crossbar band under the bank row holds the arbiters, the channel engines
+and the transfer queue, and the link's forward path runs along it from the west
+to the east edge. Bank bits ``[16l+15:16l]`` go only to lane ``l``, but each
+bank's pins leave at one channel, so the two lanes on the far side of the die
+are half a die away. About half of the 512 bank data wires (256) therefore
+cross half the die in this band, next to the 67 wires of the forward path.
+With half of the M4 and M6 tracks usable (36 tracks per um in all) those wires
+need a band about 18 um tall.
+
+The four lanes sit side by side under the band, each with its register bank
+next to its compute units. The list SRAMs sit in the south corners with their
+pins facing the queues in the middle, the transfer list mirrored (MY) in the
+south-west and the macro-operation list (R0) in the south-east.
+
+The stream, ready and chain ID pins sit in the upper middle of the west and
+east edges, level with the crossbar band, and each west pin is at the same
+height as its east partner. The eight scan chains run west to east in
+horizontal bands that hold equal numbers of flip-flops, and ``scan_in[k]`` and
+``scan_out[k]`` sit at the height of band ``k``. The bank row holds few
+flip-flops, so its band is taller. ``clk`` enters at the middle of the south
+edge, next to ``rst_n``, ``scan_en`` and ``test_mode``.
+
+Power grid
+----------
+
+Signals use M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2
+followpins on the standard-cell rows, M5 and M6 straps, and M8 and M9 straps.
+The block's supply pins are its M9 straps. Each SRAM's M4 supply pins join the
+grid through a macro grid over the macro.
+
+The block is hardened as a single level, so the whole static drop limit of 3%
+per rail belongs to it. The drop analysis takes the SRAM power as the
+specification's estimates: 3 mW for each 256x64 and 128x64 and 2 mW for the
+256x32, 17 mW in all. The standard-cell power comes from the workload's
+activity.
+
+Clocking
+--------
+
+There is one clock, ``clk``, shared with the neighbouring instances. Its period
+is 1.25 ns in the ``func`` mode and 10 ns in the ``shift`` mode, where
+``scan_en`` and ``test_mode`` are 1.
+
+Clock gates are ``caq_clock_gate`` instances at the root of each gated group:
+each lane, the half files of each lane's register bank, each channel, the
+crossbar pipeline, the queues and the CSR. Their test enable is ``scan_en``.
+Each unit's reset is ORed into its gate enables, so all registers see the
+synchronous reset. The link's input and output stages, the chain ID register
+and the reset pipeline are not gated, so the link stays ready to forward
+packets in idle. The SRAM clock pins and these ungated registers are balanced
+with the gated branches.
+
+``rst_n`` is synchronized by ``caq_sync`` and pipelined to each unit. A
+flip-flop that has a reset is reset synchronously, because no ASAP7 scan
+flip-flop has an asynchronous reset. While ``test_mode`` is 1 the synchronizer is bypassed.
