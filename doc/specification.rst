@@ -462,7 +462,12 @@ The file handshake
 A half file moves between the two sides only as follows:
 
 * A SWAP descriptor hands half files to the compute side.
-* The release rule and GIVE hand them back to the transfer side.
+* The release rules and GIVE hand them back to the transfer side.
+
+A change of owner takes effect at the end of the cycle in which it is made.
+Both queues see the owners as they stood at the start of the cycle, with no
+bypass. Each side acts only on half files that it owns, so a half file is
+never handed over and handed back in one cycle.
 
 Transfer side
 ~~~~~~~~~~~~~
@@ -472,24 +477,44 @@ owns every half file that it touches. A SWAP waits until the transfer side owns
 every half file in its mask and every load and store dispatched before it has
 completed, and then hands them all over in one cycle.
 
+The queue dispatches in order, so an entry that waits for a half file from the
+compute side must come after every LOAD and SWAP that the outputs it waits for
+need. A STORE of a result half file must therefore come after the loads and
+swaps of every sample that the outputs written into it read. A list that breaks
+this rule stops both queues, and only a reset recovers the block. The same
+holds for a SWAP whose mask names a half file that the compute side releases
+only after it has received another half file of the same mask.
+
 Compute side
 ~~~~~~~~~~~~
 
 Before the first iteration of an output issues, the issue stage checks that the
 compute side owns every half file that pointers A and B read during the output
-and the half file that its result goes to. If not, the issue stage stalls all
-lanes before that output, and the units already in flight finish.
+and the half file that its result goes to. It also waits while a result in the
+pipeline is due to hand back that result half file. If either check fails, the
+issue stage stalls all lanes before that output, and the units already in
+flight finish.
 
-When the last iteration of an output issues and the release pointer's start
-moves into another half file, the half file that it left is handed back in that
-cycle. A ring must be at least one half file longer than the window, so that
-the leading pointer never wraps into a half file that is still held from the
-previous lap.
+The release pointer must be the operand pointer whose start is the oldest
+sample that any later output reads, and its restart step must not be negative.
+When the last iteration of an output issues, every half file that the release
+pointer's start has passed is handed back in that cycle. That is more than one
+half file when the restart step carries the start past the end of the next
+half file.
+
+The window is the run of ring positions from the release pointer's start to
+the farthest position that an output reads. The ring must be at least one half
+file longer than the window, so that the leading pointer never wraps into a
+half file that is still held from the previous lap. The issue check cannot
+detect a shorter ring, and an output then reads samples of the previous lap.
 
 When the store stage writes a result and the result pointer's next position lies
 in another half file, the half file just written is handed back in that cycle.
 A half file of results is therefore handed back only once no result for it is
 left in the pipeline.
+
+The two Murphi models of ``protocol/`` check these rules (see
+``doc/protocol_models.rst``).
 
 Transfers
 ---------

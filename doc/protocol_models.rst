@@ -1,0 +1,439 @@
+caqueta_dsp protocol models
+===========================
+
+The transfer queue and the macro-operation queue pass half files of the
+register bank between them by the rules in the specification, sections
+Macro-operations, The file handshake and Transfers. Two Murphi models check
+those rules. ``protocol/handshake.m`` treats every hand-over as a message
+between the queues, and ``protocol/mop_pipeline.m`` runs the macro-operation
+pipeline cycle by cycle against the owner table. Both check ownership, data,
+order and deadlock, at the smallest size at which the requests of the two
+queues collide.
+
+Running the models
+------------------
+
+The models are not part of CI. You run them from the repository root:
+
+.. code-block:: none
+
+   make model
+   make model-broken
+
+``make model`` translates each model to C with rumur (Debian package
+``rumur``), compiles the verifier with ``cc -O2 -mcx16`` and runs it on two
+threads. It passes only if every property holds and the verifier ends normally
+within five minutes. A missing tool, a crash or a time-out is a failure.
+
+``make model-broken`` builds one copy of each model for each fault switch (see
+Fault switches), with that switch set, and passes only if the checker reports
+an error in every copy. It prints the error that each copy ends with.
+
+Everything is written to ``build/model/``. The log of a run
+(``build/model/NAME.log``) ends with the trace of the first error, one rule a
+step, showing only the variables that changed. Because the verifier runs on two
+threads, a model that holds several different errors can report a different
+one from one run to the next.
+
+Size and configurations
+-----------------------
+
+Both models use the same reduced sizes. A half file holds two entries instead
+of four, so every rule that depends on where a pointer lies within a half file
+is still exercised.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size in the models
+   * - half file
+     - 2 entries
+   * - sample ring
+     - window plus one half file (2, 3 or 4 half files)
+   * - result ring
+     - 2 half files, result step +1
+   * - outputs of a run
+     - 8 (4 in configuration 2)
+   * - store delay
+     - 1 to 4 cycles (pipeline model only)
+
+Each model starts in every combination of the four configurations below and
+two styles of transfer list, and the pipeline model also in every store delay.
+In every configuration pointer A steps -1 from the newest sample of the window
+and pointer B steps +1 from the oldest, both move by the restart step after
+each output, and B is the release pointer. Configuration 1 has the shape of
+the 16-tap symmetric FIR, reduced to an inner count of 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - inner count
+     - window
+     - restart step
+     - sample ring
+   * - 0
+     - 1
+     - 2 samples
+     - +1
+     - 2 half files
+   * - 1
+     - 2
+     - 4 samples
+     - +1
+     - 3 half files
+   * - 2
+     - 1
+     - 2 samples
+     - +3
+     - 2 half files
+   * - 3
+     - 3
+     - 6 samples
+     - +1
+     - 4 half files
+
+The transfer list is built when the model starts, by following the fastest run
+of the outputs. The list begins with a SWAP of the result ring. Each LOAD moves
+one half file of samples, a SWAP follows each group of loads, each STORE moves
+one half file of results, and a SWAP after a STORE hands that half file back
+when a later output writes it again. The prefetching style loads every half
+file as soon as the trailing start has passed its old contents and stores as
+late as it can. The just-in-time style loads only what the next output needs
+and stores each half file of results as soon as its outputs have issued. In
+both, no entry waits for a half file that depends on an entry behind it (see
+decision 7).
+
+What the models check
+---------------------
+
+Ownership
+   Exactly one side owns each half file, and a hand-over in flight counts as
+   its owner. A load lands only in a half file that the transfer side owns,
+   and a store reads only such a half file. The compute side reads and writes
+   only half files that it owns. A swap that reaches a compute side which
+   already owns the half file, or a hand-back that reaches a transfer side
+   which already owns it, is an unexpected message and an error.
+
+Data
+   Every operand read must find the sample number that the output expects. An
+   older sample means that the compute side read the half file before its
+   load, a newer one that a load overwrote a sample still needed, and an empty
+   entry that the half file was never loaded. Every store must find the
+   results of exactly the outputs it expects.
+
+Order
+   The transfer list is dispatched in order, outputs issue in order and
+   results are written in order. The data checks above compare sample and
+   output numbers, so an entry that overtakes another shows up as wrong data.
+
+Deadlock
+   A state in which nothing can move before all work is done is an error. A
+   liveness property also requires that from every reachable state all work
+   can still finish.
+
+The handshake model
+-------------------
+
+The transfer side dispatches the list in order. A LOAD or STORE waits until the
+transfer side owns its half file and then stays in flight until it completes,
+in any order with other transfers. A SWAP waits until the transfer side owns
+every half file in its mask and every load and store dispatched before it has
+completed, and then sends one swap message for each half file. END waits until
+no transfer is in flight.
+
+The compute side issues one whole output at a time once it owns every half
+file that the output reads and the half file that its result goes to, and once
+no result in the pipeline is due to hand that half file back. It reads the
+operands, applies the ring release rule and queues the result. Results are
+written later, in order, after any delay, and the result release rule is
+applied at each write. GIVE runs once every result is written and hands back
+every half file that the compute side owns.
+
+Swap and hand-back messages arrive after any delay and in any order. This makes
+the model looser than the block, in which a hand-over takes one cycle.
+
+The pipeline model
+------------------
+
+The pipeline model replaces the messages with the owner table, a register that
+both queues read at the start of a cycle and change at the end of it. In each
+cycle the issue stage issues one iteration. Before the first iteration of an
+output it checks the owner table for every half file that the output reads and
+for its result half file, and stalls all lanes if one is missing. The other
+iterations of an output issue in the following cycles without a check. The
+last iteration applies the ring release rule in its own cycle and enters the
+store pipeline, and the result is written at the end of cycle
+``t + store_delay + 1``, when the result release rule is applied.
+
+In each cycle the transfer queue may dispatch its head entry or wait, and any
+transfer in flight may complete. A SWAP may go in the cycle in which the last
+transfer before it completes. The model therefore covers every latency of the
+list fetch, the channels and the bank arbitration.
+
+Results
+-------
+
+The figures below are from one run of each target with rumur v2025.02.02 and
+gcc 12.4, on two threads. Each verifier ran well within the five-minute limit,
+so neither model is cut down. Translating and compiling a model takes about
+five seconds, so ``make model`` takes about 15 seconds and ``make
+model-broken`` about 75.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - start states
+     - states
+     - rules fired
+     - run time
+     - result
+   * - handshake
+     - 8
+     - 3,864
+     - 9,552
+     - 0.1 s
+     - every property holds
+   * - mop_pipeline
+     - 32
+     - 3,169
+     - 7,330
+     - 1.5 s
+     - every property holds
+
+What the models leave out
+-------------------------
+
+The models cover one macro-operation run with disjoint operand and result
+rings, result step +1, one result half file at a time and positive restart
+steps. They leave out the following, which the testbench has to cover:
+
+* full-file, full-row and half-row transfers, repeats and strides (every
+  transfer in the models is one half file),
+* SEND and WAIT, discrete runs, several runs in one list and redefined
+  registers,
+* operand and result rings that overlap, and an operand read of a result
+  through the ``t + store_delay + 2`` rule,
+* negative restart steps, and pointer A as the release pointer,
+* result steps other than +1. With a step of 3, for example, the write to
+  position 6 hands back a half file into which positions 4, 7 and 5 are still
+  to be written, so those outputs stall until the transfer side has stored
+  and returned it,
+* the lanes, which share one owner table and act alike, so one lane stands for
+  all.
+
+Findings
+--------
+
+Items 1 to 4 answer the four questions that the models were built around.
+Items 5 and 6 are further faults that the checker found.
+
+1. The compute side stalls only before an output and the iterations in flight
+   finish. This holds in the pipeline model for every configuration and store
+   delay. The in-order transfer list can deadlock with the compute side,
+   however. With ``EARLY_STORE`` the list puts the STORE of a result half file
+   ahead of a LOAD that one of that half file's outputs needs. The STORE waits
+   for the hand-back at that output's write, and the output waits for the load
+   behind the STORE. Both models report the deadlock. The block cannot prevent
+   this, so the specification needs a rule for the list (decision 7). With
+   lists that follow it, neither model deadlocks.
+
+2. The ring release rule, with a ring one half file longer than the window,
+   never lets a load overwrite a sample still needed and never deadlocks, for
+   the FIR access in configurations 0, 1 and 3, and for the restart step of +3
+   in configuration 2 once decision 4 is made. With a ring only as long as
+   the window (``SHORT_RING``), the leading pointer wraps into a half file
+   that the compute side still holds from the previous lap. The issue check
+   passes, because the compute side owns that half file, and the output reads
+   a sample of the old lap. With a restart step that carries the start past a
+   whole half file (configuration 2 under ``SINGLE_RELEASE``), the rule as
+   written hands back only the half file the start left, never the one it
+   skipped, and both models deadlock (decision 4).
+
+3. The result release at write hands back a half file with results still to
+   be written once the results in flight wrap around the result ring
+   (``NO_PENDING_CHECK``). Output 4 issues while output 1's result is still in
+   the pipeline, because the compute side still owns result half file 0.
+   Output 1's write then hands that half file back, and output 4's result is
+   written into a half file that the transfer side owns. The pipeline model
+   finds this at an inner count of 1 and a store delay of 3. At full size,
+   with a one-file result ring and half files of four entries, it can happen
+   whenever ``store_delay`` is at least four times the inner count and the
+   operands are ready. The FIR (inner count 8, store delay 5) is not
+   affected. The fix is a pending check (decision 3).
+
+4. A SWAP that waits for every load dispatched before it keeps the compute
+   side from reading a half file before its load completes. Both models pass
+   with the rule. With ``SWAP_SKIPS_LOADS`` the handshake model lets a load
+   land in a half file that the compute side owns, and the pipeline model lets
+   the compute side read an entry that was never loaded.
+
+5. A SWAP that does not wait for stores (the rule as first written, switch
+   ``SWAP_SKIPS_STORES``) hands a result half file to the compute side while a
+   STORE is still reading it. Both models report a store reading a half file
+   that the compute side owns, after which a new result can replace one not
+   yet stored (decision 2).
+
+6. Releasing a half file when the release pointer's read position leaves it
+   (``BROKEN_RELEASE``, the failing case of design review R6) hands back a
+   half file that the next output still reads. With the prefetching list the
+   transfer side reloads it and the next output reads a sample of a newer
+   lap. With the just-in-time list the compute side stalls for the half file
+   that it gave away, while the list waits for a STORE that needs that output,
+   so both queues stop. Both outcomes are reported in different runs.
+
+No run reported an unexpected message, a double hand-over, or a change of one
+half file's owner by both sides in one cycle.
+
+Decisions for the specification
+-------------------------------
+
+The models assume the following rules, which the specification does not yet
+state or states otherwise. Each is worded so that it can go into the section
+named.
+
+1. The file handshake. A change of owner takes effect at the end of the cycle
+   in which it is made. The issue stage's check and the transfer queue see the
+   owners as they stood at the start of the cycle, with no bypass. A half file
+   is never handed over and handed back in one cycle, because each side acts
+   only on half files that it owns.
+
+2. The file handshake, Transfer side. A SWAP waits until the transfer side owns
+   every half file in its mask and every load and store dispatched before it
+   has completed, and then hands them all over in one cycle. It may do so in
+   the cycle in which the last of those transfers completes.
+
+3. The file handshake, Compute side. Before the first iteration of an output
+   issues, the issue stage also waits while a result in the pipeline is due to
+   hand back the half file that this output's result goes to. The block can
+   keep one bit for each half file, set when the last iteration of an output
+   whose write will hand back its result half file issues, and cleared at that
+   write.
+
+4. The file handshake, Compute side. When the last iteration of an output
+   issues, every half file that the release pointer's start has passed is
+   handed back in that cycle. This is more than one half file when the restart
+   step carries the start past the end of the next half file.
+
+5. Pointers. The release pointer must be the operand pointer whose start is
+   the oldest sample that any later output reads, and its restart step must
+   not be negative.
+
+6. The file handshake, Compute side. The window is the run of ring positions
+   from the release pointer's start to the farthest position that an output
+   reads, and the ring must be at least one half file longer than it.
+
+7. Transfers. The queue dispatches in order, so an entry that waits for a half
+   file from the compute side must come after every LOAD and SWAP that the
+   outputs it waits for need. A STORE of a result half file must therefore
+   come after the loads and swaps of every sample that the outputs written
+   into it read. A list that breaks this stops both queues, and only a reset
+   recovers the block.
+
+Fault switches
+--------------
+
+Each model has the same seven switches, all false in the models as written.
+The first four are deliberate faults that show that the checks work. The last
+three restore a rule as the specification first stated it, before decisions 2,
+3 and 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - switch
+     - change
+     - handshake model reports
+     - pipeline model reports
+   * - ``BROKEN_RELEASE``
+     - a half file is handed back when pointer B's read position leaves it
+     - a sample overwritten by a newer lap, or a deadlock
+     - a deadlock, or a sample overwritten by a newer lap
+   * - ``SHORT_RING``
+     - the sample ring is only as long as the window
+     - a sample read before its load
+     - a sample read before its load
+   * - ``EARLY_STORE``
+     - each STORE is listed ahead of its outputs' loads
+     - a deadlock
+     - a deadlock
+   * - ``SWAP_SKIPS_LOADS``
+     - a SWAP does not wait for earlier loads
+     - a load lands in a half file that the transfer side does not own
+     - an entry read that was never loaded
+   * - ``SWAP_SKIPS_STORES``
+     - a SWAP does not wait for earlier stores
+     - a store reads a half file that the transfer side does not own
+     - a store reads a half file that the transfer side does not own
+   * - ``NO_PENDING_CHECK``
+     - the issue check ignores pending result hand-backs
+     - a result written into a half file that the compute side does not own
+     - a result written into a half file that the compute side does not own
+   * - ``SINGLE_RELEASE``
+     - the ring release hands back only the half file that the start left
+     - a deadlock
+     - a deadlock
+
+Bench tests from the counterexamples
+------------------------------------
+
+Each counterexample is restated below at full size, as a case that the
+testbench can run. Half file ``h`` is half ``h mod 2`` of file ``h / 2``, and
+the FIR is the one in the specification's Timing section, with the sample ring
+in files 0 to 2, pointer B as the release pointer and results in file 3 with
+step +1.
+
+List order deadlock (``EARLY_STORE``)
+   The list loads half files 0 to 3 (samples 0 to 15), swaps half files 0 to 3,
+   6 and 7, and then stores half file 6 before it loads half file 4 (samples 16
+   to 19). Output 0 is written. Output 1 needs sample 16 and waits for the
+   load, which waits behind the STORE, which waits for output 3. A status
+   request shows both queues busy, owner bits ``0xCF`` and one result written,
+   and the status stays so. Only a reset ends the case. The reference model
+   could instead refuse a list that breaks decision 7.
+
+Result ring wrap (``NO_PENDING_CHECK``)
+   A macro-operation with an inner count of 1 copies samples through ALU1
+   (function 2 on RDA, ``store_src`` ALU1, scale 0) with ``store_delay`` 15.
+   Pointers A and B read files 0 and 1 (step 0, restart +1), there is no
+   release pointer, and results go to a one-file ring in file 3. The run has 16
+   outputs. The list loads and swaps files 0 and 1 with half files 6 and 7.
+   Then a LOAD into file 2 with a long repeat holds up the queue, and after it
+   come STORE half file 6, SWAP 6, STORE 7, SWAP 7, STORE 6 and STORE 7, to
+   consecutive bank addresses. The 16 stored words must be samples 0 to 15.
+   Without the pending check, output 8 issues before output 3 is written, its
+   result lands in half file 6 after the hand-back, and the first STORE, held
+   up behind the long LOAD, stores sample 8 where sample 0 belongs.
+
+STORE followed by SWAP (``SWAP_SKIPS_STORES``)
+   The same copy with ``store_delay`` 1, and a list in which SWAP half file 6
+   directly follows STORE half file 6, with no SEND or WAIT between. The long
+   LOAD into file 2 stays ahead of the STORE, so that the STORE dispatches
+   while the last repetitions are still in flight and its bank reads wait
+   behind them. The first STORE must store samples 0 to 3. If the SWAP does
+   not wait for the store, outputs 8 to 11 are written into half file 6 while
+   the store still reads it.
+
+Decimating FIR (``SINGLE_RELEASE``)
+   The FIR with both restart steps +8, so that output ``n`` reads samples
+   ``8n`` to ``8n + 15``, runs for 12 outputs, which is four laps of the ring.
+   After output 0 the start moves from position 0 to position 8 and must hand
+   back half files 0 and 1. Every result must match the reference model. Under
+   the rule as first written, half file 1 is never handed back, so output 2
+   reads samples 4 to 7 in place of samples 28 to 31, or the list stops at the
+   load of half file 1.
+
+Ring only as long as the window (``SHORT_RING``)
+   The FIR over a two-file ring is a configuration that the specification
+   forbids. Output 1 reads the old sample 0 in place of sample 16, and the
+   issue check cannot see it. This is not a behaviour of the block to test,
+   so the reference model should refuse such a case.
+
+Early release and early SWAP (``BROKEN_RELEASE``, ``SWAP_SKIPS_LOADS``)
+   These are covered by ``test=ring_laps``, whose inner count of 8 makes the
+   read position leave a half file long before the start does, and by a case
+   in which a SWAP directly follows the LOAD that it hands over while the
+   load's bank reads wait behind other channels. Every result must match the
+   reference model.
