@@ -254,6 +254,8 @@ cycle:
   7      ``a + b`` saturated to 40 bits
   ====== ===================================
 
+Codes 3 and 6 of -2^39 give -2^39. Codes 4 and 5 compare as signed values.
+
 SHF, ALU1 and ALU2 take one cycle. An ALU result can therefore be taken by
 either ALU in the next cycle. That is the chaining path.
 
@@ -665,5 +667,7 @@ leaves reset no later than the link, so a word that is taken in the first cycle
 in which ``w_ready`` is high after a reset is kept.
 
 A reset clears both queues, the half-file owners (all to the transfer side),
-the control registers, the forward path and the output buffer. It does not
-clear the register bank, the banks or the lists.
+the loop counters, the control registers, the forward path and the output
+buffer. It does not clear the register bank, the banks, the lists, or the
+definitions and pointers of the macro-operation registers. A RUN after a reset
+and before a DEFB therefore issues nothing unless it loads the counter.

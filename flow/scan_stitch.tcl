@@ -1,0 +1,151 @@
+# Scan chain stitching by location
+
+# Collect the scan flip-flops and their places
+set block [ord::get_db_block]
+set chain_count $::env(SCAN_CHAINS)
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+  }
+}
+set flop_count [llength $flops]
+if {$flop_count < $chain_count} {
+  error "scan_stitch: $flop_count scan flip-flops for $chain_count chains"
+}
+
+# Find the first stages of synchronizers
+# Such a stage samples a port or a constant, through buffers at most. A chain must not end on it, because
+# its output would then go straight to a scan port beside an asynchronous input.
+proc samples_outside {inst} {
+  set net [[$inst findITerm D] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match TIE* $master]} {
+      return 1
+    }
+    if {![string match BUF* $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+
+# Cut the flip-flops into horizontal bands of equal count, south to north
+set by_height [lsort -integer -index 2 $flops]
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [expr {$chain * $flop_count / $chain_count}]
+  set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
+  set band [lsort -integer -index 1 [lrange $by_height $first $last]]
+  set members [lmap entry $band {lindex $entry 0}]
+
+  # Move a synchronizer first stage away from the end of the chain
+  if {[samples_outside [lindex $members end]]} {
+    set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
+  }
+  lappend chains $members
+  set dbu [$block getDbUnitsPerMicron]
+  set low [expr {[lindex $by_height $first 2] / double($dbu)}]
+  set high [expr {[lindex $by_height $last 2] / double($dbu)}]
+  puts [format "Scan: chain %d holds %d flip-flops between y = %.2f and %.2f um" $chain [llength $members] $low $high]
+}
+
+# Connect one scan input to a net
+proc connect_scan_input {inst net} {
+  set iterm [$inst findITerm SI]
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# Find the cell that drives a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Put a buffer between a scan port and the chain
+# Every port that switches gets its own buffer, as the other ports got one before placement.
+proc port_buffer {name input output bterm} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)] $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+
+# Stitch each chain from its west port to its east port
+set chain 0
+foreach members $chains {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    error "scan_stitch: no ports scan_in\[$chain\] and scan_out\[$chain\]"
+  }
+
+  # Buffer the scan input
+  set port_net [$scan_in getNet]
+  set net [odb::dbNet_create $block "scan_in${chain}_buffered"]
+  port_buffer "scan_in${chain}_buffer" $port_net $net $scan_in
+
+  # Chain the flip-flops west to east
+  foreach inst $members {
+    connect_scan_input $inst $net
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_chain${chain}_[$inst getName]"]
+      [$inst findITerm QN] connect $net
+    }
+  }
+
+  # Drive the scan output from the last flip-flop
+  # The RTL ties the port low until stitching. The tie cell goes, and a buffer that the flow put at the
+  # port stays as the port buffer.
+  set out_net [$scan_out getNet]
+  set driver [net_driver $out_net]
+  if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+    odb::dbInst_destroy [$driver getInst]
+    set driver NULL
+  }
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set input [[$driver getInst] findITerm A]
+    set tie_net [$input getNet]
+    $input disconnect
+    $input connect $net
+    if {$tie_net ne "NULL"} {
+      set tie [net_driver $tie_net]
+      if {$tie ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+        odb::dbInst_destroy [$tie getInst]
+      }
+      if {[llength [$tie_net getITerms]] == 0} {
+        odb::dbNet_destroy $tie_net
+      }
+    }
+  } elseif {$driver eq "NULL"} {
+    port_buffer "scan_out${chain}_buffer" $net $out_net $scan_out
+  } else {
+    error "scan_stitch: scan_out\[$chain\] is driven by [[$driver getInst] getName]"
+  }
+  incr chain
+}
+puts "Scan: $flop_count flip-flops stitched into $chain_count chains"

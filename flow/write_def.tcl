@@ -1,0 +1,5 @@
+# Stage export as DEF
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(EXPORT_STAGE).odb $::env(EXPORT_STAGE).sdc
+write_def $::env(EXPORT_DEF)
