@@ -41,7 +41,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=reset",
+      "+test=fir_extremes",
+      "+test=ring_laps",
+      "+test=contention",
+      "+test=mop_runs",
+      "+test=transfer_shapes",
+      "+test=packets",
+      "+test=arithmetic"
     ]
   },
   "spec": "doc/specification.rst",

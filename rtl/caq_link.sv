@@ -466,10 +466,19 @@ module caq_link (
     always_ff @(posedge clk) begin
         if (e_ready) begin
             e_data <= taken_data;
-            e_sop <= taken_sop;
         end else begin
             e_data <= held_data;
-            e_sop <= held_sop;
+        end
+    end
+
+    // Keep e_sop low with e_valid, so that no control output is unknown after reset
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            e_sop <= 1'b0;
+        end else if (e_ready) begin
+            e_sop <= (spare_valid || merge_push) && taken_sop;
+        end else begin
+            e_sop <= (e_valid || merge_push) && held_sop;
         end
     end
 

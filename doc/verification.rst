@@ -1,0 +1,257 @@
+caqueta_dsp verification
+========================
+
+The block is verified by one self-checking testbench, ``tb/caqueta_dsp_tb.sv``,
+which drives the ports of ``caqueta_dsp`` from case files and compares every
+word that leaves the east edge with the words that a reference model expects.
+The reference model, ``model/caqueta_model.py``, is written from the
+specification alone. It is bit exact for results and status words, and it does
+not model cycle timing. The testbench therefore checks data and order exactly,
+and checks timing only where the specification states a bound.
+
+Reference model and cases
+-------------------------
+
+``model/gen_cases.py`` builds every case in Python, feeds each west word to the
+model as it goes, and writes ``tests/cases/NAME.hex``. The case files are
+committed, and you regenerate them with:
+
+.. code-block:: none
+
+   python3 model/gen_cases.py
+
+The model needs nothing beyond the Python 3 standard library. Its own tests,
+which compare a sliding FIR against the direct formula and check the rounding,
+saturation, router, transfer shapes and status word, run with:
+
+.. code-block:: none
+
+   python3 model/test_model.py
+
+The model runs both queues only at the points where a case waits for the block
+to settle (before a status request and at each drain). Between those points a
+case must give the same result whatever the block's timing, and the model
+refuses a case that does not. It refuses a stored value that depends on values
+outside the output's own iterations (see the specification, section Timing), a
+read of a register-bank row or bank word that was never written, and two
+transfers in flight on one row or bank word with different values, which the
+specification leaves in free order. So every expected word in a case file is
+defined by the specification.
+
+Case file format
+~~~~~~~~~~~~~~~~
+
+Each line holds an 8-bit tag and a 64-bit value in hexadecimal. The first line
+is a comment that names the generator. Six header lines give the number of
+commands, own words and forwarded words, the flags, the watchdog limit in
+cycles and the initial ``chain_id_in``. The commands follow, then the words of
+the block's own packets in model order, then the forwarded words in arrival
+order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - tag
+     - meaning
+   * - ``10`` to ``13``
+     - a west word, bit 0 is ``w_sop`` and bit 1 marks a word that is forwarded
+   * - ``20``
+     - leave the west edge idle for the given number of cycles
+   * - ``21``
+     - wait until the given numbers of own words (bits 63:32) and forwarded
+       words (bits 31:0) have left the east edge
+   * - ``30``
+     - hold ``rst_n`` low for the given number of cycles
+   * - ``31``
+     - change ``chain_id_in``
+   * - ``32``
+     - record the simulation time of a figure
+   * - ``33``
+     - hold ``e_ready`` low, then reset the block after a delay (bits 63:32)
+       for a number of cycles (bits 31:0), so that the words offered
+       meanwhile are lost or their work is cut short
+   * - ``34``
+     - wait until that reset has ended and ``w_ready`` is high again
+   * - ``3F``
+     - end of the commands
+   * - ``40``, ``41``
+     - an own word, bit 0 is ``e_sop``
+   * - ``50``, ``51``
+     - a forwarded word, bit 0 is ``e_sop``
+
+Testbench
+---------
+
+The testbench drives the inputs and samples the outputs at the falling edge of
+``clk``, where every output has settled, so it works the same on RTL and on
+netlists. The clock period comes from ``+period_ns``. ``rst_n`` is low for the
+first 12 cycles, ``scan_en``, ``test_mode`` and ``scan_in`` stay 0, and no
+output is judged in the first 8 cycles. The run reads ``tests/cases/NAME.hex``
+for ``+test=NAME``, or ``NAME_SEED.hex`` when ``+seed=SEED`` is given, and a
+missing or malformed file fails the run.
+
+In every cycle the testbench checks the following:
+
+* ``e_valid``, ``e_sop`` and ``w_ready`` are never unknown.
+* ``chain_id_out`` equals ``chain_id_in + 1``, from cycle 8 and three cycles
+  after each change of ``chain_id_in``, also while ``rst_n`` is low.
+* ``e_data``, ``e_valid`` and ``e_sop`` hold while ``e_valid`` is high and
+  ``e_ready`` is low, except across a reset.
+* From 8 cycles after ``rst_n`` falls until it rises, ``w_ready`` and
+  ``e_valid`` are low. ``w_ready`` rises within 30 cycles after ``rst_n``
+  rises. The word offered while ``rst_n`` is low is taken in the first cycle
+  in which ``w_ready`` is high, and the case expects its effect.
+* Every east word taken belongs to exactly one expected packet. A header is
+  matched against the next forwarded header first and then against the next
+  own header. Payload words must then follow in order, and a header inside an
+  open packet, a payload word outside a packet, a missing word and an extra
+  word all fail the run. Forwarded packets keep their arrival order and own
+  packets keep model order, and the order between the two is not compared.
+* A forwarded word that was taken at the west edge while no packet of the
+  block's own was on the east link, with ``e_ready`` high from then on and the
+  previous forwarded word gone by two cycles later, leaves within 3 cycles.
+  The largest such latency is the figure ``forward_latency_cycles``.
+
+A run ends with ``BENCH PASS`` when every expected word has left and no word
+follows in the next 40 cycles. It ends with ``BENCH FAIL`` and the reason at
+the first error, when the watchdog in the case header expires, or when nothing
+moves for 4000 cycles.
+
+Runs
+----
+
+Each run is one plusargs entry. The sign-off adds ``+period_ns=1.25``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 10 20
+
+   * - run
+     - what it covers
+     - finding
+     - figures
+   * - ``+test=workload``
+     - The 16-tap symmetric FIR of the specification's Timing section on all
+       four lanes, 96 outputs a lane. The sample ring spans files 0 to 2,
+       results go to file 3 a half file at a time, and each group of four
+       outputs loads a half file two groups ahead, swaps it, stores, sends and
+       swaps back its half file of results. Samples stream in with forwarded
+       packets between them. A status request then shows both queues idle, and
+       the link stays quiet for 450 cycles.
+     - R4, R5, R6
+     - ``fir_cycles_per_output`` (at most 8.0, checked), ``forward_latency_cycles``
+       (at most 3, checked), ``load_start_ns``, ``load_end_ns``,
+       ``idle_start_ns``, ``idle_end_ns``
+   * - ``+test=backpressure +seed=1`` and ``+seed=2``
+     - Random gaps on ``w_valid`` and random ``e_ready`` while an FIR runs,
+       with forwarded packets up to 24 words, sample packets, a 48-word result
+       packet and status requests. Every word is counted exactly once.
+     - R1
+     - ``forward_latency_cycles``
+   * - ``+test=reset``
+     - Resets with the transfer queue blocked, during a long run of the lanes,
+       in the middle of a sample packet, in the middle of a forwarded packet
+       with a forwarded and with a sample header offered during the reset,
+       with forwarded words held in the block by ``e_ready``, and with loads,
+       stores and a send in flight. Status words show cleared queues, owners
+       and counters. The parameter registers and list bases come back as
+       zero, and the register bank, banks and lists keep their contents.
+     - R2, R3
+     - ``forward_latency_cycles``
+   * - ``+test=fir_extremes``
+     - The FIR on full-scale samples (-32768 and 32767 pairs, and the review's
+       case of 20000 with 16384) and full-scale coefficients, at scales 0, 1,
+       15, 16, 18 and 31, from all four macro-operation registers.
+     - R4, R5
+     -
+   * - ``+test=ring_laps``
+     - 64 outputs over a three-file ring in files 1 to 3, more than three laps,
+       with pointer A trailing and releasing, results in file 0 and the
+       parameter pointer stepping down from 7. Each group's half file of
+       samples is loaded only after its send, so the lanes stall before every
+       second output of a group until the half file is swapped.
+     - R6
+     -
+   * - ``+test=contention``
+     - Eight half-row loads and four half-row stores in flight on banks 0 and
+       1, with result packets of up to 300 words, while sample packets and
+       forwarded packets arrive.
+     - R7, R9
+     - ``forward_latency_cycles`` (at most 3, checked)
+   * - ``+test=mop_runs``
+     - Loop and discrete runs, runs that load the counter or continue it,
+       restore, a RUN with a zero counter, redefined registers, result steps
+       of 0, 1 and 3, a reserved operation, GIVE between phases, and lanes
+       that wait for their operand half files while they already own their
+       result half file.
+     -
+     -
+   * - ``+test=transfer_shapes``
+     - Loads and stores of every shape with repeat and stride, rings that
+       wrap, addresses that wrap at 1023, a repeat of 256, reserved entries,
+       WAIT, sends of 1 to 48 words, a start of the busy transfer queue, and
+       for every shape a transfer that waits for the one half file of the
+       compute side that it touches until a GIVE returns it.
+     -
+     -
+   * - ``+test=packets``
+     - Configuration for this and other chains, ignored register indices,
+       packets cut short by ``w_sop``, words without ``w_sop`` dropped,
+       reserved types dropped here and forwarded elsewhere, status requests
+       and replies, result packets from the west with this chain ID, list
+       writes that wrap, and a change of ``chain_id_in``.
+     -
+     - ``forward_latency_cycles``
+   * - ``+test=arithmetic``
+     - Every ALU function on both ALUs with wrap and saturation at 40 bits,
+       every shifter function with fixed and variable amounts up to 45, the
+       17 x 16 multiplier at its extremes, every input source including code
+       7, parameter delays 0 to 3, and scales 0, 1 and 31 with rounding at
+       both signs.
+     -
+     -
+
+Every run also prints ``FIGURE cycles``. R8 is covered by the four-state
+reset simulation, and R10 by the synthesis and floorplan reports, not by this
+testbench.
+
+Results
+-------
+
+The runs were built from the RTL and the memory models in ``models/`` with
+the kit's clock-gate cell model, in two simulators. The commands are in
+``tools/``.
+
+In the two-state simulator that the sign-off uses, every run passes, also
+with all flip-flops and memories starting at ones and at random values. The
+eleven runs take about 0.4 s together after a build of about 20 s. The
+workload gives ``fir_cycles_per_output`` 8.00 and ``forward_latency_cycles``
+3, and the runs take between 580 and 1640 cycles.
+
+In the four-state simulator every run fails at cycle 8, because ``e_sop`` is
+unknown from reset until the first word leaves the east edge. With that one
+check limited to cycles in which ``e_valid`` is high, every run passes there
+too.
+
+Each check was seen to fail on a bad input. A flipped bit in an expected
+result word, a forwarded word or a status word, one expected word too few, a
+malformed case header, a missing case file, and cases generated from a model
+that rounds half down all end in ``BENCH FAIL``. A stand-in for the block that
+delays ``e_ready`` by a cycle, resets ``chain_id_out``, or raises ``w_ready``
+in reset fails the matching check.
+
+Known weaknesses
+----------------
+
+* The testbench cannot see the first cycle in which the link is in reset, so
+  it checks ``w_ready`` and ``e_valid`` only from 8 cycles after ``rst_n``
+  falls, and offers no word in those 8 cycles.
+* The latency of the block's own packets, of status replies and of the queues
+  is not specified and is not checked, apart from the FIR throughput of the
+  workload. A fault that only delays them passes.
+* Two transfer writes to one row in the same cycle, and a status reply still
+  pending when the block is reset, are left out, because their outcome
+  depends on timing that the specification leaves free.
+* The cases keep every race out, so the order between channels and between
+  the sample writer and the channels is never observed.

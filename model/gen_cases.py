@@ -1,0 +1,966 @@
+#!/usr/bin/env python3
+# Testbench case generator
+
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from caqueta_model import (  # noqa: E402
+    CONFIG, MOP_END, MOP_LIST, SAMPLE, STATUS_REPLY, STATUS_REQUEST, XFER_END, XFER_LIST, Block,
+    Datapath, ModelError, encode_defa, encode_defb, encode_give, encode_pointer, encode_run,
+    encode_send, encode_swap, encode_transfer, encode_wait, header, lane_output, lane_word)
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASE_DIR = os.path.join(ROOT, "tests", "cases")
+
+# Command tags of the case files
+WORD = 0x10
+IDLE = 0x20
+DRAIN = 0x21
+RESET = 0x30
+CHAIN = 0x31
+MARK = 0x32
+LOST_RESET = 0x33
+RESET_DONE = 0x34
+END = 0x3F
+OWN_WORD = 0x40
+FORWARD_WORD = 0x50
+
+# Flags of the case header
+RANDOM_WEST = 1
+RANDOM_EAST = 2
+MEASURE_FIR = 4
+
+MARK_LOAD_START, MARK_LOAD_END, MARK_IDLE_START, MARK_IDLE_END = range(4)
+
+OWN_CHAIN = 5
+
+# Unit input sources
+MUL, SHF, ALU1, ALU2, OPERAND, PAR, ZERO = 0, 1, 2, 3, 4, 5, 6
+
+
+class Case:
+    def __init__(self, name, seed, flags=0, chain_id=OWN_CHAIN):
+        self.name = name
+        self.flags = flags
+        self.initial_chain = chain_id
+        self.model = Block(chain_id)
+        self.rng = random.Random(seed)
+        self.commands = []
+        self.cycles = 40
+
+    # West stream
+
+    def word(self, sop, data):
+        forwarded = self.model.west_word(sop, data)
+        self.commands.append((WORD | int(sop) | (2 if forwarded else 0), data))
+        self.cycles += 1
+
+    def packet(self, ptype, address=0, payload=(), chain=None, length=None):
+        chain = self.model.chain_id if chain is None else chain
+        payload = list(payload)
+        length = len(payload) if length is None else length
+        self.word(1, header(chain, ptype, length, address))
+        for data in payload:
+            self.word(0, data)
+
+    def samples(self, address, words):
+        self.packet(SAMPLE, address, words)
+
+    def config(self, index, values):
+        self.packet(CONFIG, index, values)
+
+    def params(self, coefficients):
+        self.config(8, coefficients)
+
+    def mop_list(self, entry, entries):
+        self.packet(MOP_LIST, entry, entries)
+
+    def xfer_list(self, entry, entries):
+        self.packet(XFER_LIST, entry, entries)
+
+    def start(self, mop=False, xfer=False):
+        self.config(0, [int(mop) | (int(xfer) << 1)])
+
+    def forward_packet(self, max_length=6, length=None):
+        rng = self.rng
+        ptype = rng.choice([0, 1, 2, 3, 4, 5, 6, 7, 11, 15])
+        own = self.model.chain_id
+        if ptype in (4, 6):
+            chain = rng.randrange(16)
+        else:
+            chain = rng.choice([c for c in range(16) if c != own])
+        if length is None:
+            length = rng.randint(0, max_length)
+        payload = [rng.getrandbits(64) for _ in range(length)]
+        self.packet(ptype, rng.getrandbits(32), payload, chain=chain)
+
+    # Bench control
+
+    def idle(self, cycles):
+        if cycles > 0:
+            self.commands.append((IDLE, cycles))
+            self.cycles += cycles
+
+    def drain(self, idle=0):
+        self.model.settle()
+        self.commands.append((DRAIN, (len(self.model.own_words) << 32) | len(self.model.forward_words)))
+        self.idle(idle)
+
+    def status(self, settle_cycles=40):
+        self.drain(settle_cycles)
+        self.packet(STATUS_REQUEST)
+
+    def expect_status(self, mop_busy=None, xfer_busy=None, owners=None):
+        word = self.model.status_word()
+        if mop_busy is not None and (word & 1) != mop_busy:
+            raise ModelError("%s: macro-operation queue busy bit is not %d" % (self.name, mop_busy))
+        if xfer_busy is not None and (word >> 1 & 1) != xfer_busy:
+            raise ModelError("%s: transfer queue busy bit is not %d" % (self.name, xfer_busy))
+        if owners is not None and (word >> 8 & 0xFF) != owners:
+            raise ModelError("%s: owners 0x%02x, not 0x%02x" % (self.name, word >> 8 & 0xFF, owners))
+
+    def reset(self, cycles=24):
+        self.commands.append((RESET, cycles))
+        self.model.reset()
+        self.cycles += cycles + 20
+
+    def lost_reset(self, delay, cycles, words, rows=(), addresses=()):
+        """Hold e_ready low, offer words, and reset the block before any word leaves it.
+
+        The words never reach the model. The reset clears every one that the
+        block took, and the router drops the rest, which have no sop. Words
+        that start the queues leave their work unfinished, so the rows and
+        bank words that it may have written are forgotten.
+        """
+        self.commands.append((LOST_RESET, (delay << 32) | cycles))
+        for sop, data in words:
+            if sop and self.commands[-1][0] != LOST_RESET:
+                raise ModelError("only the first lost word may have sop")
+            self.commands.append((WORD | sop, data))
+        self.commands.append((RESET_DONE, 0))
+        self.forget(rows, addresses)
+        self.cycles += delay + cycles + len(words) + 20
+
+    def abort_reset(self, cycles, rows=(), addresses=()):
+        """Reset the block while its queues run, and forget what they may have written."""
+        self.commands.append((RESET, cycles))
+        self.forget(rows, addresses)
+        self.cycles += cycles + 20
+
+    def forget(self, rows, addresses):
+        model = self.model
+        model.reset()
+        model.macro_ops = [type(register)() for register in model.macro_ops]
+        for row in rows:
+            model.register_bank[row] = None
+        for address in addresses:
+            model.bank[address] = None
+
+    def set_chain(self, chain_id):
+        # Let every reply leave first, since a reply still in the block may carry either chain ID
+        self.drain()
+        self.commands.append((CHAIN, chain_id))
+        self.model.chain_id = chain_id
+        self.idle(6)
+
+    def mark(self, index):
+        self.commands.append((MARK, index))
+
+    def add_cycles(self, cycles):
+        self.cycles += cycles
+
+    # Case file
+
+    def write(self):
+        self.drain()
+        self.commands.append((END, 0))
+        own = self.model.own_words
+        forward = self.model.forward_words
+        watchdog = 2 * self.cycles + 4 * (len(own) + len(forward)) + 2000
+        lines = ["// generated by model/gen_cases.py, do not edit",
+                 "// case %s: %d commands, %d own words, %d forwarded words"
+                 % (self.name, len(self.commands), len(own), len(forward))]
+        head = [(0xA0, len(self.commands)), (0xA1, len(own)), (0xA2, len(forward)),
+                (0xA3, self.flags), (0xA4, watchdog), (0xA5, self.initial_chain)]
+        body = head + self.commands
+        body += [(OWN_WORD | sop, data) for sop, data in own]
+        body += [(FORWARD_WORD | sop, data) for sop, data in forward]
+        lines += ["%02x%016x" % (tag, data) for tag, data in body]
+        path = os.path.join(CASE_DIR, self.name + ".hex")
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        print("wrote %s: %d lines, %d own words, %d forwarded words, about %d cycles"
+              % (os.path.relpath(path, ROOT), len(body), len(own), len(forward), self.cycles))
+
+
+# Program builders
+
+def fir_datapath(register, scale, shf_amount=0):
+    return encode_defa(register, mul=(ALU1, PAR), alu1=(OPERAND, OPERAND), alu2=(MUL, ALU2),
+                       alu1_fn=0, alu2_fn=0, store_src=3, scale=scale, acc_delay=4, store_delay=5,
+                       par_delay=1, shf_amount=shf_amount)
+
+
+def fir_pointers(register, ring_first, result_file, newest_on_a=True, par_start=0, par_step=1):
+    newest = encode_pointer(ring_first, 3, 15, -1, 1)
+    oldest = encode_pointer(ring_first, 3, 0, 1, 1)
+    if newest_on_a:
+        return encode_defb(register, newest, oldest, result=(result_file, 1, 0, 1),
+                           par=(par_start, par_step), inner=8, release="b")
+    return encode_defb(register, oldest, newest, result=(result_file, 1, 0, 1),
+                       par=(par_start, par_step), inner=8, release="a")
+
+
+def fir_transfers(groups, ring_first, result_file, sample_base, result_base, tag_base, late=False):
+    """Transfer list of a sliding FIR, four outputs of each lane a group.
+
+    The ring is loaded first. Each group then loads the half file that the
+    ring released, stores, sends and hands back its half file of results.
+    Every group has the same entries, so that the result packets keep one
+    rhythm to the last. Normally a group loads its half file two groups ahead
+    of its use. With late set, it loads it after its send, so that the lanes
+    stall before every group's second output until the half file is swapped.
+    """
+    ahead = 5 if late else 6
+    first_mask = ((1 << ahead) - 1) << (2 * ring_first)
+    result_mask = 3 << (2 * result_file)
+    entries = encode_transfer(True, 1, sample_base, stride=4, repeat=ahead, file=ring_first,
+                              ring_first=ring_first, ring_files=3)
+    entries += encode_swap(first_mask | result_mask)
+    for k in range(groups):
+        group = ahead + k
+        half = group % 6
+        load = encode_transfer(True, 1, sample_base + 4 * group, file=ring_first + half // 2, half=half % 2,
+                               ring_first=ring_first, ring_files=3)
+        load += encode_swap(1 << (2 * ring_first + half))
+        results = encode_transfer(False, 1, result_base + 4 * k, file=result_file, half=k % 2,
+                                  ring_first=result_file, ring_files=1)
+        results += encode_send(tag_base + k, result_base + 4 * k, 4)
+        results += encode_swap(1 << (2 * result_file + k % 2))
+        entries += results + load if late else load + results
+    return entries + XFER_END
+
+
+def fir_samples(rng, count, amplitude=12000):
+    """Give lane words of four different test signals."""
+    words = []
+    for n in range(count):
+        values = []
+        for lane in range(4):
+            tone = amplitude * 0.6 * math.sin(2 * math.pi * n * (lane + 1) / 23.0)
+            values.append(max(-32768, min(32767, int(tone + rng.randint(-amplitude // 3, amplitude // 3)))))
+        words.append(lane_word(values))
+    return words
+
+
+def lowpass_coefficients(rng):
+    base = [-310, -520, 240, 1630, 3020, 4870, 6540, 7720]
+    return [lane_word([c + rng.randint(-200, 200) * lane for lane in range(4)]) for c in base]
+
+
+def find_delays(entry, inner, search_acc=False, search_par=False):
+    """Give the datapath entry with the delays that define its result.
+
+    The given parameter delay is tried first, then the smallest accumulation
+    delay, and the largest store delay, which takes a whole accumulation.
+    """
+    given_par = (entry >> 54) & 3
+    par_options = [given_par] + ([p for p in range(4) if p != given_par] if search_par else [])
+    acc_options = range(16) if search_acc else [(entry >> 46) & 0xF]
+    for par_delay in par_options:
+        for acc_delay in acc_options:
+            defined = None
+            for store_delay in range(1, 16):
+                trial = entry & ~((0xF << 46) | (0xF << 50) | (3 << 54))
+                trial |= (acc_delay << 46) | (store_delay << 50) | (par_delay << 54)
+                value = lane_output(Datapath(trial), inner, [3 + k for k in range(inner)],
+                                    [5 + 2 * k for k in range(inner)], [7 + 3 * k for k in range(inner)])
+                if value is not None:
+                    defined = trial
+            if defined is not None:
+                return defined
+    raise ModelError("no delays define the datapath %016x" % entry)
+
+
+# Cases
+
+def case_workload():
+    case = Case("workload", 101, flags=MEASURE_FIR)
+    rng = case.rng
+    groups = 24
+    samples = fir_samples(rng, 4 * (groups + 6))
+    case.idle(4)
+
+    case.params(lowpass_coefficients(rng))
+    case.config(1, [0x10, 0x20])
+    case.mop_list(0x10, [fir_datapath(0, 15), fir_pointers(0, 0, 3), encode_run(0, 4 * groups), MOP_END])
+    case.xfer_list(0x20, fir_transfers(groups, 0, 3, 0, 512, 0x100))
+    case.samples(0, samples[:24])
+    case.forward_packet(4)
+    case.drain(16)
+
+    # Stream the samples ahead of the lanes with forwarded traffic between them
+    case.mark(MARK_LOAD_START)
+    case.start(mop=True, xfer=True)
+    for group in range(6, groups + 6):
+        case.samples(4 * group, samples[4 * group:4 * group + 4])
+        # Keep forwarded traffic away from the first result packet, which opens the throughput window
+        if group < 10:
+            case.idle(20)
+            continue
+        for _ in range(rng.randint(1, 2)):
+            case.forward_packet(5)
+        case.idle(rng.randint(6, 10))
+    case.add_cycles(8 * 4 * groups)
+
+    # Confirm both queues are empty, then leave the link quiet
+    case.drain()
+    case.mark(MARK_LOAD_END)
+    case.status(40)
+    case.expect_status(mop_busy=0, xfer_busy=0)
+    case.drain()
+    case.mark(MARK_IDLE_START)
+    case.idle(450)
+    case.mark(MARK_IDLE_END)
+    return case
+
+
+def case_backpressure(seed):
+    case = Case("backpressure_%d" % seed, 200 + seed, flags=RANDOM_WEST | RANDOM_EAST)
+    rng = case.rng
+    groups = 8
+    samples = fir_samples(rng, 4 * (groups + 6), 9000)
+    case.idle(4)
+
+    for _ in range(6):
+        case.forward_packet(12)
+    case.params(lowpass_coefficients(rng))
+    case.mop_list(0, [fir_datapath(1, 14), fir_pointers(1, 0, 3), encode_run(1, 4 * groups), MOP_END])
+    transfers = fir_transfers(groups, 0, 3, 64, 256, 0x200)
+    # Send the whole sample region as one long packet after the FIR
+    transfers = transfers[:-1] + encode_send(0x2FF, 64, 48) + XFER_END
+    case.xfer_list(0, transfers)
+    case.samples(64, samples)
+    case.forward_packet(20, 20)
+    case.drain(20)
+
+    case.start(mop=True, xfer=True)
+    for _ in range(40):
+        if rng.random() < 0.3:
+            case.samples(700 + rng.randrange(200), [rng.getrandbits(64) for _ in range(rng.randint(1, 6))])
+        else:
+            case.forward_packet(24)
+    case.add_cycles(8 * 4 * groups * 2)
+    case.status(60)
+    case.expect_status(mop_busy=0, xfer_busy=0)
+    for _ in range(10):
+        case.forward_packet(8)
+    case.status(20)
+    return case
+
+
+def case_fir_extremes():
+    case = Case("fir_extremes", 301)
+    rng = case.rng
+    case.idle(4)
+
+    # Build 24 samples of full-scale pairs in each lane
+    patterns = [
+        lambda n: -32768,
+        lambda n: 32767,
+        lambda n: -32768 if (n // 3) % 2 else 32767,
+        lambda n: 20000 if n % 5 else -32768,
+    ]
+    samples = [lane_word([patterns[lane](n) for lane in range(4)]) for n in range(24)]
+    coefficients = [lane_word(v) for v in [
+        (16384, -32768, 32767, 16384), (-32768, -32768, -32768, 16384), (32767, 32767, -32768, 16384),
+        (16384, -1, 1, 16384), (-32768, 32767, 16384, -32768), (32767, -32768, -32768, 32767),
+        (-32768, 16384, 32767, -16384), (16384, 32767, -32768, 32767)]]
+    case.params(coefficients)
+
+    # Run the same eight outputs at several scales, each from its own register
+    pointers_entry = fir_pointers(0, 0, 3)
+    no_release = pointers_entry & ~(3 << 54)
+    mop = []
+    scales = [0, 1, 15, 16, 31, 18]
+    for index, scale in enumerate(scales):
+        register = index % 4
+        mop += [fir_datapath(register, scale), (no_release & ~(3 << 58)) | (register << 58),
+                encode_run(register, 8)]
+    mop += [encode_give(0xFF), MOP_END]
+    case.mop_list(0, mop)
+
+    xfer = encode_transfer(True, 0, 0, stride=8, repeat=3, file=0, ring_first=0, ring_files=3)
+    xfer += encode_swap(0xFF)
+    for index in range(len(scales)):
+        xfer += encode_wait(0xC0)
+        xfer += encode_transfer(False, 0, 256 + 8 * index, file=3, ring_first=3, ring_files=1)
+        xfer += encode_send(0x400 + index, 256 + 8 * index, 8)
+        if index < len(scales) - 1:
+            xfer += encode_swap(0xC0)
+    xfer += encode_wait(0x3F) + XFER_END
+    case.xfer_list(0, xfer)
+    case.samples(0, samples)
+    case.drain(16)
+
+    case.start(mop=True, xfer=True)
+    case.add_cycles(len(scales) * 120)
+    case.status(40)
+    case.expect_status(mop_busy=0, xfer_busy=0, owners=0)
+    return case
+
+
+def case_ring_laps():
+    case = Case("ring_laps", 401)
+    rng = case.rng
+    groups = 16
+    samples = fir_samples(rng, 4 * (groups + 6), 10000)
+    case.idle(4)
+
+    coefficients = [lane_word([rng.randint(-9000, 9000) for _ in range(4)]) for _ in range(8)]
+    case.params(coefficients)
+    case.mop_list(40, [fir_datapath(2, 16), fir_pointers(2, 1, 0, newest_on_a=False, par_start=7, par_step=-1),
+                       encode_run(2, 4 * groups), MOP_END])
+    case.xfer_list(100, fir_transfers(groups, 1, 0, 300, 600, 0x500, late=True))
+    case.config(1, [40, 100])
+    case.samples(300, samples)
+    case.drain(16)
+
+    case.start(mop=True, xfer=True)
+    case.add_cycles(8 * 4 * groups + 100)
+    case.status(40)
+    case.expect_status(mop_busy=0, xfer_busy=0)
+    return case
+
+
+def case_contention():
+    case = Case("contention", 501)
+    rng = case.rng
+    case.idle(4)
+
+    # Repeat the rows every 32 words, so that repeated loads write equal values
+    pattern_low = [rng.getrandbits(64) for _ in range(32)]
+    pattern_high = [rng.getrandbits(64) for _ in range(32)]
+    words = [pattern_low[i % 32] for i in range(128)] + [pattern_high[i % 32] for i in range(128)]
+    words += [rng.getrandbits(64) for _ in range(128)]
+    case.samples(0, words)
+    for _ in range(3):
+        case.forward_packet(4)
+
+    def half_rows(load, pair, address, repeat, stride=4):
+        return encode_transfer(load, 3, address, stride=stride, repeat=repeat, pair=pair)
+
+    # Fill the rows once, then keep eight loads and four stores in flight on banks 0 and 1
+    xfer = half_rows(True, 0, 0, 8) + half_rows(True, 1, 128, 8) + encode_wait(0)
+    tag = 0x600
+    for round_index in range(4):
+        store_base = 256 + 32 * round_index
+        xfer += half_rows(True, 0, 32 * (round_index % 2), 12)
+        xfer += half_rows(False, round_index % 2, store_base, 4, stride=8)
+        xfer += half_rows(True, 1, 128 + 32 * (round_index % 2), 12)
+        xfer += half_rows(False, 1 - round_index % 2, store_base + 4, 4, stride=8)
+        xfer += half_rows(True, round_index % 2, 128 * (round_index % 2) + 64, 8)
+        xfer += encode_send(tag, store_base, 32)
+        xfer += encode_transfer(False, 2, 400 + 16 * round_index, stride=4, repeat=4, entry=2 * round_index)
+        xfer += encode_send(tag + 1, 400 + 16 * round_index, 16)
+        tag += 2
+    xfer += encode_send(0x6FF, 0, 300)
+    xfer += XFER_END
+    case.xfer_list(0, xfer)
+    case.drain(16)
+
+    # Stream samples and forwarded packets while the channels contend
+    case.start(xfer=True)
+    for index in range(60):
+        if index % 3 == 0:
+            case.samples(900 + 4 * rng.randrange(20), [rng.getrandbits(64) for _ in range(rng.randint(1, 4))])
+        else:
+            case.forward_packet(6)
+        case.idle(rng.randint(0, 4))
+    case.add_cycles(1200)
+    case.status(40)
+    case.expect_status(mop_busy=0, xfer_busy=0)
+    return case
+
+
+def batch_transfers(operand_address, phases, store_base, tag_base, swap_mask=0xFF, slow_start=False):
+    """Transfer list that lets the compute side run in phases on files 2 and 3."""
+    xfer = []
+    if slow_start:
+        # Keep the lanes waiting for their half files while 128 row loads run
+        xfer += encode_transfer(True, 2, operand_address, stride=0, repeat=128, entry=0) + encode_wait(0)
+    xfer += encode_transfer(True, 0, operand_address, stride=8, repeat=4, file=0, ring_first=0, ring_files=4)
+    xfer += encode_swap(swap_mask)
+    for phase in range(phases):
+        xfer += encode_wait(0xF0)
+        xfer += encode_transfer(False, 0, store_base + 16 * phase, stride=8, repeat=2, file=2,
+                                ring_first=2, ring_files=2)
+        xfer += encode_send(tag_base + phase, store_base + 16 * phase, 16)
+        if phase < phases - 1:
+            xfer += encode_swap(0xF0)
+    return xfer + encode_wait(0xFF) + XFER_END
+
+
+def case_mop_runs():
+    case = Case("mop_runs", 601)
+    rng = case.rng
+    case.idle(4)
+
+    rows = [lane_word([rng.randint(-3000, 3000) for _ in range(4)]) for _ in range(32)]
+    case.samples(0, rows)
+    case.params([lane_word([rng.randint(-400, 400) for _ in range(4)]) for _ in range(8)])
+
+    # A multiply-accumulate over a window of the operand files
+    mac = encode_defa(0, mul=(OPERAND, OPERAND), alu2=(MUL, ALU2), alu2_fn=0, store_src=3, scale=2)
+    mac = find_delays(mac, 3, search_acc=True)
+    # A difference with parameter offset, one iteration
+    diff = encode_defa(1, alu1=(OPERAND, OPERAND), alu1_fn=1, alu2=(ALU1, PAR), alu2_fn=0,
+                       store_src=3, par_delay=1)
+    diff = find_delays(diff, 1)
+    # A running maximum over four iterations
+    peak = encode_defa(2, alu2=(OPERAND, ALU2), alu2_fn=4, store_src=3)
+    peak = find_delays(peak, 4, search_acc=True)
+
+    def operand(first, files, start, step, restart):
+        return encode_pointer(first, files, start, step, restart)
+
+    mop = [
+        mac, encode_defb(0, operand(0, 1, 0, 1, 1), operand(1, 1, 7, -1, -1), result=(2, 2, 0, 1),
+                         par=(2, 1), inner=3),
+        diff, encode_defb(1, operand(0, 2, 3, 0, 5), operand(0, 2, 12, 0, -3), result=(2, 2, 5, 1),
+                          par=(6, 0), inner=1),
+        peak, encode_defb(2, operand(1, 1, 2, 1, 2), operand(0, 1, 0, 0, 0), result=(2, 2, 10, 1),
+                          par=(0, 0), inner=4),
+        # Phase 0: loop runs, stored registers continue where they stopped
+        encode_run(0, 2), encode_run(1, 3), encode_run(0, 1), encode_run(2, 2),
+        encode_run(1, 0), encode_run(1, 1, load=False),
+        (7 << 60) | 0x123, encode_run(2, 0, load=False),
+        encode_give(0xF0),
+        # Phase 1: discrete runs, restore and a redefined register
+        encode_run(0, 5, discrete=True, restore=True),
+        encode_run(0, 0, load=False, discrete=True),
+        encode_run(0, 0, load=False),
+        encode_defb(1, operand(0, 2, 9, 1, -2), operand(1, 1, 6, -1, 3), result=(2, 2, 4, 1),
+                    par=(1, -1), inner=1),
+        encode_run(1, 4, discrete=True),
+        encode_run(1, 0, load=False, discrete=True),
+        encode_run(1, 0, load=False, restore=True),
+        encode_run(2, 1, restore=True, discrete=True),
+        encode_give(0xF0),
+        # Phase 2: a result step of three and a step of zero
+        encode_defb(3, operand(0, 2, 1, 1, 3), operand(0, 2, 14, -1, -2), result=(2, 2, 0, 3),
+                    par=(7, 1), inner=3),
+        (mac & ~(3 << 58)) | (3 << 58),
+        encode_run(3, 5),
+        encode_defb(1, operand(0, 2, 4, 0, 1), operand(1, 1, 0, 0, 1), result=(3, 1, 7, 0),
+                    par=(4, 0), inner=1),
+        encode_run(1, 3),
+        encode_give(0xFF), MOP_END,
+    ]
+    case.mop_list(8, mop)
+    case.config(1, [8])
+    case.xfer_list(0, batch_transfers(0, 3, 128, 0x700, slow_start=True))
+    case.drain(16)
+
+    case.start(mop=True, xfer=True)
+    case.add_cycles(600)
+    case.status(40)
+    case.expect_status(mop_busy=0, xfer_busy=0, owners=0)
+
+    # A RUN of a counter left at zero issues nothing, and the queue goes on
+    case.mop_list(0, [encode_run(0, 0, load=False), encode_give(0xFF), MOP_END])
+    case.config(1, [0])
+    case.start(mop=True)
+    case.status(40)
+    case.expect_status(mop_busy=0, xfer_busy=0, owners=0)
+
+    # The lanes own their result half file early and wait for the operand half file
+    case.samples(200, [lane_word([rng.randint(-30000, 30000) for _ in range(4)]) for _ in range(4)])
+    copy = find_delays(encode_defa(2, alu1=(OPERAND, ZERO), alu1_fn=2, store_src=2), 1)
+    case.mop_list(20, [copy, encode_defb(2, encode_pointer(1, 1, 0, 1, 1), encode_pointer(1, 1, 0, 1, 1),
+                                         result=(0, 1, 0, 1), inner=1), encode_run(2, 4), encode_give(0xFF), MOP_END])
+    late = encode_swap(0x01) + encode_transfer(True, 3, 0, stride=0, repeat=128, pair=1) + encode_wait(0)
+    late += encode_transfer(True, 1, 200, file=1, half=0, ring_first=0, ring_files=4) + encode_swap(0x04)
+    late += encode_wait(0x05) + encode_transfer(False, 1, 220, file=0, half=0, ring_first=0, ring_files=4)
+    late += encode_send(0x7A0, 220, 4) + XFER_END
+    case.xfer_list(100, late)
+    case.config(1, [20, 100])
+    case.start(mop=True, xfer=True)
+    case.status(40)
+    case.expect_status(mop_busy=0, xfer_busy=0, owners=0)
+    return case
+
+
+def case_transfer_shapes():
+    case = Case("transfer_shapes", 701)
+    rng = case.rng
+    case.idle(4)
+
+    case.samples(0, [rng.getrandbits(64) for _ in range(128)])
+    case.samples(1020, [rng.getrandbits(64) for _ in range(8)])
+    case.samples(400, [rng.getrandbits(64) for _ in range(2)])
+
+    xfer = []
+    # Loads of every shape with repeat and stride, wrapping in their rings
+    xfer += encode_transfer(True, 0, 0, stride=8, repeat=3, file=2, ring_first=0, ring_files=4)
+    xfer += encode_transfer(True, 0, 1020, stride=0, repeat=1, file=1, ring_first=0, ring_files=4)
+    xfer += encode_wait(0)
+    xfer += encode_transfer(True, 1, 40, stride=12, repeat=3, file=2, half=1, ring_first=1, ring_files=2)
+    xfer += encode_wait(0)
+    xfer += encode_transfer(True, 2, 64, stride=5, repeat=4, entry=5)
+    xfer += encode_wait(0)
+    xfer += encode_transfer(True, 3, 90, stride=2, repeat=3, entry=6, pair=1)
+    xfer += encode_transfer(True, 3, 100, stride=3, repeat=2, entry=2, pair=0)
+    xfer += encode_wait(0)
+    # Stores of every shape to a separate region
+    xfer += encode_transfer(False, 0, 200, stride=8, repeat=4, file=0, ring_first=0, ring_files=4)
+    xfer += encode_transfer(False, 1, 236, stride=4, repeat=3, file=3, half=1, ring_first=2, ring_files=2)
+    xfer += encode_transfer(False, 2, 300, stride=4, repeat=8, entry=3)
+    xfer += encode_transfer(False, 3, 332, stride=2, repeat=8, entry=1, pair=1)
+    xfer += encode_send(0x801, 200, 32)
+    xfer += encode_send(0x802, 236, 12)
+    xfer += encode_send(0x803, 300, 48)
+    # Repeat a half row 256 times, skip reserved entries, and wrap a store across address 1023
+    xfer += encode_transfer(True, 3, 400, stride=0, repeat=256, entry=0, pair=0)
+    xfer += [(6 << 28) | 0x55, (15 << 28) | 0xAA]
+    xfer += encode_wait(0)
+    xfer += encode_transfer(False, 3, 1022, stride=512, repeat=2, entry=0, pair=0)
+    xfer += encode_send(0x804, 1020, 8)
+    xfer += encode_send(0x805, 510, 2)
+    xfer += encode_send(0x807, 1023, 1)
+    xfer += XFER_END
+    case.xfer_list(4, xfer)
+    case.config(2, [4])
+    case.drain(16)
+    case.start(xfer=True)
+    case.add_cycles(900)
+    case.status(40)
+    case.expect_status(xfer_busy=0)
+
+    # Each transfer waits for the one half file of the compute side that it touches
+    blocked = [
+        (0x08, encode_transfer(True, 0, 0, file=1, ring_first=0, ring_files=4)),
+        (0x10, encode_transfer(True, 0, 8, file=2, ring_first=1, ring_files=3)),
+        (0x40, encode_transfer(True, 1, 16, stride=4, repeat=2, file=2, half=1, ring_first=2, ring_files=2)),
+        (0x80, encode_transfer(True, 2, 24, entry=5)),
+        (0x40, encode_transfer(True, 3, 32, entry=2, pair=1)),
+        (0x40, encode_transfer(False, 0, 700, file=3, ring_first=0, ring_files=4)),
+        (0x01, encode_transfer(False, 1, 708, file=0, half=0, ring_first=0, ring_files=4)),
+        (0x04, encode_transfer(False, 2, 712, entry=1)),
+        (0x01, encode_transfer(False, 3, 716, stride=2, repeat=3, entry=6, pair=0)),
+    ]
+    xfer = []
+    for mask, transfer in blocked:
+        xfer += encode_swap(mask) + transfer + encode_wait(0)
+    xfer += encode_send(0x806, 700, 22) + XFER_END
+    case.xfer_list(200, xfer)
+    case.mop_list(100, [encode_give(0xFF), MOP_END])
+    case.config(1, [100, 200])
+    case.start(xfer=True)
+    for index, (mask, _) in enumerate(blocked):
+        case.status(30)
+        case.expect_status(mop_busy=0, xfer_busy=1, owners=mask)
+        # Start the waiting transfer queue once more, which it ignores
+        if index == 0:
+            case.start(xfer=True)
+        case.start(mop=True)
+    case.status(40)
+    case.expect_status(mop_busy=0, xfer_busy=0, owners=0)
+    return case
+
+
+def case_packets():
+    case = Case("packets", 801)
+    rng = case.rng
+
+    # Words without sop after reset are dropped
+    for _ in range(3):
+        case.word(0, rng.getrandbits(64))
+    case.forward_packet(length=3)
+    case.word(0, rng.getrandbits(64))
+
+    # Configuration for other chains passes, for this one it is applied
+    case.packet(CONFIG, 8, [rng.getrandbits(64) for _ in range(8)], chain=OWN_CHAIN + 1)
+    case.config(6, [0x1111, 0x2222] + [lane_word([100 * i + lane for lane in range(4)]) for i in range(1, 7)])
+    case.config(20, [0x7, 0x3])
+    case.config(0x80, [0x3, 0x55])
+    case.packet(CONFIG, 14, [lane_word([-7, 8, -9, 10])], length=3)
+    case.packet(CONFIG, 15, [lane_word([11, -12, 13, -14])])
+    case.packet(SAMPLE, 0, [], length=0)
+    case.word(0, lane_word([99, 99, 99, 99]))
+
+    # Status requests and replies for this and other chains
+    case.status(20)
+    case.packet(STATUS_REQUEST, 0, [], chain=OWN_CHAIN + 2)
+    case.packet(STATUS_REPLY, 0, [rng.getrandbits(64)], chain=OWN_CHAIN)
+    case.packet(4, 0x12340000, [rng.getrandbits(64) for _ in range(2)], chain=OWN_CHAIN)
+
+    # Reserved types are dropped with their payload here and forwarded elsewhere
+    for ptype in (7, 8, 12, 15):
+        case.packet(ptype, 0, [rng.getrandbits(64) for _ in range(3)])
+        case.packet(ptype, 0, [rng.getrandbits(64) for _ in range(2)], chain=(OWN_CHAIN + ptype) % 16)
+
+    # A sample packet cut short by sop, one that wraps, and extra words dropped
+    case.samples(0, [lane_word([i, -i, 2 * i, -2 * i]) for i in range(16)])
+    case.packet(SAMPLE, 16, [lane_word([1000 + i] * 4) for i in range(3)], length=6)
+    case.samples(1022, [lane_word([2000 + i] * 4) for i in range(4)])
+    for _ in range(2):
+        case.word(0, rng.getrandbits(64))
+    case.packet(4, rng.getrandbits(32), [rng.getrandbits(64) for _ in range(5)], chain=3, length=9)
+    case.forward_packet(length=0)
+    case.forward_packet(length=0)
+    case.forward_packet(length=40)
+    case.status(20)
+
+    # Lists written across their ends and run from the last entries
+    dump = encode_defa(0, alu1=(PAR, ZERO), alu1_fn=2, store_src=2)
+    dump = find_delays(dump, 1)
+    mop = [dump]
+    for index in range(8):
+        mop += [encode_defb(0, encode_pointer(0, 1, 0, 0), encode_pointer(0, 1, 0, 0),
+                            result=(3, 1, index, 1), par=(index, 1), inner=1), encode_run(0, 1)]
+    mop += [encode_give(0xFF), MOP_END]
+    case.mop_list(120, mop)
+    xfer = encode_transfer(True, 1, 0, file=0, ring_first=0, ring_files=4)
+    xfer += encode_swap(0xC1) + encode_wait(0xFF)
+    xfer += encode_transfer(False, 0, 600, file=3, ring_first=0, ring_files=4)
+    xfer += encode_send(0x900, 600, 8) + encode_send(0x901, 0, 19) + encode_send(0x902, 1022, 4)
+    xfer += XFER_END
+    case.xfer_list(250, xfer)
+    case.config(1, [120, 250, 0])
+    case.start(mop=True, xfer=True)
+    case.add_cycles(300)
+    case.status(40)
+    case.expect_status(mop_busy=0, xfer_busy=0, owners=0)
+
+    # A new chain ID moves the block's identity
+    case.packet(SAMPLE, 30, [7, 8], chain=9)
+    case.set_chain(9)
+    case.packet(SAMPLE, 30, [7, 8], chain=OWN_CHAIN)
+    case.samples(32, [lane_word([5, 6, 7, 8])])
+    case.status(20)
+    case.set_chain(OWN_CHAIN)
+    case.status(20)
+    return case
+
+
+def case_arithmetic():
+    case = Case("arithmetic", 901)
+    rng = case.rng
+    case.idle(4)
+
+    extremes = [32767, -32768, 0, 1, -1, 16384, -16385, 12345, -23456, 255, -256, 32766, 7, -7, 63, 40]
+    rows = []
+    for index in range(32):
+        values = [extremes[(index + 5 * lane) % 16] if (index + lane) % 3 else rng.randint(-32768, 32767)
+                  for lane in range(4)]
+        rows.append(lane_word(values))
+    case.samples(0, rows)
+    case.params([lane_word([32767, -32768, 1, -1]), lane_word([-32768, -32768, 16384, 3]),
+                 lane_word([0, 12, 39, 45]), lane_word([1, 31, 63, 24]),
+                 lane_word([-5, 5, -3, 3]), lane_word([32767, 32767, -32768, -32768]),
+                 lane_word([100, -100, 7, -7]), lane_word([2, 4, 8, 16])])
+
+    # Each entry is a datapath, its inner count and whether the accumulation delay is searched
+    datapaths = []
+    scales = [24, 31, 16, 0, 1, 25, 23, 30]
+    for alu_fn in range(8):
+        datapaths.append((encode_defa(0, shf=(OPERAND, ZERO), shf_fn=2, shf_amount=24, alu1=(SHF, ALU1),
+                                      alu1_fn=alu_fn, store_src=2, scale=scales[alu_fn]), 2, True))
+        datapaths.append((encode_defa(1, shf=(OPERAND, ZERO), shf_fn=2, shf_amount=25, alu2=(ALU2, SHF),
+                                      alu2_fn=alu_fn, store_src=3, scale=scales[7 - alu_fn]), 2, True))
+    for shf_fn in range(4):
+        for amount in (1, 31, 45):
+            datapaths.append((encode_defa(2, shf=(OPERAND, ZERO), shf_fn=shf_fn, shf_amount=amount, store_src=1,
+                                          scale={1: 0, 31: 31, 45: 1}[amount]), 1, False))
+    datapaths.append((encode_defa(3, shf=(PAR, PAR), shf_fn=2, shf_var=1, store_src=1, scale=20, par_delay=3),
+                      1, False))
+    datapaths.append((encode_defa(3, shf=(OPERAND, PAR), shf_fn=3, shf_var=1, store_src=1, scale=1), 1, False))
+    datapaths.append((encode_defa(0, mul=(ALU1, PAR), alu1=(OPERAND, OPERAND), alu1_fn=0, store_src=0,
+                                  scale=16, par_delay=1), 1, False))
+    datapaths.append((encode_defa(1, mul=(ALU1, PAR), alu1=(OPERAND, OPERAND), alu1_fn=1, store_src=0,
+                                  scale=0, par_delay=1), 1, False))
+    datapaths.append((encode_defa(2, mul=(OPERAND, PAR), alu1=(MUL, ALU1), alu1_fn=7, store_src=2,
+                                  scale=18, par_delay=2), 8, True))
+    datapaths.append((encode_defa(3, shf=(OPERAND, ZERO), shf_fn=2, shf_amount=23, alu2=(SHF, ALU2), alu2_fn=7,
+                                  store_src=3, scale=31), 8, True))
+    datapaths.append((encode_defa(0, shf=(OPERAND, ZERO), shf_fn=2, shf_amount=23, alu2=(SHF, ALU2), alu2_fn=0,
+                                  store_src=3, scale=31), 8, True))
+    datapaths.append((encode_defa(1, alu1=(OPERAND, ALU1), alu1_fn=5, alu2=(ALU1, ZERO), alu2_fn=6,
+                                  store_src=3), 6, True))
+    datapaths.append((encode_defa(2, alu1=(ALU1, OPERAND), alu1_fn=1, store_src=2, scale=1), 5, True))
+    datapaths.append((encode_defa(3, alu2=(OPERAND, OPERAND), alu2_fn=0, mul=(ALU2, PAR), alu1=(MUL, 7),
+                                  alu1_fn=0, store_src=2, scale=3, par_delay=1), 1, False))
+    datapaths.append((encode_defa(0, alu2=(OPERAND, PAR), alu2_fn=1, shf=(ALU2, OPERAND), shf_fn=1, shf_amount=2,
+                                  mul=(SHF, SHF), store_src=0, scale=12, par_delay=0), 1, False))
+    datapaths.append((encode_defa(1, alu1=(OPERAND, OPERAND), alu1_fn=4, alu2=(ALU1, ZERO), alu2_fn=2,
+                                  mul=(PAR, OPERAND), shf=(MUL, ALU2), shf_fn=2, shf_var=1, store_src=1, scale=9,
+                                  par_delay=0), 1, False))
+
+    # Run two outputs of each datapath, sixteen results to a phase
+    mop = []
+    phases = 0
+    slot = 0
+    for index, (entry, inner, search_acc) in enumerate(datapaths):
+        entry = find_delays(entry, inner, search_acc, search_par=True)
+        register = (entry >> 58) & 3
+        pointer_a = encode_pointer(0, 2, (3 * index) % 16, [1, -1, 0][index % 3], [1, 3, -2][index % 3])
+        pointer_b = encode_pointer(0, 2, (7 * index + 5) % 16, [0, 1, -1][index % 3], [2, -1, 5][index % 3])
+        mop += [entry, encode_defb(register, pointer_a, pointer_b, result=(2, 2, slot, 1),
+                                   par=(index % 8, [1, -1, 0][index % 3]), inner=inner),
+                encode_run(register, 2)]
+        slot += 2
+        if slot == 16:
+            mop.append(encode_give(0xF0))
+            phases += 1
+            slot = 0
+    if slot:
+        mop.append(encode_give(0xF0))
+        phases += 1
+    mop += [encode_give(0xFF), MOP_END]
+    if len(mop) > 128:
+        raise ModelError("arithmetic list of %d entries" % len(mop))
+    case.mop_list(0, mop)
+    case.xfer_list(0, batch_transfers(0, phases, 512, 0xA00))
+    case.drain(16)
+
+    case.start(mop=True, xfer=True)
+    case.add_cycles(phases * 200)
+    case.status(40)
+    case.expect_status(mop_busy=0, xfer_busy=0, owners=0)
+    return case
+
+
+def case_reset():
+    case = Case("reset", 1001)
+    rng = case.rng
+    case.idle(4)
+
+    old = [lane_word([rng.randint(-32768, 32767) for _ in range(4)]) for _ in range(8)]
+    new = [lane_word([rng.randint(-32768, 32767) for _ in range(4)]) for _ in range(8)]
+    case.samples(0x100, old)
+    case.params([lane_word([11 * i + lane for lane in range(4)]) for i in range(1, 9)])
+
+    # Lists for after the resets, and decoys at the bases used before
+    add_par = encode_defa(0, alu1=(PAR, OPERAND), alu1_fn=0, store_src=2)
+    add_par = find_delays(add_par, 1)
+    mop_after = [add_par, encode_defb(0, encode_pointer(0, 1, 0, 1), encode_pointer(0, 1, 0, 1, 1),
+                                      result=(1, 1, 0, 1), par=(3, 0), inner=1),
+                 encode_run(0, 8), encode_give(0xFF), MOP_END]
+    case.mop_list(0, mop_after)
+    long_run = find_delays(encode_defa(1, alu1=(PAR, OPERAND), alu1_fn=0, store_src=2), 1)
+    case.mop_list(64, [long_run, encode_defb(1, encode_pointer(2, 1, 0, 1), encode_pointer(2, 1, 4, -1),
+                                             result=(2, 1, 0, 0), inner=2), encode_run(1, 3000),
+                       encode_give(0xFF), MOP_END])
+    xfer_after = (encode_send(0x77, 0x100, 8) + encode_transfer(True, 0, 0x100, file=0, ring_first=0, ring_files=4)
+                  + encode_swap(0x0F) + encode_wait(0x0F)
+                  + encode_transfer(False, 0, 0x180, file=1, ring_first=0, ring_files=4)
+                  + encode_send(0x78, 0x180, 8) + encode_send(0x79, 0x200, 4) + XFER_END)
+    case.xfer_list(0, xfer_after)
+    case.xfer_list(0x40, encode_send(0x99, 0x100, 8) + encode_transfer(True, 0, 0x100, file=2, ring_first=0,
+                                                                       ring_files=4)
+                   + encode_swap(0x30) + encode_wait(0x30) + XFER_END)
+    case.config(1, [64, 0x40])
+
+    # Leave the transfer queue waiting on half files it handed over
+    case.drain(16)
+    case.start(xfer=True)
+    case.status(40)
+    case.expect_status(mop_busy=0, xfer_busy=1, owners=0x30)
+
+    # Reset during a long run of the lanes
+    case.start(mop=True)
+    case.idle(80)
+    case.abort_reset(20, rows=range(16, 24))
+    case.status(20)
+    case.expect_status(mop_busy=0, xfer_busy=0, owners=0)
+
+    # Reset in the middle of a sample packet
+    case.packet(SAMPLE, 0x100, new[:3], length=8)
+    case.drain(20)
+    case.reset(30)
+    for data in new[3:6]:
+        case.word(0, data)
+    case.forward_packet(length=3)
+    case.status(20)
+    case.expect_status(mop_busy=0, xfer_busy=0, owners=0)
+    case.start(xfer=True)
+    case.drain(40)
+
+    # Reset in the middle of a forwarded packet, then a forwarded header at once
+    case.drain()
+    case.packet(4, 0x00010000, [rng.getrandbits(64) for _ in range(2)], chain=2, length=6)
+    case.drain(10)
+    case.reset(24)
+    case.forward_packet(length=4)
+    case.forward_packet(length=1)
+    case.drain(10)
+
+    # Reset with forwarded words held in the block by e_ready, then a clean packet
+    lost = [(1, header(3, SAMPLE, 14, 0x40))] + [(0, rng.getrandbits(64)) for _ in range(14)]
+    case.lost_reset(12, 20, lost)
+    case.forward_packet(length=2)
+    case.drain(10)
+
+    # Reset with channels, the result reader and the lanes busy and e_ready low, then transfer again
+    case.samples(0x300, [rng.getrandbits(64) for _ in range(64)])
+    busy = encode_transfer(True, 3, 0x300, stride=2, repeat=64, entry=0, pair=1)
+    busy += encode_transfer(False, 2, 0x380, stride=4, repeat=16, entry=3)
+    busy += encode_send(0x3000, 0x300, 100) + XFER_END
+    case.xfer_list(0x80, busy)
+    case.config(1, [64, 0x80])
+    case.drain(16)
+    start = [(1, header(OWN_CHAIN, CONFIG, 1, 0)), (0, 3)]
+    case.lost_reset(80, 30, start, rows=range(16, 32), addresses=range(0x380, 0x3C0))
+    case.status(20)
+    case.expect_status(mop_busy=0, xfer_busy=0, owners=0)
+    check = encode_transfer(True, 3, 0x310, stride=2, repeat=8, entry=0, pair=0) + encode_wait(0)
+    check += encode_transfer(False, 0, 0x3C0, file=1, ring_first=0, ring_files=4)
+    check += encode_send(0x3001, 0x3C0, 8) + encode_send(0x3002, 0x300, 16) + XFER_END
+    case.xfer_list(0xA0, check)
+    case.config(2, [0xA0])
+    case.start(xfer=True)
+    case.status(40)
+
+    # Reset in the middle of a forwarded packet, then a sample header at once
+    case.drain()
+    case.packet(1, 0x8, [rng.getrandbits(64)], chain=12, length=5)
+    case.drain(10)
+    case.reset(40)
+    case.samples(0x200, new[4:8])
+    case.status(20)
+
+    # Parameters and bases came back as zero
+    case.config(0, [3])
+    case.status(100)
+    case.expect_status(mop_busy=0, xfer_busy=0, owners=0)
+    return case
+
+
+CASES = [
+    case_workload,
+    lambda: case_backpressure(1),
+    lambda: case_backpressure(2),
+    case_reset,
+    case_fir_extremes,
+    case_ring_laps,
+    case_contention,
+    case_mop_runs,
+    case_transfer_shapes,
+    case_packets,
+    case_arithmetic,
+]
+
+
+def main():
+    os.makedirs(CASE_DIR, exist_ok=True)
+    for build in CASES:
+        build().write()
+
+
+if __name__ == "__main__":
+    main()

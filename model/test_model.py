@@ -1,0 +1,165 @@
+#!/usr/bin/env python3
+# Reference model tests
+
+import os
+import random
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import caqueta_model as m  # noqa: E402
+import gen_cases  # noqa: E402
+
+
+def run_packets(block, packets):
+    for ptype, address, payload in packets:
+        block.west_word(1, m.header(block.chain_id, ptype, len(payload), address))
+        for word in payload:
+            block.west_word(0, word)
+
+
+def direct_fir(samples, coefficients, n, scale):
+    """Give output n of a 16-tap symmetric FIR straight from its formula."""
+    total = sum(coefficients[k] * (samples[n - k] + samples[n - 15 + k]) for k in range(8))
+    if scale:
+        total = (total + (1 << (scale - 1))) // (1 << scale)
+    return max(-32768, min(32767, total))
+
+
+class Arithmetic(unittest.TestCase):
+    def test_store_rounds_half_up(self):
+        print("checking store rounding")
+        self.assertEqual(m.store_round(3, 1), 2)
+        self.assertEqual(m.store_round(-3, 1), -1)
+        self.assertEqual(m.store_round(-5, 1), -2)
+        self.assertEqual(m.store_round(5, 2), 1)
+        self.assertEqual(m.store_round(6, 2), 2)
+        self.assertEqual(m.store_round(-6, 2), -1)
+
+    def test_store_saturates(self):
+        print("checking store saturation")
+        self.assertEqual(m.store_round(m.MAX40, 0), 32767)
+        self.assertEqual(m.store_round(m.MIN40, 0), -32768)
+        self.assertEqual(m.store_round(m.MAX40, 31), 256)
+        self.assertEqual(m.store_round(m.MIN40, 31), -256)
+        self.assertEqual(m.store_round(32767 * 2 + 1, 1), 32767)
+
+    def test_units_wrap_and_saturate(self):
+        print("checking unit arithmetic")
+        self.assertEqual(m.alu(0, m.MAX40, 1), m.MIN40)
+        self.assertEqual(m.alu(7, m.MAX40, 1), m.MAX40)
+        self.assertEqual(m.alu(7, m.MIN40, -1), m.MIN40)
+        self.assertEqual(m.alu(3, m.MIN40, 0), m.MIN40)
+        self.assertEqual(m.alu(6, m.MIN40, 0), m.MIN40)
+        self.assertEqual(m.alu(6, -5, 0), 5)
+        self.assertEqual(m.alu(1, 3, 7), -4)
+        self.assertEqual(m.shifter(2, 1, 39), m.MIN40)
+        self.assertEqual(m.shifter(1, -1, 39), -1)
+        self.assertEqual(m.shifter(3, -3, 1), -1)
+        self.assertEqual(m.shifter(3, 5, 0), 5)
+        self.assertEqual(m.multiply(-65536, -32768), 1 << 31)
+        self.assertEqual(m.multiply(65534, -32768), -65534 * 32768)
+
+    def test_fir_datapath_timing(self):
+        print("checking the FIR pipeline against its formula")
+        datapath = m.Datapath(gen_cases.fir_datapath(0, 0))
+        rda = [10, 20, 30, 40, 50, 60, 70, 80]
+        rdb = [1, 2, 3, 4, 5, 6, 7, 8]
+        par = [3, -1, 4, -1, 5, -9, 2, 6]
+        expected = sum(par[k] * (rda[k] + rdb[k]) for k in range(8))
+        self.assertEqual(m.lane_output(datapath, 8, rda, rdb, par), expected)
+
+    def test_gap_dependent_configuration_is_refused(self):
+        print("checking that a gap-dependent configuration is refused")
+        entry = gen_cases.fir_datapath(0, 0)
+        early = (entry & ~(0xF << 46)) | (3 << 46)
+        self.assertIsNone(m.lane_output(m.Datapath(early), 8, [1] * 8, [1] * 8, [1] * 8))
+        late = (entry & ~(0xF << 50)) | (6 << 50)
+        self.assertIsNone(m.lane_output(m.Datapath(late), 8, [1] * 8, [1] * 8, [1] * 8))
+
+
+class Block(unittest.TestCase):
+    def test_sliding_fir_matches_formula(self):
+        print("checking a sliding FIR of 40 outputs against the formula")
+        rng = random.Random(7)
+        groups = 10
+        scale = 14
+        samples = [[rng.randint(-32768, 32767) for _ in range(4 * (groups + 6))] for _ in range(4)]
+        coefficients = [[rng.randint(-32768, 32767) for _ in range(8)] for _ in range(4)]
+        block = m.Block(3)
+        words = [m.lane_word([samples[lane][n] for lane in range(4)]) for n in range(4 * (groups + 6))]
+        params = [m.lane_word([coefficients[lane][k] for lane in range(4)]) for k in range(8)]
+        run_packets(block, [
+            (m.CONFIG, 8, params),
+            (m.MOP_LIST, 0, [gen_cases.fir_datapath(0, scale), gen_cases.fir_pointers(0, 0, 3),
+                             m.encode_run(0, 4 * groups), m.MOP_END]),
+            (m.XFER_LIST, 0, gen_cases.fir_transfers(groups, 0, 3, 0, 512, 0)),
+            (m.SAMPLE, 0, words),
+            (m.CONFIG, 0, [3]),
+        ])
+        block.settle()
+        self.assertFalse(block.mop_busy or block.xfer_busy)
+
+        packets = [block.own_words[i:i + 5] for i in range(0, len(block.own_words), 5)]
+        self.assertEqual(len(packets), groups)
+        for group, packet in enumerate(packets):
+            self.assertEqual(packet[0][1], m.header(3, m.RESULT, 4, (group << 16) | (512 + 4 * group)))
+            for i in range(4):
+                n = 15 + 4 * group + i
+                expected = [direct_fir(samples[lane], coefficients[lane], n, scale) for lane in range(4)]
+                self.assertEqual(m.lane_values(packet[1 + i][1]), expected)
+        self.assertEqual(block.results_written, 4 * groups)
+
+    def test_router_forwards_drops_and_cuts(self):
+        print("checking the packet router")
+        block = m.Block(5)
+        self.assertFalse(block.west_word(0, 1))
+        self.assertTrue(block.west_word(1, m.header(6, m.SAMPLE, 3, 0)))
+        self.assertTrue(block.west_word(0, 2))
+        self.assertFalse(block.west_word(1, m.header(5, 9, 2, 0)))
+        self.assertFalse(block.west_word(0, 3))
+        self.assertFalse(block.west_word(0, 4))
+        self.assertFalse(block.west_word(0, 5))
+        self.assertTrue(block.west_word(1, m.header(5, m.RESULT, 0, 0)))
+        self.assertFalse(block.west_word(1, m.header(5, m.SAMPLE, 4, 1022)))
+        for value in range(4):
+            self.assertFalse(block.west_word(0, 100 + value))
+        self.assertEqual(block.bank[1022:] + block.bank[:2], [100, 101, 102, 103])
+        self.assertEqual(block.forward_words, [(1, m.header(6, m.SAMPLE, 3, 0)), (0, 2),
+                                               (1, m.header(5, m.RESULT, 0, 0))])
+        self.assertEqual(block.samples_written, 4)
+
+    def test_transfer_shapes(self):
+        print("checking transfer shapes")
+        first, second = m.encode_transfer(True, 0, 1020, stride=8, repeat=3, file=3, ring_first=1, ring_files=3)
+        self.assertEqual(m.transfer_targets(first, second, 1), (list(range(8, 16)), list(range(4, 12))))
+        first, second = m.encode_transfer(True, 1, 0, repeat=4, file=1, half=1, ring_first=0, ring_files=2)
+        self.assertEqual(m.transfer_targets(first, second, 1)[0], [0, 1, 2, 3])
+        first, second = m.encode_transfer(False, 2, 8, stride=4, repeat=3, entry=7)
+        self.assertEqual(m.transfer_targets(first, second, 1), ([0, 8, 16, 24], [12, 13, 14, 15]))
+        first, second = m.encode_transfer(False, 3, 0, stride=2, repeat=3, entry=2, pair=1)
+        self.assertEqual(m.transfer_targets(first, second, 2), ([20, 28], [4, 5]))
+
+    def test_race_is_refused(self):
+        print("checking that a racing transfer list is refused")
+        block = m.Block(0)
+        run_packets(block, [
+            (m.SAMPLE, 0, list(range(1, 9))),
+            (m.XFER_LIST, 0, m.encode_transfer(True, 1, 0, file=0, ring_first=0, ring_files=4)
+             + m.encode_transfer(False, 1, 100, file=0, ring_first=0, ring_files=4) + m.XFER_END),
+            (m.CONFIG, 0, [2]),
+        ])
+        with self.assertRaises(m.ModelError):
+            block.settle()
+
+    def test_status_reply(self):
+        print("checking the status reply")
+        block = m.Block(2)
+        run_packets(block, [(m.SAMPLE, 0, [1, 2, 3]), (m.XFER_LIST, 0, m.encode_swap(0x81) + m.XFER_END),
+                            (m.CONFIG, 0, [2]), (m.STATUS_REQUEST, 0, [])])
+        self.assertEqual(block.own_words, [(1, m.header(2, m.STATUS_REPLY, 1, 0)), (0, (3 << 32) | (0x81 << 8))])
+
+
+if __name__ == "__main__":
+    unittest.main(verbosity=2)
