@@ -29,6 +29,15 @@ FLOW_RESULTS := $(FLOW_BUILD)/orfs/results/asap7/caqueta_dsp/base
 FLOW_REPORTS := $(FLOW_BUILD)/orfs/reports/asap7/caqueta_dsp/base
 FLOORPLAN_DEF := $(FLOW_BUILD)/floorplan.def
 PLACED_DEF := $(FLOW_BUILD)/placed.def
+CTS_INPUTS := $(FLOW_CONFIG) $(BLOCK_SDC) $(addprefix $(PROJECT_ROOT)/flow/,cts.tcl post_cts.tcl stage_summary.tcl)
+CTS_ODB := $(FLOW_RESULTS)/4_cts.odb
+GRT_INPUTS := $(FLOW_CONFIG) $(addprefix $(PROJECT_ROOT)/flow/,global_route.tcl stage_summary.tcl)
+GRT_ODB := $(FLOW_RESULTS)/5_1_grt.odb
+ROUTE_ODB := $(FLOW_RESULTS)/5_route.odb
+FINAL_INPUTS := $(FLOW_CONFIG) $(addprefix $(PROJECT_ROOT)/flow/,final.tcl final_timing.tcl stage_summary.tcl)
+FINAL_DIR := $(FLOW_BUILD)/final
+FINAL_DEF := $(FINAL_DIR)/caqueta_dsp.def
+FLOW_LOGS := $(FLOW_BUILD)/orfs/logs/asap7/caqueta_dsp/base
 
 # The flow's make, on the router, with this design's settings
 # DONT_USE_CELLS goes on the command line, because the platform's settings would overwrite it.
@@ -45,7 +54,7 @@ define update_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "Stamp $(notdir $(1)): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place early check-floorplan check-floorplan-bad flow-clean FORCE
+.PHONY: synth floorplan place cts grt route final picture early check-floorplan check-floorplan-bad flow-clean FORCE
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -90,6 +99,75 @@ $(PLACED_DEF): $(FLOORPLAN_DEF) $(FLOW_STAMPS)/place.sha
 	$(ORFS_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_place \
 	  REPORT_STAGE=3_place REPORT_SDC=3_place.sdc REPORT_DEF=$@
 	@cat $(FLOW_REPORTS)/3_3_place_gp_summary.txt $(FLOW_REPORTS)/3_place_summary.txt
+
+# Clock tree, with timing repair against the built tree
+cts: $(CTS_ODB)
+
+$(FLOW_STAMPS)/cts.sha: $(FLOW_STAMPS)/place.sha FORCE
+	$(call update_stamp,$@,$(FLOW_STAMPS)/place.sha $(CTS_INPUTS),)
+
+$(CTS_ODB): $(PLACED_DEF) $(FLOW_STAMPS)/cts.sha
+	rm -f $(FLOW_RESULTS)/4_*
+	@echo "Clock tree: log in $(FLOW_BUILD)/orfs/logs/asap7/caqueta_dsp/base/4_1_cts.log"
+	$(ORFS_MAKE) do-cts
+	@cat $(FLOW_REPORTS)/4_cts_summary.txt
+
+# Global route, with repair and a timing report at both corners
+grt: $(GRT_ODB)
+
+$(FLOW_STAMPS)/grt.sha: $(FLOW_STAMPS)/cts.sha FORCE
+	$(call update_stamp,$@,$(FLOW_STAMPS)/cts.sha $(GRT_INPUTS),)
+
+$(GRT_ODB): $(CTS_ODB) $(FLOW_STAMPS)/grt.sha
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	@echo "Global route: log in $(FLOW_LOGS)/5_1_grt.log"
+	$(ORFS_MAKE) do-5_1_grt
+	@grep -E "GRT-0(096|101|103|116)|[Oo]verflow" $(FLOW_LOGS)/5_1_grt.log | tail -5
+	@cat $(FLOW_REPORTS)/5_1_grt_summary.txt
+
+# Detailed route and fill cells
+route: $(ROUTE_ODB)
+
+$(FLOW_STAMPS)/route.sha: $(FLOW_STAMPS)/grt.sha FORCE
+	$(call update_stamp,$@,$(FLOW_STAMPS)/grt.sha $(FLOW_CONFIG),)
+
+$(ROUTE_ODB): $(GRT_ODB) $(FLOW_STAMPS)/route.sha
+	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route* $(FLOW_RESULTS)/6_*
+	@echo "Detailed route: log in $(FLOW_LOGS)/5_2_route.log"
+	$(ORFS_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@grep -E "DRT-0(199|198)|[Vv]iolations" $(FLOW_LOGS)/5_2_route.log | tail -3
+
+# Fill, extraction, final report and the GDS merge
+final: $(FINAL_DEF)
+
+$(FLOW_STAMPS)/final.sha: $(FLOW_STAMPS)/route.sha FORCE
+	$(call update_stamp,$@,$(FLOW_STAMPS)/route.sha $(FINAL_INPUTS),)
+
+$(FINAL_DEF): $(ROUTE_ODB) $(FLOW_STAMPS)/final.sha
+	rm -f $(FLOW_RESULTS)/6_*
+	@echo "Final report: log in $(FLOW_LOGS)/6_report.log"
+	$(ORFS_MAKE) do-finish
+	$(ORFS_MAKE) do-gds
+	@mkdir -p $(FINAL_DIR)
+	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_DIR)/caqueta_dsp.gds
+	cp $(FLOW_RESULTS)/6_final.v $(FINAL_DIR)/caqueta_dsp.v
+	cp $(FLOW_RESULTS)/6_final.sdc $(FINAL_DIR)/caqueta_dsp.sdc
+	cp $(FLOW_RESULTS)/6_final.spef $(FINAL_DIR)/caqueta_dsp.spef
+	cp $(FLOW_RESULTS)/6_final.def $@
+	@cat $(FLOW_REPORTS)/6_final_summary.txt
+
+# Picture of the routed layout for the README
+ASAP7_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(addprefix $(ASAP7_LEF_DIR)/,fakeram_256x64.lef fakeram7_128x64.lef fakeram7_256x32.lef)
+
+picture: $(FINAL_DEF)
+	@echo "Layout picture: from $(FINAL_DEF) to doc/layout.png"
+	PICTURE_LEFS='$(PICTURE_LEFS)' PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(PROJECT_ROOT)/doc/layout.png \
+	  PICTURE_WIDTH=440 QT_QPA_PLATFORM=offscreen openroad -gui -no_splash $(PROJECT_ROOT)/scripts/layout_picture.tcl \
+	  > $(FLOW_BUILD)/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
+	@tail -1 $(FLOW_BUILD)/picture.log
 
 # Constraints and taps on the placed design
 early: $(PLACED_DEF)
