@@ -64,3 +64,28 @@ export TIE_SEPARATION = 5
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 8
 export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_L
+
+# Clock tree
+# Timing repair waits for flow/post_cts.tcl, which first times the ports against the built tree. The tree is
+# built of BUFx12-class cells on M4 to M7, with room in the skew limit for routing.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export BLOCK_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export CTS_ARGS = -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -max_skew 50 -max_sink_slew 55
+
+# Timing repair
+# The SRAMs ask for 50 ps of hold at every corner, so hold is repaired at both corners with a margin for
+# the extracted wires.
+export HOLD_SLACK_MARGIN = 15
+export SKIP_REPORT_METRICS = 1
+
+# Global route
+# Timing is reported at both corners on the global routes before detailed routing starts.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl

@@ -356,24 +356,27 @@ def check_floorplan(report, floorplan_def, netlist, sizes, classes, settings):
     expected.update({"mop_list": "N", "xfer_list": "FN"})
     wrong = [f"{name} {orients[name]} for {orient}" for name, orient in expected.items() if orients[name] != orient]
     report.check(group, "macro orientations (banks 0 and 2 MY, banks 1 and 3 R0, mop_list R0, xfer_list MY)", not wrong, "; ".join(wrong))
+    # An SRAM may stand up to seven rows off a core edge, because its M4 pins must lie on the M4 tracks,
+    # whose pitch meets the rows only every eight rows.
+    track_rows = 8 * row_height
     flush = []
     for k in range(4):
-        if core[3] - boxes[f"bank{k}"][3] >= row_height:
+        if core[3] - boxes[f"bank{k}"][3] >= track_rows:
             flush.append(f"bank{k} top {(core[3] - boxes[f'bank{k}'][3]) / units:.3f} um below the core")
     if boxes["bank0"][0] - core[0] >= site_width:
         flush.append("bank0 not at the west core edge")
     if core[2] - boxes["bank3"][2] >= site_width:
         flush.append("bank3 not at the east core edge")
-    if boxes["xfer_list"][0] - core[0] >= site_width or boxes["xfer_list"][1] - core[1] >= row_height:
+    if boxes["xfer_list"][0] - core[0] >= site_width or boxes["xfer_list"][1] - core[1] >= track_rows:
         flush.append("xfer_list not in the south-west corner")
-    if core[2] - boxes["mop_list"][2] >= site_width or boxes["mop_list"][1] - core[1] >= row_height:
+    if core[2] - boxes["mop_list"][2] >= site_width or boxes["mop_list"][1] - core[1] >= track_rows:
         flush.append("mop_list not in the south-east corner")
     report.check(group, "macros flush with the core edges", not flush, "; ".join(flush))
     order = [boxes[f"bank{k}"][0] for k in range(4)]
     channels = ((boxes["bank1"][0] - boxes["bank0"][2]) / units, (boxes["bank3"][0] - boxes["bank2"][2]) / units)
     back = (boxes["bank2"][0] - boxes["bank1"][2]) / units
     report.check(group, "banks west to east with a crossbar channel in each pair",
-                 order == sorted(order) and min(channels) > 0.0 and abs(back) < site_width / units,
+                 order == sorted(order) and min(channels) > 0.0 and 0.072 <= back < 0.072 + site_width / units,
                  f"channels {channels[0]:.3f} and {channels[1]:.3f} um, banks 1 and 2 {back:.3f} um apart")
     illegal = [f"{name} outside the die" for name, box in boxes.items()
                if box[0] < die[0] or box[1] < die[1] or box[2] > die[2] or box[3] > die[3]]

@@ -30,3 +30,17 @@ model = ["models/fakeram7_256x32.sv"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 reason = "the scan chains are stitched after placement, and the RTL ties the scan outputs low"
+
+# The reset input is synchronized in functional mode. In shift mode the test bypass hands it straight to
+# the tester, which holds it still while shifting.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset input, released through the two-stage synchronizer caq_sync"
+
+[[crossing]]
+scheme = "static"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the synchronizer, and the tester holds rst_n high while the chains shift"
