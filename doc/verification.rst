@@ -21,8 +21,9 @@ committed, and you regenerate them with:
    python3 model/gen_cases.py
 
 The model needs nothing beyond the Python 3 standard library. Its own tests,
-which compare a sliding FIR against the direct formula and check the rounding,
-saturation, router, transfer shapes and status word, run with:
+which compare a sliding FIR against the direct formula and check the
+rounding, saturation, router, transfer shapes, release rule and status word,
+run with:
 
 .. code-block:: none
 
@@ -33,10 +34,10 @@ to settle (before a status request and at each drain). Between those points a
 case must give the same result whatever the block's timing, and the model
 refuses a case that does not. It refuses a stored value that depends on values
 outside the output's own iterations (see the specification, section Timing), a
-read of a register-bank row or bank word that was never written, and two
-transfers in flight on one row or bank word with different values, which the
-specification leaves in free order. So every expected word in a case file is
-defined by the specification.
+read of a register-bank row or bank word that was never written, a release
+pointer with a negative restart step, and two transfers in flight on one row
+or bank word with different values, which the specification leaves in free
+order. So every expected word in a case file is defined by the specification.
 
 Case file format
 ~~~~~~~~~~~~~~~~
@@ -170,13 +171,19 @@ Each run is one plusargs entry. The sign-off adds ``+period_ns=1.25``.
        with pointer A trailing and releasing, results in file 0 and the
        parameter pointer stepping down from 7. Each group's half file of
        samples is loaded only after its send, so the lanes stall before every
-       second output of a group until the half file is swapped.
+       second output of a group until the half file is swapped. Then short
+       runs on rings of 2, 3 and 4 files whose pointer A releases with restart
+       steps of 7 to 15, so that an output hands back up to four half files at
+       once, also across the end of the ring. A status word after each run
+       shows exactly which half files the compute side still owns.
      - R6
      -
    * - ``+test=contention``
      - Eight half-row loads and four half-row stores in flight on banks 0 and
        1, with result packets of up to 300 words, while sample packets and
-       forwarded packets arrive.
+       forwarded packets arrive. The same traffic runs again above bank word
+       512, once on banks 0 and 1 and once on banks 2 and 3, so that every
+       channel reaches the upper rows of every bank.
      - R7, R9
      - ``forward_latency_cycles`` (at most 3, checked)
    * - ``+test=mop_runs``
@@ -184,7 +191,8 @@ Each run is one plusargs entry. The sign-off adds ``+period_ns=1.25``.
        restore, a RUN with a zero counter, redefined registers, result steps
        of 0, 1 and 3, a reserved operation, GIVE between phases, and lanes
        that wait for their operand half files while they already own their
-       result half file.
+       result half file. In a last run the first output waits for its operand
+       half file while the second output's half file is already owned.
      -
      -
    * - ``+test=transfer_shapes``
@@ -192,7 +200,10 @@ Each run is one plusargs entry. The sign-off adds ``+period_ns=1.25``.
        wrap, addresses that wrap at 1023, a repeat of 256, reserved entries,
        WAIT, sends of 1 to 48 words, a start of the busy transfer queue, and
        for every shape a transfer that waits for the one half file of the
-       compute side that it touches until a GIVE returns it.
+       compute side that it touches until a GIVE returns it. Last, all four
+       files are loaded from bank words 512 to 666 four times, from start
+       addresses in each bank and with new values each time, so that every
+       row is written through every bank, and stored back and sent.
      -
      -
    * - ``+test=packets``
@@ -206,9 +217,13 @@ Each run is one plusargs entry. The sign-off adds ``+period_ns=1.25``.
    * - ``+test=arithmetic``
      - Every ALU function on both ALUs with wrap and saturation at 40 bits,
        every shifter function with fixed and variable amounts up to 45, the
-       17 x 16 multiplier at its extremes, every input source including code
-       7, parameter delays 0 to 3, and scales 0, 1 and 31 with rounding at
-       both signs.
+       17 x 16 multiplier at its extremes, parameter delays 0 to 3, and scales
+       0, 1 and 31 with rounding at both signs. Then every source code on
+       every unit input, 60 outputs with the shifter's amount taken from its
+       ``b`` input when that input is tested. The generator picks the delays
+       and the scale of each output so that, with the other three units fed
+       from the operands and parameters, the result tells its source from
+       every other code whose result is defined.
      -
      -
 
@@ -227,12 +242,12 @@ In the two-state simulator that the sign-off uses, every run passes, also
 with all flip-flops and memories starting at ones and at random values. The
 eleven runs take about 0.4 s together after a build of about 20 s. The
 workload gives ``fir_cycles_per_output`` 8.00 and ``forward_latency_cycles``
-3, and the runs take between 580 and 1640 cycles.
+3, and the runs take between 580 and 4030 cycles.
 
-In the four-state simulator every run fails at cycle 8, because ``e_sop`` is
-unknown from reset until the first word leaves the east edge. With that one
-check limited to cycles in which ``e_valid`` is high, every run passes there
-too.
+In the four-state simulator every run passes as well, each in under 1 s.
+
+``model/gen_cases.py`` takes about 10 s, most of it to choose the delays and
+scales of the source outputs of ``arithmetic``.
 
 Each check was seen to fail on a bad input. A flipped bit in an expected
 result word, a forwarded word or a status word, one expected word too few, a
@@ -252,6 +267,11 @@ Known weaknesses
   workload. A fault that only delays them passes.
 * Two transfer writes to one row in the same cycle, and a status reply still
   pending when the block is reset, are left out, because their outcome
-  depends on timing that the specification leaves free.
+  depends on timing that the specification leaves free. A fault in the choice
+  between two write paths of one row is therefore not seen, whether the
+  paths are two banks or a bank and the store stage. The file handshake keeps
+  the store stage and the transfer side off one row in one cycle.
+* The multiplier and the shifter are not tested on their own outputs as
+  sources, because their results then depend on earlier outputs.
 * The cases keep every race out, so the order between channels and between
   the sample writer and the channels is never observed.

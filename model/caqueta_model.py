@@ -162,6 +162,8 @@ class Pointers:
         self.release = {0: None, 1: "a", 2: "b", 3: None}[field(entry, 55, 54)]
         if self.result_start >= self.result_ring.size:
             raise ModelError("result start %d outside its ring" % self.result_start)
+        if self.release and getattr(self, self.release).restart < 0:
+            raise ModelError("release pointer %s with a negative restart step" % self.release.upper())
 
 
 class MacroOpRegister:
@@ -439,13 +441,12 @@ class Block:
             results.append(store_round(value, register.datapath.scale))
 
         # Move the operand pointers and apply the release rule
-        old_a, old_b = register.position_a, register.position_b
-        register.position_a = (old_a + a.restart) % a.ring.size
-        register.position_b = (old_b + b.restart) % b.ring.size
-        if pointers.release == "a" and a.ring.half(old_a) != a.ring.half(register.position_a):
-            self.owner[a.ring.half(old_a)] = TRANSFER_SIDE
-        if pointers.release == "b" and b.ring.half(old_b) != b.ring.half(register.position_b):
-            self.owner[b.ring.half(old_b)] = TRANSFER_SIDE
+        if pointers.release == "a":
+            self.release_passed(a, register.position_a)
+        if pointers.release == "b":
+            self.release_passed(b, register.position_b)
+        register.position_a = (register.position_a + a.restart) % a.ring.size
+        register.position_b = (register.position_b + b.restart) % b.ring.size
 
         # Write the result and hand a finished half file back
         old_r = register.position_r
@@ -460,6 +461,16 @@ class Block:
             self.mop_run = None
             self.mop_pc = (self.mop_pc + 1) % MOP_ENTRIES
         return True
+
+    def release_passed(self, pointer, start):
+        """Hand back every half file whose end the start passes by its restart step.
+
+        A step that carries the start round the whole ring also hands back the
+        half file that it ends in, since the entries read there next are a lap newer.
+        """
+        passes = (start % 4 + pointer.restart) // 4
+        for index in range(passes):
+            self.owner[pointer.ring.half((start - start % 4 + 4 * index) % pointer.ring.size)] = TRANSFER_SIDE
 
     def read_row(self, row):
         word = self.register_bank[row]

@@ -11,7 +11,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from caqueta_model import (  # noqa: E402
     CONFIG, MOP_END, MOP_LIST, SAMPLE, STATUS_REPLY, STATUS_REQUEST, XFER_END, XFER_LIST, Block,
     Datapath, ModelError, encode_defa, encode_defb, encode_give, encode_pointer, encode_run,
-    encode_send, encode_swap, encode_transfer, encode_wait, header, lane_output, lane_word)
+    encode_send, encode_swap, encode_transfer, encode_wait, header, lane_output, lane_values, lane_word,
+    store_round)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_DIR = os.path.join(ROOT, "tests", "cases")
@@ -286,6 +287,108 @@ def find_delays(entry, inner, search_acc=False, search_par=False):
     raise ModelError("no delays define the datapath %016x" % entry)
 
 
+# Unit inputs of a DEFA entry, by unit name, side and bit position
+UNIT_INPUTS = [("mul", 0, 0), ("mul", 1, 3), ("shf", 0, 6), ("shf", 1, 9),
+               ("alu1", 0, 12), ("alu1", 1, 15), ("alu2", 0, 18), ("alu2", 1, 21)]
+UNIT_SOURCE = {"mul": MUL, "shf": SHF, "alu1": ALU1, "alu2": ALU2}
+
+
+def source_datapath(unit, side, code):
+    """Give a DEFA entry whose stored unit takes the given source on one input.
+
+    The other three units are fed from the operands and the parameters, so
+    that each source code carries a different value. The shifter takes its
+    amount from its b input whenever that input is tested. The delays and the
+    scale are left to source_timing.
+    """
+    inputs = {"mul": [OPERAND, PAR], "shf": [OPERAND, ZERO], "alu1": [OPERAND, PAR], "alu2": [PAR, OPERAND]}
+    options = dict(alu1_fn=1, alu2_fn=0, shf_fn=2, shf_amount=5)
+    if unit == "alu2":
+        options["alu2_fn"] = 1
+    if unit == "shf":
+        options["shf_amount"] = 3
+
+    # Set the tested input and give the other input of the unit a value of its own
+    inputs[unit][side] = code
+    inputs[unit][1 - side] = PAR if code == OPERAND else OPERAND
+    if unit == "shf" and side == 1:
+        options["shf_var"] = 1
+    if unit == "shf" and side == 0:
+        inputs[unit][1] = ZERO
+    return encode_defa(0, mul=tuple(inputs["mul"]), shf=tuple(inputs["shf"]), alu1=tuple(inputs["alu1"]),
+                       alu2=tuple(inputs["alu2"]), store_src=UNIT_SOURCE[unit], **options)
+
+
+def stored_values(entry, operands_a, operands_b, parameters, scale=None):
+    """Give the four lane values of one output, or None where one is not defined.
+
+    The values are rounded and saturated by the entry's scale, or by the given
+    scale, and they are the raw 40-bit values for a scale of -1.
+    """
+    datapath = Datapath(entry)
+    scale = datapath.scale if scale is None else scale
+    inner = len(operands_a)
+    results = []
+    for lane in range(4):
+        value = lane_output(datapath, inner, [lane_values(w)[lane] for w in operands_a],
+                            [lane_values(w)[lane] for w in operands_b],
+                            [lane_values(w)[lane] for w in parameters])
+        if value is not None and scale >= 0:
+            value = store_round(value, scale)
+        results.append(value)
+    return results
+
+
+def told_apart(entry, shift, code, operands_a, operands_b, parameters, scale=None):
+    """Count the lanes in which each other defined code gives another value.
+
+    Codes 6 and 7 both select zero, so they are not compared with each other.
+    """
+    own = stored_values(entry, operands_a, operands_b, parameters, scale)
+    counts = {}
+    for other in range(8):
+        if other == code or (other >= ZERO and code >= ZERO):
+            continue
+        values = stored_values((entry & ~(7 << shift)) | (other << shift), operands_a, operands_b, parameters,
+                               scale)
+        if None not in values:
+            counts[other] = sum(1 for mine, theirs in zip(own, values) if mine != theirs)
+    return own, counts
+
+
+def source_timing(entry, shift, code, chained, operands_a, operands_b, parameters):
+    """Give the entry with the delays and the scale that tell its source from the most other codes.
+
+    The delays are chosen on the 40-bit values first, then the scale on the
+    stored results. It also gives the number of lanes told apart for each
+    other code.
+    """
+    delay_bits = (0xF << 46) | (0xF << 50) | (3 << 54) | (0x1F << 41)
+    best = None
+    for par_delay in range(4):
+        for acc_delay in range(4) if chained else [0]:
+            for store_delay in range(1, 5):
+                trial = (entry & ~delay_bits) | (acc_delay << 46) | (store_delay << 50) | (par_delay << 54)
+                own, counts = told_apart(trial, shift, code, operands_a, operands_b, parameters, -1)
+                if None in own:
+                    continue
+                key = (len(counts), sum(counts.values()))
+                if best is None or key > best[0]:
+                    best = (key, trial)
+    if best is None:
+        raise ModelError("no delays define the datapath %016x" % entry)
+    entry = best[1]
+    best = None
+    for scale in [0, 4, 8, 12, 16, 20, 24, 28, 31, 2, 6, 10, 14, 18, 22, 26, 30]:
+        trial = entry | (scale << 41)
+        own, counts = told_apart(trial, shift, code, operands_a, operands_b, parameters)
+        unsaturated = sum(1 for value in own if -32768 < value < 32767)
+        key = (sum(1 for lanes in counts.values() if lanes), sum(counts.values()), unsaturated)
+        if best is None or key > best[0]:
+            best = (key, trial, counts)
+    return best[1], best[2]
+
+
 # Cases
 
 def case_workload():
@@ -434,7 +537,70 @@ def case_ring_laps():
     case.add_cycles(8 * 4 * groups + 100)
     case.status(40)
     case.expect_status(mop_busy=0, xfer_busy=0)
+
+    # Give back the half files that the ring still holds
+    case.mop_list(8, [encode_give(0xFF), MOP_END])
+    case.config(1, [8])
+    case.start(mop=True)
+    case.status(40)
+    case.expect_status(mop_busy=0, xfer_busy=0, owners=0)
+
+    # Release by pointer A with restart steps that pass two to four half files, across the end of the ring
+    rounds = [
+        # ring first, files, start, restart, inner, result half, outputs, owners left
+        (0, 2, 12, 8, 4, 6, 2, 0x40),
+        (0, 2, 13, 7, 4, 6, 2, 0x44),
+        (1, 3, 21, 11, 6, 0, 2, 0x41),
+        (0, 4, 29, 15, 8, 6, 2, 0x40),
+        (0, 4, 13, 15, 4, 7, 1, 0x87),
+        (0, 4, 17, 15, 4, 0, 1, 0x0F),
+        (0, 4, 21, 15, 4, 1, 1, 0x1E),
+        (0, 4, 25, 15, 4, 2, 1, 0x3C),
+    ]
+    for index, (first, files, start, restart, inner, result_half, outputs, owners) in enumerate(rounds):
+        release_round(case, index, first, files, start, restart, inner, result_half, outputs, owners)
     return case
+
+
+def release_round(case, index, first, files, start, restart, inner, result_half, outputs, owners):
+    """Run outputs of a symmetric FIR whose pointer A releases, and check the half files left.
+
+    Pointer A reads the oldest sample of the window forwards, and pointer B
+    the newest backwards. The compute side first owns the whole ring and the
+    result half file, and keeps the given half files after the outputs.
+    """
+    rng = case.rng
+    ring_mask = ((1 << (2 * files)) - 1) << (2 * first)
+    sample_base = 700
+    result_base = 960 + 4 * index
+    case.samples(sample_base, fir_samples(rng, 8 * files, 15000))
+
+    # Load the ring, hand it over and wait for the compute side to give everything back
+    xfer = encode_transfer(True, 0, sample_base, stride=8, repeat=files, file=first, ring_first=first,
+                           ring_files=files)
+    xfer += encode_swap(ring_mask | (1 << result_half))
+    xfer += encode_wait(0xFF)
+    xfer += encode_transfer(False, 1, result_base, file=result_half // 2, half=result_half % 2,
+                            ring_first=0, ring_files=4)
+    xfer += encode_send(0x580 + index, result_base, outputs)
+    case.xfer_list(0, xfer + XFER_END)
+
+    oldest = encode_pointer(first, files, start, 1, restart)
+    newest = encode_pointer(first, files, (start + inner - 1) % (8 * files), -1, restart)
+    pointers = encode_defb(3, oldest, newest, result=(result_half // 2, 1, 4 * (result_half % 2), 1),
+                           par=(0, 1), inner=inner, release="a")
+    case.mop_list(0, [fir_datapath(3, 15), pointers, encode_run(3, outputs), MOP_END])
+    case.config(1, [0, 0])
+    case.start(mop=True, xfer=True)
+    case.status(60)
+    case.expect_status(mop_busy=0, xfer_busy=1, owners=owners)
+
+    # Give the rest back, so that the results leave
+    case.mop_list(8, [encode_give(0xFF), MOP_END])
+    case.config(1, [8])
+    case.start(mop=True)
+    case.status(40)
+    case.expect_status(mop_busy=0, xfer_busy=0, owners=0)
 
 
 def case_contention():
@@ -442,21 +608,32 @@ def case_contention():
     rng = case.rng
     case.idle(4)
 
-    # Repeat the rows every 32 words, so that repeated loads write equal values
+    # Run the same traffic on banks 0 and 1 below address 512, then above it on banks 0 and 1 and on banks 2 and 3
+    for index, (base, stray) in enumerate(((0, 900), (512, 400), (514, 400))):
+        contention_round(case, base, stray, 0x600 + 0x100 * index)
+    return case
+
+
+def contention_round(case, base, stray, tag):
+    """Keep eight loads and four stores in flight on two banks from the given base address.
+
+    The rows repeat every 32 words, so that repeated loads write equal values.
+    Sample packets go to the stray address onwards meanwhile.
+    """
+    rng = case.rng
     pattern_low = [rng.getrandbits(64) for _ in range(32)]
     pattern_high = [rng.getrandbits(64) for _ in range(32)]
     words = [pattern_low[i % 32] for i in range(128)] + [pattern_high[i % 32] for i in range(128)]
     words += [rng.getrandbits(64) for _ in range(128)]
-    case.samples(0, words)
+    case.samples(base, words)
     for _ in range(3):
         case.forward_packet(4)
 
     def half_rows(load, pair, address, repeat, stride=4):
-        return encode_transfer(load, 3, address, stride=stride, repeat=repeat, pair=pair)
+        return encode_transfer(load, 3, base + address, stride=stride, repeat=repeat, pair=pair)
 
-    # Fill the rows once, then keep eight loads and four stores in flight on banks 0 and 1
+    # Fill the rows once, then keep the channels busy
     xfer = half_rows(True, 0, 0, 8) + half_rows(True, 1, 128, 8) + encode_wait(0)
-    tag = 0x600
     for round_index in range(4):
         store_base = 256 + 32 * round_index
         xfer += half_rows(True, 0, 32 * (round_index % 2), 12)
@@ -464,11 +641,12 @@ def case_contention():
         xfer += half_rows(True, 1, 128 + 32 * (round_index % 2), 12)
         xfer += half_rows(False, 1 - round_index % 2, store_base + 4, 4, stride=8)
         xfer += half_rows(True, round_index % 2, 128 * (round_index % 2) + 64, 8)
-        xfer += encode_send(tag, store_base, 32)
-        xfer += encode_transfer(False, 2, 400 + 16 * round_index, stride=4, repeat=4, entry=2 * round_index)
-        xfer += encode_send(tag + 1, 400 + 16 * round_index, 16)
+        xfer += encode_send(tag, base + store_base, 32)
+        row_base = base + 400 + 16 * round_index
+        xfer += encode_transfer(False, 2, row_base, stride=4, repeat=4, entry=2 * round_index)
+        xfer += encode_send(tag + 1, row_base, 16)
         tag += 2
-    xfer += encode_send(0x6FF, 0, 300)
+    xfer += encode_send(tag | 0xFF, base, 300)
     xfer += XFER_END
     case.xfer_list(0, xfer)
     case.drain(16)
@@ -477,14 +655,13 @@ def case_contention():
     case.start(xfer=True)
     for index in range(60):
         if index % 3 == 0:
-            case.samples(900 + 4 * rng.randrange(20), [rng.getrandbits(64) for _ in range(rng.randint(1, 4))])
+            case.samples(stray + 4 * rng.randrange(20), [rng.getrandbits(64) for _ in range(rng.randint(1, 4))])
         else:
             case.forward_packet(6)
         case.idle(rng.randint(0, 4))
     case.add_cycles(1200)
     case.status(40)
     case.expect_status(mop_busy=0, xfer_busy=0)
-    return case
 
 
 def batch_transfers(operand_address, phases, store_base, tag_base, swap_mask=0xFF, slow_start=False):
@@ -592,6 +769,20 @@ def case_mop_runs():
     case.start(mop=True, xfer=True)
     case.status(40)
     case.expect_status(mop_busy=0, xfer_busy=0, owners=0)
+
+    # The first output waits for its operand half file while the second output's half file is already owned
+    case.samples(240, [lane_word([rng.randint(-30000, 30000) for _ in range(4)]) for _ in range(4)])
+    case.mop_list(40, [copy, encode_defb(2, encode_pointer(1, 1, 3, 1, 1), encode_pointer(1, 1, 3, 1, 1),
+                                         result=(0, 1, 0, 1), inner=1), encode_run(2, 2), encode_give(0xFF), MOP_END])
+    first = encode_swap(0x09) + encode_transfer(True, 3, 0, stride=0, repeat=128, pair=1) + encode_wait(0)
+    first += encode_transfer(True, 1, 240, file=1, half=0, ring_first=0, ring_files=4) + encode_swap(0x04)
+    first += encode_wait(0x0D) + encode_transfer(False, 1, 230, file=0, half=0, ring_first=0, ring_files=4)
+    first += encode_send(0x7A1, 230, 2) + XFER_END
+    case.xfer_list(140, first)
+    case.config(1, [40, 140])
+    case.start(mop=True, xfer=True)
+    case.status(40)
+    case.expect_status(mop_busy=0, xfer_busy=0, owners=0)
     return case
 
 
@@ -668,6 +859,23 @@ def case_transfer_shapes():
         if index == 0:
             case.start(xfer=True)
         case.start(mop=True)
+    case.status(40)
+    case.expect_status(mop_busy=0, xfer_busy=0, owners=0)
+
+    # Load every row of every file through each bank, with new values each time, and store them back
+    xfer = []
+    for offset in range(4):
+        source = 512 + 41 * offset
+        target = 863 + 39 * offset
+        case.samples(source, [rng.getrandbits(64) for _ in range(32)])
+        xfer += encode_transfer(True, 0, source, stride=8, repeat=4, file=0, ring_first=0, ring_files=4)
+        xfer += encode_wait(0)
+        xfer += encode_transfer(False, 0, target, stride=8, repeat=4, file=0, ring_first=0, ring_files=4)
+        xfer += encode_send(0x810 + offset, target, 32)
+    case.xfer_list(0, xfer + XFER_END)
+    case.config(2, [0])
+    case.start(xfer=True)
+    case.add_cycles(400)
     case.status(40)
     case.expect_status(mop_busy=0, xfer_busy=0, owners=0)
     return case
@@ -830,6 +1038,43 @@ def case_arithmetic():
 
     case.start(mop=True, xfer=True)
     case.add_cycles(phases * 200)
+    case.status(40)
+    case.expect_status(mop_busy=0, xfer_busy=0, owners=0)
+
+    # Select every source code on every unit input, one output each
+    inner = 8
+    mop = [encode_defb(0, encode_pointer(0, 2, 0, 1, 3), encode_pointer(0, 2, 15, -1, 5),
+                       result=(2, 2, 0, 1), par=(0, 1), inner=inner)]
+    output = 0
+    for unit, side, shift in UNIT_INPUTS:
+        for code in range(8):
+            # A multiplier or shifter input on its own output never settles
+            if code == UNIT_SOURCE[unit] and unit in ("mul", "shf"):
+                continue
+            operands_a = [rows[(3 * output + k) % 16] for k in range(inner)]
+            operands_b = [rows[(15 + 5 * output - k) % 16] for k in range(inner)]
+            parameters = [case.model.params[k % 8] for k in range(inner)]
+            chained = code == UNIT_SOURCE[unit]
+            entry, counts = source_timing(source_datapath(unit, side, code), shift, code, chained,
+                                          operands_a, operands_b, parameters)
+            missed = [other for other, lanes in counts.items() if not lanes]
+            if missed:
+                raise ModelError("%s input %s code %d is not told from codes %s"
+                                 % (unit, "ab"[side], code, missed))
+            mop += [entry, encode_run(0, 1)]
+            output += 1
+            if output % 16 == 0:
+                mop.append(encode_give(0xF0))
+    phases = (output + 15) // 16
+    if output % 16:
+        mop.append(encode_give(0xF0))
+    mop += [encode_give(0xFF), MOP_END]
+    if len(mop) > 128:
+        raise ModelError("source list of %d entries" % len(mop))
+    case.mop_list(0, mop)
+    case.xfer_list(0, batch_transfers(0, phases, 640, 0xA40))
+    case.start(mop=True, xfer=True)
+    case.add_cycles(phases * 400)
     case.status(40)
     case.expect_status(mop_busy=0, xfer_busy=0, owners=0)
     return case

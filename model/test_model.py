@@ -153,6 +153,29 @@ class Block(unittest.TestCase):
         with self.assertRaises(m.ModelError):
             block.settle()
 
+    def test_release_passes_several_half_files(self):
+        print("checking the release of every half file that a restart step passes")
+        block = m.Block(1)
+        copy = gen_cases.find_delays(m.encode_defa(0, alu1=(4, 6), alu1_fn=2, store_src=2), 1)
+        pointer = m.encode_pointer(0, 3, 21, 0, 11)
+        run_packets(block, [
+            (m.SAMPLE, 0, list(range(24))),
+            (m.MOP_LIST, 0, [copy, m.encode_defb(0, pointer, pointer, result=(3, 1, 0, 1), inner=1, release="a"),
+                             m.encode_run(0, 2), m.MOP_END]),
+            (m.XFER_LIST, 0, m.encode_transfer(True, 0, 0, stride=8, repeat=3, file=0, ring_first=0, ring_files=3)
+             + m.encode_swap(0x7F) + m.XFER_END),
+            (m.CONFIG, 0, [3]),
+        ])
+        block.settle()
+        # Position 21 passes half files 5, 0 and 1, then position 8 passes 2 and 3, and 4 and 6 stay
+        self.assertEqual(block.status_word() >> 8 & 0xFF, 0x50)
+
+    def test_negative_release_step_is_refused(self):
+        print("checking that a release pointer with a negative restart step is refused")
+        with self.assertRaises(m.ModelError):
+            m.Pointers(m.encode_defb(0, m.encode_pointer(0, 2, 4, 1, -1), m.encode_pointer(0, 2, 0, 1, 1),
+                                     release="a"))
+
     def test_status_reply(self):
         print("checking the status reply")
         block = m.Block(2)
