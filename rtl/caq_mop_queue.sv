@@ -661,7 +661,14 @@ module caq_mop_queue (
     end
 
     assign restart = (acc_delay == 4'd0) ? issue_first : restart_line[0];
-    assign par_sel = (par_delay == 2'd0) ? par_index : par_line[par_delay - 2'd1];
+    always_comb begin
+        case (par_delay)
+            2'd0: par_sel = par_index;
+            2'd1: par_sel = par_line[0];
+            2'd2: par_sel = par_line[1];
+            default: par_sel = par_line[2];
+        endcase
+    end
 
     // Store side result pointer and the result release rule
     logic       store_take;

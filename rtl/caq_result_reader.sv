@@ -49,6 +49,8 @@ module caq_result_reader (
     logic [9:0]        length;
     logic [DEPTH-1:0]  fifo_sop;
     logic [63:0]       fifo_data [DEPTH];
+    logic              head_sop;
+    logic [63:0]       head_data;
 
     assign busy = reading | (|in_flight) | (count != 3'd0);
 
@@ -73,9 +75,21 @@ module caq_result_reader (
 
     // Hold a header back until its packet is complete or the FIFO is full, so that a short packet leaves without gaps
     assign complete = !reading & !(|in_flight);
-    assign rs_valid = (count != 3'd0) & (!fifo_sop[read_pointer] | complete | (count == 3'(DEPTH)));
-    assign rs_sop = fifo_sop[read_pointer];
-    assign rs_data = fifo_data[read_pointer];
+    assign rs_valid = (count != 3'd0) & (!head_sop | complete | (count == 3'(DEPTH)));
+    assign rs_sop = head_sop;
+    assign rs_data = head_data;
+
+    // Select the head word
+    always_comb begin
+        head_sop = 1'b0;
+        head_data = '0;
+        for (int k = 0; k < DEPTH; k++) begin
+            if (read_pointer == 3'(k)) begin
+                head_sop = fifo_sop[k];
+                head_data = fifo_data[k];
+            end
+        end
+    end
     assign pop = rs_valid & rs_ready;
 
     // Wrap the FIFO pointers
