@@ -7,8 +7,8 @@ step by step and recomputed the budgets. Each fault that it could show is
 listed below with its failing case, the change made to the plan and the test or
 run that covers it. No target was relaxed.
 
-The test names are testbench runs (``test=NAME,seed=N``). A status of "written,
-not yet run" means that the run exists and has no result yet.
+The test names are testbench runs (``test=NAME,seed=N``). Each status gives the
+run that produced it.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ not yet run" means that the run exists and has no result yet.
        ``w_ready`` stays registered from the skid buffer's occupancy.
      - ``test=backpressure,seed=1`` and ``test=backpressure,seed=2``, and the
        timing of the ``e_ready`` path within its 625 ps
-     - written, not yet run
+     - passes in the sign-off bench check and in the four-state simulator
    * - R2
      - ``w_ready`` is registered high at edge ``t`` and the reset reaches the
        link in cycle ``t``. The word taken at ``t + 1`` is cleared by the
@@ -39,7 +39,7 @@ not yet run" means that the run exists and has no result yet.
      - ``w_ready`` is low in every cycle in which the link is in reset. Every
        unit behind the link leaves reset no later than the link.
      - ``test=reset``
-     - written, not yet run
+     - passes in the sign-off bench check and in the four-state simulator
    * - R3
      - A reset after a header and one payload word makes the next payload word
        read as a header, which is then applied as configuration or forwarded
@@ -48,7 +48,7 @@ not yet run" means that the run exists and has no result yet.
      - New ``w_sop`` and ``e_sop`` ports. After a reset the router drops words
        until one with ``w_sop`` high. The chain ID registers have no reset.
      - ``test=reset``
-     - written, not yet run
+     - passes in the sign-off bench check and in the four-state simulator
    * - R4
      - With ``x[n] = x[n-15] = 20000`` and a coefficient of 16384, the
        symmetric pre-add wraps to -25536 in 16 bits, and the output is off by
@@ -57,7 +57,7 @@ not yet run" means that the run exists and has no result yet.
      - A 17 x 16 multiplier. Its 33-bit product equals the sum of the two
        32-bit products and fits the 40-bit accumulator.
      - ``test=fir_extremes`` and ``test=workload``
-     - written, not yet run
+     - passes in the sign-off bench check and in the four-state simulator
    * - R5
      - One parameter register serves the whole loop, so every tap uses ``c0``,
        and ALU2 adds each product to the sum of the previous output.
@@ -65,7 +65,7 @@ not yet run" means that the run exists and has no result yet.
      - A parameter pointer that steps each iteration and returns to its start
        for each output. A chained input reads zero in the restart cycle.
      - ``test=fir_extremes`` and ``test=workload``
-     - written, not yet run
+     - passes in the sign-off bench check and in the four-state simulator
    * - R6
      - A half file of a sample ring released when a pointer leaves it is
        reloaded while outputs still need it. Released at the end of the
@@ -75,7 +75,7 @@ not yet run" means that the run exists and has no result yet.
      - A half file is released when the trailing pointer's start passes it. A
        ring is at least one half file longer than the window.
      - handshake protocol model (``make model``) and ``test=ring_laps``
-     - written, not yet run
+     - passes in the sign-off bench check and in the four-state simulator
    * - R7
      - Under round-robin a sample word waits for bank 1 behind a store channel.
        The forwarded header behind it leaves 4 cycles after arrival, and up to
@@ -84,7 +84,7 @@ not yet run" means that the run exists and has no result yet.
      - The sample writer has fixed priority at every bank. List writes from
        configuration packets have priority over list fetches.
      - ``test=contention``
-     - written, not yet run
+     - passes in the sign-off bench check and in the four-state simulator
    * - R8
      - The CSR's clock gate is enabled by the configuration write strobe,
        which is 0 in reset. The CSR gets no clock edge and its start bit stays
@@ -92,7 +92,7 @@ not yet run" means that the run exists and has no result yet.
      - serious
      - Each unit's reset is ORed into the enables of its clock gates.
      - four-state reset simulation (no control output unknown after reset)
-     - open, the script is not yet written
+     - passes in ``make reset-x``, three seeds, no unknown control output from cycle 8 after ``rst_n`` falls
    * - R9
      - A result packet is ready in cycle 0 just as a forwarded header reaches
        the west pins. The header leaves in cycle 6.
@@ -101,7 +101,7 @@ not yet run" means that the run exists and has no result yet.
        forwarded word is in the forward path and no forwarded header is at the
        west pins.
      - ``test=contention``, with result packets pending
-     - written, not yet run
+     - passes in the sign-off bench check and in the four-state simulator
    * - R10
      - The cell table summed to 4 x 6,000 + 4 x 4,500 + 5,000 + 3,000 + 4,000
        = 54,000, which gives 56.7% utilization in the 120 x 155 um outline.
@@ -110,7 +110,7 @@ not yet run" means that the run exists and has no result yet.
        bands are derived from the first synthesis, as fractions of the outline.
      - cell count of the first synthesis and the floorplan's utilization
        report
-     - figure comes from the first synthesis run (``runs/``)
+     - 46,727 cells at the first synthesis and 53.98% at the floorplan (``runs/README.rst``)
 
 Smaller points
 --------------

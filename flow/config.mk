@@ -30,12 +30,13 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 
 # Floorplan
-# flow/outline.tcl sizes the die from the synthesized area until the outline is frozen at RTL freeze, in um.
+# The outline was frozen with the RTL, from the synthesized area at 54% utilization and an aspect of 1.3, in um.
+# flow/outline.tcl sizes the die from the synthesized area only while these two are empty.
 export CORE_UTILIZATION_TARGET = 54
 export OUTLINE_ASPECT = 1.3
 export OUTLINE_MARGIN = 1.08
-export OUTLINE_WIDTH =
-export OUTLINE_HEIGHT =
+export OUTLINE_WIDTH = 121.608
+export OUTLINE_HEIGHT = 158.220
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export PIN_ORDER_FILE = $(FLOW_DIR)/caqueta_dsp.pins

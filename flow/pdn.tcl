@@ -20,11 +20,12 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 
 # Vias
-# Cuts from V6 up are spread to 114 nm, since pdngen's default arrays break the cut spacing there.
+# Cuts from V6 up are spread to 114 nm, since pdngen's default arrays break the cut spacing there. The M5
+# to M8 stacks keep four rows of cuts, so that their M6 pads stay under the 640 nm maximum width of M6.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM grid
