@@ -197,3 +197,165 @@ check-floorplan-bad:
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# Equivalence of the placed netlist with the RTL
+# The placed netlist is the last one through global placement: after the scan swap, the stitching and the
+# placement repair. scan_en is held at 0, and the scan outputs leave the reference and a copy of the
+# netlist. The checker refuses a path through a symbolic link and inputs in its working folder, so it runs
+# in the real folder, with its inputs one folder below.
+EQUIVALENCE_EXE ?= eqcheck
+EQUIVALENCE_BUDGET_S ?= 900
+PLACED_VERILOG := $(FLOW_BUILD)/placed.v
+EQUIVALENCE_DIR := $(FLOW_BUILD)/equivalence
+EQUIVALENCE_BAD_DIR := $(FLOW_BUILD)/equivalence_bad
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIVALENCE_LIBS := $(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_2*.lib) \
+  $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz))) \
+  $(addprefix $(ASAP7_LIB_DIR)/,fakeram_256x64.lib fakeram7_128x64.lib fakeram7_256x32.lib)
+EQUIVALENCE_COMMA := ,
+EQUIVALENCE_EMPTY :=
+EQUIVALENCE_SPACE := $(EQUIVALENCE_EMPTY) $(EQUIVALENCE_EMPTY)
+
+# Job file lines
+# The findings of the reference name x (reads past the end of an array), hence golden_x: dont_care.
+# The control rule reads the scan flip-flops as a possible pulse on the clock-gate enables, even with
+# scan_en held at 0, and leaves the proof undecided; with the rule off, pulses on clocks and resets are
+# not looked for.
+EQUIVALENCE_JOB := "input_paths:" \
+  "  - ['inputs/ref.v', 'inputs/ref.v.boxes']" \
+  "  - ['inputs/placed.v', 'inputs/ref.v.boxes']" \
+  "verilog_design1_top: 'caqueta_dsp'" \
+  "verilog_design2_top: 'caqueta_dsp'" \
+  "liberty_files: [$(subst $(EQUIVALENCE_SPACE),$(EQUIVALENCE_COMMA) ,$(strip $(patsubst %,'%',$(EQUIVALENCE_LIBS))))]" \
+  "mode: replace" \
+  "golden_x: dont_care" \
+  "coarse_cells: true" \
+  "control_rule: off" \
+  "clock: ['clk']" \
+  "constants: {scan_en: 0}" \
+  "hints: ['inputs/stages']" \
+  "budget_wall_s: $(EQUIVALENCE_BUDGET_S)" \
+  "threads: $(FLOW_THREADS)" \
+  "report_json: report.json" \
+  "log_file: eqcheck.log"
+
+# Reference, netlist copy, hints and job in a fresh folder
+# $(1) working folder
+define equivalence_inputs
+	$(if $(RTL_INCLUDE_DIRS),$(error The reference step takes no include folders: $(RTL_INCLUDE_DIRS)))
+	rm -rf $(1)
+	mkdir -p $(1)/inputs
+	@echo "Equivalence: reference from $(words $(RTL_FILES)) RTL files and $(words $(EQUIVALENCE_LIBS)) libraries"
+	@$(SYNTH_EXE) ref --top caqueta_dsp $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --remove-port scan_out \
+	  --findings $(1)/inputs/ref.findings -o $(1)/inputs/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 \
+	  || { tail -20 $(1)/ref.log; exit 1; }
+	@echo "Equivalence: reference findings other than names"
+	@grep -v -E "^(wire|memory|module|file|box) " $(1)/inputs/ref.findings | sed 's/^/  /'
+	cp -r $(SYNTH_DIR)/stages $(1)/inputs/stages
+	@printf '%s\n' $(EQUIVALENCE_JOB) > $(1)/job.yaml
+endef
+
+.PHONY: equivalence equivalence-bad
+
+# Placed netlist
+$(PLACED_VERILOG): $(PLACED_DEF)
+	$(ORFS_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/write_verilog.tcl RUN_LOG_NAME_STEM=3_write_verilog \
+	  EXPORT_STAGE=3_place EXPORT_VERILOG=$@
+
+equivalence: $(PLACED_VERILOG)
+	@echo "Equivalence: $(PLACED_VERILOG) against the RTL, with scan_en at 0, log in $(EQUIVALENCE_DIR)"
+	$(call equivalence_inputs,$(EQUIVALENCE_DIR))
+	python3 $(PROJECT_ROOT)/scripts/remove_ports.py --port scan_out $(PLACED_VERILOG) $(EQUIVALENCE_DIR)/inputs/placed.v
+	cd -P $(EQUIVALENCE_DIR) && $(EQUIVALENCE_EXE) --config job.yaml
+
+# The check must fail on a netlist whose buffer of e_data[0] is an inverter
+FLIP_GATE := $(PROJECT_ROOT)/tests/cases/equivalence/flip_gate.py
+
+equivalence-bad: $(PLACED_VERILOG)
+	@echo "equivalence-bad: running the check on a netlist with one gate flipped, which must fail"
+	$(call equivalence_inputs,$(EQUIVALENCE_BAD_DIR))
+	python3 $(PROJECT_ROOT)/scripts/remove_ports.py --port scan_out $(PLACED_VERILOG) $(EQUIVALENCE_BAD_DIR)/placed.v
+	python3 $(FLIP_GATE) $(EQUIVALENCE_BAD_DIR)/placed.v $(EQUIVALENCE_BAD_DIR)/inputs/placed.v
+	@cd -P $(EQUIVALENCE_BAD_DIR) && { $(EQUIVALENCE_EXE) --config job.yaml > result.txt 2>&1; status=$$?; \
+	cat result.txt; \
+	if [ $$status -eq 1 ] && grep -q "Found difference for PO: e_data\[0\]" result.txt; then \
+	  echo "equivalence-bad: the check found the flipped gate at e_data[0], as it must"; \
+	else \
+	  echo "equivalence-bad: the check did not report e_data[0] as different (exit $$status)"; exit 1; \
+	fi; }
+
+# Project sign-off scripts on the simulator: unknown outputs after reset, idle power
+CHECKS_BUILD := $(PROJECT_ROOT)/build/checks
+CHECK_FINAL_DIR := $(FLOW_BUILD)/final
+CHECK_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECK_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+CHECK_SRAMS := fakeram_256x64 fakeram7_128x64 fakeram7_256x32
+CHECK_LEFS := $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(CHECK_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(CHECK_SRAMS),$(CHECK_LEF_DIR)/$(macro).lef)
+check_cell_libs = $(sort $(wildcard $(foreach vt,L R SL,$(CHECK_LIB_DIR)/asap7sc7p5t_*_$(vt)VT_$(1)_nldm_2*.lib*)))
+check_libs = $(call check_cell_libs,$(1)) $(foreach macro,$(CHECK_SRAMS),$(CHECK_LIB_DIR)/$(macro).lib)
+CHECK_CELLS := $(CHECKS_BUILD)/cells/cells_tt.v
+CHECK_NETLIST ?= $(CHECK_FINAL_DIR)/caqueta_dsp.v
+CHECK_SPEF ?= $(CHECK_FINAL_DIR)/caqueta_dsp.spef
+
+RESET_X_SIM = poppy sim --top reset_x_tb --seed 1 -f {files}
+# The netlist starts from a random state, because registers without a reset would stay unknown in four states.
+POWER_SIM = poppy sim --top power_window_tb --seed 1 --two-state=random:1 --two-state-module caqueta_dsp \
+  --threads 4 -f {files}
+
+# Run a check, keep its log, and pass only on its PASS line
+# $(1) check name, $(2) command
+define run_check
+	@mkdir -p $(CHECKS_BUILD)
+	@echo "$(1): log in $(CHECKS_BUILD)/$(1).log"
+	@$(2) 2>&1 | tee $(CHECKS_BUILD)/$(1).log | grep --line-buffered -E "^($(1)|PASS|FAIL)"; status=$${PIPESTATUS[0]}; \
+	grep -q "^PASS $(1):" $(CHECKS_BUILD)/$(1).log && [ $$status -eq 0 ]
+endef
+
+# Run a check on its bad input, which must end in the expected FAIL line
+# $(1) check name, $(2) command, $(3) pattern of the FAIL line
+define expect_failure
+	@mkdir -p $(CHECKS_BUILD)
+	@echo "$(1)-bad: running the check on its bad input, which must fail"
+	@$(2) 2>&1 | tee $(CHECKS_BUILD)/$(1)-bad.log | grep --line-buffered -E "^($(1)|PASS|FAIL)"; status=$${PIPESTATUS[0]}; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL $(1): .*$(3)" $(CHECKS_BUILD)/$(1)-bad.log; then \
+	  echo "$(1)-bad: the check failed on its bad input, as it must"; \
+	else \
+	  echo "$(1)-bad: the check did not fail as it must (exit $$status)"; exit 1; \
+	fi
+endef
+
+.PHONY: reset-x reset-x-bad idle-power idle-power-bad
+
+reset-x:
+	$(call run_check,reset-x,python3 $(PROJECT_ROOT)/scripts/reset_x.py --simulator '$(RESET_X_SIM)' \
+	  --root $(PROJECT_ROOT) --out $(CHECKS_BUILD)/reset-x)
+
+# The RTL with the sample counter's reset removed must show an unknown status word
+reset-x-bad:
+	$(call expect_failure,reset-x,python3 $(PROJECT_ROOT)/scripts/reset_x.py --simulator '$(RESET_X_SIM)' \
+	  --root $(PROJECT_ROOT) --out $(CHECKS_BUILD)/reset-x-bad \
+	  --patch $(PROJECT_ROOT)/tests/cases/reset_x/sample_count_without_reset.patch,e_data [0-9]* times)
+
+IDLE_POWER = python3 $(PROJECT_ROOT)/scripts/idle_power.py --simulator '$(POWER_SIM)' --netlist $(CHECK_NETLIST) \
+  --spef '$(CHECK_SPEF)' --cells $(CHECK_CELLS) --liberty $(call check_libs,TT) --root $(PROJECT_ROOT)
+
+idle-power: $(CHECK_CELLS)
+	$(call run_check,idle-power,$(IDLE_POWER) --out $(CHECKS_BUILD)/idle-power)
+
+# Windows that put the idle window over the load window must fail
+idle-power-bad: $(CHECK_CELLS)
+	$(call expect_failure,idle-power,$(IDLE_POWER) --out $(CHECKS_BUILD)/idle-power-bad \
+	  --windows $(PROJECT_ROOT)/tests/cases/idle_power/idle_during_load.txt,idle .* mW against)
+
+# Tools that the build and the checks call
+REQUIRED_TOOLS := $(SYNTH_EXE) $(PNR_EXE) poppy $(EQUIVALENCE_EXE) signoff openroad yosys verilator python3
+
+.PHONY: tools-check
+
+tools-check:
+	@for tool in $(REQUIRED_TOOLS); do \
+	  command -v $$tool > /dev/null || { echo "tools-check: $$tool is missing"; exit 1; }; \
+	done
+	@echo "tools-check: all $(words $(REQUIRED_TOOLS)) tools found"
