@@ -7,16 +7,95 @@ SIGNOFF_JOBS ?= 8
 include tools/tools.mk
 include protocol/model.mk
 
-.PHONY: ci function bench-check signoff signoff-timing
+.PHONY: ci function signoff
 
 # Test command of the continuous integration
-ci: function place equivalence early check-floorplan check-floorplan-bad
+ci: function place equivalence equivalence-bad early check-floorplan check-floorplan-bad
 	@echo "ci: every step passed"
 
-# Lock, design description and testbench on the RTL
+# Lock, design description, testbench, coverage and mutants on the RTL
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
-# Whole sign-off run on the routed design
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+# Whole sign-off run on the routed design, then the project's own scripts
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full
+	$(MAKE) -k signoff-scripts
+
+# Project sign-off scripts: what the sign-off command does not measure
+CLOCK_TREE_DEF ?= $(CHECK_FINAL_DIR)/caqueta_dsp.def
+CLOCK_TREE_SPEF ?= $(CHECK_SPEF)
+SCAN_NETLIST ?= $(CHECK_NETLIST)
+SLVT_DESIGN ?= $(CHECK_FINAL_DIR)/caqueta_dsp.def
+OUTLINE_REPORT ?= $(FLOW_REPORTS)/outline.txt
+PLACED_NETLIST := $(CHECKS_BUILD)/netlists/placed.v
+
+.PHONY: signoff-scripts signoff-scripts-bad placed-netlist scan-shift scan-shift-bad slvt-share slvt-share-bad outline outline-bad \
+  clock-tree clock-tree-bad liberty-models liberty-models-bad
+
+signoff-scripts: reset-x scan-shift slvt-share outline clock-tree idle-power liberty-models
+	@echo "signoff-scripts: every script passed"
+
+signoff-scripts-bad: reset-x-bad scan-shift-bad slvt-share-bad outline-bad clock-tree-bad idle-power-bad liberty-models-bad
+	@echo "signoff-scripts-bad: every script failed on its bad input"
+
+# Cell models from the typical Liberty, without the clock gate, which has a model in tests/
+$(CHECK_CELLS):
+	@mkdir -p $(dir $@)
+	@echo "Cell models: from the typical Liberty to $@"
+	@yosys -q -p '$(foreach lib,$(call check_cell_libs,TT),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@'
+
+# Netlist of the placed design, for the scripts that run before routing
+placed-netlist: $(PLACED_NETLIST)
+
+$(PLACED_NETLIST): $(PLACED_DEF)
+	@mkdir -p $(dir $@)
+	LEF_FILES='$(CHECK_LEFS)' DEF_FILE=$< NETLIST=$@ openroad -no_init -no_splash -exit scripts/write_netlist.tcl \
+	  > $(CHECKS_BUILD)/netlists/placed.log 2>&1 || { tail -5 $(CHECKS_BUILD)/netlists/placed.log; exit 1; }
+
+# Scan shift through every chain
+SCAN_SHIFT = python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --cells $(CHECK_CELLS) --threads 4
+
+scan-shift: $(CHECK_CELLS)
+	$(call run_check,scan-shift,$(SCAN_SHIFT) --out $(CHECKS_BUILD)/scan-shift)
+
+scan-shift-bad: $(CHECK_CELLS)
+	$(call expect_failure,scan-shift,$(SCAN_SHIFT) --out $(CHECKS_BUILD)/scan-shift-bad \
+	  --fault tests/cases/scan_shift/broken_chain.json,scan_out\[3\] does not follow)
+
+# SLVT share and outline
+slvt-share:
+	$(call run_check,slvt-share,python3 scripts/slvt_share.py $(SLVT_DESIGN))
+
+slvt-share-bad:
+	$(call expect_failure,slvt-share,python3 scripts/slvt_share.py tests/cases/slvt_share/slvt_heavy.def,44.4% SLVT)
+
+outline:
+	$(call run_check,outline,python3 scripts/outline.py $(OUTLINE_REPORT))
+
+outline-bad:
+	$(call expect_failure,outline,python3 scripts/outline.py tests/cases/outline/square_outline.txt,aspect 1.0000)
+
+# Clock insertion delay and skew at the slow corner
+# Without a SPEF, as on a clock tree that is not routed yet, the script estimates the wires from placement.
+CLOCK_TREE = LEF_FILES='$(CHECK_LEFS)' LIB_FILES='$(call check_libs,SS)' \
+  RC_FILE=$(FLOW_HOME)/platforms/asap7/setRC.tcl openroad -no_init -no_splash -exit scripts/clock_tree.tcl
+
+clock-tree:
+	$(call run_check,clock-tree,DEF_FILE=$(CLOCK_TREE_DEF) SPEF_FILE=$(CLOCK_TREE_SPEF) SDC_FILE=constraints/func.sdc \
+	  $(CLOCK_TREE))
+
+clock-tree-bad:
+	$(call expect_failure,clock-tree,DEF_FILE=tests/cases/clock_tree/skewed_tree.def SPEF_FILE= \
+	  SDC_FILE=tests/cases/clock_tree/skewed_tree.sdc $(CLOCK_TREE),skew [0-9.]* ps (limit 80))
+
+# Liberty models at three corners against the flat timing
+LIBERTY_MODELS = python3 scripts/liberty_models.py --netlist $(CHECK_NETLIST) --spef $(CHECK_SPEF) \
+  --liberty-ss $(call check_libs,SS) --liberty-tt $(call check_libs,TT) --liberty-ff $(call check_libs,FF)
+
+liberty-models:
+	$(call run_check,liberty-models,$(LIBERTY_MODELS) --out $(CHECKS_BUILD)/liberty-models)
+
+liberty-models-bad:
+	$(call expect_failure,liberty-models,$(LIBERTY_MODELS) --out $(CHECKS_BUILD)/liberty-models-bad \
+	  --sdc tests/cases/liberty_models/driving_cell.sdc,chain_id_in\[0\] setup)

@@ -12,6 +12,11 @@ puts "Layout picture: read $::env(PICTURE_DEF)"
 gui::fit
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
+
+# Hide the upper signal layers, whose long wires would cover the cells
+foreach layer {M5 M6 M7 M8 M9 V4 V5 V6 V7 V8} {
+  gui::set_display_controls "Layers/$layer" visible false
+}
 gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false

@@ -1,0 +1,237 @@
+#!/usr/bin/env python3
+# Scan shift simulation of the stitched netlist
+import argparse
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+import tomllib
+
+TESTBENCH = "tests/scan_shift_tb.sv"
+CLOCK_GATE_MODEL = "tests/icg_cell.sv"
+CHAINS = 8
+
+INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]+)\s*\)")
+SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(L|R|SL)$")
+BUFFER = re.compile(r"^(BUFx\w+|HBxp\w+)_ASAP7_75t_(L|R|SL)$")
+INVERTER = re.compile(r"^INVx\w+_ASAP7_75t_(L|R|SL)$")
+SHIFT_LINE = re.compile(r"^SHIFT (\d+) ([0-9a-fA-F]{2}) ([0-9a-fA-FxXzZ]{2})$")
+DONE_LINE = re.compile(r"^SCANSHIFT DONE cycles=(\d+)$")
+
+
+def read_netlist(path):
+    with open(path) as text:
+        body = text.read()
+    instances = {}
+    sinks = {}
+    for master, name, pins in INSTANCE.findall(body):
+        if master in ("module", "input", "output", "wire", "assign"):
+            continue
+        connections = {pin: net.strip() for pin, net in PIN.findall(pins)}
+        instances[name] = (master, connections)
+        for pin, net in connections.items():
+            sinks.setdefault(net, []).append((name, pin))
+    if not instances:
+        raise ValueError(f"no cell instances found in {path}")
+    return body, instances, sinks
+
+
+# Find the scan inputs and output ports reached from a net through buffers and inverters
+def reach(net, instances, sinks):
+    found, frontier, seen = [], [(net, 0)], {net}
+    while frontier:
+        current, parity = frontier.pop()
+        port = re.match(r"^scan_out\[(\d+)\]$", current)
+        if port:
+            found.append(("port", int(port.group(1)), parity))
+        for name, pin in sinks.get(current, []):
+            master, connections = instances[name]
+            if SCAN_FLOP.match(master) and pin == "SI":
+                found.append(("flop", name, parity))
+            elif pin == "A" and (BUFFER.match(master) or INVERTER.match(master)):
+                output = connections.get("Y")
+                if output and output not in seen:
+                    seen.add(output)
+                    frontier.append((output, parity ^ (1 if INVERTER.match(master) else 0)))
+    return found
+
+
+# Follow one chain from scan_in[k] to scan_out[k]
+def trace_chain(chain, instances, sinks):
+    net, parity, stages, seen = f"scan_in[{chain}]", 0, [], set()
+    while True:
+        targets = reach(net, instances, sinks)
+        if len(targets) != 1:
+            listed = ", ".join(f"{kind} {target}" for kind, target, _ in targets) or "nothing"
+            return stages, parity, f"chain {chain} leads to {listed} after {len(stages)} flip-flops"
+        kind, target, step = targets[0]
+        parity ^= step
+        if kind == "port":
+            if target != chain:
+                return stages, parity, f"chain {chain} ends at scan_out[{target}]"
+            return stages, parity, None
+        if target in seen:
+            return stages, parity, f"chain {chain} loops at {target}"
+        seen.add(target)
+        stages.append(target)
+        parity ^= 1
+        net = instances[target][1].get("QN")
+        if net is None:
+            return stages, parity, f"chain {chain}: {target} has no QN net"
+
+
+# Apply a recorded fault to a copy of the netlist
+def break_chain(body, instances, chains, fault, path):
+    chain, stage = fault["chain"], fault["stage"]
+    name = chains[chain][stage]
+    master, connections = instances[name]
+    old, new = connections["SI"], connections[fault["connect_scan_input_to"]]
+    start = body.index(f"{master} {name} ")
+    end = body.index(");", start)
+    block = body[start:end]
+    replacement = f".SI({new} )" if new.startswith("\\") else f".SI({new})"
+    patched = re.sub(r"\.SI\(\s*" + re.escape(old) + r"\s*\)", lambda _: replacement, block)
+    if patched == block:
+        raise ValueError(f"could not reconnect the scan input of {name}")
+    with open(path, "w") as text:
+        text.write(body[:start] + patched + body[end:])
+    print(f"scan-shift: broke chain {chain} at stage {stage}, counted from 0 ({name}): SI now on {new}", flush=True)
+
+
+# Find the delay and inversion that explain a chain's output
+def measure(inputs, outputs, shortest_overlap):
+    for delay in range(1, len(inputs) - shortest_overlap):
+        sent = inputs[:len(inputs) - delay]
+        seen = outputs[delay:]
+        if seen == sent:
+            return delay, 0
+        if seen == sent.translate(str.maketrans("01", "10")):
+            return delay, 1
+    return None
+
+
+def run(step, words, cwd, log_path, timeout):
+    print(f"scan-shift: {step}, log in {log_path}", flush=True)
+    result = subprocess.run(words, cwd=cwd, capture_output=True, text=True, timeout=timeout)
+    with open(log_path, "w") as log:
+        log.write(result.stdout + result.stderr)
+    if result.returncode != 0:
+        tail = "\n".join((result.stdout + result.stderr).splitlines()[-15:])
+        raise RuntimeError(f"{words[0]} exited with {result.returncode} (log {log_path}):\n{tail}")
+    return result.stdout
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Trace the scan chains of a netlist and shift a pattern through each.")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--cells", required=True, help="cell models of the netlist")
+    parser.add_argument("--root", default=".", help="project root")
+    parser.add_argument("--config", default="signoff/caqueta_dsp.toml", help="sign-off configuration with the macro models")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--fault", help="a recorded fault to put into a copy of the netlist first")
+    parser.add_argument("--cycles", type=int, default=0, help="shift cycles, by default three times the longest chain")
+    parser.add_argument("--verilator", default="verilator")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=1800)
+    args = parser.parse_args()
+
+    root = os.path.abspath(args.root)
+    out = os.path.abspath(args.out)
+    os.makedirs(out, exist_ok=True)
+    netlist = os.path.abspath(args.netlist)
+
+    try:
+        # Trace the chains
+        print(f"scan-shift: reading {netlist}", flush=True)
+        body, instances, sinks = read_netlist(netlist)
+        flops = sorted(name for name, (master, _) in instances.items() if SCAN_FLOP.match(master))
+        print(f"scan-shift: {len(instances)} cells, {len(flops)} scan flip-flops", flush=True)
+        if args.fault:
+            with open(args.fault) as text:
+                fault = json.load(text)
+            chains = [trace_chain(k, instances, sinks)[0] for k in range(CHAINS)]
+            netlist = os.path.join(out, "faulty.v")
+            break_chain(body, instances, chains, fault, netlist)
+            body, instances, sinks = read_netlist(netlist)
+
+        traced, problems = [], []
+        for chain in range(CHAINS):
+            stages, parity, problem = trace_chain(chain, instances, sinks)
+            traced.append((len(stages), parity) if problem is None else None)
+            print(f"scan-shift: " + (problem or f"chain {chain}: {len(stages)} flip-flops, "
+                                             f"{'inverting' if parity else 'not inverting'}"), flush=True)
+            if problem:
+                problems.append(problem)
+            else:
+                chained = set(stages)
+                flops = [name for name in flops if name not in chained]
+        if not problems and flops:
+            problems.append(f"{len(flops)} scan flip-flops in no chain, such as {flops[0]}")
+
+        # Build and run the simulation
+        with open(os.path.join(root, args.config), "rb") as text:
+            config = tomllib.load(text)
+        models = [os.path.join(root, name) for macro in config.get("macro", []) for name in macro.get("model", [])]
+        sources = [netlist, os.path.abspath(args.cells), os.path.join(root, CLOCK_GATE_MODEL)] + models
+        sources.append(os.path.join(root, TESTBENCH))
+        lengths = [length for length, _ in filter(None, traced)]
+        longest = max(lengths) if lengths else len(instances) // CHAINS // 4
+        cycles = args.cycles or 3 * longest + 100
+        build = os.path.join(out, "obj")
+        run("building the simulation", [*shlex.split(args.verilator), "--binary", "--timing", "-Wno-fatal", "-Wno-lint",
+                                         "-Wno-style", "-Wno-MULTIDRIVEN", "--top-module", "scan_shift_tb",
+                                         "-j", str(args.threads), "--Mdir", build, "-o", "scan_shift", *sources],
+            out, os.path.join(out, "build.log"), args.timeout)
+        output = run(f"shifting {cycles} cycles", [os.path.join(build, "scan_shift"), f"+cycles={cycles}", "+seed=1"],
+                     out, os.path.join(out, "sim.log"), args.timeout)
+    except (OSError, ValueError, KeyError, RuntimeError, subprocess.TimeoutExpired) as error:
+        print(f"FAIL scan-shift: {error}")
+        return 1
+
+    # Read the shifted bits
+    inputs, outputs = [[] for _ in range(CHAINS)], [[] for _ in range(CHAINS)]
+    done = None
+    for line in output.splitlines():
+        if match := SHIFT_LINE.match(line.strip()):
+            word_in = int(match.group(2), 16)
+            word_out = match.group(3)
+            for chain in range(CHAINS):
+                inputs[chain].append(str((word_in >> chain) & 1))
+                if re.search(r"[xXzZ]", word_out):
+                    outputs[chain].append("x")
+                else:
+                    outputs[chain].append(str((int(word_out, 16) >> chain) & 1))
+        elif match := DONE_LINE.match(line.strip()):
+            done = int(match.group(1))
+    if done is None or len(inputs[0]) != done:
+        print(f"FAIL scan-shift: the simulation ended early, after {len(inputs[0])} shift cycles")
+        return 1
+
+    # Compare each chain with its trace
+    for chain in range(CHAINS):
+        found = measure("".join(inputs[chain]), "".join(outputs[chain]), 100)
+        expected = traced[chain]
+        if found is None:
+            problems.append(f"scan_out[{chain}] does not follow scan_in[{chain}] at any length")
+            print(f"scan-shift: chain {chain}: no delay explains scan_out[{chain}]", flush=True)
+        elif expected is not None and found != expected:
+            problems.append(f"chain {chain} shifts {found[0]} stages, inverting {found[1]}, "
+                            f"where the netlist has {expected[0]}, inverting {expected[1]}")
+        else:
+            print(f"scan-shift: chain {chain}: shifted through {found[0]} stages, "
+                  f"{'inverted' if found[1] else 'not inverted'}, as traced", flush=True)
+
+    lengths = [entry[0] for entry in traced if entry]
+    if problems:
+        print(f"FAIL scan-shift: {'; '.join(problems)}")
+        return 1
+    print(f"PASS scan-shift: {CHAINS} chains of {min(lengths)} to {max(lengths)} flip-flops ({sum(lengths)} in all) "
+          f"shift {cycles} cycles from scan_in to scan_out in {os.path.basename(args.netlist)}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
