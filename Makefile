@@ -99,3 +99,22 @@ liberty-models:
 liberty-models-bad:
 	$(call expect_failure,liberty-models,$(LIBERTY_MODELS) --out $(CHECKS_BUILD)/liberty-models-bad \
 	  --sdc tests/cases/liberty_models/driving_cell.sdc,chain_id_in\[0\] setup)
+
+# Hand-off views
+VIEWS_DIR := build/views
+
+.PHONY: views
+
+views: final liberty-models
+	@mkdir -p $(VIEWS_DIR)
+	@echo "views: LEF abstract of the routed block"
+	LEF_FILES='$(CHECK_LEFS)' DEF_FILE=$(FINAL_DEF) LEF_OUT=$(VIEWS_DIR)/caqueta_dsp.lef \
+	  openroad -no_init -no_splash -exit scripts/write_lef.tcl > $(VIEWS_DIR)/write_lef.log 2>&1 \
+	  || { tail -5 $(VIEWS_DIR)/write_lef.log; exit 1; }
+	cp $(FINAL_DIR)/caqueta_dsp.gds $(FINAL_DIR)/caqueta_dsp.v $(FINAL_DIR)/caqueta_dsp.spef $(VIEWS_DIR)/
+	cp $(CHECKS_BUILD)/liberty-models/caqueta_dsp_ss.lib $(CHECKS_BUILD)/liberty-models/caqueta_dsp_tt.lib \
+	  $(CHECKS_BUILD)/liberty-models/caqueta_dsp_ff.lib $(VIEWS_DIR)/
+	cp constraints/func.sdc $(VIEWS_DIR)/caqueta_dsp_func.sdc
+	cp constraints/shift.sdc $(VIEWS_DIR)/caqueta_dsp_shift.sdc
+	cp flow/caqueta_dsp.pins $(VIEWS_DIR)/
+	@echo "views: $$(ls $(VIEWS_DIR) | grep -v log | wc -l) files in $(VIEWS_DIR)"

@@ -671,3 +671,12 @@ the loop counters, the control registers, the forward path and the output
 buffer. It does not clear the register bank, the banks, the lists, or the
 definitions and pointers of the macro-operation registers. A RUN after a reset
 and before a DEFB therefore issues nothing unless it loads the counter.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``6907387``. The outline was frozen with it, from
+the synthesized area at 54% starting utilization and a height of 1.3 times the
+width: the die is 121.608 um wide and 158.220 um tall (19,240.8 um2), and the
+core inside the 1.08 um margin is 119.448 x 156.060 um (18,641.1 um2). Later
+RTL changes need a reason from a report, a review or a failing test.
