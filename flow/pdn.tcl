@@ -14,10 +14,12 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Upper straps
-# Both M8 straps of a pitch lie between two M6 pairs, so that the via stacks from M5 up to M8 never land on
-# an M6 strap of the other supply. The 5.4 um pitch keeps the static drop at the list SRAMs under 3%.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 5.4 -offset 1.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 5.4 -offset 1.4
+# Both M8 straps of a pitch lie in the 4.7 um between two M6 pairs, 0.26 um clear of each, so that the via
+# stacks from M5 up to M8 never land on an M6 strap of the other supply. The offset puts the first strap's
+# centre 3.18 um above the core's edge, modulo the pitch, and the M6 pairs sit at 1.45 to 2.12 um. The
+# 5.4 um pitch keeps the static drop at the list SRAMs under 3%.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.1
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.1
 
 # Vias
 # Cuts from V6 up are spread to 114 nm, since pdngen's default arrays break the cut spacing there. The M5
