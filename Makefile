@@ -112,8 +112,8 @@ views: final liberty-models
 	  openroad -no_init -no_splash -exit scripts/write_lef.tcl > $(VIEWS_DIR)/write_lef.log 2>&1 \
 	  || { tail -5 $(VIEWS_DIR)/write_lef.log; exit 1; }
 	cp $(FINAL_DIR)/caqueta_dsp.gds $(FINAL_DIR)/caqueta_dsp.v $(FINAL_DIR)/caqueta_dsp.spef $(VIEWS_DIR)/
-	cp $(CHECKS_BUILD)/liberty-models/caqueta_dsp_ss.lib $(CHECKS_BUILD)/liberty-models/caqueta_dsp_tt.lib \
-	  $(CHECKS_BUILD)/liberty-models/caqueta_dsp_ff.lib $(VIEWS_DIR)/
+	cp $(foreach corner,ss tt ff,$(CHECKS_BUILD)/liberty-models/caqueta_dsp_$(corner).lib \
+	  $(CHECKS_BUILD)/liberty-models/caqueta_dsp_$(corner)_early.lib) $(VIEWS_DIR)/
 	cp constraints/func.sdc $(VIEWS_DIR)/caqueta_dsp_func.sdc
 	cp constraints/shift.sdc $(VIEWS_DIR)/caqueta_dsp_shift.sdc
 	cp flow/caqueta_dsp.pins $(VIEWS_DIR)/

@@ -58,8 +58,8 @@ to catch.
      - ``tests/cases/idle_power/idle_during_load.txt``, which puts the idle
        window over the load window (``idle-power-bad``)
    * - ``liberty-models``
-     - worst setup and hold slack at every port, from each corner's model
-       against the flat routed design
+     - worst setup and hold slack at every port, from each corner's late and
+       early models against the flat routed design
      - 10 ps at SS, TT and FF
      - ``tests/cases/liberty_models/driving_cell.sdc``, which adds the
        neighbour's driving cell (``liberty-models-bad``)
@@ -161,22 +161,37 @@ VCD file.
 Liberty models
 ~~~~~~~~~~~~~~
 
-Each corner's model is written by ``write_timing_model`` in a fresh session
+Each corner has two models, a late one and an early one, and you read them at
+the chip level with ``read_liberty -max`` and ``read_liberty -min``. The model
+writer gives each output only one clock-to-output table, taken from the late
+path, so a single model makes the hold slack at the outputs 5 to 26 ps too
+large. The spread comes from the cell libraries: each input pin has a range of
+capacitance, and the early analysis loads every pin with the low end of it,
+the late analysis with the high end.
+
+Both models are written by ``write_timing_model``, each in a fresh session
 that does nothing else, from ``scripts/liberty_models.sdc``. That file sets the
 clock, holds the test controls at 0, puts every port at the clock edge and
 loads the outputs with 4 fF. It sets no driving cell, because the model would
 count the clock port's driver into every arc, and no derate or uncertainty,
-because those belong to the chip-level analysis. Under the same file, the flat
-routed design with its SPEF and a harness that holds only the model are then
-timed, each in a session of its own. The worst setup and hold slack at every
-port must agree within 10 ps. The models are kept in
-``build/checks/liberty-models/``. The SRAMs have typical views only, so these
-figures are estimates.
+because those belong to the chip-level analysis. The late model comes from the
+cell libraries as they are. For the early model, the script copies the
+libraries with every pin capacitance set to the low end of its range, writes a
+model from the copies, and takes from it only the pin capacitances and the
+clock-to-output arcs. The setup and hold constraints stay those of the late
+model, which already pair the early and the late paths.
 
-Note that the model writer gives each output one clock-to-output table, taken
-from the late path, and the hold check at an output then uses that late delay.
-The model's hold slack at the outputs is therefore larger than the flat one by
-the spread between the early and the late path to each output. The writer is
-also kept apart from the slack queries on purpose: a model written after them
-had clock-to-output arcs 13 ps too late, and slacks read after the writer had
-run were off by 15 ps.
+Under the same file, the flat routed design with its SPEF and a harness that
+holds only the two models are then timed, each in a session of its own. The
+worst setup and hold slack at every port must agree within 10 ps. The models
+and the copied libraries are kept in ``build/checks/liberty-models/``. The
+SRAMs have typical views only, so these figures are estimates.
+
+Note that the chip-level derates do not make a single model match. With the
+constraints' 5% derates applied to both the flat design and the model, the
+output hold was still off by 12 to 25 ps, and the input setup and hold drifted
+by up to 31 ps, because the model's setup and hold constraints are fixed
+numbers that a cell delay derate does not scale. The writer is also kept apart
+from the slack queries on purpose: a model written after them had
+clock-to-output arcs 13 ps too late, and slacks read after the writer had run
+were off by 15 ps.

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Liberty models against the flat timing
 import argparse
+import gzip
 import os
 import re
 import shlex
@@ -13,6 +14,10 @@ TOP = "caqueta_dsp"
 HARNESS = "caqueta_dsp_harness"
 
 PORT_DECLARATION = re.compile(r"^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;", re.M)
+PIN_CAPACITANCE = re.compile(r"^(\s*)(rise_|fall_)capacitance\s*:\s*([-\d.eE]+)\s*;")
+CAPACITANCE_RANGE = re.compile(r"^\s*(rise_|fall_)capacitance_range\s*\(\s*([-\d.eE]+)\s*,\s*([-\d.eE]+)\s*\)\s*;")
+MODEL_PIN = re.compile(r'^    pin\("([^"]+)"\) \{\n', re.M)
+MODEL_CAPACITANCE = re.compile(r"capacitance : [-\d.eE]+;")
 
 
 # Write a netlist that holds the model as its only cell, with the block's ports
@@ -33,6 +38,79 @@ def write_harness(netlist, path):
     with open(path, "w") as text:
         text.write("\n".join(lines) + "\n")
     return len(names)
+
+
+# Copy each Liberty file with every pin capacitance at the low end of its range
+# The early analysis loads pins with that end, so a model written from the copies carries early delays.
+def write_early_cells(libraries, folder):
+    os.makedirs(folder, exist_ok=True)
+    copies = []
+    for path in libraries:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as text:
+            lines = text.read().split("\n")
+        last, changed = {}, 0
+        for index, line in enumerate(lines):
+            found = PIN_CAPACITANCE.match(line)
+            if found:
+                last[found.group(2)] = index
+            found = CAPACITANCE_RANGE.match(line)
+            if found and found.group(1) in last:
+                target = last.pop(found.group(1))
+                indent = PIN_CAPACITANCE.match(lines[target]).group(1)
+                lines[target] = f"{indent}{found.group(1)}capacitance : {found.group(2)};"
+                lines[index] = ""
+                changed += 1
+        copy = os.path.join(folder, os.path.basename(path).removesuffix(".gz"))
+        with open(copy, "w") as text:
+            text.write("\n".join(lines))
+        copies.append((copy, changed))
+    return copies
+
+
+def model_pins(text):
+    pins = {}
+    for found in MODEL_PIN.finditer(text):
+        depth, end = 1, found.end()
+        while depth:
+            depth += (text[end] == "{") - (text[end] == "}")
+            end += 1
+        pins[found.group(1)] = (found.start(), end)
+    return pins
+
+
+# Make the early model: the late model with the early pin loads and clock-to-output arcs
+# Setup and hold constraints stay those of the late model, which already pairs early and late paths.
+def write_early_model(late_path, early_path, path, library):
+    with open(late_path) as text:
+        late = text.read()
+    with open(early_path) as text:
+        early = text.read()
+    late_pins, early_pins = model_pins(late), model_pins(early)
+    if set(late_pins) != set(early_pins):
+        raise ValueError(f"{late_path} and {early_path} list different pins")
+    pieces, done, outputs = [], 0, 0
+    for name, (start, end) in sorted(late_pins.items(), key=lambda item: item[1][0]):
+        body = late[start:end]
+        other = early[early_pins[name][0]:early_pins[name][1]]
+        load = MODEL_CAPACITANCE.search(other)
+        if load:
+            body = MODEL_CAPACITANCE.sub(load.group(0), body, count=1)
+        if "timing_type : rising_edge;" in body:
+            if "timing_type : rising_edge;" not in other:
+                raise ValueError(f"{early_path}: no clock-to-output arc at {name}")
+            body = body[:body.index("      timing() {")] + other[other.index("      timing() {"):]
+            outputs += 1
+        pieces += [late[done:start], body]
+        done = end
+    pieces.append(late[done:])
+    text = "".join(pieces)
+    header = re.match(r"library \((\w+)\)", text)
+    if not header or outputs == 0:
+        raise ValueError(f"{late_path}: no library header or no clock-to-output arc")
+    with open(path, "w") as model:
+        model.write(f"library ({library})" + text[header.end():])
+    return outputs
 
 
 def read_report(path):
@@ -93,22 +171,42 @@ def main():
         count = write_harness(args.netlist, harness)
         print(f"liberty-models: harness with {count} port declarations in {harness}", flush=True)
 
-        # Write each corner's model, then time the flat design and the model in the harness
+        # Copy each corner's cells with their early pin loads
+        early_cells = {}
+        for corner in CORNERS:
+            copies = write_early_cells(libraries[corner], os.path.join(out, "early_cells", corner))
+            early_cells[corner] = [copy for copy, _ in copies]
+            print(f"liberty-models: {corner}: {sum(changed for _, changed in copies)} pin capacitances "
+                  f"set to the low end of their range in {len(copies)} Liberty copies", flush=True)
+
+        # Write each corner's late and early models, then time the flat design and the models in the harness
         flat = {"NETLIST": os.path.abspath(args.netlist), "TOP": TOP, "SPEF_FILE": os.path.abspath(args.spef),
                 "SDC_FILE": os.path.join(root, args.sdc)}
-        writing, timing = {}, {}
+        writing, timing, models_at = {}, {}, {}
         for corner in CORNERS:
             cells = [os.path.abspath(path) for path in libraries[corner]]
-            model = os.path.join(models, f"{TOP}_{corner.lower()}.lib")
-            writing[f"model writing at {corner}"] = dict(flat, LIB_FILES=" ".join(cells), MODEL_FILE=model,
+            late = os.path.join(models, f"{TOP}_{corner.lower()}.lib")
+            early = os.path.join(models, f"{TOP}_{corner.lower()}_early.lib")
+            raw = os.path.join(out, f"early_arcs_{corner.lower()}.lib")
+            models_at[corner] = (late, raw, early)
+            writing[f"model writing at {corner}"] = dict(flat, LIB_FILES=" ".join(cells), MODEL_FILE=late,
                                                           MODEL_LIBRARY=f"{TOP}_{corner.lower()}")
+            writing[f"early model writing at {corner}"] = dict(flat, LIB_FILES=" ".join(early_cells[corner]),
+                                                                MODEL_FILE=raw,
+                                                                MODEL_LIBRARY=f"{TOP}_{corner.lower()}_early")
             timing[f"flat timing at {corner}"] = dict(flat, LIB_FILES=" ".join(cells), MODEL_FILE="",
                                                       REPORT=os.path.join(out, f"flat_{corner}.tsv"))
-            timing[f"model timing at {corner}"] = {"LIB_FILES": " ".join(cells + [model]), "NETLIST": harness,
+            timing[f"model timing at {corner}"] = {"LIB_FILES": " ".join(cells), "MODEL_LATE": late,
+                                                   "MODEL_EARLY": early, "NETLIST": harness,
                                                    "TOP": HARNESS, "SPEF_FILE": "", "MODEL_FILE": "",
                                                    "SDC_FILE": os.path.join(root, args.sdc),
                                                    "REPORT": os.path.join(out, f"model_{corner}.tsv")}
         run_sessions(args, root, writing, out)
+        for corner in CORNERS:
+            late, raw, early = models_at[corner]
+            outputs = write_early_model(late, raw, early, f"{TOP}_{corner.lower()}_early")
+            print(f"liberty-models: {corner}: early model with {outputs} early clock-to-output arcs in {early}",
+                  flush=True)
         run_sessions(args, root, timing, out)
 
         # Compare port by port
@@ -146,7 +244,8 @@ def main():
         return 1
 
     figure = ", ".join(f"{corner} {worst[corner]:.1f} ps" for corner in CORNERS)
-    note = "SRAM arcs from typical-only views, so the figures are estimates"
+    note = ("read each corner's late model with read_liberty -max and its early model with -min; "
+            "SRAM arcs from typical-only views, so the figures are estimates")
     if problems:
         print(f"FAIL liberty-models: {len(problems)} port checks differ by more than {TOLERANCE_PS:.0f} ps "
               f"(largest {figure}): {'; '.join(problems[:5])}")

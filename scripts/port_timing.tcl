@@ -8,6 +8,12 @@ foreach name {LIB_FILES NETLIST TOP SDC_FILE} {
 }
 
 # Read one corner, the netlist and its parasitics
+# A model's early view serves only the early analysis, so it is read with -min and the late view with -max.
+if {[info exists ::env(MODEL_LATE)] && $::env(MODEL_LATE) ne ""} {
+  read_liberty -max $::env(MODEL_LATE)
+  read_liberty -min $::env(MODEL_EARLY)
+  puts "port_timing: late model $::env(MODEL_LATE), early model $::env(MODEL_EARLY)"
+}
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
