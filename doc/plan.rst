@@ -135,9 +135,13 @@ Units
      - clock gate and reset synchronizer wrappers
      - in the units above
 
-The budgets add up to 50,000 cells. The first synthesis gives the real count,
-and if it is far from 50,000 the planned size is corrected, without padding or
-cutting the design.
+The budgets add up to 50,000 cells. The first synthesis of the full RTL gave
+46,727 cells (each lane with its register bank about 8,690, the link 2,118,
+the macro-operation queue 2,506, the crossbar 1,351, the result reader 1,111,
+the transfer queue 811, the CSR 636 and the twelve channels about 100 each),
+and the frozen RTL gives 46,987. That is close to the plan at four lanes, so
+``LANES`` stays 4. The lanes come out larger and the queues smaller than
+budgeted.
 
 Memories
 --------
@@ -193,7 +197,8 @@ and the 5% late derate, is
 The kit's LVT scan flip-flop at SS takes about 25 ps of setup and about 55 ps
 from clock to output at a light load, which leaves (1.25 - 0.03 - 0.08) / 1.05
 = 1.09 ns of logic. That holds a six-source multiplexer and a 40-bit ALU of
-about 0.6 ns (an estimate until the first synthesis). Rounding sits in the store
+about 0.6 ns. The routed block meets it, with the worst setup slack on the
+lanes' multiplier and chaining paths. Rounding sits in the store
 stage after the units, so it never enters the chaining path.
 
 Ports
@@ -243,9 +248,10 @@ macro area of 3,521.2 um2:
    W      = sqrt(A_core / 1.3)
    H      = 1.3 * W
 
-The cell area comes from the first synthesis run, recorded in ``runs/``. The
-outline is frozen with the RTL, so pin heights and scan bands are given as
-fractions of it.
+The frozen RTL synthesizes to 6,537 um2 of cells, which gives a core of
+18,641 um2 and, with a 1.08 um margin, a die of 121.608 x 158.220 um
+(53.96% starting utilization, aspect 1.3011). The outline is frozen with the
+RTL, so pin heights and scan bands are given as fractions of it.
 
 .. code-block:: none
 

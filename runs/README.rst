@@ -7,14 +7,22 @@ global route, and on extracted parasitics at the final stage. Overflow counts gc
 adjusted capacity at the end of global routing. DRC counts the router's violations after detailed
 routing. Area is the standard-cell area without fill and decap, and the utilization counts the macros.
 
-========================  ===============  =========  ======  ========  ==========  =====  ===================
-Run                       Stage reached    WNS (ps)   TNS     Hold      Overflow    DRC    Area (um2), util.
-========================  ===============  =========  ======  ========  ==========  =====  ===================
-placement (before)        placement        +59.1      0       +3.5      n/a         n/a    7381.0, 58.7%
-sram_pins_off_track       clock tree       +24.8      0       +15.0     n/a         n/a    7633.2, 60.0%
-bank_gap                  detailed route   +19.7      0       +15.0     1 edge      1      7701.3, 60.4%
-routed                    final, GDS       +32.2      0       +12.7     4 edges     0      7683.2, 60.3%
-========================  ===============  =========  ======  ========  ==========  =====  ===================
+==========================  ===============  =========  ======  ========  ==========  =====  ===================
+Run                         Stage reached    WNS (ps)   TNS     Hold      Overflow    DRC    Area (um2), util.
+==========================  ===============  =========  ======  ========  ==========  =====  ===================
+placement (before)          placement        +59.1      0       +3.5      n/a         n/a    7381.0, 58.7%
+sram_pins_off_track         clock tree       +24.8      0       +15.0     n/a         n/a    7633.2, 60.0%
+bank_gap                    detailed route   +19.7      0       +15.0     1 edge      1      7701.3, 60.4%
+routed                      final, GDS       +32.2      0       +12.7     4 edges     0      7683.2, 60.3%
+grid_m6_width, 6907387      sign-off         +49.2      0       +8.6      8 edges     0      7731.8, 60.4%
+grid_m6_width, 9ea8f0f      drop check       +41.0      0       +12.9     n/a         n/a    n/a, 60.5%
+grid_m6_width, acc6a9e      sign-off         +33.6      0       +13.1     4 edges     0      7736.9, 60.4%
+grid_m6_width, efaf65b      sign-off         +44.2      0       +12.6     26 edges    0      7746.5, 60.5%
+==========================  ===============  =========  ======  ========  ==========  =====  ===================
 
-The placement row is the ideal-clock placement that the clock tree started from. The runs that decided
-something have their own records: ``sram_pins_off_track.rst``, ``bank_gap.rst`` and ``routed.rst``.
+The placement row is the ideal-clock placement that the clock tree started from. The last four rows
+carry the commit of the layout, and their flow figures come from the flow's final report. The runs that
+decided something have their own records: ``sram_pins_off_track.rst``, ``bank_gap.rst``, ``routed.rst``
+and ``grid_m6_width.rst``. The first synthesis of the full RTL gave 46,727 cells, and the frozen RTL
+(commit ``6907387``) gives 46,987. ``signoff.csv`` holds the figures of the last whole sign-off run,
+written by ``signoff run --record``.

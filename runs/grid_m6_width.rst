@@ -23,15 +23,26 @@ the drop limit, because the stacks had lost two thirds of their cuts::
             fail drop/VSS: 3.3451 % (at most 3), 23.4 mV at u_mop_list.u_ram (112.148, 12.576)
 
 The second fix halved the pitch of the M8 and M9 straps to 5.4 um, which doubles the number of stacks
-and of upper straps. Both straps of each pitch still lie between two M6 pairs, so no stack lands on an
-M6 strap of the other supply. The layout of commit ``acc6a9e`` carries both fixes.
+and of upper straps. In that layout (commit ``acc6a9e``) the second M8 strap of each pitch overlapped an
+M6 pair, because the strap offset counts to the centre of the first strap. The grid generator then placed
+no M5 to M8 stack on VSS, and the whole VSS net hung on four narrow stacks::
 
-=====================================  =============  ==============  ==============
-Figure                                 ``6907387``    ``9ea8f0f``     ``acc6a9e``
-=====================================  =============  ==============  ==============
-M5 to M8 stacks                        full height    four rows       four rows
-M8 and M9 strap pitch                  10.8 um        10.8 um         5.4 um
-M6.W.2 markers                         144            not run         DRC_AFTER
-static drop, VDD                       2.87%          3.29%           IR_VDD_AFTER
-static drop, VSS                       2.96%          3.35%           IR_VSS_AFTER
-=====================================  =============  ==============  ==============
+    FAIL  ir           1 of 2 items passed, 1536 s
+            fail drop/VSS: 138 % (at most 3), 966 mV at u_bank0.u_ram (9.44, 135.264)
+
+The third fix moved both M8 straps of each pitch into the 4.7 um between two M6 pairs, 0.26 um clear of
+each (commit ``efaf65b``). VSS then got 515 stacks, as VDD has, and the whole sign-off run passed.
+
+=======================  =============  =============  =============  =============
+Figure                   ``6907387``    ``9ea8f0f``    ``acc6a9e``    ``efaf65b``
+=======================  =============  =============  =============  =============
+M5 to M8 stacks          full height    four rows      four rows      four rows
+M8 and M9 strap pitch    10.8 um        10.8 um        5.4 um         5.4 um
+M6.W.2 markers           144            not run        0              0
+static drop, VDD         2.87%          3.29%          passed         2.93%
+static drop, VSS         2.96%          3.35%          138%           2.94%
+=======================  =============  =============  =============  =============
+
+The deck reads 42 of the die's 208 windows of 10 um, so the marker counts are for those windows. The
+drop is an estimate, since the SRAMs' power is the specification's estimate. At 2.94% it leaves little
+room under the 3% limit, and the worst point is the south-east list SRAM in every run.
