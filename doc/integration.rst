@@ -103,7 +103,8 @@ the sustained workload's activity.
 Hand-off views
 --------------
 
-``make views`` builds the views in the table from the routed database.
+``make views`` builds the views in the table from the routed database into
+``build/views``.
 
 .. list-table::
    :header-rows: 1
@@ -115,10 +116,15 @@ Hand-off views
    * - LEF
      - outline, pins and routing obstructions for the row's floorplan
    * - Liberty at SS, TT and FF
-     - port timing of the block, within 10 ps of the flat extracted timing
+     - port timing of the block, within 10 ps of the flat extracted timing.
+       Each corner has a late model (``caqueta_dsp_ss.lib``) and an early one
+       (``caqueta_dsp_ss_early.lib``). Read the late one with
+       ``read_liberty -max`` and the early one with ``read_liberty -min``,
+       since the early model carries the faster clock-to-output paths that
+       hold needs.
    * - block SDC
-     - the clock, the port budgets, the reset's timing exception, and the
-       ``func`` and ``shift`` modes
+     - the clock, the port budgets and the reset's timing exception, one file
+       for each of the ``func`` and ``shift`` modes
    * - pin-order file
      - the edge and position of each pin
    * - netlist
