@@ -108,10 +108,12 @@ Every packet starts with a header word, marked by ``sop`` high, and carries
      - dropped when addressed to this instance
 
 The instance's own chain ID is the value of ``chain_id_in`` registered in the
-previous cycle. A packet is consumed when its type is 0, 1, 2, 3 or 5 and its
-chain field equals the own chain ID. Every other packet, including every result
+previous cycle. A packet is consumed when its chain field equals the own chain
+ID and its type is neither 4 nor 6. Every other packet, including every result
 and status reply whatever its chain field holds, is forwarded east unchanged.
-A consumed packet of a reserved type is dropped with its payload.
+A consumed packet of a reserved type is dropped with its payload, and so is the
+payload of a status request. A configuration write whose register index passes
+0xFF is ignored, while list and sample addresses wrap as the table gives.
 
 A packet ends after its ``length`` payload words. A word with ``sop`` low that
 arrives when no packet is open is dropped. A word with ``sop`` high always
@@ -622,8 +624,10 @@ outside the files 0 to 3 is not defined.
 A SEND has ``[15:0]`` tag in its first entry and, in its second, the first bank
 word address in ``[9:0]`` and ``length - 1`` in ``[18:10]`` (1 to 512 words).
 It waits until every store dispatched before it has completed. The queue
-dispatches nothing more until the send has read its last bank word, so a later
-store cannot overtake it. The result packet carries the own chain ID, type 4,
+dispatches no LOAD or STORE until the send has read its last bank word, so a
+later store cannot overtake it. A load has completed when its last word is in
+the register bank, a store when its last word is in the bank, and a send when
+its last word has left on the east edge. The result packet carries the own chain ID, type 4,
 the length, and the tag and address.
 
 Address bits ``[1:0]`` of a bank word address select the bank and bits
