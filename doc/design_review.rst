@@ -112,6 +112,77 @@ run that produced it.
        report
      - 46,727 cells at the first synthesis and 53.98% at the floorplan (``runs/README.rst``)
 
+Second review
+-------------
+
+A second reading of the plan and the requirements raised four cases about the
+file handshake, found by reasoning alone. Each now has a section of
+``test=handshake``, and the owner checks (``make owner-checks``) compare every
+register-bank access with the half-file owners in all twelve runs. Case S2 was
+a fault in the design and the other three were already handled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 16 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - S1
+     - The swap rule spoke only of transfers into a half file. A STORE of a
+       full result half file followed by a SWAP of it would let the lanes
+       refill it before the store had read it, and the store would write
+       new results in place of the old ones.
+     - serious
+     - None in the design. A SWAP already waited for every load and store
+       dispatched before it (found by the protocol models, fault switch
+       ``SWAP_SKIPS_STORES``). The specification now says that a store is
+       dispatched only while the transfer side owns what it reads.
+     - ``test=handshake``, first section, with the store slowed by eight
+       loads and a sample packet, and the owner checks
+     - already handled, passes on the RTL before and after S2
+   * - S2
+     - No rule made a load wait for the link to write its bank words. With a
+       modem slower than the lanes, each ring load read samples not yet
+       written, and outputs came from stale samples with no stall or flag.
+     - serious
+     - A new transfer operation, ARRIVE ``n``, holds the transfer queue until
+       the link has written ``n`` sample words since the queue was started.
+       The specification now also states that transfers that no fence
+       separates are unordered, and which entries are fences.
+     - ``test=handshake``, last section (slow modem) and second section
+       (store, WAIT, load of the same words)
+     - fixed. Fails on the RTL before ARRIVE at its first FIR result, passes
+       with it
+   * - S3
+     - If an ownership stall also froze the operations in flight, the results
+       that a STORE waits for would stay in the pipeline, and the STORE, the
+       SEND behind it and the LOAD and SWAP that end the stall would never
+       move.
+     - serious
+     - None in the design. A stall stops only new issue, and the issued
+       results are written and hand back their half file. The specification
+       now says so in the section Compute side.
+     - ``test=handshake``, third section, with a status word taken during the
+       stall
+     - already handled, passes
+   * - S4
+     - Ownership at the end of a run was not stated. Handing everything back
+       breaks the next discrete run, and keeping everything leaves half files
+       that the next job's loads wait for, including a partly filled result
+       half file.
+     - serious
+     - None in the design. A run keeps what the release rules have not
+       handed back, and GIVE hands back the rest once every result has been
+       written. The specification now states both, and that a job ends with
+       a GIVE.
+     - ``test=handshake``, fourth section (discrete FIR runs, a GIVE between
+       jobs, and six outputs leaving two results in 3H)
+     - already handled, passes
+
 Smaller points
 --------------
 

@@ -476,10 +476,12 @@ never handed over and handed back in one cycle.
 Transfer side
 ~~~~~~~~~~~~~
 
-A load or store into a half file is dispatched only while the transfer side
-owns every half file that it touches. A SWAP waits until the transfer side owns
-every half file in its mask and every load and store dispatched before it has
-completed, and then hands them all over in one cycle.
+A load is dispatched only while the transfer side owns every half file that it
+writes, and a store only while it owns every half file that it reads. A SWAP
+waits until the transfer side owns every half file in its mask and every load
+and store dispatched before it has completed, and then hands them all over in
+one cycle. A store that reads a half file therefore finishes before a later
+SWAP can hand that half file to the compute side.
 
 The queue dispatches in order, so an entry that waits for a half file from the
 compute side must come after every LOAD and SWAP that the outputs it waits for
@@ -499,6 +501,11 @@ pipeline is due to hand back that result half file. If either check fails, the
 issue stage stalls all lanes before that output, and the units already in
 flight finish.
 
+A stall stops only the issue of new outputs. The iterations already issued
+run on to the store stage, their results are written, and the result rule
+below hands back a result half file that they complete. A store of that half
+file can therefore proceed while the lanes are stalled.
+
 The release pointer must be the operand pointer whose start is the oldest
 sample that any later output reads, and its restart step must not be negative.
 When the last iteration of an output issues, every half file that the release
@@ -516,6 +523,16 @@ When the store stage writes a result and the result pointer's next position lies
 in another half file, the half file just written is handed back in that cycle.
 A half file of results is therefore handed back only once no result for it is
 left in the pipeline.
+
+When a run ends, the compute side keeps every half file that these rules have
+not handed back: the sample half files that the release pointer's start has
+not passed, and the result half file that the result pointer is in, even when
+it is only partly filled. A later RUN of the same register, discrete or loop,
+continues with them. A GIVE hands them back once every result has been
+written, so a list ends a job with a GIVE of the rings and the result half
+files that the job used, and the transfer side can then store a partly filled
+result half file and reload the rings. Without that GIVE, later transfers into
+those half files wait for good.
 
 The two Murphi models of ``protocol/`` check these rules (see
 ``doc/protocol_models.rst``).
@@ -559,7 +576,12 @@ Bits ``[31:28]`` give the operation.
      - 1
      - waits until the transfer side owns every half file in ``[7:0]`` and
        every dispatched transfer has completed
-   * - 6 to 15
+   * - 6
+     - ARRIVE
+     - 1
+     - waits until the link has written at least ``[15:0]`` sample words to
+       the banks since the queue was started
+   * - 7 to 15
      - reserved
      - 1
      - skipped
@@ -632,6 +654,24 @@ the length, and the tag and address.
 
 Address bits ``[1:0]`` of a bank word address select the bank and bits
 ``[9:2]`` the row, so four consecutive words lie in four banks.
+
+Transfers that no fence separates are unordered. A load may read a bank word
+before an earlier store has written it, and a store may write a bank word
+before an earlier load has read it. A WAIT (with any mask, zero included) or
+an END is a fence for every earlier load and store, a SWAP for every earlier
+load and store, and a SEND for every earlier store.
+
+The transfer queue counts the sample words that the link writes to the banks
+(type 0 payload words addressed to this instance) from the cycle in which a
+start of the queue is accepted. The count stops at 65535. A sample word taken
+at the west edge after the configuration word that starts the queue is
+counted, and one taken before it is not. An ARRIVE finishes once the count
+has reached its ``[15:0]``, and a load dispatched after it reads every counted
+word as written. An ARRIVE of 0 finishes at once. The count tells the
+queue how far a stream has come, not where its words went: the list must know
+from the modem's packet order which bank words the first ``n`` sample words
+write. An ARRIVE whose count the modem never reaches stops the transfer queue
+until a reset.
 
 Bank access
 -----------
