@@ -51,7 +51,8 @@
       "+test=mop_runs",
       "+test=transfer_shapes",
       "+test=packets",
-      "+test=arithmetic"
+      "+test=arithmetic",
+      "+test=handshake"
     ]
   },
   "spec": "doc/specification.rst",

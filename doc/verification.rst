@@ -22,22 +22,27 @@ committed, and you regenerate them with:
 
 The model needs nothing beyond the Python 3 standard library. Its own tests,
 which compare a sliding FIR against the direct formula and check the
-rounding, saturation, router, transfer shapes, release rule and status word,
-run with:
+rounding, saturation, router, transfer shapes, release rule, status word,
+the sample count of ARRIVE and the fences between transfers, run with:
 
 .. code-block:: none
 
    python3 model/test_model.py
 
-The model runs both queues only at the points where a case waits for the block
-to settle (before a status request and at each drain). Between those points a
-case must give the same result whatever the block's timing, and the model
-refuses a case that does not. It refuses a stored value that depends on values
-outside the output's own iterations (see the specification, section Timing), a
-read of a register-bank row or bank word that was never written, a release
-pointer with a negative restart step, and two transfers in flight on one row
-or bank word with different values, which the specification leaves in free
-order. So every expected word in a case file is defined by the specification.
+The model runs both queues at the points where a case waits for the block to
+settle (before a status request and at each drain). A case that streams
+samples to running queues also lets the model run them after each sample
+packet, as far as they can go, so that an ARRIVE holds a load back in the
+model as it does in the block. Between the settle points a case must give the
+same result whatever the block's timing, and the model refuses a case that
+does not. It refuses a stored value that depends on values outside the
+output's own iterations (see the specification, section Timing), a read of a
+register-bank row or bank word that was never written, a release pointer with
+a negative restart step, two transfers on one row or bank word with different
+values that no fence separates (see the specification, section Transfers),
+and a sample word that changes a bank word which a load has read since the
+last settle point. So every expected word in a case file is defined by the
+specification.
 
 Case file format
 ~~~~~~~~~~~~~~~~
@@ -118,6 +123,45 @@ A run ends with ``BENCH PASS`` when every expected word has left and no word
 follows in the next 40 cycles. It ends with ``BENCH FAIL`` and the reason at
 the first error, when the watchdog in the case header expires, or when nothing
 moves for 4000 cycles.
+
+Owner checks
+~~~~~~~~~~~~
+
+The testbench sees only the ports, as the sign-off requires of its bench.
+``tests/owner_check_tb.sv`` wraps it and binds probes into the RTL units
+``caq_mop_queue`` and ``caq_regbank``, which compare every register-bank
+access with the half-file owners of the same cycle, from the cycle in which
+the macro-operation queue leaves reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - access
+     - signals
+     - owner
+   * - operand read of the lanes
+     - ``read_valid``, ``read_addr_a``, ``read_addr_b`` of ``caq_mop_queue``
+     - compute side
+   * - result write of the store stage
+     - ``wr_en``, ``wr_addr`` of each lane's ``caq_regbank``
+     - compute side
+   * - load write
+     - ``xw_en``, ``xw_file``, ``xw_entry`` of each lane's ``caq_regbank``
+     - transfer side
+   * - store read
+     - ``xr_en``, ``xr_file``, ``xr_entry`` of each lane's ``caq_regbank``
+     - transfer side
+
+``make owner-checks`` runs every bench entry in this way. It passes only when
+every run ends in ``BENCH PASS``, no access breaks the table, every run checks
+at least one access and every kind of access is checked in some run. The
+first bad access ends the run with ``OWNER FAIL`` and its row, path and
+owners. ``make owner-checks-bad`` runs ``+test=handshake`` on the RTL with
+``tests/cases/owner_checks/swap_without_store_wait.patch``, whose SWAP does
+not wait for the stores before it, and passes only when the check reports the
+store's read of row 24. A netlist has none of these units, so the owner checks
+run on RTL only.
 
 Runs
 ----
@@ -226,6 +270,31 @@ Each run is one plusargs entry. The sign-off adds ``+period_ns=1.25``.
        every other code whose result is defined.
      -
      -
+   * - ``+test=handshake``
+     - The file handshake in five sections. First, an element-wise run of 12
+       outputs, one a cycle, fills 3L, 3H and 3L again, each from its last
+       entry down. The list stores 3L from a bank 3 word and swaps it straight
+       back while eight full-file loads are in flight and a 160-word sample
+       packet streams in, and the words sent must be the first four results.
+       Second, a store of 3L to words 64 to 67, a WAIT 0 and a load of those
+       words into 2H behind 24 loads, with 2H stored and sent. Third, an
+       element-wise run whose pointer A moves from 0L into 0H, which the
+       transfer side holds, so that the issue stalls while the results
+       already issued hand back 3L for a store and a send, and then 0H is
+       loaded and swapped. A status word shows the stall with four results
+       written and 0L and 3H held. Fourth, the FIR in discrete runs of one
+       output each from two macro-operation lists, with status words that
+       show the half files kept between the runs, then a GIVE that lets the
+       list store the partly filled 3H and reload the ring for a second job,
+       and a loop run of six outputs whose 3H holds two results and two older
+       entries when a GIVE hands it back. Last, the FIR of the workload over
+       24 outputs a lane, with its 40 bank words filled with old samples before
+       the queues start and the new samples sent afterwards, four words every
+       100 cycles and then a word every 26 cycles. Each half-file load waits
+       in an ARRIVE for every sample word up to its last, so every output must
+       come from the new samples.
+     -
+     -
 
 Every run also prints ``FIGURE cycles``. R8 is covered by the four-state
 reset simulation, and R10 by the synthesis and floorplan reports, not by this
@@ -246,6 +315,18 @@ workload gives ``fir_cycles_per_output`` 8.00 and ``forward_latency_cycles``
 
 In the four-state simulator every run passes as well, each in under 1 s.
 
+``+test=handshake`` and the owner checks came with the ARRIVE operation. On
+the RTL before ARRIVE (commit ``f2384c4``), in the four-state simulator,
+``handshake`` fails at its own word 88, the first result of its last section,
+and that word equals what the model gives when the loads skip ARRIVE and read
+the old samples. The other eleven runs pass there. On the RTL with ARRIVE, the
+sign-off's bench (``signoff run signoff/caqueta_dsp.toml --only
+lock,design,bench``) passes all twelve runs, and ``make owner-checks`` passes
+with 3393 operand reads, 2300 result writes, 16832 load writes and 5068 store
+reads checked, the last three counted in each of the four lanes.
+``handshake`` has not been run from ones or random starting values, nor on a
+netlist.
+
 ``model/gen_cases.py`` takes about 10 s, most of it to choose the delays and
 scales of the source outputs of ``arithmetic``.
 
@@ -255,6 +336,18 @@ malformed case header, a missing case file, and cases generated from a model
 that rounds half down all end in ``BENCH FAIL``. A stand-in for the block that
 delays ``e_ready`` by a cycle, resets ``chain_id_out``, or raises ``w_ready``
 in reset fails the matching check.
+
+Each of the four owner checks ended the ``handshake`` run with ``OWNER FAIL``
+when its condition was inverted. On copies of the RTL in which a SWAP does not
+wait for the transfers before it, a LOAD or STORE ignores the owners, or the
+issue check ignores the result half file or the operand half files, the owner
+checks report the first bad access, and ``handshake`` fails on its data as
+well. ``handshake`` also fails on copies in which a WAIT does not wait for the
+transfers before it, a GIVE keeps the result half files, or a stall holds the
+issued results in the pipeline. The model's tests of ARRIVE and the fences
+fail on copies of the model that skip ARRIVE, keep the count at a start, wrap
+the count, accept a late sample word, refuse a SWAP after a store of its half
+file, or keep the stores in flight across a WAIT.
 
 Known weaknesses
 ----------------
@@ -270,8 +363,20 @@ Known weaknesses
   depends on timing that the specification leaves free. A fault in the choice
   between two write paths of one row is therefore not seen, whether the
   paths are two banks or a bank and the store stage. The file handshake keeps
-  the store stage and the transfer side off one row in one cycle.
+  the store stage and the transfer side off one row in one cycle, and the
+  owner checks confirm it on RTL for every run.
 * The multiplier and the shifter are not tested on their own outputs as
   sources, because their results then depend on earlier outputs.
 * The cases keep every race out, so the order between channels and between
   the sample writer and the channels is never observed.
+* The owner checks read signals inside the RTL, so they are not part of the
+  sign-off's bench and do not run on netlists.
+* The store of 3L in the first section of ``handshake`` is slow only because
+  of the bank arbitration at that point. A change of arbitration could shorten
+  it, and a SWAP that does not wait could then pass on the data alone. The
+  owner checks would still report it.
+* The workload streams its samples during the run without an ARRIVE and
+  stays ahead of the lanes by its timing alone. The model runs its queues
+  only at drains in that case, so it cannot tell whether a load could read a
+  bank word before its sample arrives. The refusal of a late sample word
+  applies only to the last section of ``handshake``.

@@ -262,6 +262,8 @@ class Block:
         self.owner = [TRANSFER_SIDE] * 8
         self.results_written = 0
         self.samples_written = 0
+        self.arrived = 0
+        self.loaded_since_settle = set()
         self.packet = None
         self.mop_busy = False
         self.mop_pc = 0
@@ -291,8 +293,12 @@ class Block:
             self.forward_words.append((0, data))
             return True
         if kind == SAMPLE:
-            self.bank[(packet["address"] + index) % BANK_WORDS] = data
+            address = (packet["address"] + index) % BANK_WORDS
+            if address in self.loaded_since_settle and self.bank[address] != data:
+                raise ModelError("sample word %d arrives after a load that may read it" % address)
+            self.bank[address] = data
             self.samples_written += 1
+            self.arrived = min(self.arrived + 1, MASK16)
         elif kind == CONFIG:
             self.write_register((packet["address"] + index) & 0xFF, data)
         elif kind == MOP_LIST:
@@ -351,6 +357,7 @@ class Block:
             self.xfer_busy = True
             self.xfer_pc = self.xfer_base
             self.xfer_repeat = 0
+            self.arrived = 0
             self.xfer_unsettled = True
 
     def status_word(self):
@@ -366,12 +373,22 @@ class Block:
     # Queues
 
     def settle(self):
-        """Run both queues until neither can move."""
+        """Run both queues until neither can move, at a point where the block has caught up."""
+        self.run_queues()
+        self.mop_unsettled = False
+        self.xfer_unsettled = False
+        self.loaded_since_settle = set()
+
+    def run_queues(self):
+        """Run both queues as far as they can go now.
+
+        The block may still be behind, so a later start is not yet allowed,
+        and a sample word into a bank word that a load has read since the
+        last settle is refused, since the block may read it before or after.
+        """
         progress = True
         while progress:
             progress = self.mop_step() | self.xfer_step()
-        self.mop_unsettled = False
-        self.xfer_unsettled = False
 
     def mop_step(self):
         if not self.mop_busy:
@@ -503,9 +520,7 @@ class Block:
             mask = field(entry, 7, 0)
             if any(mask >> h & 1 and self.owner[h] != TRANSFER_SIDE for h in range(8)):
                 return False
-            if any(mask >> (row // 4) & 1 for row in self.store_rows):
-                raise ModelError("SWAP hands over a half file that a store in flight reads")
-            self.clear_in_flight(stores=False)
+            self.clear_in_flight()
             for h in range(8):
                 if mask >> h & 1:
                     self.owner[h] = COMPUTE_SIDE
@@ -532,6 +547,11 @@ class Block:
             if any(mask >> h & 1 and self.owner[h] != TRANSFER_SIDE for h in range(8)):
                 return False
             self.clear_in_flight()
+            self.xfer_advance(1)
+            return True
+        if operation == 6:
+            if self.arrived < field(entry, 15, 0):
+                return False
             self.xfer_advance(1)
             return True
         self.xfer_advance(1)
@@ -565,6 +585,7 @@ class Block:
                     raise ModelError("two loads in flight write row %d" % row)
                 self.load_rows.setdefault(row, self.register_bank[row])
                 self.load_words.add(address)
+                self.loaded_since_settle.add(address)
                 self.register_bank[row] = word
         else:
             for row, address in zip(rows, addresses):
@@ -668,6 +689,10 @@ def encode_send(tag, address, length):
 
 def encode_wait(mask):
     return [(5 << 28) | mask]
+
+
+def encode_arrive(count):
+    return [(6 << 28) | (count & MASK16)]
 
 
 XFER_END = [0]

@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from caqueta_model import (  # noqa: E402
     CONFIG, MOP_END, MOP_LIST, SAMPLE, STATUS_REPLY, STATUS_REQUEST, XFER_END, XFER_LIST, Block,
-    Datapath, ModelError, encode_defa, encode_defb, encode_give, encode_pointer, encode_run,
+    Datapath, ModelError, encode_arrive, encode_defa, encode_defb, encode_give, encode_pointer, encode_run,
     encode_send, encode_swap, encode_transfer, encode_wait, header, lane_output, lane_values, lane_word,
     store_round)
 
@@ -70,6 +70,11 @@ class Case:
 
     def samples(self, address, words):
         self.packet(SAMPLE, address, words)
+
+    def stream_samples(self, address, words):
+        # Let the model's queues run on, so that an ARRIVE of a running list sees each packet
+        self.samples(address, words)
+        self.model.run_queues()
 
     def config(self, index, values):
         self.packet(CONFIG, index, values)
@@ -817,7 +822,7 @@ def case_transfer_shapes():
     xfer += encode_send(0x803, 300, 48)
     # Repeat a half row 256 times, skip reserved entries, and wrap a store across address 1023
     xfer += encode_transfer(True, 3, 400, stride=0, repeat=256, entry=0, pair=0)
-    xfer += [(6 << 28) | 0x55, (15 << 28) | 0xAA]
+    xfer += [(7 << 28) | 0x55, (15 << 28) | 0xAA]
     xfer += encode_wait(0)
     xfer += encode_transfer(False, 3, 1022, stride=512, repeat=2, entry=0, pair=0)
     xfer += encode_send(0x804, 1020, 8)
@@ -1186,6 +1191,261 @@ def case_reset():
     return case
 
 
+def case_handshake():
+    case = Case("handshake", 1101)
+    case.idle(4)
+    handshake_store_swap(case)
+    handshake_fenced_load(case)
+    handshake_stall(case)
+    handshake_run_end(case)
+    handshake_slow_modem(case)
+    return case
+
+
+def handshake_store_swap(case):
+    """Store 3L under bank contention and swap it straight back to lanes that refill it at once."""
+    rng = case.rng
+
+    # Load operands, parameters and the words that the contending loads read
+    case.samples(0, [lane_word([rng.randint(-20000, 20000) for _ in range(4)]) for _ in range(16)])
+    case.samples(32, [rng.getrandbits(64) for _ in range(8)])
+    case.params([lane_word([rng.randint(-9000, 9000) for _ in range(4)]) for _ in range(8)])
+
+    # Add a parameter to one operand per output, one output a cycle
+    # The results fill each half file of file 3 from its last entry down, so that the first result after
+    # the SWAP of 3L overwrites the entry that the store reads last.
+    add = find_delays(encode_defa(0, alu1=(OPERAND, PAR), alu1_fn=0, store_src=2), 1)
+    operand = encode_pointer(0, 2, 0, 0, 1)
+    case.mop_list(0, [add, encode_defb(0, operand, operand, result=(3, 1, 3, -1), par=(3, 0), inner=1),
+                      encode_run(0, 12), encode_give(0x0F), MOP_END])
+
+    # Keep eight loads in flight on every bank while 3L is stored from bank 3 on, then hand 3L straight back
+    result_half = dict(file=3, ring_first=3, ring_files=1)
+    xfer = encode_transfer(True, 0, 0, stride=8, repeat=2, file=0, ring_first=0, ring_files=2)
+    xfer += encode_wait(0) + encode_swap(0xCF)
+    xfer += encode_transfer(True, 0, 32, repeat=48, file=2, ring_first=2, ring_files=1)
+    xfer += encode_transfer(False, 1, 203, half=0, **result_half)
+    xfer += encode_swap(0x40)
+    xfer += encode_transfer(False, 1, 207, half=1, **result_half)
+    xfer += encode_send(0xB00, 203, 8)
+    xfer += encode_transfer(False, 1, 211, half=0, **result_half)
+    xfer += encode_send(0xB01, 211, 4)
+    case.xfer_list(0, xfer + XFER_END)
+    case.config(1, [0, 0])
+    case.drain(16)
+
+    # Stream a sample packet through the banks while the store waits for them
+    case.start(mop=True, xfer=True)
+    case.idle(40)
+    case.samples(600, [rng.getrandbits(64) for _ in range(160)])
+    case.add_cycles(400)
+    case.status(40)
+    case.expect_status(mop_busy=0, xfer_busy=0, owners=0)
+
+
+def handshake_fenced_load(case):
+    """Store 3L, fence with a WAIT 0 and load the stored words back into 2H under contending loads."""
+    rng = case.rng
+    case.samples(80, [rng.getrandbits(64) for _ in range(4)])
+    case.samples(64, [rng.getrandbits(64) for _ in range(4)])
+    case.samples(88, [rng.getrandbits(64) for _ in range(4)])
+    case.samples(96, [rng.getrandbits(64) for _ in range(8)])
+
+    # Store 2H afterwards and send both, so that the packets show what the load read
+    ring = dict(ring_first=0, ring_files=4)
+    xfer = encode_transfer(True, 1, 80, file=3, half=0, **ring)
+    xfer += encode_transfer(True, 1, 88, file=2, half=1, **ring)
+    xfer += encode_wait(0)
+    xfer += encode_transfer(True, 0, 96, repeat=24, file=0, ring_first=0, ring_files=1)
+    xfer += encode_transfer(False, 1, 64, file=3, half=0, **ring)
+    xfer += encode_wait(0)
+    xfer += encode_transfer(True, 1, 64, file=2, half=1, **ring)
+    xfer += encode_wait(0)
+    xfer += encode_transfer(False, 1, 72, file=2, half=1, **ring)
+    xfer += encode_send(0xC00, 64, 4) + encode_send(0xC01, 72, 4)
+    case.xfer_list(0, xfer + XFER_END)
+    case.config(2, [0])
+    case.start(xfer=True)
+    case.add_cycles(200)
+    case.status(40)
+    case.expect_status(mop_busy=0, xfer_busy=0, owners=0)
+
+
+def handshake_stall(case):
+    """Stall the issue on 0H while the results already issued hand back 3L for a store and a send."""
+    rng = case.rng
+
+    # Subtract a parameter from one operand per output, pointer A from 0L into 0H
+    case.samples(0, [lane_word([rng.randint(-20000, 20000) for _ in range(4)]) for _ in range(24)])
+    case.params([lane_word([rng.randint(-9000, 9000) for _ in range(4)]) for _ in range(8)])
+    subtract = find_delays(encode_defa(1, alu1=(OPERAND, PAR), alu1_fn=1, store_src=2), 1)
+    operand = encode_pointer(0, 1, 0, 0, 1)
+    pointers = encode_defb(1, operand, operand, result=(3, 1, 0, 1), par=(2, 0), inner=1)
+    mop = [subtract, pointers, encode_run(1, 8), encode_give(0x03), MOP_END]
+    half = dict(ring_first=0, ring_files=4)
+
+    # Store and send 3L, then load and swap 0H, in one list
+    case.mop_list(0, mop)
+    xfer = encode_transfer(True, 1, 0, file=0, half=0, **half)
+    xfer += encode_transfer(True, 1, 16, file=0, half=1, **half)
+    xfer += encode_swap(0xC1)
+    xfer += encode_transfer(False, 1, 100, file=3, half=0, **half) + encode_send(0xD00, 100, 4)
+    xfer += encode_transfer(True, 1, 4, file=0, half=1, **half) + encode_swap(0x02)
+    xfer += encode_transfer(False, 1, 104, file=3, half=1, **half) + encode_send(0xD01, 104, 4)
+    case.xfer_list(0, xfer + XFER_END)
+    case.config(1, [0, 0])
+    case.drain(16)
+    case.start(mop=True, xfer=True)
+    case.add_cycles(200)
+    case.status(40)
+    case.expect_status(mop_busy=0, xfer_busy=0, owners=0)
+
+    # End the list after the send, so that a status word shows the lanes stalled
+    case.mop_list(40, mop)
+    xfer = encode_transfer(True, 1, 8, file=0, half=0, **half)
+    xfer += encode_transfer(True, 1, 20, file=0, half=1, **half)
+    xfer += encode_swap(0xC1)
+    xfer += encode_transfer(False, 1, 120, file=3, half=0, **half) + encode_send(0xD02, 120, 4)
+    case.xfer_list(100, xfer + XFER_END)
+    case.config(1, [40, 100])
+    case.start(mop=True, xfer=True)
+    case.add_cycles(200)
+    case.status(40)
+    case.expect_status(mop_busy=1, xfer_busy=0, owners=0x81)
+
+    # Load and swap 0H, so that the run completes
+    xfer = encode_transfer(True, 1, 12, file=0, half=1, **half) + encode_swap(0x02)
+    xfer += encode_transfer(False, 1, 124, file=3, half=1, **half) + encode_send(0xD03, 124, 4)
+    case.xfer_list(140, xfer + XFER_END)
+    case.config(2, [140])
+    case.start(xfer=True)
+    case.add_cycles(200)
+    case.status(40)
+    case.expect_status(mop_busy=0, xfer_busy=0, owners=0)
+
+
+def handshake_run_end(case):
+    """Keep half files across discrete runs, then hand them back with a GIVE at the end of a job."""
+    rng = case.rng
+    case.params(lowpass_coefficients(rng))
+    case.samples(0, fir_samples(rng, 24, 9000))
+    case.samples(40, [rng.getrandbits(64) for _ in range(4)])
+    case.samples(48, fir_samples(rng, 24, 14000))
+    ring = dict(ring_first=0, ring_files=4)
+
+    # Store 3L and the partly filled 3H of a first job, then reload the ring for a second
+    xfer = encode_transfer(True, 0, 0, stride=8, repeat=3, file=0, **ring)
+    xfer += encode_transfer(True, 1, 40, file=3, half=1, **ring)
+    xfer += encode_swap(0xFF)
+    xfer += encode_transfer(False, 1, 200, file=3, half=0, **ring) + encode_send(0xE00, 200, 4)
+    xfer += encode_transfer(False, 1, 204, file=3, half=1, **ring) + encode_send(0xE01, 204, 4)
+    xfer += encode_transfer(True, 0, 48, stride=8, repeat=3, file=0, **ring)
+    xfer += encode_swap(0x7F)
+    xfer += encode_transfer(False, 1, 208, file=3, half=0, **ring) + encode_send(0xE02, 208, 4)
+    case.xfer_list(0, xfer + XFER_END)
+
+    # Run three discrete outputs, and the queue stops with the half files kept
+    case.mop_list(0, [fir_datapath(2, 15), fir_pointers(2, 0, 3), encode_run(2, 6, discrete=True),
+                      encode_run(2, 0, load=False, discrete=True), encode_run(2, 0, load=False, discrete=True),
+                      MOP_END])
+    case.config(1, [0, 0])
+    case.drain(16)
+
+    # Wait long enough for the discrete runs, since no packet marks their end
+    case.start(mop=True, xfer=True)
+    case.add_cycles(200)
+    case.status(200)
+    case.expect_status(mop_busy=0, xfer_busy=1, owners=0xFF)
+
+    # Continue with three more, which hand back 3L and the first half file of the ring
+    case.mop_list(16, [encode_run(2, 0, load=False, discrete=True)] * 3 + [MOP_END])
+    case.config(1, [16])
+    case.start(mop=True)
+    case.add_cycles(200)
+    case.status(200)
+    case.expect_status(mop_busy=0, xfer_busy=1, owners=0xBE)
+
+    # End the job with a GIVE, then run the second job from the reloaded ring
+    case.mop_list(32, [encode_give(0xFF), fir_pointers(2, 0, 3), encode_run(2, 4), encode_give(0xFF), MOP_END])
+    case.config(1, [32])
+    case.start(mop=True)
+    case.add_cycles(300)
+    case.status(40)
+    case.expect_status(mop_busy=0, xfer_busy=0, owners=0)
+
+    # Run six outputs in one loop run, so that 3H holds two results and two older entries
+    case.samples(80, fir_samples(rng, 24, 12000))
+    case.samples(104, [rng.getrandbits(64) for _ in range(4)])
+    xfer = encode_transfer(True, 0, 80, stride=8, repeat=3, file=0, **ring)
+    xfer += encode_transfer(True, 1, 104, file=3, half=1, **ring)
+    xfer += encode_swap(0xFF)
+    xfer += encode_transfer(False, 1, 216, file=3, half=0, **ring) + encode_send(0xE03, 216, 4)
+    xfer += encode_transfer(False, 1, 220, file=3, half=1, **ring) + encode_send(0xE04, 220, 4)
+    case.xfer_list(64, xfer + XFER_END)
+    case.mop_list(64, [fir_datapath(3, 14), fir_pointers(3, 0, 3), encode_run(3, 6), encode_give(0xFF), MOP_END])
+    case.config(1, [64, 64])
+    case.start(mop=True, xfer=True)
+    case.add_cycles(300)
+    case.status(40)
+    case.expect_status(mop_busy=0, xfer_busy=0, owners=0)
+
+
+def slow_modem_transfers(groups, sample_base, result_base, tag_base):
+    """Transfer list of a sliding FIR whose samples arrive more slowly than the lanes use them.
+
+    Each half file of samples is loaded after an ARRIVE of every sample word
+    up to its last, and swapped at once. A group's results are stored after
+    the last half file that its outputs read. The result half files of the
+    last two groups are not swapped back, since no output needs them.
+    """
+    entries = encode_swap(0xC0)
+    for index in range(groups + 4):
+        half = index % 6
+        entries += encode_arrive(4 * (index + 1))
+        entries += encode_transfer(True, 1, sample_base + 4 * index, file=half // 2, half=half % 2, ring_first=0,
+                                   ring_files=3)
+        entries += encode_swap(1 << half)
+        group = index - 4
+        if group < 0:
+            continue
+        entries += encode_transfer(False, 1, result_base + 4 * group, file=3, half=group % 2, ring_first=3,
+                                   ring_files=1)
+        entries += encode_send(tag_base + group, result_base + 4 * group, 4)
+        if group < groups - 2:
+            entries += encode_swap(1 << (6 + group % 2))
+    return entries + XFER_END
+
+
+def handshake_slow_modem(case):
+    """Run the FIR on samples that arrive after the queues start, each load behind an ARRIVE."""
+    rng = case.rng
+
+    # Fill the bank words of the stream with old samples before the queues start
+    groups = 6
+    sample_base = 256
+    count = 4 * (groups + 4)
+    case.samples(sample_base, fir_samples(rng, count, 6000))
+    new = fir_samples(rng, count, 11000)
+    case.params(lowpass_coefficients(rng))
+    case.mop_list(0, [fir_datapath(0, 15), fir_pointers(0, 0, 3), encode_run(0, 4 * groups), encode_give(0xFF),
+                      MOP_END])
+    case.xfer_list(0, slow_modem_transfers(groups, sample_base, 512, 0xC10))
+    case.config(1, [0, 0])
+    case.drain(16)
+
+    # Send the new samples slowly, a half file every 100 cycles, then a word every 26 cycles
+    case.start(mop=True, xfer=True)
+    for index in range(count):
+        if index < 16 and index % 4 == 0:
+            case.stream_samples(sample_base + index, new[index:index + 4])
+            case.idle(100)
+        elif index >= 16:
+            case.stream_samples(sample_base + index, new[index:index + 1])
+            case.idle(26)
+    case.add_cycles(400)
+    case.status(40)
+    case.expect_status(mop_busy=0, xfer_busy=0, owners=0)
+
 CASES = [
     case_workload,
     lambda: case_backpressure(1),
@@ -1198,6 +1458,7 @@ CASES = [
     case_transfer_shapes,
     case_packets,
     case_arithmetic,
+    case_handshake,
 ]
 
 

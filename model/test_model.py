@@ -176,6 +176,103 @@ class Block(unittest.TestCase):
             m.Pointers(m.encode_defb(0, m.encode_pointer(0, 2, 4, 1, -1), m.encode_pointer(0, 2, 0, 1, 1),
                                      release="a"))
 
+    def test_arrive_counts_from_start(self):
+        print("checking that ARRIVE counts sample words from the start of the queue")
+        block = m.Block(4)
+        run_packets(block, [
+            (m.SAMPLE, 0, [10, 11, 12, 13]),
+            (m.XFER_LIST, 0, m.encode_arrive(4) + m.encode_transfer(True, 1, 0, file=1, ring_first=0, ring_files=4)
+             + m.XFER_END),
+            (m.CONFIG, 0, [2]),
+        ])
+        block.run_queues()
+        self.assertEqual(block.arrived, 0)
+        self.assertTrue(block.xfer_busy)
+        self.assertEqual(block.register_bank[8:12], [None] * 4)
+        for index, word in enumerate([20, 21, 22]):
+            run_packets(block, [(m.SAMPLE, index, [word])])
+            block.run_queues()
+            self.assertTrue(block.xfer_busy)
+        run_packets(block, [(m.SAMPLE, 3, [23])])
+        block.run_queues()
+        self.assertFalse(block.xfer_busy)
+        self.assertEqual(block.register_bank[8:12], [20, 21, 22, 23])
+
+    def test_arrive_saturates(self):
+        print("checking that the sample count stops at 65535")
+        block = m.Block(4)
+        run_packets(block, [(m.XFER_LIST, 0, m.encode_arrive(0xFFFF) + m.XFER_END), (m.CONFIG, 0, [2])])
+        block.west_word(1, m.header(4, m.SAMPLE, 0xFFFF, 0))
+        for _ in range(0xFFFE):
+            block.west_word(0, 1)
+        block.run_queues()
+        self.assertEqual(block.arrived, 0xFFFE)
+        self.assertTrue(block.xfer_busy)
+        run_packets(block, [(m.SAMPLE, 0, [2, 3, 4])])
+        self.assertEqual(block.arrived, 0xFFFF)
+        block.run_queues()
+        self.assertFalse(block.xfer_busy)
+        self.assertEqual(block.samples_written, 0xFFFE + 3)
+
+    def test_arrive_zero_and_restart(self):
+        print("checking ARRIVE 0 and the count after a new start")
+        block = m.Block(4)
+        run_packets(block, [
+            (m.XFER_LIST, 0, m.encode_arrive(0) + m.encode_arrive(2) + m.XFER_END),
+            (m.CONFIG, 0, [2]),
+            (m.SAMPLE, 0, [1, 2, 3]),
+        ])
+        block.settle()
+        self.assertFalse(block.xfer_busy)
+        self.assertEqual(block.arrived, 3)
+        run_packets(block, [(m.CONFIG, 0, [2]), (m.SAMPLE, 0, [4])])
+        block.settle()
+        self.assertTrue(block.xfer_busy)
+        self.assertEqual(block.arrived, 1)
+
+    def test_sample_after_load_is_refused(self):
+        print("checking that a sample word after a load of its bank word is refused")
+        block = m.Block(4)
+        run_packets(block, [
+            (m.SAMPLE, 0, [10, 11, 12, 13]),
+            (m.XFER_LIST, 0, m.encode_transfer(True, 1, 0, file=1, ring_first=0, ring_files=4) + m.XFER_END),
+            (m.CONFIG, 0, [2]),
+        ])
+        block.run_queues()
+        with self.assertRaises(m.ModelError):
+            run_packets(block, [(m.SAMPLE, 2, [30])])
+
+    def test_swap_fences_store(self):
+        print("checking that a SWAP after a store of its half file is accepted")
+        block = m.Block(4)
+        run_packets(block, [
+            (m.SAMPLE, 0, [1, 2, 3, 4]),
+            (m.XFER_LIST, 0, m.encode_transfer(True, 1, 0, file=3, ring_first=0, ring_files=4) + m.encode_wait(0)
+             + m.encode_transfer(False, 1, 64, file=3, ring_first=0, ring_files=4) + m.encode_swap(0x40)
+             + m.XFER_END),
+            (m.CONFIG, 0, [2]),
+        ])
+        block.settle()
+        self.assertEqual(block.bank[64:68], [1, 2, 3, 4])
+        self.assertEqual(block.status_word() >> 8 & 0xFF, 0x40)
+
+    def test_store_then_load_needs_a_fence(self):
+        print("checking that a load after a store of its bank words needs a fence")
+        for fenced in (False, True):
+            block = m.Block(4)
+            xfer = m.encode_transfer(True, 1, 0, file=3, ring_first=0, ring_files=4) + m.encode_wait(0)
+            xfer += m.encode_transfer(False, 1, 64, file=3, ring_first=0, ring_files=4)
+            xfer += m.encode_wait(0) if fenced else []
+            xfer += m.encode_transfer(True, 1, 64, file=2, half=1, ring_first=0, ring_files=4) + m.XFER_END
+            run_packets(block, [(m.SAMPLE, 0, [1, 2, 3, 4]), (m.SAMPLE, 64, [5, 6, 7, 8]),
+                                (m.XFER_LIST, 0, xfer), (m.CONFIG, 0, [2])])
+            if fenced:
+                block.settle()
+                self.assertEqual(block.register_bank[20:24], [1, 2, 3, 4])
+            else:
+                with self.assertRaises(m.ModelError):
+                    block.settle()
+
     def test_status_reply(self):
         print("checking the status reply")
         block = m.Block(2)
