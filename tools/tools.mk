@@ -338,6 +338,20 @@ reset-x-bad:
 	  --root $(PROJECT_ROOT) --out $(CHECKS_BUILD)/reset-x-bad \
 	  --patch $(PROJECT_ROOT)/tests/cases/reset_x/sample_count_without_reset.patch,e_data [0-9]* times)
 
+# Bench entries on the RTL with probes on the half-file owners
+OWNER_SIM = poppy sim --top owner_check_tb --seed 1 --threads 4 -f {files}
+OWNER_CHECKS = python3 $(PROJECT_ROOT)/scripts/owner_checks.py --simulator '$(OWNER_SIM)' --root $(PROJECT_ROOT)
+
+.PHONY: owner-checks owner-checks-bad
+
+owner-checks:
+	$(call run_check,owner-checks,$(OWNER_CHECKS) --out $(CHECKS_BUILD)/owner-checks)
+
+# The RTL whose SWAP does not wait for the store before it must show a store read of a half file it handed over
+owner-checks-bad:
+	$(call expect_failure,owner-checks,$(OWNER_CHECKS) --out $(CHECKS_BUILD)/owner-checks-bad --only handshake \
+	  --patch $(PROJECT_ROOT)/tests/cases/owner_checks/swap_without_store_wait.patch,store read of row 24)
+
 IDLE_POWER = python3 $(PROJECT_ROOT)/scripts/idle_power.py --simulator '$(POWER_SIM)' --netlist $(CHECK_NETLIST) \
   --spef '$(CHECK_SPEF)' --cells $(CHECK_CELLS) --liberty $(call check_libs,TT) --root $(PROJECT_ROOT)
 
