@@ -12,6 +12,9 @@ module caq_xfer_queue #(
     input  logic [7:0]               xfer_base,
     output logic                     busy,
 
+    // sample words written by the link
+    input  logic                     sample_written,
+
     // transfer list fetch
     output logic                     fetch_req,
     output logic [7:0]               fetch_addr,
@@ -52,6 +55,7 @@ module caq_xfer_queue #(
     localparam logic [3:0] OP_SWAP  = 4'd3;
     localparam logic [3:0] OP_SEND  = 4'd4;
     localparam logic [3:0] OP_WAIT  = 4'd5;
+    localparam logic [3:0] OP_ARRIVE = 4'd6;
 
     logic              gated_clk;
     logic              accept_start;
@@ -106,6 +110,10 @@ module caq_xfer_queue #(
     logic              dispatch;
     logic              finish;
     logic              stop;
+
+    // sample arrival
+    logic [15:0]       arrived;
+    logic              arrived_enough;
 
     assign accept_start = xfer_start & !busy;
 
@@ -199,6 +207,7 @@ module caq_xfer_queue #(
     assign swap_valid = current_valid & (current_op == OP_SWAP) & owned & transfers_done;
     assign send_valid = current_valid & (current_op == OP_SEND) & stores_done & send_ready;
     assign stop = current_valid & (current_op == OP_END) & transfers_done & !send_busy;
+    assign arrived_enough = arrived >= first_low;
 
     // Start the chosen channel
     always_comb begin
@@ -220,6 +229,7 @@ module caq_xfer_queue #(
             OP_SWAP: finish = swap_valid;
             OP_SEND: finish = send_valid;
             OP_WAIT: finish = owned & transfers_done;
+            OP_ARRIVE: finish = arrived_enough;
             default: finish = 1'b1;
         endcase
     end
@@ -263,6 +273,15 @@ module caq_xfer_queue #(
                 end
                 count <= count + 3'(capture) - (take ? (head_double ? 3'd2 : 3'd1) : 3'd0);
             end
+        end
+    end
+
+    // Count sample words from the accepted start, saturating
+    always_ff @(posedge gated_clk) begin
+        if (!rst_n || accept_start) begin
+            arrived <= 16'd0;
+        end else if (sample_written && (arrived != 16'hffff)) begin
+            arrived <= arrived + 16'd1;
         end
     end
 

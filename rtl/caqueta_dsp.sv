@@ -347,6 +347,7 @@ module caqueta_dsp #(
         .xfer_start    (xfer_start),
         .xfer_base     (xfer_base),
         .busy          (xfer_busy),
+        .sample_written(sw_valid),
         .fetch_req     (xfer_fetch_req),
         .fetch_addr    (xfer_fetch_addr),
         .fetch_gnt     (xfer_fetch_gnt),
