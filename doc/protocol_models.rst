@@ -212,8 +212,8 @@ steps. They leave out the following, which the testbench has to cover:
 
 * full-file, full-row and half-row transfers, repeats and strides (every
   transfer in the models is one half file),
-* SEND and WAIT, discrete runs, several runs in one list and redefined
-  registers,
+* SEND, WAIT and ARRIVE, discrete runs, several runs in one list and
+  redefined registers,
 * operand and result rings that overlap, and an operand read of a result
   through the ``t + store_delay + 2`` rule,
 * negative restart steps, and pointer A as the release pointer,

@@ -724,3 +724,7 @@ the synthesized area at 54% starting utilization and a height of 1.3 times the
 width: the die is 121.608 um wide and 158.220 um tall (19,240.8 um2), and the
 core inside the 1.08 um margin is 119.448 x 156.060 um (18,641.1 um2). Later
 RTL changes need a reason from a report, a review or a failing test.
+
+The RTL changed once since, at commit ``f94bb99``, which adds the ARRIVE
+transfer operation for the second review's case S2. The outline stayed as
+frozen.
