@@ -17,9 +17,9 @@ ci: function owner-checks owner-checks-bad place equivalence equivalence-bad ear
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
-# Whole sign-off run on the routed design, then the project's own scripts
+# Whole sign-off run on the routed design, recording its figures, then the project's own scripts
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/full
 	$(MAKE) -k signoff-scripts
 
 # Project sign-off scripts: what the sign-off command does not measure
