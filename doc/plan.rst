@@ -304,7 +304,10 @@ Power grid
 Signals use M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2
 followpins on the standard-cell rows, M5 and M6 straps, and M8 and M9 straps.
 The block's supply pins are its M9 straps. Each SRAM's M4 supply pins join the
-grid through a macro grid over the macro.
+grid through a macro grid over the macro: M5 straps at a 2.16 um pitch, joined
+to the M6 straps and, through via stacks, to the M8 straps that cross the
+macro. The core grid's M5 stops at the macro's halo, so those stacks are the
+only short path from the upper straps into an SRAM.
 
 The block is hardened as a single level, so the whole static drop limit of 3%
 per rail belongs to it. The drop analysis takes the SRAM power as the

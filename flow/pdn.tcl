@@ -31,7 +31,9 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM grid
-# Each SRAM's supply pins are M4 rails across its width. M5 straps over the macro join them to the M6 straps.
+# Each SRAM's supply pins are M4 rails across its width. M5 straps over the macro join them to the M6 straps,
+# and stacks from those straps to the M8 straps above feed the macro directly. The core grid's own M5 stops
+# at the halo, so without the stacks each SRAM drew its current along M6 from its edges.
 set srams {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -42,3 +44,4 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $s
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 4
