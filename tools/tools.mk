@@ -217,10 +217,9 @@ EQUIVALENCE_EMPTY :=
 EQUIVALENCE_SPACE := $(EQUIVALENCE_EMPTY) $(EQUIVALENCE_EMPTY)
 
 # Job file lines
-# The findings of the reference name x (reads past the end of an array), hence golden_x: dont_care.
-# The control rule reads the scan flip-flops as a possible pulse on the clock-gate enables, even with
-# scan_en held at 0, and leaves the proof undecided; with the rule off, pulses on clocks and resets are
-# not looked for.
+# The reference's findings name an x constant, hence golden_x: dont_care.
+# With the control rule on, a pulse on a clock or clear of the netlist that the reference lacks fails the
+# proof. Under coarse_cells the rule reads the netlist's controls alone, and it signs off no crossing.
 EQUIVALENCE_JOB := "input_paths:" \
   "  - ['inputs/ref.v', 'inputs/ref.v.boxes']" \
   "  - ['inputs/placed.v', 'inputs/ref.v.boxes']" \
@@ -230,7 +229,7 @@ EQUIVALENCE_JOB := "input_paths:" \
   "mode: replace" \
   "golden_x: dont_care" \
   "coarse_cells: true" \
-  "control_rule: off" \
+  "control_rule: on" \
   "clock: ['clk']" \
   "constants: {scan_en: 0}" \
   "hints: ['inputs/stages']" \
