@@ -143,7 +143,8 @@ a fault in the design and the other three were already handled.
        dispatched only while the transfer side owns what it reads.
      - ``test=handshake``, first section, with the store slowed by eight
        loads and a sample packet, and the owner checks
-     - already handled, passes on the RTL before and after S2
+     - already handled, passes on the RTL before and after S2, and in the
+       sign-off bench of ``runs/signoff.rst``
    * - S2
      - No rule made a load wait for the link to write its bank words. With a
        modem slower than the lanes, each ring load read samples not yet
@@ -155,8 +156,8 @@ a fault in the design and the other three were already handled.
        separates are unordered, and which entries are fences.
      - ``test=handshake``, last section (slow modem) and second section
        (store, WAIT, load of the same words)
-     - fixed. Fails on the RTL before ARRIVE at its first FIR result, passes
-       with it
+     - fixed. Fails on the RTL before ARRIVE at its first FIR result, and
+       passes with it in the sign-off bench of ``runs/signoff.rst``
    * - S3
      - If an ownership stall also froze the operations in flight, the results
        that a STORE waits for would stay in the pipeline, and the STORE, the
@@ -168,7 +169,7 @@ a fault in the design and the other three were already handled.
        now says so in the section Compute side.
      - ``test=handshake``, third section, with a status word taken during the
        stall
-     - already handled, passes
+     - already handled, passes in the sign-off bench of ``runs/signoff.rst``
    * - S4
      - Ownership at the end of a run was not stated. Handing everything back
        breaks the next discrete run, and keeping everything leaves half files
@@ -181,7 +182,7 @@ a fault in the design and the other three were already handled.
        a GIVE.
      - ``test=handshake``, fourth section (discrete FIR runs, a GIVE between
        jobs, and six outputs leaving two results in 3H)
-     - already handled, passes
+     - already handled, passes in the sign-off bench of ``runs/signoff.rst``
 
 Smaller points
 --------------
