@@ -90,9 +90,10 @@ Power
 -----
 
 The supply pins are the block's M9 straps, for VDD and VSS. M8 and M9 carry
-only power inside the block, and signals stay on M1 to M7. The block uses the
-whole static drop limit of 3% per rail from its M9 pins inward, so the drop in
-the chip's grid up to those pins adds to it and must be allowed for at the
+only power inside the block, and signals stay on M1 to M7. The block is
+allowed a static drop of 3% per rail from its M9 pins inward, and its own drop
+is 0.36% at most, at the south-east list SRAM (``runs/signoff.rst``). The drop
+in the chip's grid up to those pins adds to it and must be allowed for at the
 chip level.
 
 The SRAM power is taken as 3 mW for each of the four 256x64 banks and the

@@ -307,9 +307,10 @@ The runs were built from the RTL and the memory models in ``models/`` with
 the kit's clock-gate cell model, in two simulators. The commands are in
 ``tools/``.
 
-In the two-state simulator that the sign-off uses, every run passes, also
-with all flip-flops and memories starting at ones and at random values. The
-eleven runs take about 0.4 s together after a build of about 20 s. The
+In the two-state simulator that the sign-off uses, the eleven runs before
+``handshake`` pass, also with all flip-flops and memories starting at ones and
+at random values. They take about 0.4 s together after a build of about
+20 s. The
 workload gives ``fir_cycles_per_output`` 8.00 and ``forward_latency_cycles``
 3, and the runs take between 580 and 4030 cycles.
 
