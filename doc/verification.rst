@@ -325,8 +325,10 @@ sign-off's bench (``signoff run signoff/caqueta_dsp.toml --only
 lock,design,bench``) passes all twelve runs, and ``make owner-checks`` passes
 with 3393 operand reads, 2300 result writes, 16832 load writes and 5068 store
 reads checked, the last three counted in each of the four lanes.
-``handshake`` has not been run from ones or random starting values, nor on a
-netlist.
+In the whole sign-off run of ``runs/signoff.rst`` every run, ``handshake``
+included, passes on the synthesized and the routed netlist from three random
+starting states and from ones. On the RTL, ``handshake`` has not been run from
+ones or random starting values.
 
 ``model/gen_cases.py`` takes about 10 s, most of it to choose the delays and
 scales of the source outputs of ``arithmetic``.
