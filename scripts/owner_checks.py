@@ -1,49 +1,20 @@
 #!/usr/bin/env python3
 # Half-file owner checks on the RTL
 import argparse
-import json
 import os
 import re
 import shlex
-import shutil
 import subprocess
 import sys
-import tomllib
+
+from rtl_sources import patched_copy, read_design, source_files
 
 WRAPPER = "tests/owner_check_tb.sv"
-CLOCK_GATE_MODEL = "tests/icg_cell.sv"
 
 FAIL_LINE = re.compile(r"^OWNER FAIL test=\S+: (.*)$")
 CHECKED_LINE = re.compile(r"^OWNER CHECKED operand_reads=(\d+) result_writes=(\d+) load_writes=(\d+) "
                           r"store_reads=(\d+)$")
 KINDS = ("operand reads", "result writes", "load writes", "store reads")
-
-
-def source_files(root, design, config_path, rtl_root):
-    with open(os.path.join(root, config_path), "rb") as text:
-        config = tomllib.load(text)
-    files = [os.path.join(rtl_root, name) for name in design["files"]]
-    for macro in config.get("macro", []):
-        files += [os.path.join(root, name) for name in macro.get("model", [])]
-    files.append(os.path.join(root, CLOCK_GATE_MODEL))
-    files += [os.path.join(root, name) for name in design["bench"]["files"]]
-    files.append(os.path.join(root, WRAPPER))
-    missing = [name for name in files if not os.path.isfile(name)]
-    if missing:
-        raise FileNotFoundError("missing source files: " + ", ".join(missing))
-    return files
-
-
-# Copy the RTL and apply a patch to the copy
-def patched_copy(root, patch, out):
-    copy = os.path.join(out, "patched")
-    shutil.rmtree(copy, ignore_errors=True)
-    shutil.copytree(os.path.join(root, "rtl"), os.path.join(copy, "rtl"))
-    result = subprocess.run(["patch", "-p1", "-d", copy, "-i", os.path.abspath(patch)], capture_output=True, text=True)
-    print(result.stdout.strip())
-    if result.returncode != 0:
-        raise RuntimeError(f"the patch does not apply: {result.stderr.strip() or result.stdout.strip()}")
-    return copy
 
 
 # Run one bench entry and read the owner lines
@@ -89,10 +60,9 @@ def main():
     out = os.path.abspath(args.out)
     os.makedirs(out, exist_ok=True)
     try:
-        with open(os.path.join(root, "design.json")) as text:
-            design = json.load(text)
+        design = read_design(root)
         rtl_root = patched_copy(root, args.patch, out) if args.patch else root
-        files = source_files(root, design, args.config, rtl_root)
+        files = source_files(root, args.config, rtl_root, [*design["bench"]["files"], WRAPPER])
         entries = design["bench"]["plusargs"]
         period = design["clocks"][0]["period_ns"]
     except (OSError, RuntimeError, KeyError, IndexError, ValueError) as error:

@@ -1,49 +1,20 @@
 #!/usr/bin/env python3
 # Unknown outputs after reset
 import argparse
-import json
 import os
 import re
 import shlex
-import shutil
 import subprocess
 import sys
-import tomllib
+
+from rtl_sources import patched_copy, source_files
 
 TESTBENCH = "tests/reset_x_tb.sv"
-CLOCK_GATE_MODEL = "tests/icg_cell.sv"
 
 OUTPUT_LINE = re.compile(r"^RESETX OUTPUT (\S+) unknown=(\d+) first=(\d+)$")
 TRAFFIC_LINE = re.compile(r"^RESETX TRAFFIC west=(\d+) east=(\d+) left=(\d+) results=(\d+)/\d+ "
                           r"status=(\d+)/(\d+) forwarded=(\d+)/(\d+)$")
 SUMMARY_LINE = re.compile(r"^RESETX SUMMARY cycles=(\d+) from=(\d+) unknown=(\d+)$")
-
-
-def source_files(root, config_path, rtl_root):
-    with open(os.path.join(root, "design.json")) as text:
-        design = json.load(text)
-    with open(os.path.join(root, config_path), "rb") as text:
-        config = tomllib.load(text)
-    files = [os.path.join(rtl_root, name) for name in design["files"]]
-    for macro in config.get("macro", []):
-        files += [os.path.join(root, name) for name in macro.get("model", [])]
-    files += [os.path.join(root, CLOCK_GATE_MODEL), os.path.join(root, TESTBENCH)]
-    missing = [name for name in files if not os.path.isfile(name)]
-    if missing:
-        raise FileNotFoundError("missing source files: " + ", ".join(missing))
-    return files
-
-
-# Copy the RTL and apply a patch to the copy
-def patched_copy(root, patch, out):
-    copy = os.path.join(out, "patched")
-    shutil.rmtree(copy, ignore_errors=True)
-    shutil.copytree(os.path.join(root, "rtl"), os.path.join(copy, "rtl"))
-    result = subprocess.run(["patch", "-p1", "-d", copy, "-i", os.path.abspath(patch)], capture_output=True, text=True)
-    print(result.stdout.strip())
-    if result.returncode != 0:
-        raise RuntimeError(f"the patch does not apply: {result.stderr.strip() or result.stdout.strip()}")
-    return copy
 
 
 def run_seed(command, file_list, seed, out, timeout):
@@ -93,7 +64,7 @@ def main():
     os.makedirs(out, exist_ok=True)
     try:
         rtl_root = patched_copy(root, args.patch, out) if args.patch else root
-        files = source_files(root, args.config, rtl_root)
+        files = source_files(root, args.config, rtl_root, [TESTBENCH])
     except (OSError, RuntimeError, KeyError, ValueError) as error:
         print(f"FAIL reset-x: {error}")
         return 1
