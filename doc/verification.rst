@@ -22,8 +22,9 @@ committed, and you regenerate them with:
 
 The model needs nothing beyond the Python 3 standard library. Its own tests,
 which compare a sliding FIR against the direct formula and check the
-rounding, saturation, router, transfer shapes, release rule, status word,
-the sample count of ARRIVE and the fences between transfers, run with:
+rounding, saturation, the multiplier on its own output, router, transfer
+shapes, release rule, status word, the sample count of ARRIVE and the fences
+between transfers, run with:
 
 .. code-block:: none
 
@@ -42,7 +43,9 @@ a negative restart step, two transfers on one row or bank word with different
 values that no fence separates (see the specification, section Transfers),
 and a sample word that changes a bank word which a load has read since the
 last settle point. So every expected word in a case file is defined by the
-specification.
+specification. A product with a zero factor is zero whatever the other factor
+holds, so the model accepts a multiplier on its own output once a zero has
+cleared it.
 
 Case file format
 ~~~~~~~~~~~~~~~~
@@ -202,6 +205,8 @@ Each run is one plusargs entry. The sign-off adds ``+period_ns=1.25``.
        stores and a send in flight. Status words show cleared queues, owners
        and counters. The parameter registers and list bases come back as
        zero, and the register bank, banks and lists keep their contents.
+       Last, all eight parameters are written, the block is reset, and
+       outputs that sum PAR0 to PAR7 without a new write must give zero.
      - R2, R3
      - ``forward_latency_cycles``
    * - ``+test=fir_extremes``
@@ -219,7 +224,14 @@ Each run is one plusargs entry. The sign-off adds ``+period_ns=1.25``.
        runs on rings of 2, 3 and 4 files whose pointer A releases with restart
        steps of 7 to 15, so that an output hands back up to four half files at
        once, also across the end of the ring. A status word after each run
-       shows exactly which half files the compute side still owns.
+       shows exactly which half files the compute side still owns. Last,
+       four runs copy 24 positions of a four-file ring, one an output, with
+       pointer B and then pointer A releasing, over files 1 to 3 with the
+       results in file 0 and over files 0 to 2 with the results in file 3,
+       so that the release pointer's start passes every half file 0 to 7.
+       The list reloads each sample half file as soon as it is handed back,
+       before it waits for the later results, so a half file that is handed
+       back too early, or never, ends in a wrong result or a hang.
      - R6
      -
    * - ``+test=contention``
@@ -227,7 +239,11 @@ Each run is one plusargs entry. The sign-off adds ``+period_ns=1.25``.
        1, with result packets of up to 300 words, while sample packets and
        forwarded packets arrive. The same traffic runs again above bank word
        512, once on banks 0 and 1 and once on banks 2 and 3, so that every
-       channel reaches the upper rows of every bank.
+       channel reaches the upper rows of every bank. Then each load channel
+       in turn takes a full-file load behind loads on all lower channels,
+       held back by skipped entries and bank contention so that its last
+       word is granted three cycles after theirs. A full-row store right
+       behind a WAIT 0 must read the row that this last word writes.
      - R7, R9
      - ``forward_latency_cycles`` (at most 3, checked)
    * - ``+test=mop_runs``
@@ -235,8 +251,12 @@ Each run is one plusargs entry. The sign-off adds ``+period_ns=1.25``.
        restore, a RUN with a zero counter, redefined registers, result steps
        of 0, 1 and 3, a reserved operation, GIVE between phases, and lanes
        that wait for their operand half files while they already own their
-       result half file. In a last run the first output waits for its operand
-       half file while the second output's half file is already owned.
+       result half file. In a later run the first output waits for its operand
+       half file while the second output's half file is already owned. Last,
+       all four registers run with their own loaded counts and continue
+       them, and a loaded RUN of register 2 is followed by continued runs of
+       register 3. Each register's result row and the status word show how
+       many outputs it issued.
      -
      -
    * - ``+test=transfer_shapes``
@@ -267,7 +287,9 @@ Each run is one plusargs entry. The sign-off adds ``+period_ns=1.25``.
        ``b`` input when that input is tested. The generator picks the delays
        and the scale of each output so that, with the other three units fed
        from the operands and parameters, the result tells its source from
-       every other code whose result is defined.
+       every other code whose result is defined. Last, the multiplier takes
+       its own output on each input after a zero parameter, which leaves a
+       stored product of zero only when code 0 selects the multiplier.
      -
      -
    * - ``+test=handshake``
@@ -307,12 +329,13 @@ The runs were built from the RTL and the memory models in ``models/`` with
 the kit's clock-gate cell model, in two simulators. The commands are in
 ``tools/``.
 
-In the two-state simulator that the sign-off uses, the eleven runs before
-``handshake`` pass, also with all flip-flops and memories starting at ones and
-at random values. They take about 0.4 s together after a build of about
-20 s. The
-workload gives ``fir_cycles_per_output`` 8.00 and ``forward_latency_cycles``
-3, and the runs take between 580 and 4030 cycles.
+In the two-state simulator that the sign-off uses, every run passes, also
+with all flip-flops and memories starting at ones and at random values from
+three seeds. In the sign-off's bench (``signoff run signoff/caqueta_dsp.toml
+--only lock,design,bench``, in ``build/mutant-tests/bench``) the twelve runs
+take about 0.4 s together and between 579 and 5012 cycles, and the workload
+gives ``fir_cycles_per_output`` 8.00 and ``forward_latency_cycles`` 3. These
+runs include the sections added for the extra mutant draws (see below).
 
 In the four-state simulator every run passes as well, each in under 1 s.
 
@@ -321,14 +344,14 @@ the RTL before ARRIVE (commit ``f2384c4``), in the four-state simulator,
 ``handshake`` fails at its own word 88, the first result of its last section,
 and that word equals what the model gives when the loads skip ARRIVE and read
 the old samples. The other eleven runs pass there. On the RTL with ARRIVE, the
-sign-off's bench (``signoff run signoff/caqueta_dsp.toml --only
-lock,design,bench``) passes all twelve runs, and ``make owner-checks`` passes
-with 3393 operand reads, 2300 result writes, 16832 load writes and 5068 store
-reads checked, the last three counted in each of the four lanes.
-In the whole sign-off run of ``runs/signoff.rst`` every run, ``handshake``
-included, passes on the synthesized and the routed netlist from three random
-starting states and from ones. On the RTL, ``handshake`` has not been run from
-ones or random starting values.
+sign-off's bench passes all twelve runs. With the sections for the extra
+mutant draws, ``make owner-checks`` passes with 3551 operand reads, 2764
+result writes, 18912 load writes and 5676 store reads checked, the last three
+counted in each of the four lanes. In the whole sign-off run of
+``runs/signoff.rst`` every run, ``handshake`` included, passes on the
+synthesized and the routed netlist from three random starting states and from
+ones. That run came before the sections for the extra mutant draws, which
+have not been run on the netlists.
 
 ``model/gen_cases.py`` takes about 10 s, most of it to choose the delays and
 scales of the source outputs of ``arithmetic``.
@@ -350,7 +373,94 @@ transfers before it, a GIVE keeps the result half files, or a stall holds the
 issued results in the pipeline. The model's tests of ARRIVE and the fences
 fail on copies of the model that skip ARRIVE, keep the count at a start, wrap
 the count, accept a late sample word, refuse a SWAP after a store of its half
-file, or keep the stores in flight across a WAIT.
+file, or keep the stores in flight across a WAIT. The test of the multiplier
+on its own output fails on the model without the rule for a zero factor.
+
+Extra mutant draws
+~~~~~~~~~~~~~~~~~~
+
+The sign-off's default draw of mutants leaves survivors 25 and 30, the choice
+between two transfer write paths of one row, which the known weaknesses below
+explain. Two more draws, with ``--seed 2`` and ``--seed 3``, left the
+survivors in the table. Each section that now kills one failed in the
+four-state simulator on a copy of the RTL with its mutant applied by hand, at
+the word given, and the case file from before the section passed there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - survivor
+     - change
+     - fate
+   * - seed 2, 4
+     - Lane 2 decodes code 0 of the multiplier's ``b`` input as another
+       source.
+     - Killed by the last section of ``arithmetic`` (own word 159).
+   * - seed 2, 20
+     - Pointer B's release mask compares half file 7 with a count of passed
+       half files that is two off.
+     - Killed by the four-file runs of ``ring_laps`` (no progress after own
+       word 161).
+   * - seed 2, 21
+     - Register 3's loop counter is written back when register 2 ends a run,
+       and not when register 3 does.
+     - Killed by the last section of ``mop_runs`` (own word 71).
+   * - seed 2, 91
+     - Lane 2's select of the multiplier's own output for its ``b`` input is
+       stuck at 0.
+     - Stays. A multiplier on its own output has a defined product only once
+       a zero has cleared it, and the product then stays zero, which the
+       stuck select gives as well.
+   * - seed 2, 101 and seed 3, 93
+     - The lanes load their configuration in every cycle.
+     - Stays. Only a DEFA or a RUN changes the configuration word, and both
+       wait until the run before them has written its last result, so the
+       lanes reload the same word while an output is in flight.
+   * - seed 2, 109
+     - PARAM4 keeps its value through a reset.
+     - Killed by the last section of ``reset`` (own word 82).
+   * - seed 3, 10
+     - The result reader clears its flag of a queued header when a payload
+       word leaves, not when the header does.
+     - Stays. The flag only decides when the reader accepts the next SEND.
+       Packets keep their words and order, and the link sends each whole, so
+       only the timing of the block's own packets changes, which the
+       specification leaves free. In ``transfer_shapes`` and ``handshake``
+       the mutant moves 177 and 98 east words to other cycles and changes no
+       word and no order.
+   * - seed 3, 20
+     - The pending mark of a result half file is set at the first iteration
+       of the output that completes it, not at the last.
+     - Stays. Only the issue check before the next output reads the mark,
+       and the iterations of one output issue in consecutive cycles, so the
+       mark is set by then either way.
+   * - seed 3, 96
+     - The result reader's clock is never gated.
+     - Stays. It changes power only, since no flip-flop of the reader changes
+       in a cycle in which the gate is off.
+   * - seed 3, 106
+     - Load channel 5 drops its busy flag at its last grant, three cycles
+       before the word is in the register bank.
+     - Killed by the load channel rounds of ``contention`` (own word 1545).
+       A SWAP right after the load cannot show it, because the lanes read a
+       half file no earlier than three cycles after it is swapped.
+
+The four-file runs of ``ring_laps`` also fail on copies of the RTL with the
+fault of survivor 20 in the comparator of any half file 0 to 7 of either
+pointer. The load channel rounds of ``contention`` fail on copies in which any
+other load channel drops its busy flag early, each in the round of that
+channel. The same fault in a store channel passes every run, as the known
+weaknesses explain.
+
+With these sections, ``signoff run signoff/caqueta_dsp.toml --only mutants
+--seed 2`` (in ``build/mutant-tests/seed2``) catches 30 of 30 mutants over
+all modules and 18 of 20 in control logic. The same draw on the case files
+from before the sections (in ``build/mutant-tests/seed2-before``) caught 27
+and 17. The draw with ``--seed 3`` (in ``build/mutant-tests/seed3``) catches
+28 of 30 and 18 of 20, and the default draw (in ``build/mutant-tests/seed1``)
+28 of 30 and 20 of 20. The mutants left are those that the table says stay,
+and 25 and 30 of the default draw.
 
 Known weaknesses
 ----------------
@@ -368,8 +478,16 @@ Known weaknesses
   paths are two banks or a bank and the store stage. The file handshake keeps
   the store stage and the transfer side off one row in one cycle, and the
   owner checks confirm it on RTL for every run.
-* The multiplier and the shifter are not tested on their own outputs as
-  sources, because their results then depend on earlier outputs.
+* The shifter is not tested on its own output as a source, because its
+  result then depends on earlier outputs. The multiplier is tested on its own
+  output only after a zero factor, the only case in which its product is
+  defined, and the product is zero from then on. A fault that gives zero in
+  place of the multiplier's own output therefore passes.
+* A store channel that drops its busy flag at its last grant is not seen.
+  The store's last word reaches the bank one cycle after that grant, and no
+  bank read that a WAIT, SWAP or SEND lets through reaches the bank before it.
+  Copies of the RTL with this fault in each of the four store channels pass
+  every run.
 * The cases keep every race out, so the order between channels and between
   the sample writer and the channels is never observed.
 * The owner checks read signals inside the RTL, so they are not part of the

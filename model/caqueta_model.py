@@ -227,7 +227,13 @@ def lane_output(datapath, inner, rda, rdb, par):
         alu2_b = source(datapath.alu2_b, operand_b, own2)
 
         # Compute the registers of the next cycle
-        product = None if mul_a is None or mul_b is None else multiply(mul_a, mul_b)
+        # A zero factor gives a zero product whatever the other factor holds
+        if (mul_a is not None and signed(mul_a, 17) == 0) or (mul_b is not None and signed(mul_b, 16) == 0):
+            product = 0
+        elif mul_a is None or mul_b is None:
+            product = None
+        else:
+            product = multiply(mul_a, mul_b)
         if datapath.shf_var:
             amount = None if shf_b is None else min(shf_b & 0x3F, 39)
         else:

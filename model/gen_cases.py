@@ -42,6 +42,14 @@ OWN_CHAIN = 5
 # Unit input sources
 MUL, SHF, ALU1, ALU2, OPERAND, PAR, ZERO = 0, 1, 2, 3, 4, 5, 6
 
+# A reserved transfer entry, which the queue skips in one cycle
+RESERVED_XFER = 7 << 28
+
+# Skipped entries ahead of the last load of each load channel's tail round
+# Each value lies inside the range, set by the bank arbitration, in which that load starts on its own channel and
+# is granted its last word at least three cycles after the lower channels.
+TAIL_DELAY = [0, 4, 4, 3, 2, 2, 1, 1]
+
 
 class Case:
     def __init__(self, name, seed, flags=0, chain_id=OWN_CHAIN):
@@ -564,6 +572,10 @@ def case_ring_laps():
     ]
     for index, (first, files, start, restart, inner, result_half, outputs, owners) in enumerate(rounds):
         release_round(case, index, first, files, start, restart, inner, result_half, outputs, owners)
+
+    # Release through pointer B, then pointer A, across half files 2 to 7 and then 0 to 5 of a four-file ring
+    for index, (register, release, result_file) in enumerate(((1, "b", 0), (0, "a", 0), (3, "b", 3), (2, "a", 3))):
+        wide_ring_round(case, index, register, release, result_file)
     return case
 
 
@@ -608,6 +620,62 @@ def release_round(case, index, first, files, start, restart, inner, result_half,
     case.expect_status(mop_busy=0, xfer_busy=0, owners=0)
 
 
+def wide_ring_round(case, index, register, release, result_file):
+    """Copy 24 positions of a four-file ring into the result file, releasing through the given pointer.
+
+    The samples fill the three files other than the result file, which is
+    file 0 or file 3. Both operand pointers read one position an output with
+    a restart step of +1, so the release pointer's start passes every half
+    file of the sample files, as only a ring of four files from file 0 lets it
+    do for half files 6 and 7. The results fill the two half files of the
+    result file in turn, and the list stores, sends and swaps back each one as
+    it fills. Each sample half file is reloaded with new samples and swapped
+    back as soon as it is handed back, before the list waits for the results
+    of the outputs that follow. A half file handed back too early is
+    therefore reloaded under outputs that still read it or is never handed
+    over again, and one that is never handed back stops the list.
+    """
+    rng = case.rng
+    sample_base = 400 + 48 * index
+    result_base = 600 + 24 * index
+    first_sample_file = 1 if result_file == 0 else 0
+    case.samples(sample_base, fir_samples(rng, 48, 15000))
+    ring = dict(ring_first=0, ring_files=4)
+
+    # Load the sample files and hand over the whole bank
+    xfer = encode_transfer(True, 0, sample_base, stride=8, repeat=3, file=first_sample_file, **ring)
+    xfer += encode_swap(0xFF)
+    for group in range(6):
+        sample_half = 2 * first_sample_file + group
+        result_half = 2 * result_file + group % 2
+        xfer += encode_transfer(True, 1, sample_base + 24 + 4 * group, file=sample_half // 2, half=sample_half % 2,
+                                **ring)
+        xfer += encode_swap(1 << sample_half)
+        xfer += encode_wait(1 << result_half)
+        xfer += encode_transfer(False, 1, result_base + 4 * group, file=result_file, half=group % 2, **ring)
+        xfer += encode_send(0x5C0 + 8 * index + group, result_base + 4 * group, 4)
+        if group < 4:
+            xfer += encode_swap(1 << result_half)
+    case.xfer_list(0, xfer + XFER_END)
+
+    # Copy one position an output
+    copy = find_delays(encode_defa(register, alu1=(OPERAND, ZERO), alu1_fn=2, store_src=2), 1)
+    operand = encode_pointer(0, 4, 8 * first_sample_file, 0, 1)
+    pointers = encode_defb(register, operand, operand, result=(result_file, 1, 0, 1), inner=1, release=release)
+    case.mop_list(0, [copy, pointers, encode_run(register, 24), MOP_END])
+    case.config(1, [0, 0])
+    case.start(mop=True, xfer=True)
+    case.status(60)
+    case.expect_status(mop_busy=0, xfer_busy=0, owners=0x3F << (2 * first_sample_file))
+
+    # Give the reloaded half files back
+    case.mop_list(8, [encode_give(0xFF), MOP_END])
+    case.config(1, [8])
+    case.start(mop=True)
+    case.status(40)
+    case.expect_status(mop_busy=0, xfer_busy=0, owners=0)
+
+
 def case_contention():
     case = Case("contention", 501)
     rng = case.rng
@@ -616,6 +684,10 @@ def case_contention():
     # Run the same traffic on banks 0 and 1 below address 512, then above it on banks 0 and 1 and on banks 2 and 3
     for index, (base, stray) in enumerate(((0, 900), (512, 400), (514, 400))):
         contention_round(case, base, stray, 0x600 + 0x100 * index)
+
+    # Let each load channel in turn finish last, with a fenced store of the row that it writes last
+    for channel in range(8):
+        load_tail_round(case, channel, 0x900 + channel)
     return case
 
 
@@ -667,6 +739,39 @@ def contention_round(case, base, stray, tag):
     case.add_cycles(1200)
     case.status(40)
     case.expect_status(mop_busy=0, xfer_busy=0)
+
+
+def load_tail_round(case, channel, tag):
+    """Fence the load of the given channel and store at once the row that its last word writes.
+
+    Loads of file 1 on the lower channels keep them requesting while the last
+    load, a full file of new words for file 0, starts on the given channel.
+    Skipped entries and the bank contention of the lower loads hold it back,
+    so that its last word is granted at least three cycles after theirs. A
+    WAIT 0 then fences it, and a full-row store of entry 7 reads row 7, which
+    that last word writes, as its first word. The store reads the row two
+    cycles after the WAIT finishes, so a channel that drops its busy flag at
+    its last grant, three cycles before the word is in the register bank,
+    lets the store read the old row.
+    """
+    rng = case.rng
+    base = 640 + 32 * channel
+    case.samples(base, [rng.getrandbits(64) for _ in range(16)])
+
+    # Keep the lower channels requesting, then start the last load on the given channel
+    xfer = []
+    if channel:
+        xfer += encode_transfer(True, 0, base, repeat=channel, file=1, ring_first=1, ring_files=1)
+    xfer += [RESERVED_XFER] * TAIL_DELAY[channel]
+    xfer += encode_transfer(True, 0, base + 8, file=0, ring_first=0, ring_files=1)
+    xfer += encode_wait(0)
+    xfer += encode_transfer(False, 2, base + 16, entry=7)
+    xfer += encode_send(tag, base + 16, 4) + XFER_END
+    case.xfer_list(0, xfer)
+    case.config(2, [0])
+    case.start(xfer=True)
+    case.status(40)
+    case.expect_status(mop_busy=0, xfer_busy=0, owners=0)
 
 
 def batch_transfers(operand_address, phases, store_base, tag_base, swap_mask=0xFF, slow_start=False):
@@ -788,7 +893,56 @@ def case_mop_runs():
     case.start(mop=True, xfer=True)
     case.status(40)
     case.expect_status(mop_busy=0, xfer_busy=0, owners=0)
+    mop_runs_counters(case)
     return case
+
+
+def mop_runs_counters(case):
+    """Run all four registers with loaded and continued loop counters.
+
+    Each register copies the entry of file 0 that its pointer A reads into
+    entry r of file 3, with a result step of 0 and a restart step of +1. Its
+    row therefore shows how many outputs it has issued in all, and the status
+    word counts the outputs of every register.
+    """
+    rng = case.rng
+    case.samples(300, [lane_word([rng.randint(-30000, 30000) for _ in range(4)]) for _ in range(8)])
+
+    # Define the four registers, each from its own entry of file 0
+    mop = []
+    for register in range(4):
+        copy = find_delays(encode_defa(register, alu1=(OPERAND, ZERO), alu1_fn=2, store_src=2), 1)
+        operand = encode_pointer(0, 1, 2 * register, 0, 1)
+        mop += [copy, encode_defb(register, operand, operand, result=(3, 1, register, 0), inner=1)]
+
+    # Load every counter with its own count, and follow a loaded RUN of register 2 with continued runs of 3
+    mop += [
+        encode_run(0, 2),
+        encode_run(1, 3, discrete=True),
+        encode_run(2, 6, discrete=True),
+        encode_run(3, 4, discrete=True),
+        encode_run(3, 0, load=False, discrete=True),
+        encode_run(3, 0, load=False),
+        encode_run(1, 0, load=False),
+        encode_run(2, 1),
+        encode_run(3, 3, discrete=True),
+        encode_run(3, 0, load=False, discrete=True),
+        encode_run(2, 0, load=False),
+        encode_run(3, 0, load=False),
+        encode_run(0, 0, load=False),
+        encode_give(0xFF), MOP_END,
+    ]
+    case.mop_list(60, mop)
+
+    # Store and send the four rows once the GIVE has handed back 3L
+    xfer = encode_transfer(True, 0, 300, file=0, ring_first=0, ring_files=4) + encode_swap(0x43)
+    xfer += encode_wait(0x40) + encode_transfer(False, 1, 320, file=3, half=0, ring_first=0, ring_files=4)
+    xfer += encode_send(0x7A2, 320, 4) + XFER_END
+    case.xfer_list(180, xfer)
+    case.config(1, [60, 180])
+    case.start(mop=True, xfer=True)
+    case.status(40)
+    case.expect_status(mop_busy=0, xfer_busy=0, owners=0)
 
 
 def case_transfer_shapes():
@@ -1082,6 +1236,23 @@ def case_arithmetic():
     case.add_cycles(phases * 400)
     case.status(40)
     case.expect_status(mop_busy=0, xfer_busy=0, owners=0)
+
+    # Feed the multiplier its own output on each input, with a zero first parameter
+    # The zero makes the product zero, and with the multiplier's two stages every second product after it stays
+    # zero whatever the multiplier held before, so a store delay of 2 stores a defined zero. Any other source
+    # in place of code 0 stores a product of the parameters and the operand sums instead.
+    case.params([0] + [lane_word([rng.randint(-32768, 32767) for _ in range(4)]) for _ in range(7)])
+    mop = [encode_defb(0, encode_pointer(0, 2, 0, 1, 3), encode_pointer(0, 2, 15, -1, 5),
+                       result=(2, 2, 0, 1), par=(0, 1), inner=8)]
+    for mul in ((MUL, PAR), (PAR, MUL)):
+        mop += [encode_defa(0, mul=mul, alu1=(OPERAND, OPERAND), alu1_fn=0, store_src=0, scale=12, store_delay=2),
+                encode_run(0, 1)]
+    mop += [encode_give(0xF0), encode_give(0xFF), MOP_END]
+    case.mop_list(0, mop)
+    case.xfer_list(0, batch_transfers(0, 1, 704, 0xA50))
+    case.start(mop=True, xfer=True)
+    case.status(40)
+    case.expect_status(mop_busy=0, xfer_busy=0, owners=0)
     return case
 
 
@@ -1187,6 +1358,23 @@ def case_reset():
     # Parameters and bases came back as zero
     case.config(0, [3])
     case.status(100)
+    case.expect_status(mop_busy=0, xfer_busy=0, owners=0)
+
+    # Write all eight parameters, reset, and sum them in each output without writing them again
+    case.params([lane_word([100 * (index + 1) + 7 * lane for lane in range(4)]) for index in range(8)])
+    case.drain(10)
+    case.reset(24)
+    total = find_delays(encode_defa(2, alu2=(PAR, ALU2), alu2_fn=0, store_src=3), 8, search_acc=True)
+    operand = encode_pointer(0, 1, 0, 0, 0)
+    case.mop_list(96, [total, encode_defb(2, operand, operand, result=(1, 1, 0, 1), par=(0, 1), inner=8),
+                       encode_run(2, 4), encode_give(0xFF), MOP_END])
+    xfer = encode_swap(0x05) + encode_wait(0x04)
+    xfer += encode_transfer(False, 1, 0x3E0, file=1, half=0, ring_first=0, ring_files=4)
+    xfer += encode_send(0x3003, 0x3E0, 4) + XFER_END
+    case.xfer_list(0xC0, xfer)
+    case.config(1, [96, 0xC0])
+    case.start(mop=True, xfer=True)
+    case.status(40)
     case.expect_status(mop_busy=0, xfer_busy=0, owners=0)
     return case
 

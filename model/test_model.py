@@ -78,6 +78,18 @@ class Arithmetic(unittest.TestCase):
         late = (entry & ~(0xF << 50)) | (6 << 50)
         self.assertIsNone(m.lane_output(m.Datapath(late), 8, [1] * 8, [1] * 8, [1] * 8))
 
+    def test_multiplier_on_its_own_output(self):
+        print("checking the multiplier on its own output after a zero factor")
+        operands = [3, -5, 7, 11, 13, -17, 19, 23]
+        par = [0, 2, 3, 4, 5, 6, 7, 8]
+        operand = gen_cases.OPERAND
+        for mul in ((gen_cases.MUL, gen_cases.PAR), (gen_cases.PAR, gen_cases.MUL)):
+            entries = [m.encode_defa(0, mul=mul, alu1=(operand, operand), store_src=0, store_delay=delay)
+                       for delay in (1, 2, 3, 4)]
+            values = [m.lane_output(m.Datapath(entry), 8, operands, operands, par) for entry in entries]
+            self.assertEqual(values, [None, 0, None, 0])
+            self.assertIsNone(m.lane_output(m.Datapath(entries[1]), 8, operands, operands, [1] + par[1:]))
+
 
 class Block(unittest.TestCase):
     def test_sliding_fir_matches_formula(self):
