@@ -1,42 +1,43 @@
 Sign-off run
 ============
 
-This is the whole ``make signoff`` on a clean checkout of commit ``47c8ba6``, with an empty build
+This is the whole ``make signoff`` on a clean checkout of commit ``0a00e3e``, with an empty build
 folder. It rebuilt the design from the RTL through synthesis, layout and GDS, ran
-``signoff run signoff/caqueta_dsp.toml -j 8 --record`` and then the project's own scripts. The sign-off
-run took 27 minutes at 8 jobs, and the whole target 48 minutes. The verdict and the check lines, as
-printed::
+``signoff run signoff/caqueta_dsp.toml -j 8 --record`` and then the project's own scripts. The layout
+is the one of commit ``47c8ba6``, since the commits between change no input of the flow, and the
+clean-checkout run of ``47c8ba6`` gave the same verdict and figures. The sign-off run took 25 minutes
+at 8 jobs, and the whole target 46 minutes. The verdict and the check lines, as printed::
 
-    N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 57 s
-    PASS  grid         7 of 7 items passed, 76 s
-    PASS  design       14 of 14 items passed, 76 s
-    PASS  size         2 of 2 items passed, 79 s
-    PASS  structure    6 of 6 items passed, 92 s
-    PASS  crossings    4 of 4 items passed, 216 s
-    PASS  lvs          7 of 7 items passed, 348 s
-    PASS  electrical   13 of 13 items passed, 478 s
-    PASS  parasitics   3 of 3 items passed, 483 s
-    PASS  slack        36 of 36 items passed, 485 s
-    PASS  corners      11 of 11 items passed, 486 s
-    PASS  equiv        6 of 6 items passed, 558 s
-    PASS  bench        15 of 15 items passed, 648 s
-    PASS  routing      6 of 6 items passed, 906 s
-    PASS  coverage     3 of 3 items passed, 1069 s
-    PASS  macros       15 of 15 items passed, 1070 s
-    PASS  power        3 of 3 items passed, 1264 s
-    PASS  gatesim      24 of 24 items passed, 1423 s
-    PASS  exceptions   3 of 3 items passed, 1439 s
-    PASS  constrained  19 of 19 items passed, 1440 s
-    PASS  clocks       10 of 10 items passed, 1440 s
-    PASS  sdc          20 of 20 items passed, 1441 s
-    PASS  ir           2 of 2 items passed, 1456 s
-    PASS  drc          3 of 3 items passed, 1474 s
-    PASS  mutants      2 of 2 items passed, 1528 s
-    PASS  rtl          7 of 7 items passed, 1635 s
+    PASS  placement    4 of 4 items passed, 40 s
+    PASS  grid         7 of 7 items passed, 51 s
+    PASS  size         2 of 2 items passed, 57 s
+    PASS  structure    6 of 6 items passed, 62 s
+    PASS  design       14 of 14 items passed, 73 s
+    PASS  lvs          7 of 7 items passed, 309 s
+    PASS  equiv        6 of 6 items passed, 403 s
+    PASS  parasitics   3 of 3 items passed, 411 s
+    PASS  electrical   13 of 13 items passed, 412 s
+    PASS  slack        36 of 36 items passed, 414 s
+    PASS  corners      11 of 11 items passed, 418 s
+    PASS  crossings    4 of 4 items passed, 628 s
+    PASS  coverage     3 of 3 items passed, 761 s
+    PASS  routing      6 of 6 items passed, 867 s
+    PASS  bench        15 of 15 items passed, 868 s
+    PASS  macros       15 of 15 items passed, 1145 s
+    PASS  gatesim      24 of 24 items passed, 1204 s
+    PASS  drc          3 of 3 items passed, 1211 s
+    PASS  mutants      2 of 2 items passed, 1306 s
+    PASS  power        3 of 3 items passed, 1382 s
+    PASS  rtl          7 of 7 items passed, 1458 s
+    PASS  ir           2 of 2 items passed, 1491 s
+    PASS  exceptions   3 of 3 items passed, 1498 s
+    PASS  clocks       10 of 10 items passed, 1498 s
+    PASS  constrained  19 of 19 items passed, 1498 s
+    PASS  sdc          20 of 20 items passed, 1498 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        2 of 2 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
