@@ -70,3 +70,10 @@ max = 8.0
 [[goal]]
 figure = "bench_forward_latency_cycles"
 max = 3
+
+# outline frozen with the RTL: 121.608 x 158.220 um, from the synthesized area at 54% starting
+# utilization and a height of 1.3 times the width
+[[goal]]
+figure = "die_area_um2"
+min = 19240.0
+max = 19241.0
