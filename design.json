@@ -3,6 +3,7 @@
   "files": [
     "rtl/caq_clock_gate.sv",
     "rtl/caq_sync.sv",
+    "rtl/caq_reset_sync.sv",
     "rtl/caq_sram_bank.sv",
     "rtl/caq_sram_mop.sv",
     "rtl/caq_sram_xfer.sv",

@@ -29,7 +29,6 @@ module caqueta_dsp #(
     localparam int CHANNELS = LOADS + STORES;
 
     // Reset pipeline
-    logic reset_synced;
     logic reset_source;
     logic reset_stage;
     logic link_rst_n;
@@ -138,13 +137,12 @@ module caqueta_dsp #(
     assign scan_out = 8'd0;
 
     // Synchronize the reset, bypassed while the tester owns it
-    caq_sync u_reset_sync (
-        .clk(clk),
-        .d  (rst_n),
-        .q  (reset_synced)
+    caq_reset_sync u_reset_sync (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_mode   (test_mode),
+        .reset_source(reset_source)
     );
-
-    assign reset_source = test_mode ? rst_n : reset_synced;
 
     // Give every unit its copy in the same stage as the link, so none leaves reset after it
     always_ff @(posedge clk) begin

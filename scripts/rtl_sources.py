@@ -5,7 +5,7 @@ import shutil
 import subprocess
 import tomllib
 
-CLOCK_GATE_MODEL = "tests/icg_cell.sv"
+CELL_MODELS = ["tests/icg_cell.sv", "tests/reset_cells.sv"]
 
 
 def read_design(root):
@@ -13,7 +13,7 @@ def read_design(root):
         return json.load(text)
 
 
-# List the RTL, the macro models, the clock-gate model and the benches
+# List the RTL, the macro models, the library cell models and the benches
 def source_files(root, config_path, rtl_root, benches):
     design = read_design(root)
     with open(os.path.join(root, config_path), "rb") as text:
@@ -21,7 +21,7 @@ def source_files(root, config_path, rtl_root, benches):
     files = [os.path.join(rtl_root, name) for name in design["files"]]
     for macro in config.get("macro", []):
         files += [os.path.join(root, name) for name in macro.get("model", [])]
-    files += [os.path.join(root, name) for name in [CLOCK_GATE_MODEL, *benches]]
+    files += [os.path.join(root, name) for name in [*CELL_MODELS, *benches]]
     missing = [name for name in files if not os.path.isfile(name)]
     if missing:
         raise FileNotFoundError("missing source files: " + ", ".join(missing))

@@ -31,16 +31,6 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 reason = "the scan chains are stitched after placement, and the RTL ties the scan outputs low"
 
-# The reset input is synchronized in functional mode. Synthesis builds the test bypass multiplexer in front
-# of reset_stage with a consensus term, so rst_n keeps a structural path to that register although its output
-# follows the synchronizer alone while test_mode is 0. The path is listed, and the synchronizer is checked.
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["reset_stage"]
-modes = ["func"]
-reason = "test bypass multiplexer: with test_mode held at 0 its output equals the synchronizer's, and the consensus term never changes it"
-
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
