@@ -8,7 +8,10 @@ those rules. ``protocol/handshake.m`` treats every hand-over as a message
 between the queues, and ``protocol/mop_pipeline.m`` runs the macro-operation
 pipeline cycle by cycle against the owner table. Both check ownership, data,
 order and deadlock, at the smallest size at which the requests of the two
-queues collide.
+queues collide. A third model, ``protocol/arrive.m``, runs the link's sample
+writer and the transfer queue cycle by cycle and checks the ARRIVE operation,
+at the smallest size at which a load can meet a bank word that the link has
+not yet written.
 
 Running the models
 ------------------
@@ -29,7 +32,8 @@ within five minutes. A missing tool, a crash or a time-out is a failure.
 Fault switches), with that switch set, and passes only if the checker reports
 an error in every copy. It prints the error that each copy ends with.
 
-Everything is written to ``build/model/``. The log of a run
+Everything is written to ``build/model/``, or to the folder that you give as
+``MODEL_DIR`` on the make command line. The log of a run
 (``build/model/NAME.log``) ends with the trace of the first error, one rule a
 step, showing only the variables that changed. Because the verifier runs on two
 threads, a model that holds several different errors can report a different
@@ -38,9 +42,9 @@ one from one run to the next.
 Size and configurations
 -----------------------
 
-Both models use the same reduced sizes. A half file holds two entries instead
-of four, so every rule that depends on where a pointer lies within a half file
-is still exercised.
+The handshake and pipeline models use the same reduced sizes. A half file
+holds two entries instead of four, so every rule that depends on where a
+pointer lies within a half file is still exercised.
 
 .. list-table::
    :header-rows: 1
@@ -58,9 +62,9 @@ is still exercised.
    * - store delay
      - 1 to 4 cycles (pipeline model only)
 
-Each model starts in every combination of the four configurations below and
-two styles of transfer list, and the pipeline model also in every store delay.
-In every configuration pointer A steps -1 from the newest sample of the window
+The two models start in every combination of the four configurations below
+and two styles of transfer list, and the pipeline model also in every store
+delay. In every configuration pointer A steps -1 from the newest sample of the window
 and pointer B steps +1 from the oldest, both move by the restart step after
 each output, and B is the release pointer. Configuration 1 has the shape of
 the 16-tap symmetric FIR, reduced to an inner count of 2.
@@ -172,14 +176,64 @@ transfer in flight may complete. A SWAP may go in the cycle in which the last
 transfer before it completes. The model therefore covers every latency of the
 list fetch, the channels and the bank arbitration.
 
+The arrival model
+-----------------
+
+The arrival model follows the sample writer, the transfer queue's count of
+sample words and the load channels in the cycle steps of the RTL. In any cycle
+the modem hands the next sample word to the sample writer, or pauses. A word
+at the sample writer in cycle ``c`` is counted at the end of that cycle and is
+written into its bank word at the end of cycle ``c + 1``. An ARRIVE finishes in
+the cycle in which the count has reached its value, and the queue can take the
+next entry in the same cycle. A LOAD dispatches in a later cycle to the lowest
+free load channel. The channel requests one bank word a cycle from the next
+cycle on, and a granted word is read from its bank at the end of the cycle
+after the grant. The sample writer has priority at its bank, and a bank takes
+one access a cycle. Beyond that the grants, the fetch of the next entry and
+the LOAD's wait for a channel and for its half file are free choices, so the
+model covers every latency of the list fetch, the owner table and the bank
+arbitration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size in the arrival model
+   * - sample stream
+     - 4 words in two packets of 2
+   * - bank
+     - 4 bank words, one in each bank
+   * - LOAD
+     - 2 bank words (a half file of two entries, as above)
+   * - load channels
+     - 2
+   * - count
+     - 0 to 4
+
+The transfer list is ARRIVE ``n``, a LOAD of the first packet's bank words,
+ARRIVE 4, a LOAD of the second packet's bank words and END. The model starts
+with every ``n`` from 0 to 4, and with the packets going either to bank words 0
+and 1 and then 2 and 3, or the other way round, which gives 10 start states.
+With ``n`` of 0 or 1 the first LOAD also reads bank words that no ARRIVE covers,
+and with ``n`` of 3 the first ARRIVE already counts a word of the second
+packet. The first LOAD can still be reading when the second one dispatches.
+
+The model checks one property of its own. In every cycle in which a load
+channel reads a bank word that one of the first ``n`` sample words writes,
+where ``n`` is the largest ARRIVE value ahead of the LOAD in the list, the bank
+word must hold that sample word or a later one. A read of a bank word that no
+ARRIVE covers is not checked, because the specification leaves its order free.
+Deadlock and liveness are checked as in the other models.
+
 Results
 -------
 
 The figures below are from one run of each target with rumur v2025.02.02 and
 gcc 12.4, on two threads. Each verifier ran well within the five-minute limit,
-so neither model is cut down. Translating and compiling a model takes about
-five seconds, so ``make model`` takes about 15 seconds and ``make
-model-broken`` about 75.
+so no model is cut down. The run times are from running each verifier once
+more under ``time``. Translating and compiling a model takes about three
+seconds, and in the same run ``make model`` took 9 s and ``make model-broken``
+45 s, both from an empty build folder.
 
 .. list-table::
    :header-rows: 1
@@ -200,20 +254,26 @@ model-broken`` about 75.
      - 32
      - 3,169
      - 7,330
-     - 1.5 s
+     - 1.1 s
+     - every property holds
+   * - arrive
+     - 10
+     - 1,980
+     - 17,636
+     - 0.2 s
      - every property holds
 
 What the models leave out
 -------------------------
 
-The models cover one macro-operation run with disjoint operand and result
-rings, result step +1, one result half file at a time and positive restart
-steps. They leave out the following, which the testbench has to cover:
+The handshake and pipeline models cover one macro-operation run with disjoint
+operand and result rings, result step +1, one result half file at a time and
+positive restart steps. They leave out the following, which the testbench has to cover:
 
 * full-file, full-row and half-row transfers, repeats and strides (every
   transfer in the models is one half file),
-* SEND, WAIT and ARRIVE, discrete runs, several runs in one list and
-  redefined registers,
+* SEND and WAIT, discrete runs, several runs in one list and redefined
+  registers, and ARRIVE, which only the arrival model has,
 * operand and result rings that overlap, and an operand read of a result
   through the ``t + store_delay + 2`` rule,
 * negative restart steps, and pointer A as the release pointer,
@@ -224,11 +284,35 @@ steps. They leave out the following, which the testbench has to cover:
 * the lanes, which share one owner table and act alike, so one lane stands for
   all.
 
+The arrival model has no half files, stores, sends or compute side. It also
+leaves out the following:
+
+* the count's saturation at 65535, because its count stops at 4, the length
+  of the stream,
+* a start of the queue while a stream is running, and a reset in the middle
+  of a stream. The queue starts with the model, so every sample word is
+  counted,
+* sample words addressed to other instances, which are forwarded and not
+  counted, and the router and west input stage ahead of the sample writer,
+  which only add pauses,
+* loads longer than two words, repeats and strides, and the register-bank side
+  of a load, which the model ends at its bank reads,
+* more than two load channels, and the round-robin order of the grants, which
+  the free choice of grants stands in for,
+* a stream that overwrites a bank word that a load has still to read, and an
+  ARRIVE that the stream never reaches, both faults of the list or the modem
+  rather than of the block.
+
+The cycle steps of the arrival model were taken from the RTL of the link, the
+bank crossbar, the transfer queue and the load channel. They have not been
+compared with a simulation.
+
 Findings
 --------
 
 Items 1 to 4 answer the four questions that the models were built around.
-Items 5 and 6 are further faults that the checker found.
+Items 5 and 6 are further faults that the checker found, and item 7 is the
+result of the arrival model.
 
 1. The compute side stalls only before an output and the iterations in flight
    finish. This holds in the pipeline model for every configuration and store
@@ -284,6 +368,20 @@ Items 5 and 6 are further faults that the checker found.
    that it gave away, while the list waits for a STORE that needs that output,
    so both queues stop. Both outcomes are reported in different runs.
 
+7. A load behind an ARRIVE reads every counted sample word as written, for
+   every first ARRIVE and packet order. With ``LOAD_PASSES_ARRIVE`` the queue
+   takes the LOAD while the ARRIVE is unfinished. In the trace of the
+   ``make model-broken`` run the modem has sent nothing when the first LOAD's
+   channel reads bank word 0. The property depends on the latency of the load
+   path. A word is written into its bank one cycle after it is counted, and
+   the earliest bank read of a load behind the ARRIVE comes four cycles after
+   the count. Copies of the model with extra register stages between the count
+   and the bank write held with two extra stages and failed the property with
+   three, where the late write and the load's read of the same bank word fell
+   in one cycle (one run each, outside ``make model``). A change to the sample
+   writer or the load path should therefore be run through this model again
+   with the new latencies.
+
 No run reported an unexpected message, a double hand-over, or a change of one
 half file's owner by both sides in one cycle.
 
@@ -335,8 +433,8 @@ named.
 Fault switches
 --------------
 
-Each model has the same seven switches, all false in the models as written.
-The first four are deliberate faults that show that the checks work. The last
+The handshake and pipeline models have the same seven switches, all false in
+the models as written. The first four are deliberate faults that show that the checks work. The last
 three restore a rule as the specification first stated it, before decisions 2,
 3 and 4.
 
@@ -375,6 +473,15 @@ three restore a rule as the specification first stated it, before decisions 2,
      - the ring release hands back only the half file that the start left
      - a deadlock
      - a deadlock
+
+The arrival model has one switch, ``LOAD_PASSES_ARRIVE``, also false as
+written. It lets the queue take the entry after an ARRIVE at once, whatever
+the count, so a LOAD passes an unfinished ARRIVE. ``make model-broken`` prints
+for it:
+
+.. code-block:: none
+
+   model: caught arrive-LOAD_PASSES_ARRIVE: invariant "a load behind an ARRIVE reads every counted word as written" failed
 
 Bench tests from the counterexamples
 ------------------------------------
@@ -437,3 +544,11 @@ Early release and early SWAP (``BROKEN_RELEASE``, ``SWAP_SKIPS_LOADS``)
    in which a SWAP directly follows the LOAD that it hands over while the
    load's bank reads wait behind other channels. Every result must match the
    reference model.
+
+Load passing an ARRIVE (``LOAD_PASSES_ARRIVE``)
+   This is the last section of ``test=handshake``, in which the FIR's bank
+   words hold old samples when the queues start, the new samples come slower
+   than the lanes use them, and each half-file load waits in an ARRIVE for its
+   last sample word. A load that passes its ARRIVE reads old samples, and the
+   outputs no longer match the reference model. The verification document,
+   section Results, records that this section fails on the RTL before ARRIVE.

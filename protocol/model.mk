@@ -1,20 +1,25 @@
 # Protocol model checks
 
 MODEL_DIR := build/model
-MODEL_NAMES := handshake mop_pipeline
+MODEL_NAMES := handshake mop_pipeline arrive
 MODEL_FAULTS := BROKEN_RELEASE SHORT_RING EARLY_STORE SWAP_SKIPS_LOADS \
 	SWAP_SKIPS_STORES NO_PENDING_CHECK SINGLE_RELEASE
-MODEL_VARIANTS := $(foreach name,$(MODEL_NAMES),$(MODEL_FAULTS:%=$(name)-%))
+handshake_FAULTS := $(MODEL_FAULTS)
+mop_pipeline_FAULTS := $(MODEL_FAULTS)
+arrive_FAULTS := LOAD_PASSES_ARRIVE
+MODEL_VARIANTS := $(foreach name,$(MODEL_NAMES),$(patsubst %,$(name)-%,$($(name)_FAULTS)))
 MODEL_BINARIES := $(addprefix $(MODEL_DIR)/,$(MODEL_NAMES) $(MODEL_VARIANTS))
 MODEL_TIMEOUT := 300
 RUMUR ?= rumur
 MODEL_CC ?= cc
 MODEL_CFLAGS := -O2 -mcx16
 
-# The handshake model stops in a deadlock. The pipeline model always has a
-# clock rule, so there a deadlock is a state that every cycle leaves unchanged.
+# The handshake model stops in a deadlock. The pipeline and arrival models
+# always have a clock rule, so there a deadlock is a state that every cycle
+# leaves unchanged.
 handshake_DEADLOCK := stuck
 mop_pipeline_DEADLOCK := stuttering
+arrive_DEADLOCK := stuttering
 
 .PHONY: model model-broken
 .PRECIOUS: $(MODEL_DIR)/%.m $(MODEL_DIR)/%.c
@@ -60,7 +65,7 @@ $(MODEL_DIR)/$(1)-$(2).m: protocol/$(1).m
 	grep -q '^  $(2) : true;' $$@
 endef
 $(foreach name,$(MODEL_NAMES),\
-  $(foreach fault,$(MODEL_FAULTS),$(eval $(call model_variant,$(name),$(fault)))))
+  $(foreach fault,$($(name)_FAULTS),$(eval $(call model_variant,$(name),$(fault)))))
 
 # Translate to C and compile the verifier
 $(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
