@@ -10,7 +10,8 @@ include protocol/model.mk
 .PHONY: ci function signoff
 
 # Test command of the continuous integration
-ci: function owner-checks owner-checks-bad place equivalence equivalence-bad early check-floorplan check-floorplan-bad
+ci: function owner-checks owner-checks-bad place equivalence equivalence-bad equivalence-reset-bypass \
+  equivalence-reset-bypass-bad early check-floorplan check-floorplan-bad
 	@echo "ci: every step passed"
 
 # Lock, design description, testbench, coverage and mutants on the RTL

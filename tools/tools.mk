@@ -283,6 +283,60 @@ equivalence-bad: $(PLACED_VERILOG)
 	  echo "equivalence-bad: the check did not report e_data[0] as different (exit $$status)"; exit 1; \
 	fi; }
 
+# Equivalence of the reset bypass with the frozen RTL
+# The bypass moved from caqueta_dsp.sv into caq_reset_sync as library cells. The frozen lines stand in a
+# module of the same ports, and the wrapper's netlist is proved against them with test_mode free.
+RESET_BYPASS_DIR := $(FLOW_BUILD)/equivalence_reset_bypass
+RESET_BYPASS_FROZEN := $(PROJECT_ROOT)/tests/cases/equivalence/reset_bypass_frozen.sv
+RESET_BYPASS_SOURCES := $(addprefix $(PROJECT_ROOT)/rtl/,caq_sync.sv caq_reset_sync.sv)
+RESET_BYPASS_LIBS := $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  $(foreach group,AO INVBUF SIMPLE,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_RVT_SS_nldm_2*.lib.gz))
+RESET_BYPASS_JOB := "input_paths:" \
+  "  - ['inputs/frozen.v']" \
+  "  - ['inputs/wrapper.v']" \
+  "verilog_design1_top: 'caq_reset_sync'" \
+  "verilog_design2_top: 'caq_reset_sync'" \
+  "liberty_files: [$(subst $(EQUIVALENCE_SPACE),$(EQUIVALENCE_COMMA) ,$(strip $(patsubst %,'%',$(RESET_BYPASS_LIBS))))]" \
+  "mode: replace" \
+  "coarse_cells: true" \
+  "control_rule: on" \
+  "clock: ['clk']" \
+  "report_json: report.json" \
+  "log_file: eqcheck.log"
+
+# Reference of the frozen lines, wrapper netlist and job
+define reset_bypass_inputs
+	rm -rf $(1)
+	mkdir -p $(1)/inputs
+	$(SYNTH_EXE) ref --top caq_reset_sync $(addprefix --lib ,$(RESET_BYPASS_LIBS)) -o $(1)/inputs/frozen.v \
+	  $(PROJECT_ROOT)/rtl/caq_sync.sv $(RESET_BYPASS_FROZEN) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+	$(SYNTH_EXE) --top caq_reset_sync $(addprefix --lib ,$(RESET_BYPASS_LIBS)) -o $(1)/wrapper.v \
+	  $(RESET_BYPASS_SOURCES) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	@printf '%s\n' $(RESET_BYPASS_JOB) > $(1)/job.yaml
+endef
+
+.PHONY: equivalence-reset-bypass equivalence-reset-bypass-bad
+
+equivalence-reset-bypass:
+	@echo "Equivalence: caq_reset_sync against the frozen reset bypass, log in $(RESET_BYPASS_DIR)"
+	$(call reset_bypass_inputs,$(RESET_BYPASS_DIR))
+	cp $(RESET_BYPASS_DIR)/wrapper.v $(RESET_BYPASS_DIR)/inputs/wrapper.v
+	cd -P $(RESET_BYPASS_DIR) && $(EQUIVALENCE_EXE) --config job.yaml
+
+# The check must fail on a wrapper whose bypass reads the first synchronizer stage
+equivalence-reset-bypass-bad:
+	@echo "equivalence-reset-bypass-bad: running the check on a one-stage synchronizer, which must fail"
+	$(call reset_bypass_inputs,$(RESET_BYPASS_DIR)_bad)
+	python3 $(PROJECT_ROOT)/tests/cases/equivalence/one_stage.py $(RESET_BYPASS_DIR)_bad/wrapper.v \
+	  $(RESET_BYPASS_DIR)_bad/inputs/wrapper.v
+	@cd -P $(RESET_BYPASS_DIR)_bad && { $(EQUIVALENCE_EXE) --config job.yaml > result.txt 2>&1; status=$$?; \
+	tail -3 result.txt; \
+	if [ $$status -eq 1 ] && grep -q "Found difference for PO: reset_source" result.txt; then \
+	  echo "equivalence-reset-bypass-bad: the check found the missing stage at reset_source, as it must"; \
+	else \
+	  echo "equivalence-reset-bypass-bad: the check did not report reset_source as different (exit $$status)"; exit 1; \
+	fi; }
+
 # Project sign-off scripts on the simulator: unknown outputs after reset, idle power
 CHECKS_BUILD := $(PROJECT_ROOT)/build/checks
 CHECK_FINAL_DIR := $(FLOW_BUILD)/final
