@@ -21,10 +21,11 @@ committed, and you regenerate them with:
    python3 model/gen_cases.py
 
 The model needs nothing beyond the Python 3 standard library. Its own tests,
-which compare a sliding FIR against the direct formula and check the
-rounding, saturation, the multiplier on its own output, router, transfer
-shapes, release rule, status word, the sample count of ARRIVE and the fences
-between transfers, run with:
+which compare a sliding FIR against the direct formula, with the samples
+loaded before the start and streamed behind ARRIVE, and check the rounding,
+saturation, the multiplier on its own output, router, transfer shapes,
+release rule, status word, the sample count of ARRIVE, a list whose ARRIVE
+counts are one word short and the fences between transfers, run with:
 
 .. code-block:: none
 
@@ -33,8 +34,9 @@ between transfers, run with:
 The model runs both queues at the points where a case waits for the block to
 settle (before a status request and at each drain). A case that streams
 samples to running queues also lets the model run them after each sample
-packet, as far as they can go, so that an ARRIVE holds a load back in the
-model as it does in the block. Between the settle points a case must give the
+word, as far as they can go, so that an ARRIVE holds a load back in the model
+as it does in the block, and a load behind too small a count reads a word
+before it arrives. Between the settle points a case must give the
 same result whatever the block's timing, and the model refuses a case that
 does not. It refuses a stored value that depends on values outside the
 output's own iterations (see the specification, section Timing), a read of a
@@ -181,20 +183,28 @@ Each run is one plusargs entry. The sign-off adds ``+period_ns=1.25``.
      - figures
    * - ``+test=workload``
      - The 16-tap symmetric FIR of the specification's Timing section on all
-       four lanes, 96 outputs a lane. The sample ring spans files 0 to 2,
-       results go to file 3 a half file at a time, and each group of four
-       outputs loads a half file two groups ahead, swaps it, stores, sends and
-       swaps back its half file of results. Samples stream in with forwarded
-       packets between them. A status request then shows both queues idle, and
-       the link stays quiet for 450 cycles.
+       four lanes, 96 outputs a lane, on samples that a modem streams in after
+       the queues start. The modem sends packets of two to seven words, the
+       ring's first 24 words with gaps of one to three cycles and the rest at
+       seven cycles a word on average, with irregular gaps. From word 48 on,
+       forwarded packets fill part of each gap. The sample ring spans files 0
+       to 2 and results go to file 3 a half file at a time. Each half file of
+       samples is loaded behind an ARRIVE of every sample word up to its last
+       and swapped at once. Each group of four outputs stores, sends and
+       swaps back its half file of results ahead of the load that refills
+       the half file it released, so an ARRIVE that waits for the modem never
+       holds back a result half file. The list ends with a GIVE, a status
+       request then shows both queues idle and no half file held, and the
+       link stays quiet for 450 cycles.
      - R4, R5, R6
      - ``fir_cycles_per_output`` (at most 8.0, checked), ``forward_latency_cycles``
        (at most 3, checked), ``load_start_ns``, ``load_end_ns``,
        ``idle_start_ns``, ``idle_end_ns``
    * - ``+test=backpressure +seed=1`` and ``+seed=2``
      - Random gaps on ``w_valid`` and random ``e_ready`` while an FIR runs,
-       with forwarded packets up to 24 words, sample packets, a 48-word result
-       packet and status requests. Every word is counted exactly once.
+       with forwarded packets up to 24 words, sample packets to words that no
+       load reads (so without ARRIVE), a 48-word result packet and status
+       requests. Every word is counted exactly once.
      - R1
      - ``forward_latency_cycles``
    * - ``+test=reset``
@@ -236,14 +246,16 @@ Each run is one plusargs entry. The sign-off adds ``+period_ns=1.25``.
      -
    * - ``+test=contention``
      - Eight half-row loads and four half-row stores in flight on banks 0 and
-       1, with result packets of up to 300 words, while sample packets and
-       forwarded packets arrive. The same traffic runs again above bank word
-       512, once on banks 0 and 1 and once on banks 2 and 3, so that every
-       channel reaches the upper rows of every bank. Then each load channel
-       in turn takes a full-file load behind loads on all lower channels,
-       held back by skipped entries and bank contention so that its last
-       word is granted three cycles after theirs. A full-row store right
-       behind a WAIT 0 must read the row that this last word writes.
+       1, with result packets of up to 300 words, while forwarded packets and
+       sample packets arrive. The samples go to words that no load reads, so
+       they need no ARRIVE, and take their banks ahead of every channel. The
+       same traffic runs again above bank word 512, once on banks 0 and 1 and
+       once on banks 2 and 3, so that every channel reaches the upper rows
+       of every bank. Then each load channel in turn takes a full-file load
+       behind loads on all lower channels, held back by skipped entries and
+       bank contention so that its last word is granted three cycles after
+       theirs. A full-row store right behind a WAIT 0 must read the row that
+       this last word writes.
      - R7, R9
      - ``forward_latency_cycles`` (at most 3, checked)
    * - ``+test=mop_runs``
@@ -297,7 +309,8 @@ Each run is one plusargs entry. The sign-off adds ``+period_ns=1.25``.
        outputs, one a cycle, fills 3L, 3H and 3L again, each from its last
        entry down. The list stores 3L from a bank 3 word and swaps it straight
        back while eight full-file loads are in flight and a 160-word sample
-       packet streams in, and the words sent must be the first four results.
+       packet to words that no load reads slows the store through the banks,
+       and the words sent must be the first four results.
        Second, a store of 3L to words 64 to 67, a WAIT 0 and a load of those
        words into 2H behind 24 loads, with 2H stored and sent. Third, an
        element-wise run whose pointer A moves from 0L into 0H, which the
@@ -331,27 +344,48 @@ the kit's clock-gate cell model, in two simulators. The commands are in
 
 In the two-state simulator that the sign-off uses, every run passes, also
 with all flip-flops and memories starting at ones and at random values from
-three seeds. In the sign-off's bench (``signoff run signoff/caqueta_dsp.toml
---only lock,design,bench``, in ``build/mutant-tests/bench``) the twelve runs
-take about 0.4 s together and between 579 and 5012 cycles, and the workload
-gives ``fir_cycles_per_output`` 8.00 and ``forward_latency_cycles`` 3. These
-runs include the sections added for the extra mutant draws (see below).
+three seeds. Those starting states were run on the workload from before its
+ARRIVE fences. With the present case files, the sign-off's bench
+(``signoff run signoff/caqueta_dsp.toml --only lock,design,bench``) passes
+all twelve runs, which take between 579 and 5012 cycles and about 0.2 s of
+simulation together, and the workload gives ``fir_cycles_per_output`` 8.00
+and ``forward_latency_cycles`` 3. These runs include the sections added for
+the extra mutant draws (see below).
 
 In the four-state simulator every run passes as well, each in under 1 s.
+
+The workload's ARRIVE fences cost the lanes no throughput. A trace of the
+issue stage and the transfer queue of the RTL in the four-state simulator
+shows the lanes waiting only before their first two outputs, for 40 and 2
+cycles, until the first five half files of the stream are loaded and
+swapped. From then on an output issues every 8 cycles, as it did when the
+ring was loaded before the start, and ``fir_cycles_per_output`` stays 8.00.
+An ARRIVE whose count has been reached holds the transfer queue for one
+cycle, as a SWAP does. A load behind a waiting ARRIVE is dispatched two
+cycles after the cycle in which the link writes the last counted word, one
+for the count and one to make the load current. Neither delays the lanes,
+because each load is a group ahead of its first use. The order of the list
+matters more. With a group's store after the next load, the store also
+waits for that load's ARRIVE, so a late modem holds back the result half
+file and the lanes wait for it.
 
 ``+test=handshake`` and the owner checks came with the ARRIVE operation. On
 the RTL before ARRIVE (commit ``f2384c4``), in the four-state simulator,
 ``handshake`` fails at its own word 88, the first result of its last section,
 and that word equals what the model gives when the loads skip ARRIVE and read
 the old samples. The other eleven runs pass there. On the RTL with ARRIVE, the
-sign-off's bench passes all twelve runs. With the sections for the extra
-mutant draws, ``make owner-checks`` passes with 3551 operand reads, 2764
-result writes, 18912 load writes and 5676 store reads checked, the last three
-counted in each of the four lanes. In the whole sign-off run of
+sign-off's bench passes all twelve runs. With the present case files,
+``make owner-checks`` passes with 3551 operand reads, 2764 result writes,
+18880 load writes and 5676 store reads checked, the last three counted in
+each of the four lanes. In the whole sign-off run of
 ``runs/signoff.rst`` every run, ``handshake`` included, passes on the
 synthesized and the routed netlist from three random starting states and from
 ones. That run came before the sections for the extra mutant draws, which
-have not been run on the netlists.
+have not been run on the netlists. Of the present case files, only the
+workload has run on a netlist: ``make idle-power`` runs it on the routed
+netlist from a random starting state, where it passes and gives the load
+window from 361.25 to 1425.00 ns and the idle window from 1483.75 to
+2047.50 ns.
 
 ``model/gen_cases.py`` takes about 10 s, most of it to choose the delays and
 scales of the source outputs of ``arithmetic``.
@@ -460,7 +494,8 @@ from before the sections (in ``build/mutant-tests/seed2-before``) caught 27
 and 17. The draw with ``--seed 3`` (in ``build/mutant-tests/seed3``) catches
 28 of 30 and 18 of 20, and the default draw (in ``build/mutant-tests/seed1``)
 28 of 30 and 20 of 20. The mutants left are those that the table says stay,
-and 25 and 30 of the default draw.
+and 25 and 30 of the default draw. These draws ran on the case files from
+before the workload's ARRIVE fences.
 
 Known weaknesses
 ----------------
@@ -496,8 +531,15 @@ Known weaknesses
   of the bank arbitration at that point. A change of arbitration could shorten
   it, and a SWAP that does not wait could then pass on the data alone. The
   owner checks would still report it.
-* The workload streams its samples during the run without an ARRIVE and
-  stays ahead of the lanes by its timing alone. The model runs its queues
-  only at drains in that case, so it cannot tell whether a load could read a
-  bank word before its sample arrives. The refusal of a late sample word
-  applies only to the last section of ``handshake``.
+* ``fir_cycles_per_output`` is taken between the headers of the first and
+  the last result packet, so a first packet that leaves late makes the
+  lanes look faster than they are. In the workload both packets leave 32
+  cycles after the last output of their group issues, because every group's
+  store has the same place in the list and no forwarded packet is near
+  either of them.
+* The workload's modem has the ring's first 24 words ready when the queues
+  start and then stays ahead of the lanes, so its ARRIVEs wait only at the
+  start and the figure measures the lanes. A modem that starts at the lanes'
+  own rate makes the lanes wait for samples in the first groups, and the
+  figure then measures the modem. The last section of ``handshake`` covers a
+  modem slower than the lanes.

@@ -80,9 +80,11 @@ class Case:
         self.packet(SAMPLE, address, words)
 
     def stream_samples(self, address, words):
-        # Let the model's queues run on, so that an ARRIVE of a running list sees each packet
-        self.samples(address, words)
-        self.model.run_queues()
+        # Run the model's queues after every word, so that a load behind too small an ARRIVE reads a word too early
+        self.word(1, header(self.model.chain_id, SAMPLE, len(words), address))
+        for data in words:
+            self.word(0, data)
+            self.model.run_queues()
 
     def config(self, index, values):
         self.packet(CONFIG, index, values)
@@ -259,6 +261,77 @@ def fir_transfers(groups, ring_first, result_file, sample_base, result_base, tag
     return entries + XFER_END
 
 
+def streamed_fir_transfers(groups, sample_base, result_base, tag_base, lead):
+    """Transfer list of a sliding FIR whose samples stream in after the queues start.
+
+    Half file i of the stream goes to half file i mod 6 of the ring in files
+    0 to 2, behind an ARRIVE of every sample word up to its last, and is
+    swapped at once. Group k's results are stored, sent and handed back right
+    after the load of half file k + lead. A lead of 4 suits a modem slower
+    than the lanes, since group k reads up to that half file. A lead of 5
+    puts them just ahead of the load that refills the half file that group k
+    releases, which is still a group ahead of its first use, so an ARRIVE that
+    waits for the modem never holds back a result half file. The result half
+    files of the last two groups are not swapped back, since no output needs
+    them.
+    """
+    result_steps = []
+    for group in range(groups):
+        steps = encode_transfer(False, 1, result_base + 4 * group, file=3, half=group % 2, ring_first=3,
+                                ring_files=1)
+        steps += encode_send(tag_base + group, result_base + 4 * group, 4)
+        if group < groups - 2:
+            steps += encode_swap(1 << (6 + group % 2))
+        result_steps.append(steps)
+
+    entries = encode_swap(0xC0)
+    for index in range(groups + 4):
+        half = index % 6
+        entries += encode_arrive(4 * (index + 1))
+        entries += encode_transfer(True, 1, sample_base + 4 * index, file=half // 2, half=half % 2, ring_first=0,
+                                   ring_files=3)
+        entries += encode_swap(1 << half)
+        if 0 <= index - lead < groups:
+            entries += result_steps[index - lead]
+    for group in range(groups + 4 - lead, groups):
+        entries += result_steps[group]
+    return entries + XFER_END
+
+
+def modem_stream(case, address, words, pace, quiet_words, burst=0):
+    """Send sample words in packets of two to seven words at about pace cycles a word.
+
+    The first burst words come with gaps of one to three cycles. After them,
+    each gap brings the west edge back to the pace, give or take four cycles.
+    From quiet_words on, one or two forwarded packets of other chains fill
+    part of each gap.
+    """
+    rng = case.rng
+    sent = 0
+    elapsed = 0
+    origin = 0
+    while sent < len(words):
+        length = min(rng.randint(2, 7), len(words) - sent)
+        if sent < burst:
+            length = min(length, burst - sent)
+        case.stream_samples(address + sent, words[sent:sent + length])
+        sent += length
+        elapsed += length + 1
+        if sent <= burst:
+            gap = rng.randint(1, 3)
+            origin = elapsed + gap
+        else:
+            gap = max(1, origin + pace * (sent - burst) + rng.randint(-4, 4) - elapsed)
+        for _ in range(rng.randint(1, 2) if sent >= quiet_words else 0):
+            if gap >= 4:
+                forwarded = rng.randint(0, min(5, gap - 3))
+                case.forward_packet(length=forwarded)
+                elapsed += forwarded + 1
+                gap -= forwarded + 1
+        case.idle(gap)
+        elapsed += gap
+
+
 def fir_samples(rng, count, amplitude=12000):
     """Give lane words of four different test signals."""
     words = []
@@ -408,36 +481,31 @@ def case_workload():
     case = Case("workload", 101, flags=MEASURE_FIR)
     rng = case.rng
     groups = 24
-    samples = fir_samples(rng, 4 * (groups + 6))
+    samples = fir_samples(rng, 4 * (groups + 4))
     case.idle(4)
 
     case.params(lowpass_coefficients(rng))
     case.config(1, [0x10, 0x20])
-    case.mop_list(0x10, [fir_datapath(0, 15), fir_pointers(0, 0, 3), encode_run(0, 4 * groups), MOP_END])
-    case.xfer_list(0x20, fir_transfers(groups, 0, 3, 0, 512, 0x100))
-    case.samples(0, samples[:24])
+    case.mop_list(0x10, [fir_datapath(0, 15), fir_pointers(0, 0, 3), encode_run(0, 4 * groups), encode_give(0xFF),
+                         MOP_END])
+    # Store each group's results ahead of the next load, so that no ARRIVE holds back a result half file
+    case.xfer_list(0x20, streamed_fir_transfers(groups, 0, 512, 0x100, lead=5))
     case.forward_packet(4)
     case.drain(16)
 
-    # Stream the samples ahead of the lanes with forwarded traffic between them
+    # Start both queues, then stream every sample as a modem delivers them
+    # The modem has the ring's first 24 words buffered by then, and keeps seven cycles a word after them.
+    # Forwarded traffic starts at word 48, after the first result packet, which opens the throughput window.
     case.mark(MARK_LOAD_START)
     case.start(mop=True, xfer=True)
-    for group in range(6, groups + 6):
-        case.samples(4 * group, samples[4 * group:4 * group + 4])
-        # Keep forwarded traffic away from the first result packet, which opens the throughput window
-        if group < 10:
-            case.idle(20)
-            continue
-        for _ in range(rng.randint(1, 2)):
-            case.forward_packet(5)
-        case.idle(rng.randint(6, 10))
+    modem_stream(case, 0, samples, 7, quiet_words=48, burst=24)
     case.add_cycles(8 * 4 * groups)
 
     # Confirm both queues are empty, then leave the link quiet
     case.drain()
     case.mark(MARK_LOAD_END)
     case.status(40)
-    case.expect_status(mop_busy=0, xfer_busy=0)
+    case.expect_status(mop_busy=0, xfer_busy=0, owners=0)
     case.drain()
     case.mark(MARK_IDLE_START)
     case.idle(450)
@@ -464,6 +532,9 @@ def case_backpressure(seed):
     case.forward_packet(20, 20)
     case.drain(20)
 
+    # Mix forwarded packets with sample packets under random gaps
+    # The sample packets go to words 700 to 904, which no load reads, so they need no ARRIVE. The status word
+    # then shows that the link counted each of their words once.
     case.start(mop=True, xfer=True)
     for _ in range(40):
         if rng.random() < 0.3:
@@ -729,6 +800,8 @@ def contention_round(case, base, stray, tag):
     case.drain(16)
 
     # Stream samples and forwarded packets while the channels contend
+    # The samples go to stray words that no load reads, so they need no ARRIVE. They take their banks ahead of
+    # every channel, which must still finish.
     case.start(xfer=True)
     for index in range(60):
         if index % 3 == 0:
@@ -1423,6 +1496,7 @@ def handshake_store_swap(case):
     case.drain(16)
 
     # Stream a sample packet through the banks while the store waits for them
+    # No load reads words 600 to 759, so the packet needs no ARRIVE. It only slows the store of 3L.
     case.start(mop=True, xfer=True)
     case.idle(40)
     case.samples(600, [rng.getrandbits(64) for _ in range(160)])
@@ -1578,32 +1652,6 @@ def handshake_run_end(case):
     case.expect_status(mop_busy=0, xfer_busy=0, owners=0)
 
 
-def slow_modem_transfers(groups, sample_base, result_base, tag_base):
-    """Transfer list of a sliding FIR whose samples arrive more slowly than the lanes use them.
-
-    Each half file of samples is loaded after an ARRIVE of every sample word
-    up to its last, and swapped at once. A group's results are stored after
-    the last half file that its outputs read. The result half files of the
-    last two groups are not swapped back, since no output needs them.
-    """
-    entries = encode_swap(0xC0)
-    for index in range(groups + 4):
-        half = index % 6
-        entries += encode_arrive(4 * (index + 1))
-        entries += encode_transfer(True, 1, sample_base + 4 * index, file=half // 2, half=half % 2, ring_first=0,
-                                   ring_files=3)
-        entries += encode_swap(1 << half)
-        group = index - 4
-        if group < 0:
-            continue
-        entries += encode_transfer(False, 1, result_base + 4 * group, file=3, half=group % 2, ring_first=3,
-                                   ring_files=1)
-        entries += encode_send(tag_base + group, result_base + 4 * group, 4)
-        if group < groups - 2:
-            entries += encode_swap(1 << (6 + group % 2))
-    return entries + XFER_END
-
-
 def handshake_slow_modem(case):
     """Run the FIR on samples that arrive after the queues start, each load behind an ARRIVE."""
     rng = case.rng
@@ -1617,7 +1665,7 @@ def handshake_slow_modem(case):
     case.params(lowpass_coefficients(rng))
     case.mop_list(0, [fir_datapath(0, 15), fir_pointers(0, 0, 3), encode_run(0, 4 * groups), encode_give(0xFF),
                       MOP_END])
-    case.xfer_list(0, slow_modem_transfers(groups, sample_base, 512, 0xC10))
+    case.xfer_list(0, streamed_fir_transfers(groups, sample_base, 512, 0xC10, lead=4))
     case.config(1, [0, 0])
     case.drain(16)
 

@@ -210,6 +210,53 @@ class Block(unittest.TestCase):
         self.assertFalse(block.xfer_busy)
         self.assertEqual(block.register_bank[8:12], [20, 21, 22, 23])
 
+    def test_streamed_fir_waits_for_its_samples(self):
+        print("checking a FIR on streamed samples behind ARRIVE against the formula, and an ARRIVE one word short")
+        rng = random.Random(11)
+        groups = 6
+        scale = 14
+        count = 4 * (groups + 4)
+        samples = [[rng.randint(-32768, 32767) for _ in range(count)] for _ in range(4)]
+        coefficients = [[rng.randint(-32768, 32767) for _ in range(8)] for _ in range(4)]
+        words = [m.lane_word([samples[lane][n] for lane in range(4)]) for n in range(count)]
+        params = [m.lane_word([coefficients[lane][k] for lane in range(4)]) for k in range(8)]
+        transfers = gen_cases.streamed_fir_transfers(groups, 0, 512, 0, lead=5)
+        short = [entry - 1 if entry >> 28 == 6 else entry for entry in transfers]
+
+        for xfer in (transfers, short):
+            block = m.Block(3)
+            run_packets(block, [
+                (m.CONFIG, 8, params),
+                (m.MOP_LIST, 0, [gen_cases.fir_datapath(0, scale), gen_cases.fir_pointers(0, 0, 3),
+                                 m.encode_run(0, 4 * groups), m.encode_give(0xFF), m.MOP_END]),
+                (m.XFER_LIST, 0, xfer),
+                (m.CONFIG, 0, [3]),
+            ])
+
+            # Send one word a packet and let the queues run after each
+            def stream():
+                for n, word in enumerate(words):
+                    run_packets(block, [(m.SAMPLE, n, [word])])
+                    block.run_queues()
+
+            if xfer is short:
+                with self.assertRaisesRegex(m.ModelError, "never written"):
+                    stream()
+                continue
+            stream()
+            block.settle()
+            self.assertFalse(block.mop_busy or block.xfer_busy)
+            self.assertEqual(block.status_word() >> 8 & 0xFF, 0)
+
+            packets = [block.own_words[i:i + 5] for i in range(0, len(block.own_words), 5)]
+            self.assertEqual(len(packets), groups)
+            for group, packet in enumerate(packets):
+                self.assertEqual(packet[0][1], m.header(3, m.RESULT, 4, (group << 16) | (512 + 4 * group)))
+                for i in range(4):
+                    n = 15 + 4 * group + i
+                    expected = [direct_fir(samples[lane], coefficients[lane], n, scale) for lane in range(4)]
+                    self.assertEqual(m.lane_values(packet[1 + i][1]), expected)
+
     def test_arrive_saturates(self):
         print("checking that the sample count stops at 65535")
         block = m.Block(4)
