@@ -259,11 +259,15 @@ order.
    * - sample packet against a transfer or SEND on one bank word
      - The order is free. The block does not track whether the modem overwrites
        bank data that has not been used yet.
-   * - LOAD against sample words that have not arrived yet
-     - The order is free unless an ARRIVE comes before the LOAD in the
-       transfer list. ARRIVE ``n`` holds the queue until the link has written
-       ``n`` sample words since the queue was started, so a stream slower than
-       the lanes stalls the loads instead of feeding them old samples.
+   * - LOAD or SEND against sample words that have not arrived yet
+     - The order is free unless an ARRIVE that takes those words comes before
+       the LOAD or SEND in the transfer list. ARRIVE ``n`` holds the queue
+       until the sample credit holds ``n`` words and takes them, so a stream
+       slower than the lanes stalls the loads instead of feeding them old
+       samples.
+   * - STORE before an ARRIVE against a sample word on one bank word
+     - The order is free, because an ARRIVE is no fence. A WAIT ahead of the
+       ARRIVE puts the store first.
    * - list write (type 2 or 3) against the queue's fetch
      - The write goes first. A fetch in the same cycle is retried in the next
        cycle, so a fetch of the same entry reads the new value.

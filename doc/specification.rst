@@ -136,6 +136,8 @@ with its own chain ID, type 6, length 1 and address 0.
      - macro-operation queue busy
    * - 1
      - transfer queue busy
+   * - 2
+     - transfer queue waits at an ARRIVE
    * - 15:8
      - half-file owners, bit ``h`` is 1 when the compute side owns half file ``h``
    * - 31:16
@@ -143,7 +145,7 @@ with its own chain ID, type 6, length 1 and address 0.
    * - 47:32
      - sample words written to the banks since reset, modulo 65536
    * - 63:48
-     - zero
+     - sample credit
 
 Control registers
 -----------------
@@ -159,8 +161,9 @@ ignored. No register can be read except through the status word.
      - fields
    * - 0x00
      - CONTROL
-     - bit 0 starts the macro-operation queue, bit 1 starts the transfer queue.
-       A start of a queue that is busy is ignored. The bits are not stored.
+     - bit 0 starts the macro-operation queue, bit 1 starts the transfer queue,
+       bit 2 clears the sample credit and finishes an ARRIVE that waits. A
+       start of a queue that is busy is ignored. The bits are not stored.
    * - 0x01
      - MOP_BASE
      - ``[6:0]`` first macro-operation list entry
@@ -579,8 +582,8 @@ Bits ``[31:28]`` give the operation.
    * - 6
      - ARRIVE
      - 1
-     - waits until the link has written at least ``[15:0]`` sample words to
-       the banks since the queue was started
+     - waits until the sample credit holds at least ``[15:0]`` words, then
+       takes them from it
    * - 7 to 15
      - reserved
      - 1
@@ -661,17 +664,32 @@ before an earlier load has read it. A WAIT (with any mask, zero included) or
 an END is a fence for every earlier load and store, a SWAP for every earlier
 load and store, and a SEND for every earlier store.
 
-The transfer queue counts the sample words that the link writes to the banks
-(type 0 payload words addressed to this instance) from the cycle in which a
-start of the queue is accepted. The count stops at 65535. A sample word taken
-at the west edge after the configuration word that starts the queue is
-counted, and one taken before it is not. An ARRIVE finishes once the count
-has reached its ``[15:0]``, and a load dispatched after it reads every counted
-word as written. An ARRIVE of 0 finishes at once. The count tells the
-queue how far a stream has come, not where its words went: the list must know
-from the modem's packet order which bank words the first ``n`` sample words
-write. An ARRIVE whose count the modem never reaches stops the transfer queue
-until a reset.
+The transfer queue keeps a sample credit, the number of sample words (type 0
+payload words addressed to this instance) that the link has written to the
+banks and that no ARRIVE has taken yet. Every sample word adds one as it is
+written, whether the queue runs or not, and a start of the queue leaves the
+credit as it is. The credit stops at 65535, so the modem must never be more
+than 65535 words ahead of the list. An ARRIVE ``n`` waits until the credit
+holds at least ``n``, then takes ``n`` from it and finishes. It takes the next
+``n`` sample words in stream order, and a load or SEND dispatched after it
+reads each of them as written. An ARRIVE of 0 finishes at once.
+
+The credit tells the queue how far the stream has come, not where its words
+went. The list must know from the modem's packet order which bank words each
+ARRIVE takes, and a job that paces a stream takes every sample word with
+exactly one ARRIVE. The list and the stream then stay in step across passes of
+a list that wraps after entry 255 and across starts of the queue, so a stream
+may run ahead of a start.
+
+An ARRIVE is no fence for earlier transfers. A store dispatched before it may
+write a bank word after a sample word that the ARRIVE takes, so put a WAIT
+ahead of the ARRIVE where a store and the stream share bank words.
+
+An ARRIVE whose words never come holds the transfer queue, and with it every
+SWAP behind it, so the macro-operation queue stalls too. The status word shows
+the credit and whether the queue waits at an ARRIVE. The modem can send the
+missing words, or clear the credit with bit 2 of CONTROL, which also finishes
+the ARRIVE that waits. A reset clears the credit.
 
 Bank access
 -----------
@@ -710,9 +728,9 @@ synchronized reset, which is pipelined to each unit. Every unit behind the link
 leaves reset no later than the link, so a word that is taken in the first cycle
 in which ``w_ready`` is high after a reset is kept.
 
-A reset clears both queues, the half-file owners (all to the transfer side),
-the loop counters, the control registers, the forward path and the output
-buffer. It does not clear the register bank, the banks, the lists, or the
+A reset clears both queues, the sample credit, the half-file owners (all to
+the transfer side), the loop counters, the control registers, the forward path
+and the output buffer. It does not clear the register bank, the banks, the lists, or the
 definitions and pointers of the macro-operation registers. A RUN after a reset
 and before a DEFB therefore issues nothing unless it loads the counter.
 
@@ -725,6 +743,9 @@ width: the die is 121.608 um wide and 158.220 um tall (19,240.8 um2), and the
 core inside the 1.08 um margin is 119.448 x 156.060 um (18,641.1 um2). Later
 RTL changes need a reason from a report, a review or a failing test.
 
-The RTL changed once since, at commit ``f94bb99``, which adds the ARRIVE
-transfer operation for the second review's case S2. The outline stayed as
-frozen.
+The RTL changed three times since. Commit ``f94bb99`` adds the ARRIVE
+transfer operation for the second review's case S2. The reset bypass then
+moved into the synchronizer wrapper as library cells, so that ``rst_n`` has
+no path around the two stages in functional mode. The ARRIVE review's first
+two findings then turned the sample count into the sample credit, with its
+status fields and its clear bit. The outline stayed as frozen.

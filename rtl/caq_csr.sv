@@ -11,6 +11,7 @@ module caq_csr (
     output logic             mop_start,
     output logic [6:0]       mop_base,
     output logic             xfer_start,
+    output logic             credit_clear,
     output logic [7:0]       xfer_base,
     output logic [7:0][63:0] param
 );
@@ -30,6 +31,7 @@ module caq_csr (
     // Decode start pulses
     assign mop_start = cfg_we && (cfg_index == INDEX_CONTROL) && cfg_data[0];
     assign xfer_start = cfg_we && (cfg_index == INDEX_CONTROL) && cfg_data[1];
+    assign credit_clear = cfg_we && (cfg_index == INDEX_CONTROL) && cfg_data[2];
 
     // List base registers
     assign write_mop_base = cfg_we && (cfg_index == INDEX_MOP_BASE);

@@ -42,6 +42,8 @@ module caq_link (
 
     input  logic        mop_busy,
     input  logic        xfer_busy,
+    input  logic        arrive_waiting,
+    input  logic [15:0] credit,
     input  logic [7:0]  owner,
     input  logic [15:0] result_count
 );
@@ -352,7 +354,7 @@ module caq_link (
 
     // Build the status reply
     assign status_header = {own_id, TYPE_STATUS_REPLY, 8'd0, 16'd1, 32'd0};
-    assign status_word = {16'd0, sample_count, result_count, owner, 6'd0, xfer_busy, mop_busy};
+    assign status_word = {credit, sample_count, result_count, owner, 5'd0, arrive_waiting, xfer_busy, mop_busy};
 
     // Find forwarded words that a local packet would delay
     assign second_forward_header = in_valid[!in_read] && in_sop[!in_read] && !addressed_here(in_data[!in_read][63:56], own_id);

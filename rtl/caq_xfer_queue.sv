@@ -12,8 +12,11 @@ module caq_xfer_queue #(
     input  logic [7:0]               xfer_base,
     output logic                     busy,
 
-    // sample words written by the link
+    // sample credit
     input  logic                     sample_written,
+    input  logic                     credit_clear,
+    output logic [15:0]              credit,
+    output logic                     arrive_waiting,
 
     // transfer list fetch
     output logic                     fetch_req,
@@ -111,9 +114,11 @@ module caq_xfer_queue #(
     logic              finish;
     logic              stop;
 
-    // sample arrival
-    logic [15:0]       arrived;
-    logic              arrived_enough;
+    // sample credit
+    logic              credit_clk;
+    logic              credit_enough;
+    logic              arrive_taken;
+    logic [15:0]       credit_left;
 
     assign accept_start = xfer_start & !busy;
 
@@ -207,7 +212,9 @@ module caq_xfer_queue #(
     assign swap_valid = current_valid & (current_op == OP_SWAP) & owned & transfers_done;
     assign send_valid = current_valid & (current_op == OP_SEND) & stores_done & send_ready;
     assign stop = current_valid & (current_op == OP_END) & transfers_done & !send_busy;
-    assign arrived_enough = arrived >= first_low;
+    assign credit_enough = credit >= first_low;
+    assign arrive_taken = current_valid & (current_op == OP_ARRIVE) & credit_enough;
+    assign arrive_waiting = current_valid & (current_op == OP_ARRIVE) & !credit_enough;
 
     // Start the chosen channel
     always_comb begin
@@ -229,7 +236,7 @@ module caq_xfer_queue #(
             OP_SWAP: finish = swap_valid;
             OP_SEND: finish = send_valid;
             OP_WAIT: finish = owned & transfers_done;
-            OP_ARRIVE: finish = arrived_enough;
+            OP_ARRIVE: finish = credit_enough | credit_clear;
             default: finish = 1'b1;
         endcase
     end
@@ -276,12 +283,24 @@ module caq_xfer_queue #(
         end
     end
 
-    // Count sample words from the accepted start, saturating
-    always_ff @(posedge gated_clk) begin
-        if (!rst_n || accept_start) begin
-            arrived <= 16'd0;
-        end else if (sample_written && (arrived != 16'hffff)) begin
-            arrived <= arrived + 16'd1;
+    // Count sample words that no ARRIVE has taken yet, saturating
+    // The credit runs while the queue is idle too, so that samples sent ahead of a start are not lost.
+    caq_clock_gate u_credit_gate (
+        .clk        (clk),
+        .enable     (sample_written | arrive_taken | credit_clear | !rst_n),
+        .test_enable(scan_en),
+        .gated_clk  (credit_clk)
+    );
+
+    assign credit_left = arrive_taken ? credit - first_low : credit;
+
+    always_ff @(posedge credit_clk) begin
+        if (!rst_n || credit_clear) begin
+            credit <= 16'd0;
+        end else if (sample_written && (credit_left != 16'hffff)) begin
+            credit <= credit_left + 16'd1;
+        end else begin
+            credit <= credit_left;
         end
     end
 

@@ -61,6 +61,9 @@ module caqueta_dsp #(
     logic              mop_start;
     logic [6:0]        mop_base;
     logic              xfer_start;
+    logic              credit_clear;
+    logic [15:0]       credit;
+    logic              arrive_waiting;
     logic [7:0]        xfer_base;
     logic [7:0][63:0]  param;
 
@@ -195,23 +198,26 @@ module caqueta_dsp #(
         .rs_ready       (rs_ready),
         .mop_busy       (mop_busy),
         .xfer_busy      (xfer_busy),
+        .arrive_waiting (arrive_waiting),
+        .credit         (credit),
         .owner          (owner),
         .result_count   (result_count)
     );
 
     // Control registers
     caq_csr u_csr (
-        .clk       (clk),
-        .rst_n     (csr_rst_n),
-        .scan_en   (scan_en),
-        .cfg_we    (cfg_we),
-        .cfg_index (cfg_index),
-        .cfg_data  (cfg_data),
-        .mop_start (mop_start),
-        .mop_base  (mop_base),
-        .xfer_start(xfer_start),
-        .xfer_base (xfer_base),
-        .param     (param)
+        .clk         (clk),
+        .rst_n       (csr_rst_n),
+        .scan_en     (scan_en),
+        .cfg_we      (cfg_we),
+        .cfg_index   (cfg_index),
+        .cfg_data    (cfg_data),
+        .mop_start   (mop_start),
+        .mop_base    (mop_base),
+        .xfer_start  (xfer_start),
+        .credit_clear(credit_clear),
+        .xfer_base   (xfer_base),
+        .param       (param)
     );
 
     // Macro-operation list and queue
@@ -346,6 +352,9 @@ module caqueta_dsp #(
         .xfer_base     (xfer_base),
         .busy          (xfer_busy),
         .sample_written(sw_valid),
+        .credit_clear  (credit_clear),
+        .credit        (credit),
+        .arrive_waiting(arrive_waiting),
         .fetch_req     (xfer_fetch_req),
         .fetch_addr    (xfer_fetch_addr),
         .fetch_gnt     (xfer_fetch_gnt),
