@@ -9,9 +9,10 @@ between the queues, and ``protocol/mop_pipeline.m`` runs the macro-operation
 pipeline cycle by cycle against the owner table. Both check ownership, data,
 order and deadlock, at the smallest size at which the requests of the two
 queues collide. A third model, ``protocol/arrive.m``, runs the link's sample
-writer and the transfer queue cycle by cycle and checks the ARRIVE operation,
-at the smallest size at which a load can meet a bank word that the link has
-not yet written.
+writer and the transfer queue cycle by cycle and checks the ARRIVE operation
+and the sample credit, at the smallest size at which a load can meet a bank
+word that the link has not yet written and the stream can run ahead of the
+queue's start.
 
 Running the models
 ------------------
@@ -179,20 +180,26 @@ list fetch, the channels and the bank arbitration.
 The arrival model
 -----------------
 
-The arrival model follows the sample writer, the transfer queue's count of
-sample words and the load channels in the cycle steps of the RTL. In any cycle
-the modem hands the next sample word to the sample writer, or pauses. A word
-at the sample writer in cycle ``c`` is counted at the end of that cycle and is
-written into its bank word at the end of cycle ``c + 1``. An ARRIVE finishes in
-the cycle in which the count has reached its value, and the queue can take the
-next entry in the same cycle. A LOAD dispatches in a later cycle to the lowest
-free load channel. The channel requests one bank word a cycle from the next
-cycle on, and a granted word is read from its bank at the end of the cycle
-after the grant. The sample writer has priority at its bank, and a bank takes
-one access a cycle. Beyond that the grants, the fetch of the next entry and
-the LOAD's wait for a channel and for its half file are free choices, so the
-model covers every latency of the list fetch, the owner table and the bank
-arbitration.
+The arrival model follows the sample writer, the transfer queue's sample
+credit and the load channels in the cycle steps of the RTL. In any cycle the
+modem hands the next sample word to the sample writer, or pauses, and it may
+do so before the queue starts. The queue is started once, in any cycle, and
+takes its first entry in a later cycle. A word at the sample writer in cycle
+``c`` is added to the credit at the end of that cycle, whether the queue runs
+or not, and is written into its bank word at the end of cycle ``c + 1``. An
+ARRIVE ``n`` finishes in a cycle in which the credit holds at least ``n``, and
+``n`` is taken from the credit at the end of that cycle, while a word added in
+the same cycle still counts. The queue can take the next entry in the same
+cycle. The credit has its own clock gate in the RTL, which the model leaves
+out. The gate's enable covers every cycle in which the credit changes, so the
+credit behaves as if it were clocked in every cycle. A LOAD dispatches in a
+later cycle to the lowest free load channel. The channel requests one bank
+word a cycle from the next cycle on, and a granted word is read from its bank
+at the end of the cycle after the grant. The sample writer has priority at
+its bank, and a bank takes one access a cycle. Beyond that the grants, the
+fetch of the next entry and the LOAD's wait for a channel and for its half
+file are free choices, so the model covers every latency of the list fetch,
+the owner table and the bank arbitration.
 
 .. list-table::
    :header-rows: 1
@@ -207,23 +214,31 @@ arbitration.
      - 2 bank words (a half file of two entries, as above)
    * - load channels
      - 2
-   * - count
+   * - sample credit
      - 0 to 4
+   * - starts of the queue
+     - 1, in any cycle
 
 The transfer list is ARRIVE ``n``, a LOAD of the first packet's bank words,
-ARRIVE 4, a LOAD of the second packet's bank words and END. The model starts
-with every ``n`` from 0 to 4, and with the packets going either to bank words 0
-and 1 and then 2 and 3, or the other way round, which gives 10 start states.
-With ``n`` of 0 or 1 the first LOAD also reads bank words that no ARRIVE covers,
-and with ``n`` of 3 the first ARRIVE already counts a word of the second
-packet. The first LOAD can still be reading when the second one dispatches.
+ARRIVE ``4 - n``, a LOAD of the second packet's bank words and END, so the
+two ARRIVEs take every sample word exactly once. The model starts with every
+``n`` from 0 to 4, and with the packets going either to bank words 0 and 1 and
+then 2 and 3, or the other way round, which gives 10 start states. With ``n``
+of 0 or 1 the first LOAD also reads bank words that no ARRIVE covers, and with
+``n`` of 3 the first ARRIVE already takes a word of the second packet. Any
+number of the four words can come before the start, and the first LOAD can
+still be reading when the second one dispatches.
 
 The model checks one property of its own. In every cycle in which a load
 channel reads a bank word that one of the first ``n`` sample words writes,
-where ``n`` is the largest ARRIVE value ahead of the LOAD in the list, the bank
-word must hold that sample word or a later one. A read of a bank word that no
-ARRIVE covers is not checked, because the specification leaves its order free.
-Deadlock and liveness are checked as in the other models.
+where ``n`` is the sum of the ARRIVE values ahead of the LOAD in the list, the
+bank word must hold that sample word or a later one. Because the credit starts
+at 0 after reset and the list takes every word once, these are the words that
+those ARRIVEs take. A read of a bank word that no ARRIVE covers is not checked,
+because the specification leaves its order free. Deadlock and liveness are
+checked as in the other models. A run is done only when the queue has reached
+END and every sample word is in its bank word, so a queue that waits at an
+ARRIVE for words that have already come is reported as a deadlock.
 
 Results
 -------
@@ -232,8 +247,8 @@ The figures below are from one run of each target with rumur v2025.02.02 and
 gcc 12.4, on two threads. Each verifier ran well within the five-minute limit,
 so no model is cut down. The run times are from running each verifier once
 more under ``time``. Translating and compiling a model takes about three
-seconds, and in the same run ``make model`` took 9 s and ``make model-broken``
-45 s, both from an empty build folder.
+seconds, and in the same run ``make model`` took 8 s from an empty build folder
+and ``make model-broken`` 45 s after it.
 
 .. list-table::
    :header-rows: 1
@@ -258,8 +273,8 @@ seconds, and in the same run ``make model`` took 9 s and ``make model-broken``
      - every property holds
    * - arrive
      - 10
-     - 1,980
-     - 17,636
+     - 2,140
+     - 19,876
      - 0.2 s
      - every property holds
 
@@ -287,11 +302,13 @@ positive restart steps. They leave out the following, which the testbench has to
 The arrival model has no half files, stores, sends or compute side. It also
 leaves out the following:
 
-* the count's saturation at 65535, because its count stops at 4, the length
+* the credit's saturation at 65535, because its credit stops at 4, the length
   of the stream,
-* a start of the queue while a stream is running, and a reset in the middle
-  of a stream. The queue starts with the model, so every sample word is
-  counted,
+* the clear with bit 2 of CONTROL, which also finishes an ARRIVE that waits,
+  and a reset in the middle of a stream,
+* more than one start of the queue and more than one pass of the list. The
+  words that the modem sends before the one start stand for a stream that
+  runs ahead of the next job or the next pass,
 * sample words addressed to other instances, which are forwarded and not
   counted, and the router and west input stage ahead of the sample writer,
   which only add pauses,
@@ -299,9 +316,9 @@ leaves out the following:
   of a load, which the model ends at its bank reads,
 * more than two load channels, and the round-robin order of the grants, which
   the free choice of grants stands in for,
-* a stream that overwrites a bank word that a load has still to read, and an
-  ARRIVE that the stream never reaches, both faults of the list or the modem
-  rather than of the block.
+* a stream that overwrites a bank word that a load has still to read, and a
+  list whose ARRIVEs take more or fewer words than the stream holds, both
+  faults of the list or the modem rather than of the block.
 
 The cycle steps of the arrival model were taken from the RTL of the link, the
 bank crossbar, the transfer queue and the load channel. They have not been
@@ -311,8 +328,8 @@ Findings
 --------
 
 Items 1 to 4 answer the four questions that the models were built around.
-Items 5 and 6 are further faults that the checker found, and item 7 is the
-result of the arrival model.
+Items 5 and 6 are further faults that the checker found, and items 7 and 8 are
+the results of the arrival model.
 
 1. The compute side stalls only before an output and the iterations in flight
    finish. This holds in the pipeline model for every configuration and store
@@ -368,19 +385,37 @@ result of the arrival model.
    that it gave away, while the list waits for a STORE that needs that output,
    so both queues stop. Both outcomes are reported in different runs.
 
-7. A load behind an ARRIVE reads every counted sample word as written, for
-   every first ARRIVE and packet order. With ``LOAD_PASSES_ARRIVE`` the queue
-   takes the LOAD while the ARRIVE is unfinished. In the trace of the
+7. A load behind an ARRIVE reads every sample word that the ARRIVE took as
+   written, for every split of the stream between the two ARRIVEs, every
+   packet order and every cycle of the start. With ``LOAD_PASSES_ARRIVE`` the
+   queue takes the LOAD while the ARRIVE is unfinished. In the trace of the
    ``make model-broken`` run the modem has sent nothing when the first LOAD's
-   channel reads bank word 0. The property depends on the latency of the load
-   path. A word is written into its bank one cycle after it is counted, and
-   the earliest bank read of a load behind the ARRIVE comes four cycles after
-   the count. Copies of the model with extra register stages between the count
-   and the bank write held with two extra stages and failed the property with
-   three, where the late write and the load's read of the same bank word fell
-   in one cycle (one run each, outside ``make model``). A change to the sample
-   writer or the load path should therefore be run through this model again
-   with the new latencies.
+   channel reads bank word 2. The property depends on the latency of the load
+   path. A word is written into its bank one cycle after it is added to the
+   credit, and the earliest bank read of a load behind the ARRIVE comes four
+   cycles after that. The sample credit left these steps as the count had
+   them. Copies of the credit model with extra register stages between the
+   credit and the bank write held with two extra stages and failed the
+   property with three, where the late write and the load's read of the same
+   bank word fell in one cycle (one run each, outside ``make model``). A change
+   to the sample writer or the load path should therefore be run through this
+   model again with the new latencies.
+
+8. The sample credit keeps the words that the stream sends ahead of the
+   queue's start. The model passes with any number of the four words sent
+   before the start, a word at the sample writer in the cycle of the start
+   included. With ``COUNT_FROM_START`` the start clears the credit, as it
+   cleared the count. In the trace of the ``make model-broken`` run the modem
+   sends all four words before the start, and the start falls in the cycle in
+   which the last of them is at the sample writer. The credit goes from 3 to
+   0, and the first ARRIVE (1) then waits for words that have already come.
+   The run cannot reach END, and the checker reports a deadlock. The invariant
+   alone does not see this fault, because a credit that is too small only
+   holds a load back. A copy with the switch set and without the deadlock
+   check and the liveness property passed, a copy with only the liveness
+   property reported it, and a copy in which the modem sends its first word
+   after the start passed (one run each, outside ``make model``). The fault
+   shows only when words come before the start.
 
 No run reported an unexpected message, a double hand-over, or a change of one
 half file's owner by both sides in one cycle.
@@ -474,14 +509,18 @@ three restore a rule as the specification first stated it, before decisions 2,
      - a deadlock
      - a deadlock
 
-The arrival model has one switch, ``LOAD_PASSES_ARRIVE``, also false as
-written. It lets the queue take the entry after an ARRIVE at once, whatever
-the count, so a LOAD passes an unfinished ARRIVE. ``make model-broken`` prints
-for it:
+The arrival model has two switches, also false as written.
+``LOAD_PASSES_ARRIVE`` lets the queue take the entry after an ARRIVE at once,
+whatever the credit, so a LOAD passes an unfinished ARRIVE. The ARRIVE takes
+its words only if the credit already holds them. ``COUNT_FROM_START`` restores
+the count from the queue's start. The credit is cleared in the cycle in which
+the queue starts, and a word added in that cycle is lost. ``make model-broken``
+prints for them:
 
 .. code-block:: none
 
-   model: caught arrive-LOAD_PASSES_ARRIVE: invariant "a load behind an ARRIVE reads every counted word as written" failed
+   model: caught arrive-LOAD_PASSES_ARRIVE: invariant "a load behind an ARRIVE reads every taken word as written" failed
+   model: caught arrive-COUNT_FROM_START: deadlock
 
 Bench tests from the counterexamples
 ------------------------------------
@@ -552,3 +591,12 @@ Load passing an ARRIVE (``LOAD_PASSES_ARRIVE``)
    last sample word. A load that passes its ARRIVE reads old samples, and the
    outputs no longer match the reference model. The verification document,
    section Results, records that this section fails on the RTL before ARRIVE.
+
+Stream ahead of the start (``COUNT_FROM_START``)
+   The modem sends a sample packet of four words to the bank words of a
+   half-file load and only then starts the transfer queue with bit 1 of
+   CONTROL. The list begins with ARRIVE 4 and that LOAD. A status reply taken
+   before the start must show a credit of 4, and the queue must pass the
+   ARRIVE at once and reach END. A queue that cleared the credit at the start
+   would wait at the ARRIVE, and the status word would show the ARRIVE wait
+   bit.

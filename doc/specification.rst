@@ -689,7 +689,8 @@ An ARRIVE whose words never come holds the transfer queue, and with it every
 SWAP behind it, so the macro-operation queue stalls too. The status word shows
 the credit and whether the queue waits at an ARRIVE. The modem can send the
 missing words, or clear the credit with bit 2 of CONTROL, which also finishes
-the ARRIVE that waits. A reset clears the credit.
+the ARRIVE that waits. A sample word written in the cycle of the clear is not
+counted. A reset clears the credit.
 
 Bank access
 -----------

@@ -10,6 +10,7 @@ const
 
   -- deliberate faults
   LOAD_PASSES_ARRIVE : false;
+  COUNT_FROM_START : false;
 
 type
   Word : 0..WORDS - 1;
@@ -36,8 +37,9 @@ var
   writeValid : boolean;
   writeWord : Word;
 
-  -- transfer queue
-  arrived : Count;
+  -- transfer queue and sample credit
+  started : boolean;
+  credit : Count;
   head : 0..LIST_SIZE;
   current : Index;
   currentValid : boolean;
@@ -73,22 +75,22 @@ begin
   return a % 4;
 end;
 
--- largest ARRIVE value ahead of a list entry
-function counted(i : Index) : Count;
+-- sample words taken by the ARRIVEs ahead of a list entry
+function wordsTaken(i : Index) : Count;
 var
   n : Count;
 begin
   n := 0;
   for j : Index do
-    if j < i & list[j].operation = ARRIVE & list[j].value > n then
-      n := list[j].value;
+    if j < i & list[j].operation = ARRIVE then
+      n := n + list[j].value;
     end;
   end;
   return n;
 end;
 
 -- last of the first n sample words that writes a bank word, WORDS if none
-function countedWord(a : Address; n : Count) : Count;
+function lastTaken(a : Address; n : Count) : Count;
 var
   last : Count;
 begin
@@ -157,7 +159,7 @@ begin
   return transferDone & sent = WORDS & !linkValid & !writeValid;
 end;
 
--- a bank read that an ARRIVE covers must find the counted word or a later one
+-- a bank read that an ARRIVE covers must find the taken word or a later one
 function readCovered(c : Channel) : boolean;
 var
   expected : Count;
@@ -165,7 +167,7 @@ begin
   if !reading[c] then
     return true;
   end;
-  expected := countedWord(readAddress[c], counted(readEntry[c]));
+  expected := lastTaken(readAddress[c], wordsTaken(readEntry[c]));
   if expected = WORDS then
     return true;
   end;
@@ -181,13 +183,13 @@ ruleset first : Count; order : boolean do
   begin
     swapped := order;
 
-    -- ARRIVE first, LOAD the first packet, ARRIVE all, LOAD the second
+    -- ARRIVE first, LOAD the first packet, ARRIVE the rest, LOAD the second
     list[0].operation := ARRIVE;
     list[0].value := first;
     list[1].operation := LOAD;
     list[1].value := wordAddress(0);
     list[2].operation := ARRIVE;
-    list[2].value := WORDS;
+    list[2].value := WORDS - first;
     list[3].operation := LOAD;
     list[3].value := wordAddress(PACKET);
     list[4].operation := FINISH;
@@ -198,7 +200,8 @@ ruleset first : Count; order : boolean do
     writeValid := false;
     undefine linkWord;
     undefine writeWord;
-    arrived := 0;
+    started := false;
+    credit := 0;
     head := 0;
     current := 0;
     currentValid := false;
@@ -218,26 +221,34 @@ ruleset first : Count; order : boolean do
 end;
 
 -- One clock cycle of the link and the transfer queue. The choices stand for
--- the modem's pauses, the list fetch, the owner table and the other sources
--- at each bank.
-ruleset go : boolean; ready : boolean; free : boolean; grants : ChannelSet do
+-- the modem's pauses, the start of the queue, the list fetch, the owner table
+-- and the other sources at each bank.
+ruleset go : boolean; start : boolean; ready : boolean; free : boolean;
+    grants : ChannelSet do
   rule "cycle"
     !finished()
     & (go -> sent < WORDS)
+    & (start -> !started)
     & grantsAllowed(grants)
   ==>
   var
     finish : boolean;
     dispatch : boolean;
+    left : Count;
     target : Channel;
   begin
     -- decide the current descriptor
     finish := false;
     dispatch := false;
+    left := credit;
     if currentValid & !transferDone then
       switch list[current].operation
       case ARRIVE:
-        finish := LOAD_PASSES_ARRIVE | arrived >= list[current].value;
+        if credit >= list[current].value then
+          left := credit - list[current].value;
+          finish := true;
+        end;
+        finish := finish | LOAD_PASSES_ARRIVE;
       case LOAD:
         dispatch := free & exists c : Channel do !requesting[c] endexists;
         finish := dispatch;
@@ -284,7 +295,7 @@ ruleset go : boolean; ready : boolean; free : boolean; grants : ChannelSet do
     end;
 
     -- take the next descriptor when the current one finishes
-    if (!currentValid | finish) & ready & head < LIST_SIZE then
+    if started & (!currentValid | finish) & ready & head < LIST_SIZE then
       current := head;
       head := head + 1;
       currentValid := true;
@@ -297,12 +308,25 @@ ruleset go : boolean; ready : boolean; free : boolean; grants : ChannelSet do
       bank[wordAddress(writeWord)] := writeWord;
     end;
 
-    -- Count the word a cycle before its bank write, as the RTL does. Only the
+    -- accept the start, which fetches from the top of the list next cycle
+    if start then
+      started := true;
+    end;
+
+    -- Credit the word a cycle before its bank write, as the RTL does. Only the
     -- length of the load path behind an ARRIVE covers the gap.
+    if COUNT_FROM_START & start then
+      credit := 0;
+    elsif linkValid then
+      credit := left + 1;
+    else
+      credit := left;
+    end;
+
+    -- pass the word on to its bank write
     writeValid := linkValid;
     if linkValid then
       writeWord := linkWord;
-      arrived := arrived + 1;
     else
       undefine writeWord;
     end;
@@ -328,7 +352,7 @@ begin
 end;
 
 -- properties
-invariant "a load behind an ARRIVE reads every counted word as written"
+invariant "a load behind an ARRIVE reads every taken word as written"
   forall c : Channel do readCovered(c) endforall;
 
 liveness "all work finishes"
