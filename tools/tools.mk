@@ -137,13 +137,36 @@ $(ROUTE_ODB): $(GRT_ODB) $(FLOW_STAMPS)/route.sha
 	$(ORFS_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@grep -E "DRT-0(199|198)|[Vv]iolations" $(FLOW_LOGS)/5_2_route.log | tail -3
 
+# ECO on the extracted routes: repair, then route again only what the repair touched
+# The flow's final steps read 5_route.odb, so the ECO result is copied over it and then touched, to keep make
+# from taking the copy for a new route. Every run starts from 5_3_fillcell.odb, the router's own result,
+# which stays as it was. Hold repair pads only the ends under the margin, to keep the ECO small.
+ECO_INPUTS := $(FLOW_CONFIG) $(PROJECT_ROOT)/flow/eco.tcl
+ECO_ODB := $(FLOW_RESULTS)/5_4_eco.odb
+ECO_HOLD_ARGS ?= -hold_missed_only
+
+.PHONY: eco
+
+eco: $(ECO_ODB)
+
+$(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/route.sha FORCE
+	$(call update_stamp,$@,$(FLOW_STAMPS)/route.sha $(ECO_INPUTS),$(ECO_HOLD_ARGS))
+
+$(ECO_ODB): $(ROUTE_ODB) $(FLOW_STAMPS)/eco.sha
+	rm -f $(FLOW_RESULTS)/5_4_* $(FLOW_RESULTS)/6_*
+	@echo "ECO: log in $(FLOW_LOGS)/5_4_eco.log"
+	$(ORFS_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_HOLD_ARGS='$(ECO_HOLD_ARGS)'
+	cp $@ $(ROUTE_ODB)
+	touch $@
+	@cat $(FLOW_REPORTS)/5_4_eco_summary.txt
+
 # Fill, extraction, final report and the GDS merge
 final: $(FINAL_DEF)
 
-$(FLOW_STAMPS)/final.sha: $(FLOW_STAMPS)/route.sha FORCE
-	$(call update_stamp,$@,$(FLOW_STAMPS)/route.sha $(FINAL_INPUTS),)
+$(FLOW_STAMPS)/final.sha: $(FLOW_STAMPS)/eco.sha FORCE
+	$(call update_stamp,$@,$(FLOW_STAMPS)/eco.sha $(FINAL_INPUTS),)
 
-$(FINAL_DEF): $(ROUTE_ODB) $(FLOW_STAMPS)/final.sha
+$(FINAL_DEF): $(ECO_ODB) $(FLOW_STAMPS)/final.sha
 	rm -f $(FLOW_RESULTS)/6_*
 	@echo "Final report: log in $(FLOW_LOGS)/6_report.log"
 	$(ORFS_MAKE) do-finish
@@ -162,12 +185,12 @@ PICTURE_LEFS := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(addprefix $(ASAP7_LEF_DIR)/,fakeram_256x64.lef fakeram7_128x64.lef fakeram7_256x32.lef)
 
+PICTURE_PNG ?= $(PROJECT_ROOT)/doc/layout.png
+
 picture: $(FINAL_DEF)
-	@echo "Layout picture: from $(FINAL_DEF) to doc/layout.png"
-	PICTURE_LEFS='$(PICTURE_LEFS)' PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(PROJECT_ROOT)/doc/layout.png \
-	  PICTURE_WIDTH=440 QT_QPA_PLATFORM=offscreen openroad -gui -no_splash $(PROJECT_ROOT)/scripts/layout_picture.tcl \
-	  > $(FLOW_BUILD)/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
-	@tail -1 $(FLOW_BUILD)/picture.log
+	@echo "Layout picture: from $(FINAL_DEF) to $(PICTURE_PNG)"
+	$(or $(PYTHON_EXE),python3) $(PROJECT_ROOT)/scripts/layout_picture.py --def $(FINAL_DEF) \
+	  --lef $(PICTURE_LEFS) --png $(PICTURE_PNG) --width 440
 
 # Constraints and taps on the placed design
 early: $(PLACED_DEF)
