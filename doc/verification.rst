@@ -24,8 +24,10 @@ The model needs nothing beyond the Python 3 standard library. Its own tests,
 which compare a sliding FIR against the direct formula, with the samples
 loaded before the start and streamed behind ARRIVE, and check the rounding,
 saturation, the multiplier on its own output, router, transfer shapes,
-release rule, status word, the sample count of ARRIVE, a list whose ARRIVE
-counts are one word short and the fences between transfers, run with:
+release rule, status word, the sample credit (kept at a start, taken by
+each ARRIVE, cleared by bit 2 of CONTROL and stopped at 65535), a list whose
+ARRIVEs each take one word too few and the fences between transfers, run
+with:
 
 .. code-block:: none
 
@@ -35,7 +37,7 @@ The model runs both queues at the points where a case waits for the block to
 settle (before a status request and at each drain). A case that streams
 samples to running queues also lets the model run them after each sample
 word, as far as they can go, so that an ARRIVE holds a load back in the model
-as it does in the block, and a load behind too small a count reads a word
+as it does in the block, and a load behind too small an ARRIVE reads a word
 before it arrives. Between the settle points a case must give the
 same result whatever the block's timing, and the model refuses a case that
 does not. It refuses a stored value that depends on values outside the
@@ -44,10 +46,14 @@ register-bank row or bank word that was never written, a release pointer with
 a negative restart step, two transfers on one row or bank word with different
 values that no fence separates (see the specification, section Transfers),
 and a sample word that changes a bank word which a load has read since the
-last settle point. So every expected word in a case file is defined by the
-specification. A product with a zero factor is zero whatever the other factor
-holds, so the model accepts a multiplier on its own output once a zero has
-cleared it.
+last settle point. A clear of the sample credit finishes only the ARRIVE at
+which the block waits in that cycle, so the model also refuses a clear after
+a start of the transfer queue, or with that queue busy after a sample word,
+since the last settle point. A status word is taken at a settle point, so
+its ARRIVE bit and credit are those of the settled block. So every expected
+word in a case file is defined by the specification. A product with a zero
+factor is zero whatever the other factor holds, so the model accepts a
+multiplier on its own output once a zero has cleared it.
 
 Case file format
 ~~~~~~~~~~~~~~~~
@@ -189,13 +195,13 @@ Each run is one plusargs entry. The sign-off adds ``+period_ns=1.25``.
        seven cycles a word on average, with irregular gaps. From word 48 on,
        forwarded packets fill part of each gap. The sample ring spans files 0
        to 2 and results go to file 3 a half file at a time. Each half file of
-       samples is loaded behind an ARRIVE of every sample word up to its last
-       and swapped at once. Each group of four outputs stores, sends and
-       swaps back its half file of results ahead of the load that refills
-       the half file it released, so an ARRIVE that waits for the modem never
-       holds back a result half file. The list ends with a GIVE, a status
-       request then shows both queues idle and no half file held, and the
-       link stays quiet for 450 cycles.
+       samples is loaded behind an ARRIVE 4, which takes its four words from
+       the sample credit, and swapped at once. Each group of four outputs
+       stores, sends and swaps back its half file of results ahead of the
+       load that refills the half file it released, so an ARRIVE that waits
+       for the modem never holds back a result half file. The list ends with
+       a GIVE, a status request then shows both queues idle and no half file
+       held, and the link stays quiet for 450 cycles.
      - R4, R5, R6
      - ``fir_cycles_per_output`` (at most 8.0, checked), ``forward_latency_cycles``
        (at most 3, checked), ``load_start_ns``, ``load_end_ns``,
@@ -305,12 +311,13 @@ Each run is one plusargs entry. The sign-off adds ``+period_ns=1.25``.
      -
      -
    * - ``+test=handshake``
-     - The file handshake in five sections. First, an element-wise run of 12
-       outputs, one a cycle, fills 3L, 3H and 3L again, each from its last
-       entry down. The list stores 3L from a bank 3 word and swaps it straight
-       back while eight full-file loads are in flight and a 160-word sample
-       packet to words that no load reads slows the store through the banks,
-       and the words sent must be the first four results.
+     - The file handshake and the sample credit in nine sections. First, an
+       element-wise run of 12 outputs, one a cycle, fills 3L, 3H and 3L
+       again, each from its last entry down. The list stores 3L from a bank
+       3 word and swaps it straight back while eight full-file loads are in
+       flight and a 160-word sample packet to words that no load reads slows
+       the store through the banks, and the words sent must be the first four
+       results.
        Second, a store of 3L to words 64 to 67, a WAIT 0 and a load of those
        words into 2H behind 24 loads, with 2H stored and sent. Third, an
        element-wise run whose pointer A moves from 0L into 0H, which the
@@ -322,12 +329,27 @@ Each run is one plusargs entry. The sign-off adds ``+period_ns=1.25``.
        show the half files kept between the runs, then a GIVE that lets the
        list store the partly filled 3H and reload the ring for a second job,
        and a loop run of six outputs whose 3H holds two results and two older
-       entries when a GIVE hands it back. Last, the FIR of the workload over
+       entries when a GIVE hands it back. Fifth, the FIR of the workload over
        24 outputs a lane, with its 40 bank words filled with old samples before
        the queues start and the new samples sent afterwards, four words every
-       100 cycles and then a word every 26 cycles. Each half-file load waits
-       in an ARRIVE for every sample word up to its last, so every output must
-       come from the new samples.
+       100 cycles and then a word every 26 cycles. The start clears the credit
+       of the earlier samples, and each half-file load waits in an ARRIVE 4,
+       so every output must come from the new samples. Sixth, two FIR jobs of
+       eight outputs a lane on one stream. Job 1 takes its 24 samples with one
+       ARRIVE, and job 2's 24 samples follow at once, while job 1's lanes
+       still compute, so they are written before job 2's start. Job 2's six
+       ARRIVE 4 must take them from the credit that its start keeps. Seventh,
+       the same FIR from a list at XFER_BASE 249, which passes entry 255 with
+       a LOAD in entries 255 and 0, on samples sent two words at a time.
+       Eighth, a list whose ARRIVE 8 waits with five of its words written. A
+       status word must show the queue busy, the ARRIVE bit set and a credit
+       of 5. A CONTROL write with bit 2 then finishes the ARRIVE, so the load
+       of file 1 takes five new and three old words, and a second status word
+       shows the next ARRIVE waiting with a credit of 0. The list ends once
+       its last four words come, and sends what both loads read. Last, four
+       jobs in which a SEND right after an ARRIVE 4 reads the four words that
+       it takes. Three of them are written first, and the word that the
+       ARRIVE waits for is the first that the SEND reads, once in each bank.
      -
      -
 
@@ -350,7 +372,7 @@ ARRIVE fences. With the present case files, the sign-off's bench
 all twelve runs, which take between 579 and 5012 cycles and about 0.2 s of
 simulation together, and the workload gives ``fir_cycles_per_output`` 8.00
 and ``forward_latency_cycles`` 3. These runs include the sections added for
-the extra mutant draws (see below).
+the extra mutant draws and for the sample credit (see below).
 
 In the four-state simulator every run passes as well, each in under 1 s.
 
@@ -360,34 +382,35 @@ shows the lanes waiting only before their first two outputs, for 40 and 2
 cycles, until the first five half files of the stream are loaded and
 swapped. From then on an output issues every 8 cycles, as it did when the
 ring was loaded before the start, and ``fir_cycles_per_output`` stays 8.00.
-An ARRIVE whose count has been reached holds the transfer queue for one
+An ARRIVE whose words are in the credit holds the transfer queue for one
 cycle, as a SWAP does. A load behind a waiting ARRIVE is dispatched two
-cycles after the cycle in which the link writes the last counted word, one
-for the count and one to make the load current. Neither delays the lanes,
+cycles after the cycle in which the link writes the last word it takes, one
+for the credit and one to make the load current. Neither delays the lanes,
 because each load is a group ahead of its first use. The order of the list
 matters more. With a group's store after the next load, the store also
 waits for that load's ARRIVE, so a late modem holds back the result half
 file and the lanes wait for it.
 
 ``+test=handshake`` and the owner checks came with the ARRIVE operation. On
-the RTL before ARRIVE (commit ``f2384c4``), in the four-state simulator,
-``handshake`` fails at its own word 88, the first result of its last section,
-and that word equals what the model gives when the loads skip ARRIVE and read
-the old samples. The other eleven runs pass there. On the RTL with ARRIVE, the
-sign-off's bench passes all twelve runs. With the present case files,
-``make owner-checks`` passes with 3551 operand reads, 2764 result writes,
-18880 load writes and 5676 store reads checked, the last three counted in
-each of the four lanes. In the whole sign-off run of
-``runs/signoff.rst`` every run, ``handshake`` included, passes on the
-synthesized and the routed netlist from three random starting states and from
-ones. That run came before the sections for the extra mutant draws, which
-have not been run on the netlists. Of the present case files, only the
-workload has run on a netlist: ``make idle-power`` runs it on the routed
-netlist from a random starting state, where it passes and gives the load
-window from 361.25 to 1425.00 ns and the idle window from 1483.75 to
-2047.50 ns.
+the RTL before ARRIVE (commit ``f2384c4``), in the four-state simulator, the
+case files of that change failed ``handshake`` at its own word 88, the first
+result of the section on a slow modem, and that word equals what the model
+gives when the loads skip ARRIVE and read the old samples. The other eleven
+runs passed there. With the present case files, ``make owner-checks`` passes
+with 3743 operand reads, 2860 result writes, 19216 load writes and 5820 store
+reads checked, the last three counted in each of the four lanes. In the
+whole sign-off run of ``runs/signoff.rst`` every run, ``handshake``
+included, passes on the synthesized and the routed netlist from three random
+starting states and from ones. That run came before the sections for the
+extra mutant draws and for the sample credit, which have not been run on the
+netlists. Only the workload has run on a netlist,
+before its ARRIVEs took four words each: ``make idle-power`` ran it on the
+routed netlist from a random starting state, where it passed and gave the
+load window from 361.25 to 1425.00 ns and the idle window from 1483.75 to
+2047.50 ns. The present workload gives the same windows in the sign-off's
+bench on RTL, and has not been run on a netlist.
 
-``model/gen_cases.py`` takes about 10 s, most of it to choose the delays and
+``model/gen_cases.py`` takes about 5 s, most of it to choose the delays and
 scales of the source outputs of ``arithmetic``.
 
 Each check was seen to fail on a bad input. A flipped bit in an expected
@@ -405,10 +428,57 @@ checks report the first bad access, and ``handshake`` fails on its data as
 well. ``handshake`` also fails on copies in which a WAIT does not wait for the
 transfers before it, a GIVE keeps the result half files, or a stall holds the
 issued results in the pipeline. The model's tests of ARRIVE and the fences
-fail on copies of the model that skip ARRIVE, keep the count at a start, wrap
-the count, accept a late sample word, refuse a SWAP after a store of its half
-file, or keep the stores in flight across a WAIT. The test of the multiplier
-on its own output fails on the model without the rule for a zero factor.
+fail on copies of the model that skip ARRIVE, accept a late sample word,
+refuse a SWAP after a store of its half file, or keep the stores in flight
+across a WAIT. The tests of the credit fail on each of eight copies of the
+model that clear the credit at a start, leave it as it is at an ARRIVE, wrap
+it, leave a waiting ARRIVE or the credit as they are at a clear, accept a
+clear before the queue settles, or leave the ARRIVE bit or the credit out of
+the status word. The test of the multiplier on its own output fails on the
+model without the rule for a zero factor.
+
+Sample credit
+~~~~~~~~~~~~~
+
+The last four sections of ``handshake`` came with the sample credit. Each was
+also generated into a case of its own, from reset, and run in the four-state
+simulator on the RTL before the credit (commit ``3eab2d6``) and on the RTL
+with it. The status words of the present case files carry the credit,
+which the RTL before it lacks, so there the whole of ``handshake`` fails at
+its first status word (own word 15), and every other run but the workload
+fails at its first status word with a credit other than 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - section
+     - RTL before the credit
+     - RTL with the credit
+   * - chained jobs
+     - Hangs after job 1's two result packets, because job 2's first ARRIVE
+       counts from the start and its words came before it
+       (``watchdog expired`` with 10 of 22 own words).
+     - Passes. Job 2's start finds a credit of 24.
+   * - list that wraps
+     - Fails at own word 1, the first result. Counted from the start, every
+       ARRIVE 4 after the first is met at once, so the loads do not wait for
+       their words. With each ARRIVE given the words from the start (4, 8 and
+       on to 24), the section passes there, so the wrap itself is no fault
+       of that RTL.
+     - Passes, with the fetch going from entry 255 to entry 0.
+   * - status and clear
+     - Fails at own word 1, the status word, which shows the queue busy but
+       neither the ARRIVE bit nor the credit of 5.
+     - Passes.
+   * - ARRIVE then SEND
+     - Passes.
+     - Passes. The SEND requests the word that the ARRIVE waited for three
+       cycles after the link hands it to the banks.
+
+A trace of the section on chained jobs shows all 24 of job 2's words written
+while both queues of job 1 are busy, and job 2's start with a credit of 24. The
+testbench sees only the ports and does not check that timing.
 
 Extra mutant draws
 ~~~~~~~~~~~~~~~~~~
@@ -537,6 +607,15 @@ Known weaknesses
   cycles after the last output of their group issues, because every group's
   store has the same place in the list and no forwarded packet is near
   either of them.
+* The credit's limit of 65535 is tested in the model only. A case file
+  holds at most 16384 lines, so no run can send 65535 sample words without
+  a testbench command that makes them.
+* A clear of the credit in the cycle in which a sample word is written or an
+  ARRIVE takes its words is never run, because the model cannot tell that
+  cycle, and it refuses a clear while the transfer queue can still move.
+* The workload passes on the RTL before the credit as well, because its
+  modem stays ahead of the lanes, so only ``handshake`` tells the credit from
+  a count since the start.
 * The workload's modem has the ring's first 24 words ready when the queues
   start and then stays ahead of the lanes, so its ARRIVEs wait only at the
   start and the figure measures the lanes. A modem that starts at the lanes'

@@ -268,7 +268,7 @@ class Block:
         self.owner = [TRANSFER_SIDE] * 8
         self.results_written = 0
         self.samples_written = 0
-        self.arrived = 0
+        self.credit = 0
         self.loaded_since_settle = set()
         self.packet = None
         self.mop_busy = False
@@ -279,6 +279,7 @@ class Block:
         self.xfer_repeat = 0
         self.mop_unsettled = False
         self.xfer_unsettled = False
+        self.moved_since_settle = False
         self.clear_in_flight()
 
     # Router
@@ -304,7 +305,8 @@ class Block:
                 raise ModelError("sample word %d arrives after a load that may read it" % address)
             self.bank[address] = data
             self.samples_written += 1
-            self.arrived = min(self.arrived + 1, MASK16)
+            self.credit = min(self.credit + 1, MASK16)
+            self.moved_since_settle = True
         elif kind == CONFIG:
             self.write_register((packet["address"] + index) & 0xFF, data)
         elif kind == MOP_LIST:
@@ -336,6 +338,8 @@ class Block:
 
     def write_register(self, index, data):
         if index == 0:
+            if data & 4:
+                self.clear_credit()
             if data & 1:
                 self.start_mop()
             if data & 2:
@@ -355,6 +359,7 @@ class Block:
             self.mop_pc = self.mop_base
             self.mop_run = None
             self.mop_unsettled = True
+            self.moved_since_settle = True
 
     def start_xfer(self):
         if self.xfer_unsettled:
@@ -363,13 +368,32 @@ class Block:
             self.xfer_busy = True
             self.xfer_pc = self.xfer_base
             self.xfer_repeat = 0
-            self.arrived = 0
             self.xfer_unsettled = True
+
+    def clear_credit(self):
+        """Clear the sample credit and finish an ARRIVE that waits.
+
+        The block finishes only the ARRIVE that its queue waits at in that
+        cycle, so the clear is refused while the transfer queue may still be
+        behind the model.
+        """
+        if self.xfer_unsettled or (self.xfer_busy and self.moved_since_settle):
+            raise ModelError("clear of the sample credit before the transfer queue settled")
+        if self.arrive_waiting():
+            self.xfer_advance(1)
+        self.credit = 0
+
+    def arrive_waiting(self):
+        if not self.xfer_busy:
+            return False
+        entry = self.xfer_entry(0)
+        return field(entry, 31, 28) == 6 and self.credit < field(entry, 15, 0)
 
     def status_word(self):
         owners = sum(1 << h for h in range(8) if self.owner[h] == COMPUTE_SIDE)
-        return (int(self.mop_busy) | (int(self.xfer_busy) << 1) | (owners << 8)
-                | ((self.results_written & MASK16) << 16) | ((self.samples_written & MASK16) << 32))
+        return (int(self.mop_busy) | (int(self.xfer_busy) << 1) | (int(self.arrive_waiting()) << 2) | (owners << 8)
+                | ((self.results_written & MASK16) << 16) | ((self.samples_written & MASK16) << 32)
+                | (self.credit << 48))
 
     def send_status(self):
         self.settle()
@@ -383,6 +407,7 @@ class Block:
         self.run_queues()
         self.mop_unsettled = False
         self.xfer_unsettled = False
+        self.moved_since_settle = False
         self.loaded_since_settle = set()
 
     def run_queues(self):
@@ -556,8 +581,10 @@ class Block:
             self.xfer_advance(1)
             return True
         if operation == 6:
-            if self.arrived < field(entry, 15, 0):
+            count = field(entry, 15, 0)
+            if self.credit < count:
                 return False
+            self.credit -= count
             self.xfer_advance(1)
             return True
         self.xfer_advance(1)

@@ -98,8 +98,13 @@ class Case:
     def xfer_list(self, entry, entries):
         self.packet(XFER_LIST, entry, entries)
 
-    def start(self, mop=False, xfer=False):
-        self.config(0, [int(mop) | (int(xfer) << 1)])
+    def start(self, mop=False, xfer=False, clear=False):
+        self.config(0, [int(mop) | (int(xfer) << 1) | (int(clear) << 2)])
+
+    def clear_credit(self):
+        # Run the queues past the ARRIVE that the clear finishes, ahead of the next sample word
+        self.config(0, [4])
+        self.model.run_queues()
 
     def forward_packet(self, max_length=6, length=None):
         rng = self.rng
@@ -130,12 +135,16 @@ class Case:
         self.drain(settle_cycles)
         self.packet(STATUS_REQUEST)
 
-    def expect_status(self, mop_busy=None, xfer_busy=None, owners=None):
+    def expect_status(self, mop_busy=None, xfer_busy=None, owners=None, arrive_waiting=None, credit=None):
         word = self.model.status_word()
         if mop_busy is not None and (word & 1) != mop_busy:
             raise ModelError("%s: macro-operation queue busy bit is not %d" % (self.name, mop_busy))
         if xfer_busy is not None and (word >> 1 & 1) != xfer_busy:
             raise ModelError("%s: transfer queue busy bit is not %d" % (self.name, xfer_busy))
+        if arrive_waiting is not None and (word >> 2 & 1) != arrive_waiting:
+            raise ModelError("%s: ARRIVE wait bit is not %d" % (self.name, arrive_waiting))
+        if credit is not None and (word >> 48) != credit:
+            raise ModelError("%s: sample credit %d, not %d" % (self.name, word >> 48, credit))
         if owners is not None and (word >> 8 & 0xFF) != owners:
             raise ModelError("%s: owners 0x%02x, not 0x%02x" % (self.name, word >> 8 & 0xFF, owners))
 
@@ -261,19 +270,20 @@ def fir_transfers(groups, ring_first, result_file, sample_base, result_base, tag
     return entries + XFER_END
 
 
-def streamed_fir_transfers(groups, sample_base, result_base, tag_base, lead):
+def streamed_fir_transfers(groups, sample_base, result_base, tag_base, lead, paced=True):
     """Transfer list of a sliding FIR whose samples stream in after the queues start.
 
     Half file i of the stream goes to half file i mod 6 of the ring in files
-    0 to 2, behind an ARRIVE of every sample word up to its last, and is
-    swapped at once. Group k's results are stored, sent and handed back right
-    after the load of half file k + lead. A lead of 4 suits a modem slower
+    0 to 2, behind an ARRIVE that takes its four sample words from the
+    credit, and is swapped at once. Group k's results are stored, sent and
+    handed back right after the load of half file k + lead. A lead of 4 suits a modem slower
     than the lanes, since group k reads up to that half file. A lead of 5
     puts them just ahead of the load that refills the half file that group k
     releases, which is still a group ahead of its first use, so an ARRIVE that
     waits for the modem never holds back a result half file. The result half
     files of the last two groups are not swapped back, since no output needs
-    them.
+    them. With paced clear, one ARRIVE ahead of the first load takes every
+    word of the stream instead.
     """
     result_steps = []
     for group in range(groups):
@@ -285,9 +295,12 @@ def streamed_fir_transfers(groups, sample_base, result_base, tag_base, lead):
         result_steps.append(steps)
 
     entries = encode_swap(0xC0)
+    if not paced:
+        entries += encode_arrive(4 * (groups + 4))
     for index in range(groups + 4):
         half = index % 6
-        entries += encode_arrive(4 * (index + 1))
+        if paced:
+            entries += encode_arrive(4)
         entries += encode_transfer(True, 1, sample_base + 4 * index, file=half // 2, half=half % 2, ring_first=0,
                                    ring_files=3)
         entries += encode_swap(1 << half)
@@ -1460,6 +1473,10 @@ def case_handshake():
     handshake_stall(case)
     handshake_run_end(case)
     handshake_slow_modem(case)
+    handshake_chained_jobs(case)
+    handshake_wrapped_list(case)
+    handshake_credit_clear(case)
+    handshake_arrive_send(case)
     return case
 
 
@@ -1670,7 +1687,8 @@ def handshake_slow_modem(case):
     case.drain(16)
 
     # Send the new samples slowly, a half file every 100 cycles, then a word every 26 cycles
-    case.start(mop=True, xfer=True)
+    # The start clears the credit, so that the old samples and those of the earlier sections count for no ARRIVE.
+    case.start(mop=True, xfer=True, clear=True)
     for index in range(count):
         if index < 16 and index % 4 == 0:
             case.stream_samples(sample_base + index, new[index:index + 4])
@@ -1680,7 +1698,128 @@ def handshake_slow_modem(case):
             case.idle(26)
     case.add_cycles(400)
     case.status(40)
-    case.expect_status(mop_busy=0, xfer_busy=0, owners=0)
+    case.expect_status(mop_busy=0, xfer_busy=0, owners=0, arrive_waiting=0, credit=0)
+
+
+def streamed_fir_job(case, groups, sample_base, result_base, tag_base, xfer_base, paced=True):
+    """Write the lists of a FIR job on streamed samples, and fill its bank words with old samples.
+
+    Give the new samples, which the job must read in place of the old.
+    """
+    rng = case.rng
+    count = 4 * (groups + 4)
+    case.samples(sample_base, fir_samples(rng, count, 5000))
+    case.mop_list(0, [fir_datapath(1, 15), fir_pointers(1, 0, 3), encode_run(1, 4 * groups), encode_give(0xFF),
+                      MOP_END])
+    case.xfer_list(xfer_base, streamed_fir_transfers(groups, sample_base, result_base, tag_base, 4, paced))
+    return fir_samples(rng, count, 12000)
+
+
+def handshake_chained_jobs(case):
+    """Send every sample of a second FIR job while the first still runs, ahead of the second job's start.
+
+    Job 1 takes its samples with one ARRIVE, so that its lanes start only
+    after its last word and are still busy when job 2's words follow. Job
+    2's ARRIVEs then take a half file each from the credit carried over its
+    start.
+    """
+    groups = 2
+    case.params(lowpass_coefficients(case.rng))
+    first = streamed_fir_job(case, groups, 320, 576, 0xC20, 0, paced=False)
+    second = streamed_fir_job(case, groups, 384, 592, 0xC30, 64)
+    case.config(1, [0, 0])
+    case.drain(16)
+
+    # Stream job 1 in packets of eight words, and job 2 right behind it
+    case.start(mop=True, xfer=True, clear=True)
+    for index in range(0, len(first), 8):
+        case.stream_samples(320 + index, first[index:index + 8])
+        case.idle(4)
+    case.stream_samples(384, second)
+
+    # Start job 2 once job 1 has sent its results, without a clear
+    case.drain(20)
+    case.config(2, [64])
+    case.start(mop=True, xfer=True)
+    case.add_cycles(300)
+    case.status(40)
+    case.expect_status(mop_busy=0, xfer_busy=0, owners=0, arrive_waiting=0, credit=0)
+
+
+def handshake_wrapped_list(case):
+    """Run a FIR job on streamed samples from a list that passes entry 255, a LOAD across the wrap."""
+    list_base = 249
+    words = streamed_fir_job(case, 2, 448, 608, 0xC40, list_base)
+    case.config(2, [list_base])
+    case.drain(16)
+    case.start(mop=True, xfer=True, clear=True)
+    for index in range(0, len(words), 2):
+        case.stream_samples(448 + index, words[index:index + 2])
+        case.idle(10)
+    case.add_cycles(300)
+    case.status(40)
+    case.expect_status(mop_busy=0, xfer_busy=0, owners=0, arrive_waiting=0, credit=0)
+
+
+def handshake_credit_clear(case):
+    """Show an ARRIVE that waits in the status word, then clear the credit so that the list goes on."""
+    rng = case.rng
+    old = [rng.getrandbits(64) for _ in range(12)]
+    new = [rng.getrandbits(64) for _ in range(12)]
+    case.samples(644, old)
+
+    # Load file 1 and 2L from words 644 to 655 behind two ARRIVEs, then store and send all 12
+    ring = dict(ring_first=0, ring_files=4)
+    xfer = encode_arrive(8) + encode_transfer(True, 0, 644, file=1, **ring)
+    xfer += encode_arrive(4) + encode_transfer(True, 1, 652, file=2, half=0, **ring)
+    xfer += encode_wait(0)
+    xfer += encode_transfer(False, 0, 676, file=1, **ring)
+    xfer += encode_transfer(False, 1, 684, file=2, half=0, **ring)
+    xfer += encode_send(0xC50, 676, 12) + XFER_END
+    case.xfer_list(0, xfer)
+    case.config(2, [0])
+    case.drain(16)
+
+    # Send five of the eight words that the first ARRIVE waits for
+    case.start(xfer=True, clear=True)
+    case.stream_samples(644, new[:5])
+    case.status(40)
+    case.expect_status(mop_busy=0, xfer_busy=1, arrive_waiting=1, credit=5)
+
+    # Let the reply leave, then clear, and the load of file 1 takes three old words
+    case.drain(10)
+    case.clear_credit()
+    case.status(40)
+    case.expect_status(mop_busy=0, xfer_busy=1, arrive_waiting=1, credit=0)
+    case.drain(10)
+    case.stream_samples(652, new[8:])
+    case.status(40)
+    case.expect_status(mop_busy=0, xfer_busy=0, owners=0, arrive_waiting=0, credit=0)
+
+
+def handshake_arrive_send(case):
+    """SEND the four words that the ARRIVE right before it takes, the first of them written last.
+
+    The ARRIVE waits with three words of credit, and the word that it waits
+    for is the first that the SEND reads. Each pair is a job of its own, and
+    that word goes to another bank in each.
+    """
+    rng = case.rng
+    for offset in range(4):
+        address = 704 + 5 * offset
+        words = [rng.getrandbits(64) for _ in range(4)]
+        case.samples(address, [rng.getrandbits(64) for _ in range(4)])
+        case.xfer_list(0, encode_arrive(4) + encode_send(0xC60 + offset, address, 4) + XFER_END)
+        case.config(2, [0])
+        case.drain(16)
+        case.start(xfer=True, clear=True)
+        case.stream_samples(address + 1, words[1:])
+        case.idle(30)
+        case.stream_samples(address, words[:1])
+        case.drain(10)
+    case.status(40)
+    case.expect_status(mop_busy=0, xfer_busy=0, owners=0, arrive_waiting=0, credit=0)
+
 
 CASES = [
     case_workload,

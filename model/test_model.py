@@ -188,27 +188,52 @@ class Block(unittest.TestCase):
             m.Pointers(m.encode_defb(0, m.encode_pointer(0, 2, 4, 1, -1), m.encode_pointer(0, 2, 0, 1, 1),
                                      release="a"))
 
-    def test_arrive_counts_from_start(self):
-        print("checking that ARRIVE counts sample words from the start of the queue")
+    def test_credit_carries_over_a_start(self):
+        print("checking that the sample credit is kept at a start and taken by each ARRIVE")
         block = m.Block(4)
-        run_packets(block, [
-            (m.SAMPLE, 0, [10, 11, 12, 13]),
-            (m.XFER_LIST, 0, m.encode_arrive(4) + m.encode_transfer(True, 1, 0, file=1, ring_first=0, ring_files=4)
-             + m.XFER_END),
-            (m.CONFIG, 0, [2]),
-        ])
+        half = dict(ring_first=0, ring_files=4)
+        xfer = m.encode_arrive(4) + m.encode_transfer(True, 1, 0, file=1, **half)
+        xfer += m.encode_arrive(4) + m.encode_transfer(True, 1, 4, file=2, **half) + m.XFER_END
+        run_packets(block, [(m.SAMPLE, 0, [10, 11, 12, 13]), (m.XFER_LIST, 0, xfer), (m.CONFIG, 0, [2])])
         block.run_queues()
-        self.assertEqual(block.arrived, 0)
-        self.assertTrue(block.xfer_busy)
-        self.assertEqual(block.register_bank[8:12], [None] * 4)
+        self.assertEqual(block.credit, 0)
+        self.assertEqual(block.register_bank[8:12], [10, 11, 12, 13])
         for index, word in enumerate([20, 21, 22]):
-            run_packets(block, [(m.SAMPLE, index, [word])])
+            run_packets(block, [(m.SAMPLE, 4 + index, [word])])
             block.run_queues()
             self.assertTrue(block.xfer_busy)
-        run_packets(block, [(m.SAMPLE, 3, [23])])
+        block.settle()
+        self.assertEqual(block.status_word() & 0x7, 0x6)
+        self.assertEqual(block.status_word() >> 48, 3)
+        run_packets(block, [(m.SAMPLE, 7, [23])])
         block.run_queues()
         self.assertFalse(block.xfer_busy)
-        self.assertEqual(block.register_bank[8:12], [20, 21, 22, 23])
+        self.assertEqual(block.register_bank[16:20], [20, 21, 22, 23])
+        self.assertEqual(block.status_word() >> 48, 0)
+
+    def test_clear_finishes_a_waiting_arrive(self):
+        print("checking that CONTROL bit 2 clears the credit and finishes the ARRIVE that waits")
+        block = m.Block(4)
+        xfer = m.encode_arrive(8) + m.encode_transfer(True, 0, 0, file=1, ring_first=0, ring_files=4)
+        xfer += m.encode_arrive(1) + m.XFER_END
+        run_packets(block, [(m.SAMPLE, 0, list(range(10, 18))), (m.XFER_LIST, 0, xfer), (m.CONFIG, 0, [6]),
+                            (m.SAMPLE, 0, [20, 21, 22])])
+        block.settle()
+        self.assertEqual(block.status_word() & 0x7, 0x6)
+        self.assertEqual(block.status_word() >> 48, 3)
+        run_packets(block, [(m.CONFIG, 0, [4])])
+        block.settle()
+        self.assertEqual(block.register_bank[8:16], [20, 21, 22, 13, 14, 15, 16, 17])
+        self.assertEqual(block.status_word() & 0x7, 0x6)
+        self.assertEqual(block.status_word() >> 48, 0)
+        run_packets(block, [(m.SAMPLE, 100, [30])])
+        block.settle()
+        self.assertFalse(block.xfer_busy)
+
+        # Refuse a clear while the queue may still be behind the model
+        run_packets(block, [(m.CONFIG, 0, [2]), (m.SAMPLE, 100, [31])])
+        with self.assertRaisesRegex(m.ModelError, "settled"):
+            run_packets(block, [(m.CONFIG, 0, [4])])
 
     def test_streamed_fir_waits_for_its_samples(self):
         print("checking a FIR on streamed samples behind ARRIVE against the formula, and an ARRIVE one word short")
@@ -257,24 +282,26 @@ class Block(unittest.TestCase):
                     expected = [direct_fir(samples[lane], coefficients[lane], n, scale) for lane in range(4)]
                     self.assertEqual(m.lane_values(packet[1 + i][1]), expected)
 
-    def test_arrive_saturates(self):
-        print("checking that the sample count stops at 65535")
+    def test_credit_saturates(self):
+        print("checking that the sample credit stops at 65535")
         block = m.Block(4)
-        run_packets(block, [(m.XFER_LIST, 0, m.encode_arrive(0xFFFF) + m.XFER_END), (m.CONFIG, 0, [2])])
+        run_packets(block, [(m.XFER_LIST, 0, m.encode_arrive(0xFFFF) + m.encode_arrive(1) + m.XFER_END),
+                            (m.CONFIG, 0, [2])])
         block.west_word(1, m.header(4, m.SAMPLE, 0xFFFF, 0))
         for _ in range(0xFFFE):
             block.west_word(0, 1)
         block.run_queues()
-        self.assertEqual(block.arrived, 0xFFFE)
+        self.assertEqual(block.credit, 0xFFFE)
         self.assertTrue(block.xfer_busy)
         run_packets(block, [(m.SAMPLE, 0, [2, 3, 4])])
-        self.assertEqual(block.arrived, 0xFFFF)
+        self.assertEqual(block.credit, 0xFFFF)
         block.run_queues()
-        self.assertFalse(block.xfer_busy)
+        self.assertEqual(block.credit, 0)
+        self.assertTrue(block.xfer_busy)
         self.assertEqual(block.samples_written, 0xFFFE + 3)
 
     def test_arrive_zero_and_restart(self):
-        print("checking ARRIVE 0 and the count after a new start")
+        print("checking ARRIVE 0 and the credit left over for a new start")
         block = m.Block(4)
         run_packets(block, [
             (m.XFER_LIST, 0, m.encode_arrive(0) + m.encode_arrive(2) + m.XFER_END),
@@ -283,11 +310,14 @@ class Block(unittest.TestCase):
         ])
         block.settle()
         self.assertFalse(block.xfer_busy)
-        self.assertEqual(block.arrived, 3)
-        run_packets(block, [(m.CONFIG, 0, [2]), (m.SAMPLE, 0, [4])])
+        self.assertEqual(block.credit, 1)
+        run_packets(block, [(m.CONFIG, 0, [2])])
         block.settle()
-        self.assertTrue(block.xfer_busy)
-        self.assertEqual(block.arrived, 1)
+        self.assertEqual(block.status_word() & 0x7, 0x6)
+        run_packets(block, [(m.SAMPLE, 0, [4])])
+        block.settle()
+        self.assertFalse(block.xfer_busy)
+        self.assertEqual(block.credit, 0)
 
     def test_sample_after_load_is_refused(self):
         print("checking that a sample word after a load of its bank word is refused")
@@ -337,7 +367,8 @@ class Block(unittest.TestCase):
         block = m.Block(2)
         run_packets(block, [(m.SAMPLE, 0, [1, 2, 3]), (m.XFER_LIST, 0, m.encode_swap(0x81) + m.XFER_END),
                             (m.CONFIG, 0, [2]), (m.STATUS_REQUEST, 0, [])])
-        self.assertEqual(block.own_words, [(1, m.header(2, m.STATUS_REPLY, 1, 0)), (0, (3 << 32) | (0x81 << 8))])
+        self.assertEqual(block.own_words, [(1, m.header(2, m.STATUS_REPLY, 1, 0)),
+                                           (0, (3 << 48) | (3 << 32) | (0x81 << 8))])
 
 
 if __name__ == "__main__":
