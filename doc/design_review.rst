@@ -184,6 +184,76 @@ a fault in the design and the other three were already handled.
        jobs, and six outputs leaving two results in 3H)
      - already handled, passes in the sign-off bench of ``runs/signoff.rst``
 
+ARRIVE review
+-------------
+
+ARRIVE changed the architecture after the plan's review, so it had a review of
+its own. A reviewer new to the design read only the requirements, the
+specification and the plan, worked cases at the limits, errors and mode
+changes by hand, and showed the four faults below. The count that stops at
+65535 within one run, words for other instances and reserved types, a reset
+of the block mid-stream, an ARRIVE behind a SEND or a WAIT, a pausing modem,
+two ARRIVEs in a row, an ARRIVE of 0 and the sample writer's bank priority
+showed no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 16 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - A1
+     - The count ran from the queue's start. A list that wraps past entry 255
+       found the count already met on its second pass, so its loads read old
+       samples. A second job whose samples came before its start was not
+       counted, and its first ARRIVE waited for words already sent.
+     - serious
+     - The count became a sample credit. Every sample word written adds one,
+       whether the queue runs or not, a start leaves it as it is, and ARRIVE
+       ``n`` takes ``n`` words from it (RTL commit ``254123e``).
+     - ``test=handshake``, sections on chained jobs and on a list that wraps,
+       and the arrival model's fault switch ``COUNT_FROM_START``
+     - fixed. The chained jobs hang on the RTL of commit ``3eab2d6`` and pass
+       on the credit
+   * - A2
+     - An ARRIVE whose words never came held both queues, since the SWAP
+       behind it never ran, and nothing in the status word showed it. The
+       only recovery was a reset, which also cuts packets passing through.
+     - moderate
+     - Status bit 2 shows an ARRIVE that waits, and bits 63:48 the credit.
+       CONTROL bit 2 clears the credit and finishes the waiting ARRIVE. The
+       specification says that the macro-operation queue stalls too.
+     - ``test=handshake``, section with a status request and a clear while an
+       ARRIVE waits
+     - fixed. The status word is wrong on the RTL of commit ``3eab2d6``
+   * - A3
+     - The count was defined from the cycle in which a start is accepted and
+       also by the order of the start word on the stream. Sample words still
+       in the link at the start fell on different sides under the two rules.
+     - moderate
+     - With the credit there is no start boundary. An ARRIVE takes the next
+       ``n`` sample words in stream order, and a clear in the cycle of a write
+       leaves that word out, as the specification now says.
+     - ``test=handshake``, chained jobs, whose second job's words are written
+       while the first job runs, and the arrival model, which lets words come
+       before a start in any cycle
+     - fixed with A1
+   * - A4
+     - "A load reads every counted word as written" did not hold against a
+       store dispatched before the ARRIVE to the same bank word, which the
+       fence rules leave unordered, and said nothing of a SEND.
+     - minor
+     - The specification says that an ARRIVE is no fence and that a WAIT
+       puts an earlier store first. Its promise now covers a SEND as well, and
+       the interface lists the store case under Where requests meet.
+     - ``test=handshake``, section with a SEND right behind an ARRIVE. The
+       store case is left free and has no test
+     - text changed. The SEND section passes on both RTLs
+
 Smaller points
 --------------
 
