@@ -104,9 +104,9 @@ liberty-models-bad:
 # Hand-off views
 VIEWS_DIR := build/views
 
-.PHONY: views
+.PHONY: views views-sdc block-sdc block-sdc-bad
 
-views: final liberty-models
+views: final liberty-models views-sdc
 	@mkdir -p $(VIEWS_DIR)
 	@echo "views: LEF abstract of the routed block"
 	LEF_FILES='$(CHECK_LEFS)' DEF_FILE=$(FINAL_DEF) LEF_OUT=$(VIEWS_DIR)/caqueta_dsp.lef \
@@ -115,7 +115,85 @@ views: final liberty-models
 	cp $(FINAL_DIR)/caqueta_dsp.gds $(FINAL_DIR)/caqueta_dsp.v $(FINAL_DIR)/caqueta_dsp.spef $(VIEWS_DIR)/
 	cp $(foreach corner,ss tt ff,$(CHECKS_BUILD)/liberty-models/caqueta_dsp_$(corner).lib \
 	  $(CHECKS_BUILD)/liberty-models/caqueta_dsp_$(corner)_early.lib) $(VIEWS_DIR)/
-	cp constraints/func.sdc $(VIEWS_DIR)/caqueta_dsp_func.sdc
-	cp constraints/shift.sdc $(VIEWS_DIR)/caqueta_dsp_shift.sdc
 	cp flow/caqueta_dsp.pins $(VIEWS_DIR)/
 	@echo "views: $$(ls $(VIEWS_DIR) | grep -v log | wc -l) files in $(VIEWS_DIR)"
+
+# Block SDC for each mode, generated from the project's SDC and the routed tree
+# The generator reads the routed design where the flow left it, so that it can run alone, after the flow.
+SDC_LIBERTY = --liberty-ss $(call check_libs,SS) --liberty-ff $(call check_libs,FF)
+
+views-sdc:
+	@mkdir -p $(VIEWS_DIR)
+	@python3 scripts/block_sdc.py --netlist $(FINAL_DIR)/caqueta_dsp.v --spef $(FINAL_DIR)/caqueta_dsp.spef \
+	  $(SDC_LIBERTY) --views $(VIEWS_DIR) --out $(CHECKS_BUILD)/views-sdc
+
+# Delivered SDC against the project's, with the delivered netlist and SPEF at SS and FF
+BLOCK_SDC_CHECK = python3 scripts/block_sdc_check.py --netlist $(VIEWS_DIR)/caqueta_dsp.v \
+  --spef $(VIEWS_DIR)/caqueta_dsp.spef $(SDC_LIBERTY) --views $(VIEWS_DIR)
+
+block-sdc:
+	$(call run_check,block-sdc,$(BLOCK_SDC_CHECK) --out $(CHECKS_BUILD)/block-sdc)
+
+# The functional SDC with every port delay counted from a clock arrival 20 ps late must fail at SS
+block-sdc-bad:
+	$(call expect_failure,block-sdc,$(BLOCK_SDC_CHECK) --out $(CHECKS_BUILD)/block-sdc-bad --modes func --corners SS \
+	  --transform tests/cases/block_sdc/late_latency.py,func SS input setup)
+
+# Read-back checks of the hand-off views, each with its failing case
+# make stops at the first failure, so run them with -k to see every result.
+.PHONY: view-checks
+
+view-checks: block-sdc block-sdc-bad row-check row-check-bad
+	@echo "view-checks: every check of the views passed"
+
+# Row of four abutted blocks, read back from the hand-off views
+# These need the views of a routed design, so they stay out of the continuous integration.
+ROW_VIEWS ?= $(VIEWS_DIR)
+ROW_BAD := $(CHECKS_BUILD)/row-check-bad
+ROW_PYTHON := $(or $(PYTHON_EXE),python3)
+ROW_ABUTMENT = python3 scripts/row_abutment.py --tech-lef $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef \
+  --pins $(ROW_VIEWS)/caqueta_dsp.pins
+ROW_GDS = $(ROW_PYTHON) scripts/row_gds.py --lef $(ROW_VIEWS)/caqueta_dsp.lef
+ROW_TIMING = python3 scripts/row_timing.py --netlist $(ROW_VIEWS)/caqueta_dsp.v --pins $(ROW_VIEWS)/caqueta_dsp.pins \
+  --liberty-ss-early $(ROW_VIEWS)/caqueta_dsp_ss_early.lib --liberty-ff $(ROW_VIEWS)/caqueta_dsp_ff.lib \
+  --liberty-ff-early $(ROW_VIEWS)/caqueta_dsp_ff_early.lib \
+  --block-sdc $(ROW_VIEWS)/caqueta_dsp_func.sdc $(ROW_VIEWS)/caqueta_dsp_shift.sdc
+
+.PHONY: row-check row-check-bad row-abutment row-abutment-bad row-gds row-gds-bad row-timing row-timing-bad
+
+row-check: row-abutment row-gds row-timing
+	@echo "row-check: every row check passed"
+
+row-check-bad: row-abutment-bad row-gds-bad row-timing-bad
+	@echo "row-check-bad: every row check failed on its bad input"
+
+row-abutment:
+	$(call run_check,row-abutment,$(ROW_ABUTMENT) --lef $(ROW_VIEWS)/caqueta_dsp.lef)
+
+# An abstract with e_valid moved 1 um north must miss w_valid
+row-abutment-bad:
+	@mkdir -p $(ROW_BAD)
+	python3 tests/cases/row_check/move_pin.py $(ROW_VIEWS)/caqueta_dsp.lef $(ROW_BAD)/moved_pin.lef \
+	  --pin e_valid --north-um 1.0
+	$(call expect_failure,row-abutment,$(ROW_ABUTMENT) --lef $(ROW_BAD)/moved_pin.lef,e_valid of u_dsp0 does not meet)
+
+row-gds:
+	$(call run_check,row-gds,$(ROW_GDS) --gds $(ROW_VIEWS)/caqueta_dsp.gds)
+
+# A GDS without the transfer list SRAM, written at run time
+row-gds-bad:
+	@mkdir -p $(ROW_BAD)
+	$(ROW_PYTHON) tests/cases/row_check/remove_sram.py $(ROW_VIEWS)/caqueta_dsp.gds $(ROW_BAD)/without_sram.gds \
+	  --cell fakeram7_256x32
+	$(call expect_failure,row-gds,$(ROW_GDS) --gds $(ROW_BAD)/without_sram.gds,fakeram7_256x32 is missing)
+
+row-timing:
+	$(call run_check,row-timing,$(ROW_TIMING) --liberty-ss $(ROW_VIEWS)/caqueta_dsp_ss.lib --out $(CHECKS_BUILD)/row-timing)
+
+# A late SS model with every e_data output 700 ps slower must miss setup on the stream
+row-timing-bad:
+	@mkdir -p $(ROW_BAD)
+	python3 tests/cases/row_check/slow_output.py $(ROW_VIEWS)/caqueta_dsp_ss.lib $(ROW_BAD)/caqueta_dsp_ss.lib \
+	  --port e_data --slower-ps 700
+	$(call expect_failure,row-timing,$(ROW_TIMING) --liberty-ss $(ROW_BAD)/caqueta_dsp_ss.lib \
+	  --out $(CHECKS_BUILD)/row-timing-bad,stream func setup at SS -[0-9.]* ps from u_dsp[0-2]/e_data)

@@ -86,6 +86,11 @@ turn. Each chain holds the flip-flops of one horizontal band, and the bands
 hold equal numbers of flip-flops. While ``scan_en`` is 1 the SRAM enables are
 held low, so shifting leaves the memories unchanged.
 
+Each chain holds 941 or 942 flip-flops in one instance (7,531 in all), so a
+chain of the row holds at most 3,768 and one load takes 3,768 cycles, 37.7 us
+at 100 MHz. No chain ends on the first stage of the reset synchronizer, so no
+synchronizer stage drives a scan port.
+
 Power
 -----
 
@@ -110,29 +115,209 @@ Hand-off views
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
+     - view
      - use
-   * - routed GDS
-     - the block's layout, with the SRAM macros merged in
-   * - LEF
+   * - ``caqueta_dsp.gds``
+     - routed GDS
+     - the block's layout. The six SRAM instances refer to cells of the
+       macros' names, which are empty (see Known limits)
+   * - ``caqueta_dsp.lef``
+     - LEF abstract
      - outline, pins and routing obstructions for the row's floorplan
-   * - Liberty at SS, TT and FF
-     - port timing of the block, within 10 ps of the flat extracted timing.
-       Each corner has a late model (``caqueta_dsp_ss.lib``) and an early one
-       (``caqueta_dsp_ss_early.lib``). Read the late one with
-       ``read_liberty -max`` and the early one with ``read_liberty -min``,
-       since the early model carries the faster clock-to-output paths that
-       hold needs.
-   * - block SDC
-     - the clock, the port budgets and the reset's timing exception, one file
-       for each of the ``func`` and ``shift`` modes
-   * - pin-order file
+   * - ``caqueta_dsp_ss.lib``, ``caqueta_dsp_tt.lib``, ``caqueta_dsp_ff.lib``
+     - late Liberty models
+     - port timing of the block at each corner, within 10 ps of the flat
+       extracted timing. Read them with ``read_liberty -max``
+   * - ``caqueta_dsp_ss_early.lib``, ``caqueta_dsp_tt_early.lib``,
+       ``caqueta_dsp_ff_early.lib``
+     - early Liberty models
+     - the faster clock-to-output paths that hold needs, since the model
+       writer keeps only the late one. Read them with ``read_liberty -min``
+   * - ``caqueta_dsp_func.sdc``, ``caqueta_dsp_shift.sdc``
+     - block SDC
+     - the clock, the port budgets, the mode's case analysis and the reset's
+       timing exception, one file for each mode (see Block SDC)
+   * - ``caqueta_dsp.pins``
+     - pin-order file
      - the edge and position of each pin
-   * - netlist
+   * - ``caqueta_dsp.v``
+     - netlist
      - the routed gate-level netlist
-   * - SPEF
+   * - ``caqueta_dsp.spef``
+     - SPEF
      - the extracted parasitics of the routed block
 
-Any timing in these views that passes through an SRAM rests on its typical-only
-Liberty view and is an estimate. Whether the database they come from is signed
-off is stated in the README.
+Each corner's models were written in a session of their own, from constraints
+without a driving cell, so that a fast view never carries the slow corner's
+clock-to-output and no arc counts the clock port's driver. Any timing in these
+views that passes through an SRAM rests on its typical-only Liberty view and
+is an estimate. Whether the database they come from is signed off is stated in
+the README.
+
+Block SDC
+---------
+
+``caqueta_dsp_func.sdc`` and ``caqueta_dsp_shift.sdc`` hold the block's timing
+constraints for the two modes. ``make views`` generates them with
+``scripts/block_sdc.py`` from the block's own constraints and the routed clock
+tree, and the first lines of each file say so. Neither file sources another
+file or reads an environment variable, so you can read it in any STA with the
+delivered netlist and SPEF, the block being the top level. In OpenSTA, read
+the cell and SRAM Liberty files of one corner first:
+
+.. code-block:: tcl
+
+   read_verilog caqueta_dsp.v
+   link_design caqueta_dsp
+   read_spef caqueta_dsp.spef
+   read_sdc caqueta_dsp_func.sdc
+
+.. list-table::
+   :header-rows: 1
+
+   * - constraint
+     - ``caqueta_dsp_func.sdc``
+     - ``caqueta_dsp_shift.sdc``
+   * - ``clk`` period, propagated
+     - 1250 ps
+     - 10000 ps
+   * - clock uncertainty
+     - 30 ps setup, 10 ps hold
+     - 30 ps setup, 10 ps hold
+   * - case analysis on ``scan_en`` and ``test_mode``
+     - 0
+     - 1
+   * - input and output delay of the stream, ready, chain ID and scan ports,
+       max and min
+     - 625 ps and 0
+     - 5000 ps and 0
+   * - driving cell and load of every port
+     - ``BUFx2_ASAP7_75t_R``, 4 fF
+     - ``BUFx2_ASAP7_75t_R``, 4 fF
+   * - ``rst_n``
+     - max delay 1250 ps, no hold check
+     - max delay 10000 ps, no hold check
+   * - derates, early and late
+     - 5% on cells and nets, 10% on SRAM arcs
+     - 5% on cells and nets, 10% on SRAM arcs
+
+The port delays count from the mean clock arrival at the block's registers,
+as the specification's budgets do. Each file gives that arrival as the clock
+pin of one register (``-reference_pin``), the one whose latency lies nearest
+the mean at both SS and FF, and its comment names the register and the mean
+latency at each corner. The arrival at that pin follows the corner and the
+early or late analysis, so one file serves every corner. A latency written as
+a number would not, because the mean latency is 256 ps at SS and 146 ps at FF,
+and the early and late arrivals at a register lie about 45 ps apart at SS
+(``make views-sdc`` on the routed design of 54,938 cells). Times are in ps and
+loads in fF, as the files declare with ``set_units``.
+
+In the ``shift`` mode OpenSTA disables the clock arc of the clock gates, whose
+SE pin ``scan_en`` holds at 1. The clock then reaches only 289 of the 7,531
+registers, and the other 7,242 have no clock arrival and no timed path. The
+mean of that file is taken over those 289, and the block's own constraints
+give the same in the same session, so neither file covers the shift timing of
+the other registers.
+
+``make block-sdc`` holds each file to the block's own constraints, as
+described in Project sign-off scripts, section Block SDC.
+
+Row check
+---------
+
+``make row-check`` reads the hand-off views back as the chip does and builds
+the row of four instances from them. The LEF abstract is placed four times,
+instance ``k`` at ``k`` times the block width, and at each of the three
+abutments all 79 west pins meet their east partners on M4, with no other pin
+or obstruction across the shared edge. The GDS has the single top cell
+``caqueta_dsp``, and its die-area box is 121.608 x 158.220 um, equal to the
+LEF size to the database unit. The scripts are described in Project sign-off
+scripts, section Row of four blocks.
+
+The row netlist connects the east pins of each instance to the west pins of
+the next and ties the chain IDs as described in The row above. The row's base
+ID drives ``chain_id_in`` of the west instance, and each ``chain_id_out``
+drives ``chain_id_in`` of the next instance. One clock reaches the four ``clk``
+pins at the same time, with the block's period, uncertainty, derate and test
+controls of each mode. The late model of each corner is read with
+``read_liberty -max`` and the early one with ``-min``. The table gives the
+worst slack of each group of boundary paths, setup at SS and hold at FF, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path group
+     - mode
+     - setup at SS
+     - hold at FF
+   * - stream (``e_data``, ``e_valid``, ``e_sop``)
+     - ``func``
+     - 532.4
+     - 87.9
+   * - stream
+     - ``shift``
+     - 9282.4
+     - 87.9
+   * - ready (``w_ready`` to ``e_ready``)
+     - ``func``
+     - 634.5
+     - 138.2
+   * - ready
+     - ``shift``
+     - 9384.5
+     - 138.2
+   * - chain ID
+     - ``func``
+     - 703.1
+     - 123.3
+   * - chain ID
+     - ``shift``
+     - 9453.1
+     - 123.3
+   * - scan
+     - ``func``
+     - 831.3
+     - 79.3
+   * - scan
+     - ``shift``
+     - 9581.3
+     - 79.3
+
+The figures come from ``make row-check`` on the views that ``make views``
+wrote from the routed design of 54,938 cells. The worst setup path runs from
+``e_sop`` to ``w_sop`` and the worst hold path from ``scan_out[2]`` to
+``scan_in[2]``. The models are written with ``scan_en`` and ``test_mode`` at 0
+and have no arcs on them, so the ``shift`` mode differs from ``func`` only in
+its period, and its hold slacks are those of ``func``.
+
+Skew between the ``clk`` pins of two neighbours comes out of these slacks. An
+instance whose clock lags its west neighbour's loses hold slack on the stream,
+chain ID and scan paths that it captures, so that lag must stay below 79 ps at
+FF. An instance whose clock leads its west neighbour's loses hold slack on the
+ready path, which the west neighbour captures, so that lead must stay below
+138 ps.
+
+The GDS check fails on the delivered GDS. The six SRAM instances are in place,
+but their cells (``fakeram_256x64``, ``fakeram7_128x64`` and
+``fakeram7_256x32``) are empty, because the PDK has LEF and Liberty views of
+these macros but no layout, so the GDS merge has nothing to put into them. The
+GDS cannot serve a DRC or LVS of the row until it holds their layout.
+
+Known limits
+------------
+
+* The GDS holds no layout of the SRAMs. The PDK gives their LEF and Liberty
+  views only, so their cells are empty and the chip's GDS merge must supply
+  them. ``make row-check`` fails on this, and the sign-off's DRC and LVS take
+  the SRAMs as black boxes at their LEF pins.
+* The SRAM timing views are typical only, so every path through an SRAM in the
+  models and the block SDC's slacks is an estimate, with a 10% derate on the
+  SRAM arcs.
+* The drop and power figures rest on the specification's SRAM power estimates.
+* The sign-off's DRC reads 42 of the die's 208 windows in a run, so the rest
+  of the die is held only by the router's own check.
+* In the ``shift`` mode OpenSTA passes no clock through a clock gate whose SE
+  pin is held at 1, so a plain STA session with ``caqueta_dsp_shift.sdc``
+  times only the 289 registers behind no clock gate. The sign-off times the
+  shift mode in full.

@@ -195,3 +195,245 @@ numbers that a cell delay derate does not scale. The writer is also kept apart
 from the slack queries on purpose: a model written after them had
 clock-to-output arcs 13 ps too late, and slacks read after the writer had run
 were off by 15 ps.
+
+Block SDC
+---------
+
+``scripts/block_sdc_check.py`` holds each delivered block SDC (integration
+notes, section Block SDC) to the block's own constraints. ``make block-sdc``
+runs it on the files in ``build/views`` with the delivered netlist and SPEF,
+and ``make block-sdc-bad`` runs it on a copy of the functional file that
+``tests/cases/block_sdc/late_latency.py`` writes at run time. It needs the
+views of a routed design (``make views``), so it stays out of the continuous
+integration. Set ``VIEWS_DIR`` to check files in another folder. The check
+takes about 6 minutes on two threads and its bad input about 2, and the logs
+and reports are kept in ``build/checks/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 14 42
+
+   * - make target
+     - what it measures
+     - limit
+     - bad input (make target)
+   * - ``block-sdc``
+     - worst setup and hold slack over all paths, from the inputs and to the
+       outputs, under each delivered SDC and under the block's own
+       constraints, in the ``func`` and ``shift`` modes at SS and FF
+     - 1 ps
+     - ``late_latency.py`` moves every port delay of the functional file as if
+       the reference register's clock arrived 20 ps late, timed at SS only
+       (``block-sdc-bad``)
+
+Writing the files
+~~~~~~~~~~~~~~~~~
+
+``make views-sdc``, which ``make views`` runs, calls ``scripts/block_sdc.py``.
+It times the routed netlist with its SPEF under ``constraints/func.sdc`` and
+``constraints/shift.sdc`` at SS and FF, each in an OpenSTA session of its own
+with the clock propagated, and takes the latency of every rising-edge register
+midway between its early and late clock arrival. The SRAMs are left out, and
+so is a register that the clock does not reach in the mode. The reference is
+the register whose larger distance from the two corners' means is the
+smallest, by name among equals.
+
+The script then evaluates each mode's SDC in ``tclsh`` with
+``scripts/sdc_commands.tcl``, which records every constraint with the
+reference pin in place of the mean clock arrival and the patterns in place of
+the Tcl variables. A command that it does not know stops the writer, and so
+does an exception or an instance derate for which the writer has no written
+reason, so that nothing is dropped or delivered without its comment.
+
+Timing both files
+~~~~~~~~~~~~~~~~~
+
+Each mode and corner is timed twice with ``scripts/sdc_session.tcl``, two
+sessions at a time, in OpenSTA sessions that differ only in the SDC. A session
+reads the corner's cell and SRAM Liberty files, the netlist and the SPEF,
+marks the clock tree as built, reads the SDC and propagates the clock. The
+delivered file is read with no ``SIGNOFF_MODE`` in the environment. The
+block's own file is read with ``SIGNOFF_MODE`` set to the mode, as sign-off
+sets it, so it holds the test controls and measures the mean clock arrival on
+the annotated tree with the sign-off installation's helper. The two files
+cannot share one session, because OpenSTA cannot remove an input delay that
+has a reference pin.
+
+The check fails when a figure differs by more than 1 ps, when a path exists
+under one file only, when a report is missing, lacks a figure or holds a line
+that the script cannot read, or when a session finds no setup or hold path at
+all. It also fails when the delivered file does not name its generator in its
+first lines, or when it sources a file, reads the environment or asks for the
+mean clock arrival. The worst hold slack lies inside the block in every
+session, as does the worst setup slack of ``func`` at SS. The port delays
+cannot move those, so the input and output figures are the ones that catch a
+port delay that is off.
+
+The table gives the slack under the delivered files, in ps, and the largest
+difference from the block's own constraints, from ``make block-sdc`` on the
+files that ``make views-sdc`` wrote from the routed design of 54,938 cells.
+Both ran with ``VIEWS_DIR`` set to a folder of their own, into which the
+netlist and SPEF had been copied as ``make views`` copies them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+     - input setup
+     - input hold
+     - output setup
+     - output hold
+     - largest difference
+   * - ``func``, SS
+     - 28.97
+     - 39.85
+     - 52.70
+     - 69.41
+     - 306.97
+     - 103.49
+     - 0.26
+   * - ``func``, FF
+     - 297.04
+     - 13.07
+     - 297.04
+     - 23.46
+     - 465.23
+     - 47.06
+     - 0.14
+   * - ``shift``, SS
+     - 4461.40
+     - 48.71
+     - 4461.40
+     - 72.50
+     - 4680.39
+     - 100.40
+     - 0.00
+   * - ``shift``, FF
+     - 4692.66
+     - 15.18
+     - 4692.66
+     - 28.03
+     - 4842.38
+     - 45.34
+     - 0.18
+
+The differences come from the reference register, which is not the same one.
+In each session the block's own file takes the register nearest the mean at
+that one corner, over every register that OpenSTA lists, the six SRAMs among
+them, because the session reads no LEF. The writer takes the register nearest
+the mean at both corners without the SRAMs. In the ``shift`` mode the figures
+cover only the 289 registers that the clock reaches (integration notes,
+section Block SDC).
+
+``make block-sdc-bad`` on the same files failed as it must. The four port
+figures of ``func`` at SS moved by 19.7 to 20.3 ps from those of the block's
+own constraints, and the whole-design setup and hold slack stayed the same::
+
+    FAIL block-sdc: 4 of 6 slack figures differ by more than 1 ps: func SS input setup (delivered 32.70 ps, project 52.44 ps); ...
+
+A latency written as a number was tried once, on a copy of the functional file
+in which the SS mean (255.83 ps) was added to each input delay and taken from
+each output delay in place of the reference pin. Timed with
+``scripts/sdc_session.tcl`` in sessions of the same kind, its port slacks were
+22.9 ps from those of the block's own constraints at SS and 98 to 122 ps from
+them at FF, and its worst hold at FF fell to -75.0 ps. A number can stand for only one
+of the early and late arrivals at one corner.
+
+Row of four blocks
+------------------
+
+Three more scripts read the hand-off views in ``build/views`` back as the chip
+does and check the row of four abutted instances. ``make row-check`` runs them,
+and ``make row-check-bad`` runs each on a bad input that a script in
+``tests/cases/row_check/`` writes from the views at run time. They need the
+views of a routed design (``make views``), so they stay out of the continuous
+integration. The three take about 5 seconds and their bad inputs about 10, and
+the logs are kept in ``build/checks/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 14 42
+
+   * - make target
+     - what it measures
+     - limit
+     - bad input (make target)
+   * - ``row-abutment``
+     - west pins that meet their east partners at the three abutments of four
+       LEF abstracts, and shapes closer than the layer's spacing across a
+       shared edge
+     - all 79 pairs at each abutment, no collision
+     - ``move_pin.py`` moves ``e_valid`` 1 um north (``row-abutment-bad``)
+   * - ``row-gds``
+     - top cell, outline against the LEF size, and the SRAM cells of the GDS
+     - one top cell, exact outline, six SRAM instances with geometry
+     - ``remove_sram.py`` deletes ``fakeram7_256x32`` and its instance
+       (``row-gds-bad``)
+   * - ``row-timing``
+     - worst setup slack at SS and hold slack at FF of every boundary path of
+       the row, in the ``func`` and ``shift`` modes
+     - 0 ps
+     - ``slow_output.py`` makes every ``e_data`` arc of the late SS model
+       700 ps slower (``row-timing-bad``)
+
+Set ``ROW_VIEWS`` to check views in another folder.
+
+Abutment
+~~~~~~~~
+
+``scripts/row_abutment.py`` reads the block's LEF and the technology LEF with
+a small reader of its own, and takes the pairs from the west lines of the
+pin-order file. Instance ``k`` is placed at ``k`` times the width of the LEF
+size. A pair meets when both pins reach the shared edge on the same layer and
+their faces on the edge overlap. Any other two shapes across the edge that come
+closer than the layer's minimum spacing are a collision, unless both are
+obstructions or both are the same supply pin. Each shape must also lie inside
+the outline.
+
+The abstract covers each layer up to M9 with one obstruction that reaches both
+side edges, so every side pin touches the neighbour's obstruction. A pin
+therefore counts as a collision only where its partner does not cover its face
+on the edge. Because the obstruction hides the metal near the edge, this check
+cannot see a wire that comes within spacing of the neighbour. Only a DRC of the
+row's layout can.
+
+GDS
+~~~
+
+``scripts/row_gds.py`` runs in the Python that has KLayout's module. The
+outline is the box on the die-area layer (235/0), compared exactly, in the
+GDS's 0.25 nm database unit, with the LEF size, and the top cell's bounding
+box must match it too. SRAM instances are counted through the whole hierarchy,
+and an SRAM cell without shapes fails as empty. The masters and counts are
+those of the plan's memory table.
+
+The delivered GDS fails this check, because its SRAM cells are empty (see the
+integration notes, section Row check). Its bad input therefore fails for that
+reason as well. On a copy of the GDS with one shape added to each SRAM cell,
+the check passed, and it failed on the same copy without
+``fakeram7_256x32``.
+
+Boundary timing
+~~~~~~~~~~~~~~~
+
+``scripts/row_timing.py`` writes the row netlist from the block's port list,
+in which instance ``k`` drives the west pins of instance ``k + 1`` and the
+first ``chain_id_in`` is the row's base ID. It lists the 237 boundary paths
+(79 at each abutment) and times them with ``scripts/row_timing.tcl`` in four
+OpenSTA sessions, two at a time: setup at SS and hold at FF, in each mode.
+Each session reads one corner's late model with ``read_liberty -max`` and its
+early model with ``-min``. The constraints are ``scripts/row_func.sdc`` and
+``scripts/row_shift.sdc``, and the script fails unless their clock,
+uncertainty, case analysis and derate lines are those of the block's SDC of
+the same mode. Every boundary path must have a timed path in every session,
+and none may have negative slack.
+
+The clock is propagated, although it reaches the four ``clk`` pins through no
+cell. Each model then adds its own clock tree to the launch, as in the timing
+that held the models to the flat design. With an ideal clock OpenSTA takes the
+launch without the tree and subtracts the early tree at the capture, which
+leaves out the spread between the early and late trees (48 ps at SS). The
+row's netlist, path list and session logs are kept in
+``build/checks/row-timing/``.

@@ -1,0 +1,277 @@
+#!/usr/bin/env python3
+# Block SDC for each mode
+import argparse
+import json
+import math
+import os
+import re
+import shlex
+import subprocess
+import sys
+import textwrap
+
+CORNERS = ("SS", "FF")
+TOP = "caqueta_dsp"
+PLAIN_WORD = re.compile(r"^[\w.\-/]+$")
+
+
+class SdcError(Exception):
+    pass
+
+
+# Run STA sessions of scripts/sdc_session.tcl, a few at a time
+def run_sessions(sessions, root, out, sta, limit, timeout, label, base=None):
+    base = os.environ if base is None else base
+    waiting, running = list(sessions.items()), []
+    while waiting or running:
+        while waiting and len(running) < limit:
+            name, environment = waiting.pop(0)
+            if os.path.exists(environment["REPORT"]):
+                os.remove(environment["REPORT"])
+            log = open(os.path.join(out, name.replace(" ", "_") + ".log"), "w")
+            print(f"{label}: {name}, log in {log.name}", flush=True)
+            words = [*shlex.split(sta), "-no_init", "-no_splash", "-exit", os.path.join(root, "scripts/sdc_session.tcl")]
+            running.append((name, log, subprocess.Popen(words, cwd=root, env=dict(base, **environment),
+                                                        stdout=log, stderr=subprocess.STDOUT)))
+        name, log, process = running.pop(0)
+        try:
+            process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            process.kill()
+            raise SdcError(f"{name} did not finish in {timeout} s (log {log.name})")
+        finally:
+            log.close()
+        if process.returncode != 0:
+            raise SdcError(f"{name} exited with {process.returncode} (log {log.name})")
+
+
+# Read the latency of each register that the clock reaches, midway between early and late
+# A register that the clock does not reach in this mode has no arrival, and the mean leaves it out, as the
+# project's SDC does in the same session.
+def read_latencies(path):
+    latencies, unclocked = {}, 0
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                early, late = float(fields[1]), float(fields[2])
+            except (IndexError, ValueError):
+                raise SdcError(f"{path} line {number} is not 'pin, early, late': {line.strip()}")
+            if len(fields) != 3:
+                raise SdcError(f"{path} line {number} is not 'pin, early, late': {line.strip()}")
+            if math.isinf(early) and math.isinf(late):
+                unclocked += 1
+                continue
+            if not all(math.isfinite(value) and abs(value) < 1e6 for value in (early, late)):
+                raise SdcError(f"{path} line {number} has no usable clock arrival: {line.strip()}")
+            latencies[fields[0]] = (early + late) / 2
+    if not latencies:
+        raise SdcError(f"{path} lists no register that the clock reaches")
+    return latencies, unclocked
+
+
+# Choose the register nearest the mean latency at every corner, by name among equals
+def choose_reference(by_corner):
+    pins = set(by_corner[CORNERS[0]])
+    for corner in CORNERS[1:]:
+        if set(by_corner[corner]) != pins:
+            raise SdcError(f"{corner} and {CORNERS[0]} list different register clock pins")
+    means = {corner: sum(latencies.values()) / len(latencies) for corner, latencies in by_corner.items()}
+    ranked = sorted((max(abs(by_corner[corner][pin] - means[corner]) for corner in CORNERS), pin) for pin in pins)
+    pin = ranked[0][1]
+    offsets = {corner: by_corner[corner][pin] - means[corner] for corner in CORNERS}
+    return pin, means, offsets, len(pins)
+
+
+def quote(pattern):
+    return pattern if PLAIN_WORD.match(pattern) else "{" + pattern + "}"
+
+
+def format_words(words):
+    parts = []
+    for word in words:
+        if "text" in word:
+            parts.append(quote(word["text"]))
+        elif word["kind"] in ("all_inputs", "all_outputs"):
+            parts.append("[" + " ".join([word["kind"], *word["patterns"]]).strip() + "]")
+        else:
+            parts.append(f"[get_{word['kind']} {quote(' '.join(word['patterns']))}]")
+    return " ".join(parts)
+
+
+def ports_of(words):
+    return [pattern for word in words if word.get("kind") == "ports" for pattern in word["patterns"]]
+
+
+def text_after(words, flag):
+    texts = [word.get("text") for word in words]
+    return words[texts.index(flag) + 1] if flag in texts else None
+
+
+# Sort the recorded commands into the groups of the block SDC
+def group_commands(commands, reset_port):
+    groups = {name: [] for name in ("clock", "case", "load", "limits", "budgets", "reset", "derate", "sram")}
+    for entry in commands:
+        command, words = entry["command"], entry["words"]
+        line = f"{command} {format_words(words)}"
+        if command in ("create_clock", "set_clock_uncertainty"):
+            groups["clock"].append(line)
+        elif command == "set_case_analysis":
+            groups["case"].append((words[0]["text"], ports_of(words), line))
+        elif command in ("set_driving_cell", "set_load"):
+            groups["load"].append(line)
+        elif command in ("set_max_transition", "set_max_fanout", "set_max_capacitance"):
+            groups["limits"].append(line)
+        elif command in ("set_input_delay", "set_output_delay"):
+            groups["reset" if ports_of(words) == [reset_port] else "budgets"].append(line)
+        elif command in ("set_max_delay", "set_false_path"):
+            source = text_after(words, "-from")
+            if source is None or source.get("patterns") != [reset_port]:
+                raise SdcError(f"no written reason for the exception '{line}'; add one to the writer")
+            groups["reset"].append(line)
+            if command == "set_max_delay":
+                groups["bound"] = words[-1]["text"]
+        elif command == "set_timing_derate":
+            objects = [word for word in words if "kind" in word]
+            if not objects:
+                groups["derate"].append(line)
+            elif all(word["kind"] == "lib_cells" and all("fakeram" in pattern for pattern in word["patterns"])
+                     for word in objects):
+                groups["sram"].append(line)
+            else:
+                raise SdcError(f"no written reason for the instance derate '{line}'; add one to the writer")
+        else:
+            raise SdcError(f"no place in the block SDC for '{line}'; add one to the writer")
+    if "bound" not in groups:
+        raise SdcError(f"the constraints give {reset_port} no set_max_delay")
+    for name in ("clock", "case", "load", "budgets", "reset", "derate"):
+        if not groups[name]:
+            raise SdcError(f"the constraints have no {name} commands")
+    return groups
+
+
+def write_sdc(path, mode, project_sdc, groups, reference, means, offsets, count, period):
+    lines = [f"# {TOP} block constraints, {mode} mode",
+             f"# Generated by scripts/block_sdc.py from {project_sdc} and the routed clock tree. Do not edit.",
+             "# Times are in ps and capacitances in fF.",
+             "",
+             "set_units -time ps -capacitance fF",
+             "",
+             "# Core clock",
+             *groups["clock"],
+             "set_propagated_clock [get_clocks clk]",
+             "",
+             "# Test controls"]
+    held = {}
+    for value, ports, line in groups["case"]:
+        held.setdefault(value, []).extend(ports)
+    for value, ports in held.items():
+        lines.append(f"# {' and '.join(ports)} {'is' if len(ports) == 1 else 'are'} held at {value} in every "
+                     f"{mode} analysis.")
+    lines += [line for _, _, line in groups["case"]]
+    lines += ["", "# Neighbour's port buffer and pin load", *groups["load"]]
+    if groups["limits"]:
+        lines += ["", "# Design rule limits", *groups["limits"]]
+    at = " and ".join(f"{abs(offsets[corner]):.2f} ps from it at {corner} (mean {means[corner]:.1f} ps)"
+                      for corner in CORNERS)
+    reason = (f"Every port delay counts from the clock arrival at {reference}, the register nearest the mean "
+              f"clock latency of the routed tree over the {count} registers that the clock reaches in this mode, "
+              f"{at}. The pin's arrival follows the corner and the early or late analysis, so this one file gives "
+              "the slack of the block's sign-off constraints at SS and FF alike, where a latency written as a "
+              "number would hold for one corner and one analysis only.")
+    lines += ["", "# Port budgets", *textwrap.wrap(reason, 110, initial_indent="# ", subsequent_indent="# ",
+                                               break_long_words=False, break_on_hyphens=False),
+              *groups["budgets"]]
+    bound = f"{groups['bound']} ps" + (" (one period)" if float(groups["bound"]) == float(period) else "")
+    lines += ["",
+              "# Asynchronous reset",
+              "# rst_n is asynchronous and has no timing against clk. Its wire to the synchronizer and the test bypass",
+              f"# is bounded by {bound}, and its hold check is dropped.",
+              *groups["reset"],
+              "",
+              "# On-chip variation",
+              *groups["derate"]]
+    if groups["sram"]:
+        lines += ["# The SRAM macros have typical views only, so their arcs take twice the standard-cell derate.",
+                  *groups["sram"]]
+    with open(path, "w") as text:
+        text.write("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write a standalone block SDC for each mode, with the port delays "
+                                                 "counted from the register nearest the routed tree's mean latency.")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--spef", required=True)
+    for corner in CORNERS:
+        parser.add_argument(f"--liberty-{corner.lower()}", nargs="+", required=True, help=f"{corner} cells and macros")
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--views", required=True, help="folder for caqueta_dsp_MODE.sdc")
+    parser.add_argument("--out", required=True, help="folder for the session logs and latencies")
+    parser.add_argument("--sta", default="sta")
+    parser.add_argument("--root", default=".")
+    parser.add_argument("--sessions", type=int, default=2, help="timing sessions at once, one thread each")
+    parser.add_argument("--timeout", type=int, default=1800)
+    args = parser.parse_args()
+
+    root = os.path.abspath(args.root)
+    out = os.path.abspath(args.out)
+    os.makedirs(out, exist_ok=True)
+    os.makedirs(args.views, exist_ok=True)
+    libraries = {corner: [os.path.abspath(path) for path in getattr(args, f"liberty_{corner.lower()}")]
+                 for corner in CORNERS}
+    project = {mode: os.path.join("constraints", f"{mode}.sdc") for mode in args.modes}
+
+    try:
+        for path in [args.netlist, args.spef, *[os.path.join(root, sdc) for sdc in project.values()],
+                     *sum(libraries.values(), [])]:
+            if not os.path.isfile(path):
+                raise SdcError(f"missing {path}")
+
+        # Measure the clock arrival at every register, each mode and corner in a session of its own
+        sessions = {}
+        for mode in args.modes:
+            for corner in CORNERS:
+                sessions[f"{mode} at {corner}"] = {
+                    "LIB_FILES": " ".join(libraries[corner]), "NETLIST": os.path.abspath(args.netlist),
+                    "SPEF_FILE": os.path.abspath(args.spef), "SDC_FILE": os.path.join(root, project[mode]),
+                    "SIGNOFF_MODE": mode, "MEASURE": "latency",
+                    "REPORT": os.path.join(out, f"latency_{mode}_{corner}.tsv")}
+        run_sessions(sessions, root, out, args.sta, args.sessions, args.timeout, "views-sdc")
+
+        for mode in args.modes:
+            by_corner, unclocked = {}, {}
+            for corner in CORNERS:
+                by_corner[corner], unclocked[corner] = read_latencies(os.path.join(out, f"latency_{mode}_{corner}.tsv"))
+            reference, means, offsets, count = choose_reference(by_corner)
+            print(f"views-sdc: {mode}: mean clock latency " +
+                  ", ".join(f"{means[corner]:.2f} ps at {corner}" for corner in CORNERS) +
+                  f" over {count} registers ({unclocked[CORNERS[0]]} more that the clock does not reach); "
+                  f"reference pin {reference}, " +
+                  ", ".join(f"{offsets[corner]:+.3f} ps at {corner}" for corner in CORNERS), flush=True)
+
+            # Evaluate the project's SDC in its mode, with the chosen pin as the mean clock arrival
+            result = subprocess.run(["tclsh", os.path.join(root, "scripts/sdc_commands.tcl"),
+                                     os.path.join(root, project[mode]), mode, reference],
+                                    capture_output=True, text=True, timeout=args.timeout)
+            if result.returncode != 0:
+                raise SdcError(f"{project[mode]}: {result.stderr.strip().splitlines()[-1:]}")
+            commands = json.loads(result.stdout)
+            periods = [text_after(entry["words"], "-period") for entry in commands
+                       if entry["command"] == "create_clock"]
+            if len(periods) != 1:
+                raise SdcError(f"{project[mode]} creates {len(periods)} clocks, and the writer takes exactly one")
+            groups = group_commands(commands, "rst_n")
+            path = os.path.join(args.views, f"{TOP}_{mode}.sdc")
+            write_sdc(path, mode, project[mode], groups, reference, means, offsets, count, periods[0]["text"])
+            print(f"views-sdc: {mode}: {len(commands)} commands from {project[mode]} in {path}", flush=True)
+    except (OSError, ValueError, SdcError, subprocess.TimeoutExpired) as error:
+        print(f"FAIL views-sdc: {error}")
+        return 1
+
+    print(f"PASS views-sdc: {len(args.modes)} block SDC files in {args.views}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
