@@ -208,9 +208,9 @@ pin of one register (``-reference_pin``), the one whose latency lies nearest
 the mean at both SS and FF, and its comment names the register and the mean
 latency at each corner. The arrival at that pin follows the corner and the
 early or late analysis, so one file serves every corner. A latency written as
-a number would not, because the mean latency is 256 ps at SS and 146 ps at FF,
-and the early and late arrivals at a register lie about 45 ps apart at SS
-(``make views-sdc`` on the routed design of 54,938 cells). Times are in ps and
+a number would not, because the mean latency is 255 ps at SS and 145 ps at FF
+in the release run, and the early and late arrivals at a register lie about
+45 ps apart at SS. Times are in ps and
 loads in fF, as the files declare with ``set_units``.
 
 In the ``shift`` mode OpenSTA disables the clock arc of the clock gates, whose
@@ -253,50 +253,49 @@ worst slack of each group of boundary paths, setup at SS and hold at FF, in ps.
      - hold at FF
    * - stream (``e_data``, ``e_valid``, ``e_sop``)
      - ``func``
-     - 532.4
-     - 87.9
+     - 513.6
+     - 85.2
    * - stream
      - ``shift``
-     - 9282.4
-     - 87.9
+     - 9263.6
+     - 85.2
    * - ready (``w_ready`` to ``e_ready``)
      - ``func``
-     - 634.5
-     - 138.2
+     - 682.4
+     - 124.6
    * - ready
      - ``shift``
-     - 9384.5
-     - 138.2
+     - 9432.4
+     - 124.6
    * - chain ID
      - ``func``
-     - 703.1
-     - 123.3
+     - 777.9
+     - 91.2
    * - chain ID
      - ``shift``
-     - 9453.1
-     - 123.3
+     - 9527.9
+     - 91.2
    * - scan
      - ``func``
-     - 831.3
-     - 79.3
+     - 818.6
+     - 72.2
    * - scan
      - ``shift``
-     - 9581.3
-     - 79.3
+     - 9568.6
+     - 72.2
 
-The figures come from ``make row-check`` on the views that ``make views``
-wrote from the routed design of 54,938 cells. The worst setup path runs from
-``e_sop`` to ``w_sop`` and the worst hold path from ``scan_out[2]`` to
-``scan_in[2]``. The models are written with ``scan_en`` and ``test_mode`` at 0
-and have no arcs on them, so the ``shift`` mode differs from ``func`` only in
-its period, and its hold slacks are those of ``func``.
+The figures come from ``make -k view-checks`` in the release run
+(``runs/signoff.rst``), on the views that ``make views`` wrote from the routed
+design of commit ``35e5bc2``. The models are written with ``scan_en`` and
+``test_mode`` at 0 and have no arcs on them, so the ``shift`` mode differs from
+``func`` only in its period, and its hold slacks are those of ``func``.
 
 Skew between the ``clk`` pins of two neighbours comes out of these slacks. An
 instance whose clock lags its west neighbour's loses hold slack on the stream,
-chain ID and scan paths that it captures, so that lag must stay below 79 ps at
+chain ID and scan paths that it captures, so that lag must stay below 72 ps at
 FF. An instance whose clock leads its west neighbour's loses hold slack on the
 ready path, which the west neighbour captures, so that lead must stay below
-138 ps.
+124 ps.
 
 The GDS check fails on the delivered GDS. The six SRAM instances are in place,
 but their cells (``fakeram_256x64``, ``fakeram7_128x64`` and

@@ -290,6 +290,14 @@ next to its compute units. The list SRAMs sit in the south corners with their
 pins facing the queues in the middle, the transfer list mirrored (MY) in the
 south-west and the macro-operation list (R0) in the south-east.
 
+The placer gets the macros, the pins and the keep-outs but no fences, so the
+logic lands where timing puts it. In the routed layout (the picture in the
+README, coloured by unit) each lane forms two clusters, its register bank
+toward the bank row and its compute units further south, and the lanes
+interleave rather than stand side by side. The crossbar and channels lie under
+and between the banks as planned, and the queues lie in the south half near
+their list SRAMs.
+
 The stream, ready and chain ID pins sit in the upper middle of the west and
 east edges, level with the crossbar band, and each west pin is at the same
 height as its east partner. The eight scan chains run west to east in

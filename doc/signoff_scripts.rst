@@ -265,15 +265,13 @@ that the script cannot read, or when a session finds no setup or hold path at
 all. It also fails when the delivered file does not name its generator in its
 first lines, or when it sources a file, reads the environment or asks for the
 mean clock arrival. The worst hold slack lies inside the block in every
-session, as does the worst setup slack of ``func`` at SS. The port delays
-cannot move those, so the input and output figures are the ones that catch a
-port delay that is off.
+session, and the port delays cannot move it, so the input and output figures
+are the ones that catch a port delay that is off.
 
 The table gives the slack under the delivered files, in ps, and the largest
 difference from the block's own constraints, from ``make block-sdc`` on the
-files that ``make views-sdc`` wrote from the routed design of 54,938 cells.
-Both ran with ``VIEWS_DIR`` set to a folder of their own, into which the
-netlist and SPEF had been copied as ``make views`` copies them.
+files that ``make views`` wrote in the release run (``runs/signoff.rst``), on
+the routed design of commit ``35e5bc2``.
 
 .. list-table::
    :header-rows: 1
@@ -287,37 +285,37 @@ netlist and SPEF had been copied as ``make views`` copies them.
      - output hold
      - largest difference
    * - ``func``, SS
-     - 28.97
-     - 39.85
-     - 52.70
-     - 69.41
-     - 306.97
-     - 103.49
-     - 0.26
+     - 38.07
+     - 42.55
+     - 38.07
+     - 60.42
+     - 341.27
+     - 98.43
+     - 0.39
    * - ``func``, FF
-     - 297.04
-     - 13.07
-     - 297.04
-     - 23.46
-     - 465.23
-     - 47.06
-     - 0.14
+     - 299.06
+     - 15.12
+     - 299.06
+     - 18.49
+     - 472.52
+     - 44.14
+     - 0.58
    * - ``shift``, SS
-     - 4461.40
-     - 48.71
-     - 4461.40
-     - 72.50
-     - 4680.39
-     - 100.40
-     - 0.00
+     - 4414.68
+     - 46.46
+     - 4414.68
+     - 73.45
+     - 4714.66
+     - 122.28
+     - 0.26
    * - ``shift``, FF
-     - 4692.66
-     - 15.18
-     - 4692.66
-     - 28.03
-     - 4842.38
-     - 45.34
-     - 0.18
+     - 4671.60
+     - 15.80
+     - 4671.60
+     - 26.70
+     - 4854.09
+     - 52.43
+     - 0.43
 
 The differences come from the reference register, which is not the same one.
 In each session the block's own file takes the register nearest the mean at
@@ -327,11 +325,10 @@ the mean at both corners without the SRAMs. In the ``shift`` mode the figures
 cover only the 289 registers that the clock reaches (integration notes,
 section Block SDC).
 
-``make block-sdc-bad`` on the same files failed as it must. The four port
-figures of ``func`` at SS moved by 19.7 to 20.3 ps from those of the block's
-own constraints, and the whole-design setup and hold slack stayed the same::
+``make block-sdc-bad`` on the same files failed as it must. The port figures of
+``func`` at SS moved by about 20 ps from those of the block's own constraints::
 
-    FAIL block-sdc: 4 of 6 slack figures differ by more than 1 ps: func SS input setup (delivered 32.70 ps, project 52.44 ps); ...
+    FAIL block-sdc: 5 of 6 slack figures differ by more than 1 ps: func SS setup (delivered 18.07 ps, project 38.40 ps); ...
 
 A latency written as a number was tried once, on a copy of the functional file
 in which the SS mean (255.83 ps) was added to each input delay and taken from

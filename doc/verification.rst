@@ -567,6 +567,13 @@ and 17. The draw with ``--seed 3`` (in ``build/mutant-tests/seed3``) catches
 and 25 and 30 of the default draw. These draws ran on the case files from
 before the workload's ARRIVE fences.
 
+The RTL with the sample credit changes the default draw. In the release run
+(``runs/signoff.rst``) it catches 29 of 30 mutants and 20 of 20 in control
+logic. Its one survivor, 26, holds ``!(hit_transfer[2][e] ||
+hit_transfer[3][e])`` at 1 in ``caq_regbank.sv``, which is again the choice
+between two transfer write paths of one row. The draws with ``--seed 2`` and
+``--seed 3`` were not run again on that RTL.
+
 Known weaknesses
 ----------------
 

@@ -21,14 +21,18 @@ grid_m6_width, efaf65b      sign-off         +44.2      0       +12.6     26 edg
 arrive, f94bb99             final, GDS       +36.0      0       +11.5     n.k.        n.k.   7689.6, 60.1%
 sram_stacks, 47c8ba6        sign-off         +24.8      0       +13.1     14 edges    0      7700.7, 60.2%
 eco, dff943f                final, GDS       +24.8      0       +15.1     12 edges    0      7702.4, 60.2%
+release, 35e5bc2            sign-off         +38.0      0       +15.1     7 edges     0      7727.1, 60.3%
 ==========================  ===============  =========  ======  ========  ==========  =====  ===================
 
-The placement row is the ideal-clock placement that the clock tree started from. The last seven rows
+The placement row is the ideal-clock placement that the clock tree started from. The last eight rows
 carry the commit of the layout, and their flow figures come from the flow's final report. The
 ``arrive`` run is the first layout of the RTL with the ARRIVE operation, on the old grid. Its global
 and detailed route logs were overwritten by the next run, so its overflow and router violations were
 not kept (n.k.). The runs that decided something have their own records: ``sram_pins_off_track.rst``,
-``bank_gap.rst``, ``routed.rst``, ``grid_m6_width.rst``, ``sram_stacks.rst`` and ``eco.rst``. The
-first synthesis of the full RTL gave 46,727 cells, the frozen RTL (commit ``6907387``) 46,987, and the
-RTL with ARRIVE (commit ``f94bb99``) 46,786. ``signoff.csv`` holds the figures of the last whole
-sign-off run (``signoff.rst``), written by ``make signoff``.
+``bank_gap.rst``, ``routed.rst``, ``grid_m6_width.rst``, ``sram_stacks.rst``, ``eco.rst``,
+``reset_bypass.rst`` and ``signoff.rst``, the release run. The ``release`` row is the layout of the RTL
+with the reset bypass in its wrapper and the ARRIVE sample credit, after the ECO stage. The
+first synthesis of the full RTL gave 46,727 cells, the frozen RTL (commit ``6907387``) 46,987, the RTL
+with ARRIVE (commit ``f94bb99``) 46,786, and the release RTL (commit ``35e5bc2``) 46,820.
+``signoff.csv`` holds the figures of the last whole sign-off run (``signoff.rst``), written by
+``make signoff``.

@@ -61,3 +61,7 @@ message is untested. The slew, capacitance and fanout repair did not run, since 
 Not checked on the ECO result: the drc, lvs, antenna, routing and equivalence checks of sign-off, and
 the rest of a whole sign-off run. The GDS of two runs with identical DEF files had the same size but
 different bytes, and the difference was not looked into.
+
+In the release run (``signoff.rst``) the stage found hold at FF at +14.2 ps on the layout of commit
+``35e5bc2``, added 13 hold buffers, resized one cell and routed 28 nets again, and the whole sign-off
+run then passed on the result.
