@@ -543,6 +543,12 @@ the word given, and the case file from before the section passed there.
      - The result reader's clock is never gated.
      - Stays. It changes power only, since no flip-flop of the reader changes
        in a cycle in which the gate is off.
+   * - seed 3, 97
+     - The result reader's clock gate is held enabled.
+     - Stays. Every register behind that gate holds its value by its own
+       enable while the reader is idle, so a clock that always runs changes
+       only the power. This survivor comes with the RTL of the sample credit,
+       whose draw differs.
    * - seed 3, 106
      - Load channel 5 drops its busy flag at its last grant, three cycles
        before the word is in the register bank.
@@ -571,8 +577,11 @@ The RTL with the sample credit changes the default draw. In the release run
 (``runs/signoff.rst``) it catches 29 of 30 mutants and 20 of 20 in control
 logic. Its one survivor, 26, holds ``!(hit_transfer[2][e] ||
 hit_transfer[3][e])`` at 1 in ``caq_regbank.sv``, which is again the choice
-between two transfer write paths of one row. The draws with ``--seed 2`` and
-``--seed 3`` were not run again on that RTL.
+between two transfer write paths of one row. On the same RTL and case files
+the draw with ``--seed 2`` catches 30 of 30 and 18 of 20 in control logic
+(survivors 91 and 101), and the draw with ``--seed 3`` catches 29 of 30 and 18
+of 20 (survivors 10, 93 and 97). Every survivor is one that the table says
+stays.
 
 Known weaknesses
 ----------------

@@ -45,3 +45,20 @@ The figures before come from draws on the case files of ``47c8ba6``, and those a
 the case files of ``0a00e3e``. ``doc/verification.rst`` (section Extra mutant draws) gives each
 survivor's change and either the section that now kills it or the reason that no case defined by the
 specification can see it.
+
+Release layout
+--------------
+
+The same draws were repeated on the release (commit ``35e5bc2``, ``signoff.rst``), in the clean
+checkout of that run, each with its own output folder:
+
+=========  ===========================================  ========  ==============  ================
+draw       DRC markers in the rules stock blocks break   DRC       mutants, all    mutants, control
+=========  ===========================================  ========  ==============  ================
+default    21,173 in 11 rules                            PASS      29 of 30        20 of 20
+seed 2     20,945 in 11 rules                            PASS      30 of 30        18 of 20
+seed 3     20,573 in 11 rules                            PASS      29 of 30        18 of 20
+=========  ===========================================  ========  ==============  ================
+
+The mutant draws differ from those above, since the RTL changed, but the survivors are of the kinds
+that ``doc/verification.rst`` lists as staying, one of them new (seed 3, 97).
