@@ -241,8 +241,9 @@ EQUIVALENCE_SPACE := $(EQUIVALENCE_EMPTY) $(EQUIVALENCE_EMPTY)
 
 # Job file lines
 # The reference's findings name an x constant, hence golden_x: dont_care.
-# The control rule stays off. With the reset bypass built from library cells, the rule left one pin
-# undecided and the proof ran out of its 900 s, while without it the proof takes half a minute.
+# The control rule stays off. On the placed netlists of the current RTL it leaves one pin undecided and the
+# proof runs out of its 900 s, while the synthesized netlist proves with it, and without it the placed
+# netlist proves in under half a minute.
 EQUIVALENCE_JOB := "input_paths:" \
   "  - ['inputs/ref.v', 'inputs/ref.v.boxes']" \
   "  - ['inputs/placed.v', 'inputs/ref.v.boxes']" \
