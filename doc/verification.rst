@@ -366,8 +366,8 @@ the kit's clock-gate cell model, in two simulators. The commands are in
 
 In the two-state simulator that the sign-off uses, every run passes, also
 with all flip-flops and memories starting at ones and at random values from
-three seeds. Those starting states were run on the workload from before its
-ARRIVE fences. With the present case files, the sign-off's bench
+three seeds, in the release run of ``runs/signoff.rst`` with the present case
+files. The sign-off's bench
 (``signoff run signoff/caqueta_dsp.toml --only lock,design,bench``) passes
 all twelve runs, which take between 579 and 5012 cycles and about 0.2 s of
 simulation together, and the workload gives ``fir_cycles_per_output`` 8.00
@@ -399,16 +399,13 @@ gives when the loads skip ARRIVE and read the old samples. The other eleven
 runs passed there. With the present case files, ``make owner-checks`` passes
 with 3743 operand reads, 2860 result writes, 19216 load writes and 5820 store
 reads checked, the last three counted in each of the four lanes. In the
-whole sign-off run of ``runs/signoff.rst`` every run, ``handshake``
-included, passes on the synthesized and the routed netlist from three random
-starting states and from ones. That run came before the sections for the
-extra mutant draws and for the sample credit, which have not been run on the
-netlists. Only the workload has run on a netlist,
-before its ARRIVEs took four words each: ``make idle-power`` ran it on the
-routed netlist from a random starting state, where it passed and gave the
-load window from 361.25 to 1425.00 ns and the idle window from 1483.75 to
-2047.50 ns. The present workload gives the same windows in the sign-off's
-bench on RTL, and has not been run on a netlist.
+whole sign-off run of ``runs/signoff.rst`` (the release) every run,
+``handshake`` with its sections for the sample credit included, passes on the
+synthesized and the routed netlist from three random starting states and from
+ones. In the same run ``make idle-power`` ran the workload on the routed
+netlist from a random starting state, where it passed and gave the load window
+from 361.25 to 1425.00 ns and the idle window from 1483.75 to 2047.50 ns, the
+windows that the bench on RTL gives.
 
 ``model/gen_cases.py`` takes about 5 s, most of it to choose the delays and
 scales of the source outputs of ``arithmetic``.
