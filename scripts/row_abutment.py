@@ -4,6 +4,8 @@ import argparse
 import re
 import sys
 
+from pin_order import read_partners
+
 INSTANCES = 4
 SUPPLY_USES = ("POWER", "GROUND")
 
@@ -99,25 +101,6 @@ def read_block(path, name, tech_units):
     if "width" not in block:
         raise ValueError(f"{path}: MACRO {name} has no SIZE")
     return block
-
-
-# Read the west and east partners from the pin-order file
-def read_partners(path):
-    partners, edge = [], None
-    with open(path) as text:
-        for number, line in enumerate(text, 1):
-            words = line.split("#", 1)[0].split()
-            if not words:
-                continue
-            if words[0] == "edge":
-                edge = words[1]
-            elif edge == "west":
-                if len(words) != 2:
-                    raise ValueError(f"{path}:{number}: a west line needs a pin and its east partner")
-                partners.append((words[0], words[1]))
-    if not partners:
-        raise ValueError(f"{path}: no west pins")
-    return partners
 
 
 def microns(value, units):

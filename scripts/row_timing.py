@@ -7,6 +7,8 @@ import shlex
 import subprocess
 import sys
 
+from pin_order import read_partners
+
 INSTANCES = 4
 TOP = "caqueta_dsp"
 ROW = "caqueta_row"
@@ -37,25 +39,6 @@ def read_ports(netlist):
     if not ports:
         raise ValueError(f"{netlist}: no port declarations in {TOP}")
     return ports
-
-
-# Read the west and east partners, bit by bit, from the pin-order file
-def read_partners(path):
-    partners, edge = [], None
-    with open(path) as text:
-        for number, line in enumerate(text, 1):
-            words = line.split("#", 1)[0].split()
-            if not words:
-                continue
-            if words[0] == "edge":
-                edge = words[1]
-            elif edge == "west":
-                if len(words) != 2:
-                    raise ValueError(f"{path}:{number}: a west line needs a pin and its east partner")
-                partners.append((words[0], words[1]))
-    if not partners:
-        raise ValueError(f"{path}: no west pins")
-    return partners
 
 
 def base_name(bit):
