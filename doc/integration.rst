@@ -94,12 +94,13 @@ synchronizer stage drives a scan port.
 Power
 -----
 
-The supply pins are the block's M9 straps, for VDD and VSS. M8 and M9 carry
-only power inside the block, and signals stay on M1 to M7. The block is
-allowed a static drop of 3% per rail from its M9 pins inward, and its own drop
-is 0.36% at most, at the south-east list SRAM (``runs/signoff.rst``). The drop
-in the chip's grid up to those pins adds to it and must be allowed for at the
-chip level.
+The supply pins are the block's M9 straps, 22 shapes for VDD and 22 for VSS.
+M8 and M9 carry only power inside the block, and signals stay on M1 to M7. The
+static drop limit is 3% per rail, and the drops of the levels add, so the limit
+is shared between the block and the chip. The block's own drop, from its M9
+pins inward, is 0.35% on VDD and 0.36% on VSS at most, at the south-east list
+SRAM (``runs/signoff.rst``). That leaves 2.64% of the supply for the chip's grid
+up to the block's pins, with the block drawing 24.1 mW (estimate).
 
 The SRAM power is taken as 3 mW for each of the four 256x64 banks and the
 128x64 list and 2 mW for the 256x32 list, 17 mW for each instance. These
