@@ -47,6 +47,26 @@ rules can take it directly. If nothing takes the last instance's east stream,
 tie its ``e_ready`` high, because a low ``e_ready`` stops the row once the
 buffers fill.
 
+Broadcast packets
+-----------------
+
+From release 1.1 one packet can load every instance of the row. Set header bit
+55 on a packet of type 0 to 3 (samples, configuration, macro-operation list or
+transfer list), and every instance applies it, whatever its chain field holds,
+and forwards it east unchanged. Send it into the first instance's west stream,
+as any other packet.
+
+The packet leaves the row at the last instance's east edge, after the results
+and status replies ahead of it. The modem port there must take it and drop
+it. A broadcast word is taken at each west edge only when the east side can
+take it too, so a modem port that holds ``e_ready`` low also holds up the
+broadcast in every instance and, once the buffers fill, the whole row.
+
+A reset of one instance while a broadcast packet passes leaves that instance
+and those east of it with only the part that came before the reset. Send the
+packet again after the reset. Release 1.0 ignores bit 55, so a row of release
+1.0 blocks routes such a packet by its chain field.
+
 Clock
 -----
 

@@ -162,6 +162,52 @@ reports the sample words and results written since reset. A status reply
 counts all sample words of the sample packets that came before the status
 request on the west stream.
 
+Broadcast packets
+-----------------
+
+Release 1.1 gives header bit 55 a meaning. A packet of type 0 to 3 with bit 55
+set is a broadcast packet: every instance consumes it, whatever its chain
+field holds, and forwards it east unchanged. The bit is ignored for every
+other type, and release 1.0 ignores it for every type.
+
+.. list-table:: Header fields of release 1.1
+   :header-rows: 1
+
+   * - bits
+     - field
+     - release 1.0
+     - release 1.1
+   * - 63:60
+     - chain
+     - destination, or source for types 4 and 6
+     - as release 1.0, and ignored by the router for a broadcast packet
+   * - 59:56
+     - type
+     - 0 to 15
+     - 0 to 15
+   * - 55
+     - broadcast
+     - reserved, ignored
+     - types 0 to 3: consumed by every instance and forwarded; other
+       types: ignored
+   * - 54:48
+     - reserved
+     - written as zero, ignored
+     - written as zero, ignored
+   * - 47:32
+     - length
+     - payload words
+     - payload words
+   * - 31:0
+     - address
+     - by type
+     - by type
+
+At the ports a broadcast packet looks like a forwarded packet: each word
+leaves on ``e_data`` three cycles after it is taken on the west edge when the
+east link is free, and ``w_ready`` falls when the east side holds it up. The
+instance also applies every word, as it would a packet addressed to it.
+
 Forward latency
 ---------------
 
@@ -279,6 +325,18 @@ order.
        at a packet boundary, when no forwarded word is in the forward path and
        no forwarded header is at the west pins. Once started it is sent whole,
        and forwarded words wait behind it.
+   * - broadcast word against a full forward path
+     - The word waits at the west input stage until the middle stage can
+       take it, and it is written locally in the cycle after it is taken, so
+       no instance applies a word that it has not forwarded.
+   * - broadcast packet against a result or status reply at the east merge
+     - As for a forwarded packet: the broadcast packet goes first, and a
+       result or status reply that has started is sent whole before it.
+   * - broadcast packet against a reset of one instance in the row
+     - The instances west of the reset one apply the packet whole. The reset
+       instance and those east of it apply it as far as it came before the
+       reset, because the reset instance drops the rest until the next
+       header.
    * - result packet against status reply, both ready
      - The order is free. Each is sent whole, and each status request gets
        one reply, in the order of the requests.

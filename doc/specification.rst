@@ -57,9 +57,13 @@ Every packet starts with a header word, marked by ``sop`` high, and carries
    * - 59:56
      - type
      - see the packet types below
-   * - 55:48
+   * - 55
+     - broadcast
+     - release 1.1: for types 0 to 3, consumed by every instance and
+       forwarded (see Broadcast packets); ignored for the other types
+   * - 54:48
      - reserved
-     -
+     - written as zero, ignored on input
    * - 47:32
      - length
      - number of payload words (0 to 65535)
@@ -120,6 +124,65 @@ arrives when no packet is open is dropped. A word with ``sop`` high always
 starts a new packet, and a packet that was still open is cut short at that
 point. A forwarded packet that is cut short is forwarded as far as it came.
 After a reset the router drops every word until one with ``sop`` high.
+
+Broadcast packets
+~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds broadcast packets, so that the chip can load the same lists,
+configuration and samples into every instance of a row with one packet. In
+release 1.0 header bit 55 is reserved, and the router of release 1.0 ignores
+it.
+
+.. list-table:: Routing of a header by type and bit 55 (release 1.1)
+   :header-rows: 1
+
+   * - type
+     - bit 55
+     - chain field equals the own chain ID
+     - chain field differs
+   * - 0 to 3
+     - 1
+     - consumed and forwarded
+     - consumed and forwarded
+   * - 0 to 3
+     - 0
+     - consumed
+     - forwarded
+   * - 5, 7 to 15
+     - 0 or 1
+     - consumed (7 to 15 dropped)
+     - forwarded
+   * - 4, 6
+     - 0 or 1
+     - forwarded
+     - forwarded
+
+A broadcast packet is applied by every instance exactly as a packet of the
+same type addressed to it, and is forwarded east unchanged, bit 55 and chain
+field included. It therefore reaches every instance east of the one where it
+enters and leaves the row at the east edge, where the chip side must take it
+and drop it.
+
+A broadcast word is taken from the west input stage only in a cycle in which
+both the local write and the middle stage can take it. The local write never
+stalls, so a broadcast word waits for the east side exactly as a forwarded
+word does, and reaches ``e_data`` three cycles after it is taken at the west
+edge when the east link is free. At the east merge a broadcast packet counts
+as a forwarded packet (see Link).
+
+The framing rules hold for broadcast packets unchanged. A broadcast packet
+that is cut short by a header is applied and forwarded as far as it came. A
+configuration index past 0xFF is ignored, and every sample word that an
+instance writes raises that instance's sample credit by one, so a broadcast
+sample packet of ``n`` words raises the credit of every instance by ``n``.
+
+A reset of one instance clears its forward path, and after the reset its
+router drops the rest of the open packet until the next header. While a
+broadcast packet passes, the instances west of the reset one apply it whole,
+and the reset instance and every instance east of it apply it only as far as
+it came before the reset. Send such a broadcast again after the reset. A
+broadcast header taken in the first cycle in which ``w_ready`` is high after
+the reset is applied and forwarded.
 
 Status word
 ~~~~~~~~~~~
@@ -705,10 +768,10 @@ Link
 The forward path has three registers: the west input stage, a middle stage and
 the east output buffer. A forwarded word that is taken at the west edge in cycle
 ``c`` is on ``e_data`` with ``e_valid`` high in cycle ``c + 3`` when the east
-link is free. Forwarded packets have priority at the east merge. A result or
-status packet starts only at a packet boundary, when no forwarded word is in
-the forward path and no forwarded header is at the west pins, and once started
-it is sent whole.
+link is free. Forwarded packets, broadcast packets among them, have priority
+at the east merge. A result or status packet starts only at a packet
+boundary, when no forwarded word is in the forward path and no forwarded or
+broadcast header is at the west pins, and once started it is sent whole.
 
 ``w_ready`` is registered. It is low in every cycle in which the link is in
 reset. ``e_ready`` acts in its own cycle: a word is taken by the neighbour in
@@ -750,3 +813,7 @@ moved into the synchronizer wrapper as library cells, so that ``rst_n`` has
 no path around the two stages in functional mode. The ARRIVE review's first
 two findings then turned the sample count into the sample credit, with its
 status fields and its clear bit. The outline stayed as frozen.
+
+Release 1.1 adds broadcast packets as an ECO on the routed database of
+release 1.0. The files under ``rtl/`` stay those of release 1.0, and the RTL
+of release 1.1 is release 1.0 with the patch in ``eco/`` applied.
