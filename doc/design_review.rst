@@ -254,6 +254,84 @@ showed no fault.
        store case is left free and has no test
      - text changed. The SEND section passes on both RTLs
 
+Broadcast review
+----------------
+
+Broadcast packets (release 1.1) change the link's routing rule, so the change
+had a review before its RTL was written. A reviewer new to the design read
+only the requirements, the specification with the change and the plan, and
+worked a row of four instances through a broadcast cut short by a header, east
+backpressure while a list write waits, a broadcast behind a result or a status
+reply, a reset of one instance mid-broadcast with an access in the first cycle
+after it, a broadcast sample packet against four sample credits, bit 55 on
+types 4 to 15, and the row's last instance. The five faults below were shown.
+The cut short by a header, the backpressure, the east order behind a started
+result, the header after a reset, the credits of four instances and bit 55 on
+the other types showed no fault. All five were faults of the text, and none
+changed the RTL patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 16 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - B1
+     - A broadcast sample packet pauses on the stream after its third word.
+       If the packet boundary at the east merge meant an empty forward path,
+       a waiting result would start, its header would cut the broadcast short
+       at every instance east of it, and those instances would apply three of
+       eight words.
+     - serious
+     - The Link section defines the boundary as the end of the packet that
+       the router has open, its length reached or cut short by a header, so
+       results wait while a forwarded or broadcast packet pauses.
+     - ``test=packets``, section with a paused broadcast and a waiting result
+     - text changed
+   * - B2
+     - Sending a broadcast sample packet again after a reset cut it short
+       raised the sample credit of the instances that had applied it whole, so
+       their next ARRIVE passed on old samples.
+     - serious
+     - The specification tells you to recover by instance: lists and
+       configuration again as a broadcast without start bits, missing samples
+       as addressed packets, from each instance's sample count.
+     - row bench, reset section
+     - text changed
+   * - B3
+     - A status request followed by a broadcast sample packet. The reply waits
+       behind the broadcast, and nothing said whether its status word counts
+       the broadcast words.
+     - moderate
+     - The Status word section gives the cycle in which the word is read and
+       says that a broadcast that goes ahead of the reply is counted whole.
+     - ``test=packets``, section with a status request before a broadcast
+     - text changed
+   * - B4
+     - A broadcast list write meets the queue's fetch of the same list SRAM.
+       The specification gave the link priority only at the data banks.
+     - moderate
+     - No design change. The interface already gives list writes priority
+       over fetches, and the specification now points to it for broadcast
+       writes.
+     - ``test=packets``, broadcast list sections, and the row bench, whose
+       instances run from broadcast lists
+     - text changed
+   * - B5
+     - Sentences of release 1.0 contradicted the change: consumption by chain
+       field alone, a sample credit of words "addressed to this instance", bit
+       55 of the headers that an instance sends, and the plan's 4-bit compare
+       at the east merge.
+     - minor
+     - Each sentence now covers broadcast packets, sent headers carry bit 55
+       at zero, and the plan's port budget reads the type and bit 55 too.
+     - ``test=packets``, bit 55 on types 4 to 6
+     - text changed
+
 Smaller points
 --------------
 

@@ -211,7 +211,8 @@ the 5% derate turns into about 540 ps of cell and wire delay. An input meets a
 register through at most a buffer, with two exceptions. ``e_ready`` drives a
 buffer tree and a 2:1 multiplexer on the 67 east output flip-flops, about
 150 ps. The east merge compares the chain ID field of a header at the west pins
-with the block's ID, a 4-bit comparison. Each output comes straight from a
+with the block's ID, a 4-bit comparison, and from release 1.1 also reads the
+type field and bit 55 to find broadcast packets. Each output comes straight from a
 register, so an output path has 595 ps for the clock-to-output delay and the
 wire to the pin.
 

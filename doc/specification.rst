@@ -115,6 +115,8 @@ The instance's own chain ID is the value of ``chain_id_in`` registered in the
 previous cycle. A packet is consumed when its chain field equals the own chain
 ID and its type is neither 4 nor 6. Every other packet, including every result
 and status reply whatever its chain field holds, is forwarded east unchanged.
+A broadcast packet (release 1.1, see Broadcast packets) is both consumed and
+forwarded, whatever its chain field holds.
 A consumed packet of a reserved type is dropped with its payload, and so is the
 payload of a status request. A configuration write whose register index passes
 0xFF is ignored, while list and sample addresses wrap as the table gives.
@@ -180,9 +182,22 @@ A reset of one instance clears its forward path, and after the reset its
 router drops the rest of the open packet until the next header. While a
 broadcast packet passes, the instances west of the reset one apply it whole,
 and the reset instance and every instance east of it apply it only as far as
-it came before the reset. Send such a broadcast again after the reset. A
-broadcast header taken in the first cycle in which ``w_ready`` is high after
-the reset is applied and forwarded.
+it came before the reset. The reset instance loses the words in its forward
+path and output buffer, so the instance east of it can stop up to three words
+earlier than the reset one. A broadcast header taken in the first cycle in which ``w_ready`` is
+high after the reset is applied and forwarded.
+
+Recover from such a reset by instance, not by sending the broadcast again,
+because a second copy would raise the sample credit of the instances that
+applied the first one whole. Send lists and configuration again as a broadcast
+without CONTROL start bits. Send the missing samples as packets addressed to
+the reset instance and to each instance east of it, from the first word that
+each one's sample count (status bits 47:32) shows missing.
+
+The link's list writes of a broadcast packet have priority over the queues'
+fetches, as for an addressed packet (see the interface, Where requests meet),
+so the local write never waits. The result and status reply headers that an
+instance sends carry bit 55 at zero.
 
 Status word
 ~~~~~~~~~~~
@@ -209,6 +224,13 @@ with its own chain ID, type 6, length 1 and address 0.
      - sample words written to the banks since reset, modulo 65536
    * - 63:48
      - sample credit
+
+The status word is read in the cycle after the reply's header enters the east
+output buffer. It counts every sample word of the packets that came before the
+request on the west stream, and also the words of later packets that are
+written by then. A broadcast packet whose header reaches the west pins before
+the reply starts goes ahead of the reply, as a forwarded packet does, so all
+its sample words are counted.
 
 Control registers
 -----------------
@@ -728,7 +750,7 @@ an END is a fence for every earlier load and store, a SWAP for every earlier
 load and store, and a SEND for every earlier store.
 
 The transfer queue keeps a sample credit, the number of sample words (type 0
-payload words addressed to this instance) that the link has written to the
+payload words addressed to this instance or broadcast) that the link has written to the
 banks and that no ARRIVE has taken yet. Every sample word adds one as it is
 written, whether the queue runs or not, and a start of the queue leaves the
 credit as it is. The credit stops at 65535, so the modem must never be more
@@ -771,7 +793,12 @@ the east output buffer. A forwarded word that is taken at the west edge in cycle
 link is free. Forwarded packets, broadcast packets among them, have priority
 at the east merge. A result or status packet starts only at a packet
 boundary, when no forwarded word is in the forward path and no forwarded or
-broadcast header is at the west pins, and once started it is sent whole.
+broadcast header is at the west pins, and once started it is sent whole. The
+boundary is the end of the packet that the router has open: its last payload
+word taken, or a header that cuts it short. A forwarded or broadcast packet
+that is cut short further west, or that pauses on the stream, stays open until
+its length is reached or the next header arrives, and results and status
+replies wait until then.
 
 ``w_ready`` is registered. It is low in every cycle in which the link is in
 reset. ``e_ready`` acts in its own cycle: a word is taken by the neighbour in
