@@ -450,3 +450,98 @@ tools-check:
 	  command -v $$tool > /dev/null || { echo "tools-check: $$tool is missing"; exit 1; }; \
 	done
 	@echo "tools-check: all $(words $(REQUIRED_TOOLS)) tools found"
+
+# Release 1.1: broadcast packets, as a functional ECO on the routed database of release 1.0
+# The patched RTL is synthesized as the equivalence reference. Its netlist takes the release's scan links,
+# and the router changes the routed database until its registers and ports get that netlist's signals.
+# The timing ECO stage and the final steps then run on the result in a flow folder of their own.
+ECO_BUILD := $(PROJECT_ROOT)/build/eco
+ECO_SYNTH_DIR := $(ECO_BUILD)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/caqueta_dsp.v
+ECO_TARGET_NETLIST := $(ECO_BUILD)/target.v
+ECO_FLOW := $(ECO_BUILD)/orfs
+ECO_RESULTS := $(ECO_FLOW)/results/asap7/caqueta_dsp/base
+ECO_REPORTS := $(ECO_FLOW)/reports/asap7/caqueta_dsp/base
+ECO_LOGS := $(ECO_FLOW)/logs/asap7/caqueta_dsp/base
+ECO_FINAL_DIR := $(ECO_BUILD)/final
+ECO_FINAL_DEF := $(ECO_FINAL_DIR)/caqueta_dsp.def
+ECO_LAYOUT_INPUTS := $(PROJECT_ROOT)/eco/broadcast.tcl $(PROJECT_ROOT)/tools/eco_hooks.tcl $(FINAL_INPUTS) $(ECO_INPUTS)
+ECO_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(PROJECT_ROOT)/$(ECO_TREE)/design.json)
+ECO_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ECO_FLOW) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) CAQ_NETLIST=$(ECO_SYNTH_NETLIST) \
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ*'
+
+.PHONY: eco-synth eco-layout
+
+# Synthesis of the patched RTL
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_BUILD)/stamps/synth.sha: eco-tree FORCE
+	$(call update_stamp,$@,$(addprefix $(PROJECT_ROOT)/,$(ECO_RTL_FILES)) $(SYNTH_SCRIPT) $(BLOCK_SDC),$(shell $(SYNTH_EXE) --version))
+
+$(ECO_SYNTH_NETLIST): $(ECO_BUILD)/stamps/synth.sha
+	@mkdir -p $(ECO_SYNTH_DIR)
+	@echo "ECO synthesis: patched RTL, log in $(ECO_SYNTH_DIR)/synth.log"
+	cd $(PROJECT_ROOT) && $(SYNTH_EXE) $(SYNTH_SCRIPT) $(ECO_SYNTH_DIR) $(FLOW_THREADS) $(ECO_RTL_FILES) \
+	  > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "FLOW-040|PROOF-001" $(ECO_SYNTH_DIR)/synth.log
+
+# Target netlist: the patched netlist with the scan links of the routed release
+$(ECO_TARGET_NETLIST): $(ECO_SYNTH_NETLIST) $(FINAL_DEF) $(PROJECT_ROOT)/eco/target_netlist.py
+	python3 $(PROJECT_ROOT)/eco/target_netlist.py --routed $(FINAL_DIR)/caqueta_dsp.v \
+	  --synthesized $(ECO_SYNTH_NETLIST) --out $@
+
+# Functional ECO, timing ECO, final report and GDS
+eco-layout: $(ECO_FINAL_DEF)
+
+$(ECO_BUILD)/stamps/layout.sha: $(FLOW_STAMPS)/final.sha $(ECO_TARGET_NETLIST) FORCE
+	$(call update_stamp,$@,$(FLOW_STAMPS)/final.sha $(ECO_TARGET_NETLIST) $(ECO_LAYOUT_INPUTS),$(ECO_HOLD_ARGS))
+
+$(ECO_FINAL_DEF): $(ECO_BUILD)/stamps/layout.sha
+	rm -rf $(ECO_FLOW)
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/
+	@echo "ECO: broadcast patch on the routed release, log in $(ECO_LOGS)/5_3_broadcast.log"
+	$(ECO_ORFS_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/broadcast.tcl RUN_LOG_NAME_STEM=5_3_broadcast \
+	  ECO_HOOKS=$(PROJECT_ROOT)/tools/eco_hooks.tcl ECO_TARGET_NETLIST=$(ECO_TARGET_NETLIST)
+	@cat $(ECO_REPORTS)/5_3_broadcast_summary.txt
+	@echo "ECO: timing repair, log in $(ECO_LOGS)/5_4_eco.log"
+	$(ECO_ORFS_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_HOLD_ARGS='$(ECO_HOLD_ARGS)'
+	@cat $(ECO_REPORTS)/5_4_eco_summary.txt
+	cp $(ECO_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.odb
+	$(ECO_ORFS_MAKE) do-finish
+	$(ECO_ORFS_MAKE) do-gds
+	@mkdir -p $(ECO_FINAL_DIR)
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL_DIR)/caqueta_dsp.gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL_DIR)/caqueta_dsp.v
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO_FINAL_DIR)/caqueta_dsp.sdc
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_FINAL_DIR)/caqueta_dsp.spef
+	cp $(ECO_RESULTS)/6_final.def $@
+	@cat $(ECO_REPORTS)/6_final_summary.txt
+
+# Release 1.1: row bench of four instances, loaded and started by broadcast packets on the first west edge
+ECO_ROW_SIM = poppy sim --top caqueta_dsp_row_tb --seed 1 -f
+ECO_ROW_FROZEN_TREE := build/eco-row/frozen
+ECO_ROW_MISSED := broadcast .* left instance [0-9] 0 times
+
+# File list of a tree, relative to the project root: RTL, macro and cell models, row bench
+# $(1) tree folder
+define eco_row_files
+	@cd $(PROJECT_ROOT) && { python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
+	  $(1)/design.json && ls $(1)/models/*.sv && printf '%s\n' $(addprefix $(1)/tests/,icg_cell.sv reset_cells.sv \
+	  caqueta_dsp_row_tb.sv); } > $(1)/row_bench.f
+endef
+
+.PHONY: eco-row-bench eco-row-bench-frozen
+
+eco-row-bench: eco-tree
+	$(call eco_row_files,$(ECO_TREE))
+	$(call run_check,row-bench,cd $(PROJECT_ROOT) && $(ECO_ROW_SIM) $(ECO_TREE)/row_bench.f)
+
+# The frozen RTL with only the bench patch must lose the broadcast packets in the row
+eco-row-bench-frozen:
+	cd $(PROJECT_ROOT) && python3 eco/make_tree.py --tree $(ECO_ROW_FROZEN_TREE) --patches eco/02_bench.patch
+	$(call eco_row_files,$(ECO_ROW_FROZEN_TREE))
+	$(call expect_failure,row-bench,cd $(PROJECT_ROOT) && $(ECO_ROW_SIM) $(ECO_ROW_FROZEN_TREE)/row_bench.f,$(ECO_ROW_MISSED))
