@@ -14,6 +14,15 @@ ci: function owner-checks owner-checks-bad place equivalence equivalence-bad equ
   equivalence-reset-bypass-bad early check-floorplan check-floorplan-bad
 	@echo "ci: every step passed"
 
+# Release 1.1: the frozen tree with the patches of eco/ applied, in a copy
+ECO_TREE := build/eco/tree
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-tree
+
+eco-tree:
+	python3 eco/make_tree.py --tree $(ECO_TREE) --patches $(ECO_PATCHES)
+
 # Lock, design description, testbench, coverage and mutants on the RTL
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
@@ -104,7 +113,7 @@ liberty-models-bad:
 # Hand-off views
 VIEWS_DIR := build/views
 
-.PHONY: views views-sdc block-sdc block-sdc-bad
+.PHONY: views views-sdc block-sdc block-sdc-bad block-sdc-count-bad block-sdc-one-gate
 
 views: final liberty-models views-sdc
 	@mkdir -p $(VIEWS_DIR)
@@ -139,11 +148,33 @@ block-sdc-bad:
 	$(call expect_failure,block-sdc,$(BLOCK_SDC_CHECK) --out $(CHECKS_BUILD)/block-sdc-bad --modes func --corners SS \
 	  --transform tests/cases/block_sdc/late_latency.py,func SS input setup)
 
+# The shift SDC with scan_en held at its port, as release 1.0 wrote it, must leave registers without a clock at SS
+COUNT_BAD_LOG := $(CHECKS_BUILD)/block-sdc-count-bad.log
+
+block-sdc-count-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	@echo "block-sdc-count-bad: running the check on the shift SDC with scan_en held at its port, which must fail"
+	@$(BLOCK_SDC_CHECK) --out $(CHECKS_BUILD)/block-sdc-count-bad --modes shift --corners SS \
+	  --transform tests/cases/block_sdc/release_case.py 2>&1 | tee $(COUNT_BAD_LOG) \
+	  | grep --line-buffered -E "^(block-sdc|release_case|PASS|FAIL)"; status=$${PIPESTATUS[0]}; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL block-sdc: shift SS: the delivered SDC clocks [0-9]* of [0-9]* registers" \
+	  $(COUNT_BAD_LOG); then \
+	  echo "block-sdc-count-bad: the check failed on its bad input, as it must"; \
+	else \
+	  echo "block-sdc-count-bad: the check did not fail as it must (exit $$status)"; exit 1; \
+	fi
+
+# One clock gate and one flip-flop of the kit under each case value, with the registers that keep a clock
+block-sdc-one-gate:
+	@mkdir -p $(CHECKS_BUILD)/block-sdc-one-gate
+	@LIB_FILE=$(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib OUT=$(CHECKS_BUILD)/block-sdc-one-gate \
+	  sta -no_init -no_splash -exit tests/cases/block_sdc/one_gate.tcl
+
 # Read-back checks of the hand-off views, each with its failing case
 # make stops at the first failure, so run them with -k to see every result.
 .PHONY: view-checks
 
-view-checks: block-sdc block-sdc-bad row-check row-check-bad
+view-checks: block-sdc block-sdc-bad block-sdc-count-bad row-check row-check-bad
 	@echo "view-checks: every check of the views passed"
 
 # Row of four abutted blocks, read back from the hand-off views

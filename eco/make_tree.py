@@ -1,0 +1,74 @@
+#!/usr/bin/env python3
+# Patched copy of the frozen tree
+import argparse
+import glob
+import json
+import os
+import shutil
+import subprocess
+import sys
+
+COPIED = ["design.json", "rtl", "tb", "model", "tests", "models"]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--root", default=".", help="project root, the frozen tree")
+    parser.add_argument("--tree", required=True, help="folder of the copy, relative to the root")
+    parser.add_argument("--patches", nargs="+", required=True)
+    args = parser.parse_args()
+    root = os.path.abspath(args.root)
+    tree = os.path.join(root, args.tree)
+
+    # Copy the frozen files
+    if os.path.exists(tree):
+        shutil.rmtree(tree)
+    os.makedirs(tree)
+    for name in COPIED:
+        source = os.path.join(root, name)
+        if os.path.isdir(source):
+            shutil.copytree(source, os.path.join(tree, name))
+        else:
+            shutil.copy2(source, os.path.join(tree, name))
+    print(f"eco tree: frozen files copied to {args.tree}", flush=True)
+
+    # Apply the patches in order
+    for patch in args.patches:
+        result = subprocess.run(["patch", "-p1", "--forward", "--batch", "-d", tree, "-i", os.path.abspath(patch)],
+                                capture_output=True, text=True)
+        print(result.stdout, end="")
+        if result.returncode != 0:
+            print(result.stderr, end="")
+            print(f"eco tree: {patch} does not apply", flush=True)
+            return 1
+        print(f"eco tree: {patch} applied", flush=True)
+    rejects = glob.glob(os.path.join(tree, "**", "*.rej"), recursive=True)
+    if rejects:
+        print(f"eco tree: rejected hunks in {', '.join(rejects)}")
+        return 1
+
+    # Point the description and the benches at the copy
+    # Sign-off reads design.json from the project root, so every path in it gets the copy's folder, and the
+    # benches, which run from the root too, read their cases from the copy.
+    prefix = args.tree.rstrip("/") + "/"
+    description_path = os.path.join(tree, "design.json")
+    description = json.load(open(description_path))
+    description["files"] = [prefix + name for name in description["files"]]
+    for key in ("files", "data", "inc"):
+        description["bench"][key] = [prefix + name for name in description["bench"].get(key) or []]
+    description["model"] = prefix + description["model"]
+    with open(description_path, "w") as out:
+        json.dump(description, out, indent=2)
+        out.write("\n")
+    moved = 0
+    for bench in glob.glob(os.path.join(tree, "tb", "*.sv")) + glob.glob(os.path.join(tree, "tests", "*.sv")):
+        text = open(bench).read()
+        if '"tests/cases/' in text:
+            open(bench, "w").write(text.replace('"tests/cases/', f'"{prefix}tests/cases/'))
+            moved += 1
+    print(f"eco tree: design.json and {moved} benches point at {args.tree}", flush=True)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
