@@ -375,6 +375,7 @@ check_libs = $(call check_cell_libs,$(1)) $(foreach macro,$(CHECK_SRAMS),$(CHECK
 CHECK_CELLS := $(CHECKS_BUILD)/cells/cells_tt.v
 CHECK_NETLIST ?= $(CHECK_FINAL_DIR)/caqueta_dsp.v
 CHECK_SPEF ?= $(CHECK_FINAL_DIR)/caqueta_dsp.spef
+CHECK_DESIGN_ARGS ?=
 
 RESET_X_SIM = poppy sim --top reset_x_tb --seed 1 -f {files}
 # The netlist starts from a random state, because registers without a reset would stay unknown in four states.
@@ -407,7 +408,7 @@ endef
 
 reset-x:
 	$(call run_check,reset-x,python3 $(PROJECT_ROOT)/scripts/reset_x.py --simulator '$(RESET_X_SIM)' \
-	  --root $(PROJECT_ROOT) --out $(CHECKS_BUILD)/reset-x)
+	  --root $(PROJECT_ROOT) $(CHECK_DESIGN_ARGS) --out $(CHECKS_BUILD)/reset-x)
 
 # The RTL with the sample counter's reset removed must show an unknown status word
 reset-x-bad:
@@ -430,7 +431,8 @@ owner-checks-bad:
 	  --patch $(PROJECT_ROOT)/tests/cases/owner_checks/swap_without_store_wait.patch,store read of row 24)
 
 IDLE_POWER = python3 $(PROJECT_ROOT)/scripts/idle_power.py --simulator '$(POWER_SIM)' --netlist $(CHECK_NETLIST) \
-  --spef '$(CHECK_SPEF)' --cells $(CHECK_CELLS) --liberty $(call check_libs,TT) --root $(PROJECT_ROOT)
+  --spef '$(CHECK_SPEF)' --cells $(CHECK_CELLS) --liberty $(call check_libs,TT) --root $(PROJECT_ROOT) \
+  $(CHECK_DESIGN_ARGS)
 
 idle-power: $(CHECK_CELLS)
 	$(call run_check,idle-power,$(IDLE_POWER) --out $(CHECKS_BUILD)/idle-power)
@@ -465,6 +467,9 @@ ECO_REPORTS := $(ECO_FLOW)/reports/asap7/caqueta_dsp/base
 ECO_LOGS := $(ECO_FLOW)/logs/asap7/caqueta_dsp/base
 ECO_FINAL_DIR := $(ECO_BUILD)/final
 ECO_FINAL_DEF := $(ECO_FINAL_DIR)/caqueta_dsp.def
+# The patch lengthens the header decode on the west ports' paths to the east output flops, so the timing
+# ECO repairs setup to a margin that covers the gap between the router's timing and sign-off.
+ECO_SETUP_MARGIN ?= 25
 ECO_LAYOUT_INPUTS := $(PROJECT_ROOT)/eco/broadcast.tcl $(PROJECT_ROOT)/tools/eco_hooks.tcl $(FINAL_INPUTS) $(ECO_INPUTS)
 ECO_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
   $(PROJECT_ROOT)/$(ECO_TREE)/design.json)
@@ -497,7 +502,7 @@ $(ECO_TARGET_NETLIST): $(ECO_SYNTH_NETLIST) $(FINAL_DEF) $(PROJECT_ROOT)/eco/tar
 eco-layout: $(ECO_FINAL_DEF)
 
 $(ECO_BUILD)/stamps/layout.sha: $(FLOW_STAMPS)/final.sha $(ECO_TARGET_NETLIST) FORCE
-	$(call update_stamp,$@,$(FLOW_STAMPS)/final.sha $(ECO_TARGET_NETLIST) $(ECO_LAYOUT_INPUTS),$(ECO_HOLD_ARGS))
+	$(call update_stamp,$@,$(FLOW_STAMPS)/final.sha $(ECO_TARGET_NETLIST) $(ECO_LAYOUT_INPUTS),$(ECO_HOLD_ARGS) $(ECO_SETUP_MARGIN))
 
 $(ECO_FINAL_DEF): $(ECO_BUILD)/stamps/layout.sha
 	rm -rf $(ECO_FLOW)
@@ -508,7 +513,8 @@ $(ECO_FINAL_DEF): $(ECO_BUILD)/stamps/layout.sha
 	  ECO_HOOKS=$(PROJECT_ROOT)/tools/eco_hooks.tcl ECO_TARGET_NETLIST=$(ECO_TARGET_NETLIST)
 	@cat $(ECO_REPORTS)/5_3_broadcast_summary.txt
 	@echo "ECO: timing repair, log in $(ECO_LOGS)/5_4_eco.log"
-	$(ECO_ORFS_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_HOLD_ARGS='$(ECO_HOLD_ARGS)'
+	$(ECO_ORFS_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_HOLD_ARGS='$(ECO_HOLD_ARGS)' \
+	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN)
 	@cat $(ECO_REPORTS)/5_4_eco_summary.txt
 	cp $(ECO_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.odb
 	$(ECO_ORFS_MAKE) do-finish
