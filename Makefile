@@ -10,7 +10,7 @@ include protocol/model.mk
 .PHONY: ci function signoff
 
 # Test command of the continuous integration
-ci: function owner-checks owner-checks-bad place equivalence equivalence-bad equivalence-reset-bypass \
+ci: function eco-function eco-row-bench eco-row-bench-frozen owner-checks owner-checks-bad place equivalence equivalence-bad equivalence-reset-bypass \
   equivalence-reset-bypass-bad early check-floorplan check-floorplan-bad
 	@echo "ci: every step passed"
 
@@ -22,6 +22,37 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
 eco-tree:
 	python3 eco/make_tree.py --tree $(ECO_TREE) --patches $(ECO_PATCHES)
+
+# Whole sign-off of the ECO configuration, then the project's own scripts on the ECO layout
+# The ECO keeps the release's outline, which the frozen check holds, so the outline script reads the
+# release's floorplan report.
+ECO_CONFIG := signoff/caqueta_dsp_eco.toml
+ECO_CHECKS = CHECK_FINAL_DIR=$(ECO_FINAL_DIR) CHECKS_BUILD=$(CURDIR)/build/eco/checks \
+  CHECK_DESIGN_ARGS='--design $(ECO_TREE)/design.json --config $(ECO_CONFIG)'
+
+.PHONY: eco eco-function eco-signoff eco-signoff-scripts
+
+eco: eco-layout
+
+# Lock, design description and testbench of the patched copy on RTL
+eco-function: eco-tree
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/eco-function
+
+eco-signoff: eco-layout
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/eco
+	$(MAKE) -k eco-signoff-scripts
+
+eco-signoff-scripts:
+	$(MAKE) -k signoff-scripts $(ECO_CHECKS)
+
+# Views of release 1.1 from the ECO layout, read back by the view checks
+ECO_VIEWS = VIEWS_DIR=build/eco/views FINAL_DIR=$(ECO_FINAL_DIR) FINAL_DEF=$(ECO_FINAL_DEF) $(ECO_CHECKS)
+
+.PHONY: eco-views
+
+eco-views: eco-layout
+	$(MAKE) views-files $(ECO_VIEWS)
+	$(MAKE) -k view-checks $(ECO_VIEWS)
 
 # Lock, design description, testbench, coverage and mutants on the RTL
 function:
@@ -113,9 +144,12 @@ liberty-models-bad:
 # Hand-off views
 VIEWS_DIR := build/views
 
-.PHONY: views views-sdc block-sdc block-sdc-bad block-sdc-count-bad block-sdc-one-gate
+.PHONY: views views-files views-sdc block-sdc block-sdc-bad block-sdc-count-bad block-sdc-one-gate
 
-views: final liberty-models views-sdc
+views: final
+	$(MAKE) views-files
+
+views-files: liberty-models views-sdc
 	@mkdir -p $(VIEWS_DIR)
 	@echo "views: LEF abstract of the routed block"
 	LEF_FILES='$(CHECK_LEFS)' DEF_FILE=$(FINAL_DEF) LEF_OUT=$(VIEWS_DIR)/caqueta_dsp.lef \

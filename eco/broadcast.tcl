@@ -43,6 +43,36 @@ foreach inst [$block getInsts] {
 eco_open_edits
 eco_take_netlist $::env(ECO_TARGET_NETLIST)
 
+# Move new loads of an input port behind its port buffer
+# The patched netlist reads the port where the release reads the port buffer's output, and the netlist
+# update joins its new gates to the port net itself.
+set behind_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+    continue
+  }
+  set buffered NULL
+  foreach iterm [$net getITerms] {
+    set sink [$iterm getInst]
+    if {[dict exists $start_cells [$sink getName]] && [regexp {^BUF} [[$sink getMaster] getName]]} {
+      set buffered [[$sink findITerm Y] getNet]
+    }
+  }
+  if {$buffered eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set sink [$iterm getInst]
+    if {![dict exists $start_cells [$sink getName]] || ![regexp {^BUF} [[$sink getMaster] getName]]} {
+      $iterm disconnect
+      $iterm connect $buffered
+      incr behind_buffers
+    }
+  }
+}
+puts "ECO: $behind_buffers new loads of input ports moved behind their port buffers"
+
 # Follow a net back through buffers and inverters to the pin that drives it
 proc source_pin {net} {
   while {1} {

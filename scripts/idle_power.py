@@ -60,6 +60,7 @@ def main():
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--root", default=".")
     parser.add_argument("--config", default="signoff/caqueta_dsp.toml")
+    parser.add_argument("--design", default="design.json", help="design description, whose paths count from the root")
     parser.add_argument("--windows", help="file of window figures that replace the workload run's")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=3600)
@@ -75,7 +76,7 @@ def main():
                 raise FileNotFoundError(f"missing {path}")
 
         # List the netlist, its models and the testbench
-        with open(os.path.join(root, "design.json")) as text:
+        with open(os.path.join(root, args.design)) as text:
             design = json.load(text)
         with open(os.path.join(root, args.config), "rb") as text:
             config = tomllib.load(text)

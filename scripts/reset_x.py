@@ -53,6 +53,7 @@ def main():
     parser.add_argument("--simulator", required=True, help="simulator command, with {files} for the file list")
     parser.add_argument("--root", default=".", help="project root")
     parser.add_argument("--config", default="signoff/caqueta_dsp.toml", help="sign-off configuration with the macro models")
+    parser.add_argument("--design", default="design.json", help="design description, whose paths count from the root")
     parser.add_argument("--out", required=True, help="folder for the file list and the logs")
     parser.add_argument("--patch", help="patch applied to a copy of rtl/ before the run")
     parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3])
@@ -64,7 +65,7 @@ def main():
     os.makedirs(out, exist_ok=True)
     try:
         rtl_root = patched_copy(root, args.patch, out) if args.patch else root
-        files = source_files(root, args.config, rtl_root, [TESTBENCH])
+        files = source_files(root, args.config, rtl_root, [TESTBENCH], args.design)
     except (OSError, RuntimeError, KeyError, ValueError) as error:
         print(f"FAIL reset-x: {error}")
         return 1

@@ -8,14 +8,14 @@ import tomllib
 CELL_MODELS = ["tests/icg_cell.sv", "tests/reset_cells.sv"]
 
 
-def read_design(root):
-    with open(os.path.join(root, "design.json")) as text:
+def read_design(root, design_path="design.json"):
+    with open(os.path.join(root, design_path)) as text:
         return json.load(text)
 
 
 # List the RTL, the macro models, the library cell models and the benches
-def source_files(root, config_path, rtl_root, benches):
-    design = read_design(root)
+def source_files(root, config_path, rtl_root, benches, design_path="design.json"):
+    design = read_design(root, design_path)
     with open(os.path.join(root, config_path), "rb") as text:
         config = tomllib.load(text)
     files = [os.path.join(rtl_root, name) for name in design["files"]]
