@@ -234,15 +234,58 @@ in the release run, and the early and late arrivals at a register lie about
 45 ps apart at SS. Times are in ps and
 loads in fF, as the files declare with ``set_units``.
 
-In the ``shift`` mode OpenSTA disables the clock arc of the clock gates, whose
-SE pin ``scan_en`` holds at 1. The clock then reaches only 289 of the 7,531
-registers, and the other 7,242 have no clock arrival and no timed path. The
-mean of that file is taken over those 289, and the block's own constraints
-give the same in the same session, so neither file covers the shift timing of
-the other registers.
+In ``caqueta_dsp_shift.sdc``, ``scan_en`` is held at 1 on the loads of its
+buffer tree and not on the port. The SE pin of every flip-flop is at 1, and
+each gate that reads ``scan_en`` takes the value that the port gives it, but
+the SE pins of the 100 clock gates carry no case value. OpenSTA lets no rising
+clock edge through an ASAP7 clock gate whose SE or ENA pin is a constant 1. The
+constant enables the gate's conditional CLK to GCLK arcs, which carry only the
+falling edge, and OpenSTA then disables its unconditional arc. The release 1.0
+file held the port, and a plain OpenSTA session gave a clock to only 289 of the
+7,531 registers and to none of the six SRAMs. The current file gives a clock
+to all of them at SS and FF, and its mean clock latency is taken over
+all 7,531 registers, as in ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``shift`` figure, plain OpenSTA session
+     - release 1.0 file
+     - delivered file
+   * - registers with a clock, SS and FF
+     - 289 of 7,531
+     - 7,531 of 7,531
+   * - SRAMs with a clock, SS and FF
+     - 0 of 6
+     - 6 of 6
+   * - worst setup slack at SS
+     - 4414.68 ps
+     - 4413.07 ps
+   * - worst hold slack at SS
+     - 46.46 ps
+     - 42.55 ps
+   * - worst setup slack at FF
+     - 4671.60 ps
+     - 4674.06 ps
+   * - worst hold slack at FF
+     - 15.80 ps
+     - 15.12 ps
+
+The delivered figures come from ``make views-sdc block-sdc`` on the release 1.0
+netlist and SPEF. They differ from the sign-off's ``shift`` slacks of the same
+layout (``signoff run`` with ``--only slack``) by exactly what the ``func``
+file's figures differ from the sign-off's ``func`` slacks, at most 6.24 ps
+(setup at SS). The release 1.0 figures come from
+``scripts/block_sdc_check.py`` in the ``shift`` mode on the release 1.0 views,
+which it fails. The clock gates' ENA setup and hold checks, which a
+constant SE turns off, are timed in the delivered file. If you merge the file
+into a chip SDC, keep its case values on the pins, because a case value of 1
+on the block's ``scan_en`` port takes the clock from the gated registers
+again.
 
 ``make block-sdc`` holds each file to the block's own constraints, as
-described in Project sign-off scripts, section Block SDC.
+described in Project sign-off scripts, section Block SDC. It also fails when a
+register or SRAM of the netlist gets no clock under either file.
 
 Row check
 ---------
@@ -337,7 +380,9 @@ Known limits
 * The drop and power figures rest on the specification's SRAM power estimates.
 * The sign-off's DRC reads 42 of the die's 208 windows in a run, so the rest
   of the die is held only by the router's own check.
-* In the ``shift`` mode OpenSTA passes no clock through a clock gate whose SE
-  pin is held at 1, so a plain STA session with ``caqueta_dsp_shift.sdc``
-  times only the 289 registers behind no clock gate. The sign-off times the
-  shift mode in full.
+* OpenSTA passes no rising clock edge through a clock gate whose SE pin is
+  held at 1, so ``caqueta_dsp_shift.sdc`` holds ``scan_en`` on the loads of its
+  buffer tree and leaves the SE pins of the 100 clock gates free. A chip SDC
+  that holds the block's ``scan_en`` port at 1 leaves 7,242 registers and the
+  six SRAMs without a clock in OpenSTA. The file times the clock gates' ENA
+  checks, which a constant SE would turn off.

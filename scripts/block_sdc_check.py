@@ -11,6 +11,7 @@ from block_sdc import SdcError, run_sessions
 TOLERANCE_PS = 1.0
 TOP = "caqueta_dsp"
 FIGURES = ("setup", "hold", "input setup", "input hold", "output setup", "output hold")
+COUNTS = ("clocked registers", "register clock pins", "clocked SRAMs", "SRAM clock pins")
 FORBIDDEN = ("source ", "env(", "at_mean_arrival", "mean_clock_arrival", "SIGNOFF_MODE")
 
 
@@ -21,13 +22,16 @@ def read_report(path):
     with open(path) as text:
         for number, line in enumerate(text, 1):
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 2 or fields[0] not in FIGURES:
-                raise SdcError(f"{path} line {number} is not 'figure, slack': {line.strip()}")
+            if len(fields) != 2 or fields[0] not in FIGURES + COUNTS:
+                raise SdcError(f"{path} line {number} is not 'figure, slack' or 'count, number': {line.strip()}")
             try:
-                figures[fields[0]] = None if fields[1] == "none" else float(fields[1])
+                if fields[0] in COUNTS:
+                    figures[fields[0]] = int(fields[1])
+                else:
+                    figures[fields[0]] = None if fields[1] == "none" else float(fields[1])
             except ValueError:
-                raise SdcError(f"{path} line {number} has no slack: {line.strip()}")
-    missing = [figure for figure in FIGURES if figure not in figures]
+                raise SdcError(f"{path} line {number} has no number: {line.strip()}")
+    missing = [figure for figure in FIGURES + COUNTS if figure not in figures]
     if missing:
         raise SdcError(f"{path} lacks {', '.join(missing)}")
     for figure in ("setup", "hold"):
@@ -92,6 +96,8 @@ def main():
 
         # Time each mode and corner under both files, each in a session of its own
         # OpenSTA can't drop an input delay that has a reference pin, so the second file can't follow the first.
+        # The project's file has its case values moved off the clock gates as the writer moves them, so that its
+        # mean clock arrival and its slack take in every register, as sign-off's do.
         sessions = {}
         for mode in args.modes:
             for corner in args.corners:
@@ -100,17 +106,29 @@ def main():
                           "MEASURE": "slack"}
                 sessions[f"project {mode} at {corner}"] = dict(
                     common, SIGNOFF_MODE=mode, SDC_FILE=os.path.join(root, "constraints", f"{mode}.sdc"),
-                    REPORT=os.path.join(out, f"project_{mode}_{corner}.tsv"))
+                    REPORT=os.path.join(out, f"project_{mode}_{corner}.tsv"),
+                    CASE_LOADS=os.path.join(out, f"project_case_loads_{mode}_{corner}.tsv"))
                 sessions[f"delivered {mode} at {corner}"] = dict(
                     common, SDC_FILE=delivered[mode], REPORT=os.path.join(out, f"delivered_{mode}_{corner}.tsv"))
         run_sessions(sessions, root, out, args.sta, args.sessions, args.timeout, "block-sdc", base)
 
-        # Compare figure by figure
+        # Compare the clocked registers and SRAMs with the clock pins of the netlist, then figure by figure
         problems, judged, compared, largest, at = [], 0, 0, 0.0, ""
+        unclocked = []
         for mode in args.modes:
             for corner in args.corners:
                 project = read_report(os.path.join(out, f"project_{mode}_{corner}.tsv"))
                 block = read_report(os.path.join(out, f"delivered_{mode}_{corner}.tsv"))
+                for kind, clocked, total in (("registers", "clocked registers", "register clock pins"),
+                                             ("SRAMs", "clocked SRAMs", "SRAM clock pins")):
+                    pins, seen, expected = block[total], block[clocked], project[clocked]
+                    print(f"block-sdc: {mode} {corner} clocked {kind}: delivered {seen}, project {expected}, "
+                          f"netlist {pins}", flush=True)
+                    if pins != project[total]:
+                        raise SdcError(f"{mode} {corner}: the two sessions count different {total}")
+                    if seen != pins or expected != pins:
+                        unclocked.append(f"{mode} {corner}: the delivered SDC clocks {seen} of {pins} {kind}, "
+                                         f"the project's SDC {expected}")
                 for figure in FIGURES:
                     name = f"{mode} {corner} {figure}"
                     expected, seen = project[figure], block[figure]
@@ -136,11 +154,16 @@ def main():
         print(f"FAIL block-sdc: {error}")
         return 1
 
+    for line in unclocked:
+        print(f"FAIL block-sdc: {line}")
     if problems:
         print(f"FAIL block-sdc: {len(problems)} of {judged} slack figures differ by more than "
               f"{TOLERANCE_PS:.0f} ps: {'; '.join(problems[:6])}")
         return 1
-    print(f"PASS block-sdc: {compared} worst setup and hold slack figures of {' and '.join(args.modes)} at "
+    if unclocked:
+        return 1
+    print(f"PASS block-sdc: every register and SRAM clock pin of the netlist is clocked under both files, and "
+          f"{compared} worst setup and hold slack figures of {' and '.join(args.modes)} at "
           f"{' and '.join(args.corners)} agree within {TOLERANCE_PS:.0f} ps (largest difference {largest:.2f} ps, "
           f"{at})")
     return 0

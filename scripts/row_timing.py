@@ -100,6 +100,8 @@ def write_paths(ports, partners, path):
 
 # Hold the row's clock, uncertainty, test controls and derates to the block's own constraints
 # The block's SRAM derates name its SRAM cells, which the models hide, so derates on library cells are left out.
+# The block's shift SDC holds scan_en at the loads of its buffer tree rather than at the port, so that its
+# clock gates pass the clock in OpenSTA. The models hide those pins, and the row holds scan_en at the port.
 def compare_constraints(row_sdc, block_sdc):
     commands = []
     for path in (row_sdc, block_sdc):
@@ -107,6 +109,9 @@ def compare_constraints(row_sdc, block_sdc):
             lines = {" ".join(line.split()) for line in text}
         commands.append({line for line in lines
                          if SDC_COMMAND.match(line) and "$" not in line and "get_lib_cells" not in line})
+    pin_cases = {line for line in commands[1] if line.startswith("set_case_analysis") and "[get_pins" in line}
+    if pin_cases:
+        commands[1] = (commands[1] - pin_cases) | {"set_case_analysis 1 [get_ports scan_en]"}
     if not commands[1]:
         raise ValueError(f"{block_sdc}: no clock, uncertainty, case analysis or derate")
     if commands[0] != commands[1]:
