@@ -225,6 +225,13 @@ and reports are kept in ``build/checks/``.
      - ``late_latency.py`` moves every port delay of the functional file as if
        the reference register's clock arrived 20 ps late, timed at SS only
        (``block-sdc-bad``)
+   * - ``block-sdc``
+     - register and SRAM clock pins that get a rising clock arrival under each
+       delivered SDC, in both modes at SS and FF
+     - every one of the netlist
+     - ``release_case.py`` puts the release 1.0 case value back on the
+       ``scan_en`` port of the shift file, which clocks 289 of 7,531
+       registers (``block-sdc-count-bad``)
 
 Writing the files
 ~~~~~~~~~~~~~~~~~
@@ -234,7 +241,11 @@ It times the routed netlist with its SPEF under ``constraints/func.sdc`` and
 ``constraints/shift.sdc`` at SS and FF, each in an OpenSTA session of its own
 with the clock propagated, and takes the latency of every rising-edge register
 midway between its early and late clock arrival. The SRAMs are left out, and
-so is a register that the clock does not reach in the mode. The reference is
+so is a register that the clock does not reach in the mode. Where a port's case
+value would hold a clock gate's SE or ENA pin at 1, as ``scan_en`` does in the
+``shift`` mode, the value is set on the other loads of the port's buffer tree
+instead, because OpenSTA passes no rising edge through such a gate
+(``runs/shift_sdc.rst``). The reference is
 the register whose larger distance from the two corners' means is the
 smallest, by name among equals.
 
@@ -321,9 +332,10 @@ The differences come from the reference register, which is not the same one.
 In each session the block's own file takes the register nearest the mean at
 that one corner, over every register that OpenSTA lists, the six SRAMs among
 them, because the session reads no LEF. The writer takes the register nearest
-the mean at both corners without the SRAMs. In the ``shift`` mode the figures
-cover only the 289 registers that the clock reaches (integration notes,
-section Block SDC).
+the mean at both corners without the SRAMs. In the ``shift`` mode these
+figures of the release 1.0 file cover only the 289 registers that the clock
+reached. The current file clocks all 7,531, and ``runs/shift_sdc.rst`` gives
+its figures.
 
 ``make block-sdc-bad`` on the same files failed as it must. The port figures of
 ``func`` at SS moved by about 20 ps from those of the block's own constraints::
