@@ -467,8 +467,8 @@ ECO_REPORTS := $(ECO_FLOW)/reports/asap7/caqueta_dsp/base
 ECO_LOGS := $(ECO_FLOW)/logs/asap7/caqueta_dsp/base
 ECO_FINAL_DIR := $(ECO_BUILD)/final
 ECO_FINAL_DEF := $(ECO_FINAL_DIR)/caqueta_dsp.def
-# The patch lengthens the header decode on the west ports' paths to the east output flops, so the timing
-# ECO repairs setup to a margin that covers the gap between the router's timing and sign-off.
+# The patch lengthens the header decode on the west ports' paths to the east output flops, so the ECO
+# script recovers setup to a margin by threshold swaps before the timing ECO stage.
 ECO_SETUP_MARGIN ?= 25
 ECO_LAYOUT_INPUTS := $(PROJECT_ROOT)/eco/broadcast.tcl $(PROJECT_ROOT)/tools/eco_hooks.tcl $(FINAL_INPUTS) $(ECO_INPUTS)
 ECO_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
@@ -510,11 +510,11 @@ $(ECO_FINAL_DEF): $(ECO_BUILD)/stamps/layout.sha
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/
 	@echo "ECO: broadcast patch on the routed release, log in $(ECO_LOGS)/5_3_broadcast.log"
 	$(ECO_ORFS_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/broadcast.tcl RUN_LOG_NAME_STEM=5_3_broadcast \
-	  ECO_HOOKS=$(PROJECT_ROOT)/tools/eco_hooks.tcl ECO_TARGET_NETLIST=$(ECO_TARGET_NETLIST)
+	  ECO_HOOKS=$(PROJECT_ROOT)/tools/eco_hooks.tcl ECO_TARGET_NETLIST=$(ECO_TARGET_NETLIST) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 	@cat $(ECO_REPORTS)/5_3_broadcast_summary.txt
 	@echo "ECO: timing repair, log in $(ECO_LOGS)/5_4_eco.log"
-	$(ECO_ORFS_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_HOLD_ARGS='$(ECO_HOLD_ARGS)' \
-	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN)
+	$(ECO_ORFS_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_HOLD_ARGS='$(ECO_HOLD_ARGS)'
 	@cat $(ECO_REPORTS)/5_4_eco_summary.txt
 	cp $(ECO_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.odb
 	$(ECO_ORFS_MAKE) do-finish
