@@ -213,6 +213,13 @@ foreach inst [$block getInsts] {
 
 # Place the new cells and route the changed nets
 set result [eco_place_and_route_edits]
+
+# Recover setup on the patched port paths by threshold swaps alone
+# A swap keeps the cell's footprint and pins, so no cell moves and no wire changes. The margin covers the
+# gap between this timing and the sign-off's. A larger cell, as the timing ECO stage would choose, can
+# need a new place.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -match_cell_footprint
+report_worst_slack -max
 foreach name $locked {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} {
