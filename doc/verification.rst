@@ -580,6 +580,65 @@ the draw with ``--seed 2`` catches 30 of 30 and 18 of 20 in control logic
 of 20 (survivors 10, 93 and 97). Every survivor is one that the table says
 stays.
 
+Release 1.1
+-----------
+
+Broadcast packets (release 1.1) are tested from the patched copy that ``make
+eco-tree`` builds in ``build/eco/tree``. ``eco/02_bench.patch`` adds broadcast
+packets to the reference model and the case generator, regenerates four case
+files and adds sections to three tests, so the sign-off still runs twelve
+bench runs. The model also stops wrapping a configuration index past 0xFF and
+ignores such a write, as the specification says. No earlier case reached that
+index.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - sections
+   * - ``packets``
+     - a broadcast of each of types 0 to 3 that loads and starts a job, each
+       checked for its local effect and for leaving east once and unchanged;
+       a broadcast whose chain field equals the own ID and one whose field
+       differs; bit 55 on types 4, 5, 6, 9 and 15; a broadcast cut short by a
+       header, with configuration indices 0xFE to 0x102; a broadcast that
+       pauses for 30 cycles while a result waits to start; a status request
+       followed by broadcast samples
+   * - ``reset``
+     - a reset during a broadcast, with a broadcast header taken in the first
+       cycle in which ``w_ready`` is high after it, and the dropped rest of a
+       packet sent again after a second reset
+   * - ``backpressure``
+     - broadcast packets while ``e_ready`` is held low for stretches of 12 to
+       24 cycles on top of the random east side, seeds 1 and 2
+
+The status check after a request accepts from 0 to all of the broadcast sample
+words that follow the request, with the credit raised by the same number,
+because the specification counts only the earlier words for certain. The RTL
+counts all six. The section with the pause checks that no result header
+appears inside the broadcast packet, not the cycle in which the result starts.
+
+``tests/caqueta_dsp_row_tb.sv`` abuts four instances as the integration notes
+say, with the base ID 14, so that the chain IDs wrap to 14, 15, 0 and 1. It
+sends one broadcast of each of types 0 to 3 and a broadcast start from the
+west, and checks at the ports that every instance runs the job and sends its
+own result packets, that each status reply shows 16 sample words and a credit
+of 8, and that each broadcast packet leaves the east end of the row exactly
+once and unchanged. ``make eco-row-bench`` runs it on the patched copy and
+``make eco-row-bench-frozen`` on the frozen RTL, where it must fail::
+
+    PASS row-bench: 4 instances applied 6 broadcast packets, and each left the row once among 18 packets in 438 cycles
+
+On the frozen RTL with only the bench patch, the runs ``packets``, ``reset``
+and both ``backpressure`` seeds fail, each in its broadcast section, and the
+other eight pass. Run one by one, every broadcast section fails there except
+the one with bit 55 on types 4 to 15, which release 1.0 routes in the same
+way. The sign-off of the ECO configuration ran the bench, coverage and mutants
+on the patched RTL: 892 of 893 lines and 341 of 344 branches are covered, and
+29 of 30 mutants and 20 of 20 of the control draw are caught. The survivor is
+mutant 26 of release 1.0.
+
 Known weaknesses
 ----------------
 
@@ -629,6 +688,8 @@ Known weaknesses
 * The workload passes on the RTL before the credit as well, because its
   modem stays ahead of the lanes, so only ``handshake`` tells the credit from
   a count since the start.
+* The row bench ties the last instance's ``e_ready`` high and resets no
+  instance during a broadcast. ``test=reset`` covers that reset for one block.
 * The workload's modem has the ring's first 24 words ready when the queues
   start and then stays ahead of the lanes, so its ARRIVEs wait only at the
   start and the figure measures the lanes. A modem that starts at the lanes'

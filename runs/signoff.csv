@@ -19,3 +19,23 @@ caqueta_dsp,setup_slack_ns,0.044305
 caqueta_dsp,synth_cells,46820
 caqueta_dsp,timed_endpoints,31291
 caqueta_dsp,wire_length_um,401686
+caqueta_dsp-eco,bench_cycles,1679
+caqueta_dsp-eco,bench_fir_cycles_per_output,8
+caqueta_dsp-eco,bench_forward_latency_cycles,3
+caqueta_dsp-eco,bench_idle_end_ns,2047.5
+caqueta_dsp-eco,bench_idle_start_ns,1483.75
+caqueta_dsp-eco,bench_load_end_ns,1425
+caqueta_dsp-eco,bench_load_start_ns,361.25
+caqueta_dsp-eco,cell_area_um2,7662.93
+caqueta_dsp-eco,core_area_um2,18641.1
+caqueta_dsp-eco,die_area_um2,19240.8
+caqueta_dsp-eco,excepted_endpoints,8
+caqueta_dsp-eco,exceptions,8
+caqueta_dsp-eco,hold_slack_ns,0.013889
+caqueta_dsp-eco,max_delays_ns,11.25
+caqueta_dsp-eco,period_ns,1.25
+caqueta_dsp-eco,power_mw,24.0978
+caqueta_dsp-eco,setup_slack_ns,0.019089
+caqueta_dsp-eco,synth_cells,46826
+caqueta_dsp-eco,timed_endpoints,31295
+caqueta_dsp-eco,wire_length_um,401885
