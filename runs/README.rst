@@ -22,6 +22,7 @@ arrive, f94bb99             final, GDS       +36.0      0       +11.5     n.k.  
 sram_stacks, 47c8ba6        sign-off         +24.8      0       +13.1     14 edges    0      7700.7, 60.2%
 eco, dff943f                final, GDS       +24.8      0       +15.1     12 edges    0      7702.4, 60.2%
 release, 35e5bc2            sign-off         +38.0      0       +15.1     7 edges     0      7727.1, 60.3%
+eco_broadcast, 44cf48c      sign-off         +9.0       0       +15.1     0 edges     0      7729.2, 60.4%
 ==========================  ===============  =========  ======  ========  ==========  =====  ===================
 
 The placement row is the ideal-clock placement that the clock tree started from. The last eight rows
@@ -30,9 +31,11 @@ carry the commit of the layout, and their flow figures come from the flow's fina
 and detailed route logs were overwritten by the next run, so its overflow and router violations were
 not kept (n.k.). The runs that decided something have their own records: ``sram_pins_off_track.rst``,
 ``bank_gap.rst``, ``routed.rst``, ``grid_m6_width.rst``, ``sram_stacks.rst``, ``eco.rst``,
-``reset_bypass.rst`` and ``signoff.rst``, the release run. The ``release`` row is the layout of the RTL
+``reset_bypass.rst`` and ``signoff.rst``, the release run. ``eco_broadcast.rst`` records the ECO
+of release 1.1 on the routed release, whose row gives the figures after the ECO stage and whose overflow
+is that of the incremental route of the changed nets, and ``shift_sdc.rst`` the delivered shift SDC. The ``release`` row is the layout of the RTL
 with the reset bypass in its wrapper and the ARRIVE sample credit, after the ECO stage. The
 first synthesis of the full RTL gave 46,727 cells, the frozen RTL (commit ``6907387``) 46,987, the RTL
 with ARRIVE (commit ``f94bb99``) 46,786, and the release RTL (commit ``35e5bc2``) 46,820.
-``signoff.csv`` holds the figures of the last whole sign-off run (``signoff.rst``), written by
-``make signoff``.
+``signoff.csv`` holds the figures of the last whole sign-off run of each configuration, written by
+``make signoff`` (``signoff.rst``) and ``make eco-signoff`` (``eco_broadcast.rst``).
