@@ -300,7 +300,8 @@ changed the RTL patch.
      - The specification tells you to recover by instance: lists and
        configuration again as a broadcast without start bits, missing samples
        as addressed packets, from each instance's sample count.
-     - row bench, reset section
+     - ``test=reset``, section with a reset during a broadcast, which sends
+       the dropped rest of a packet again after a second reset
      - text changed
    * - B3
      - A status request followed by a broadcast sample packet. The reply waits
