@@ -130,8 +130,11 @@ the sustained workload's activity.
 Hand-off views
 --------------
 
-``make views`` builds the views in the table from the routed database into
-``build/views``.
+``make views`` builds the views in the table from the routed database of
+release 1.0 into ``build/views``, and ``make eco-views`` builds the same files
+of release 1.1 from the ECO layout into ``build/eco/views``. The two releases
+have the same outline, pins and pin order, which the ECO's sign-off holds, so
+a row floorplanned with one abstract takes the other unchanged.
 
 .. list-table::
    :header-rows: 1
