@@ -4,9 +4,10 @@ Broadcast packets ECO (release 1.1)
 Release 1.1 gives header bit 55 on packet types 0 to 3 its broadcast meaning
 (specification, section Broadcast packets). The change was made as an ECO on
 the routed database of release 1.0, which ``make final`` rebuilds unchanged
-from the frozen tree. This record covers the run of ``make eco-signoff`` on
-commit ``44cf48c``, at 8 threads, with the layout of release 1.0 from the same
-checkout as its start.
+from the frozen tree. This record covers the run of ``make eco-signoff`` on a
+clean checkout of commit ``44cf48c`` with an empty build folder, at 8 threads,
+with the layout of release 1.0 from the same checkout as its start. A run in
+the working checkout at the same commit gave the same figures.
 
 The patch
 ---------
@@ -197,21 +198,23 @@ Time
    * - step
      - time
    * - release 1.0 layout, synthesis to GDS (``make final``)
-     - about 4 minutes
+     - 2 minutes 47 s
    * - patched copy and its synthesis (``make eco-tree eco-synth``)
-     - 20 s
+     - 22 s
    * - target netlist
      - 3 s
    * - netlist update, stitching, placement, routing and swaps
-     - 14 s
+     - 12 s
    * - ECO stage, extraction and repair at both corners
      - 11 s
    * - final report and GDS merge
-     - 28 s
+     - 23 s
    * - ``signoff run``, whole configuration
-     - 20 minutes
+     - 21 minutes
    * - the seven own scripts
-     - 14 minutes
+     - 13 minutes 28 s
+   * - ``make eco-signoff`` from an empty build folder, in all
+     - 38 minutes
 
 Not checked
 -----------
