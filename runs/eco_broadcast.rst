@@ -19,7 +19,13 @@ in the input stage, and an open broadcast packet, as forwarded traffic. One
 register, ``packet_broadcast``, holds the flag of the open packet on the
 link's gated clock. ``eco/02_bench.patch`` carries the reference model, the
 case generator, four regenerated case files, the bench sections and a row
-bench of four instances (``doc/verification.rst``, section Release 1.1).
+bench of four instances (``doc/verification.rst``, section Release 1.1). On
+the frozen RTL with only the bench patch, the runs ``packets`` (section
+``broadcast types 0 to 3``), ``reset`` (``reset during a broadcast``) and
+``backpressure`` with seeds 1 and 2 (``broadcast under east backpressure``)
+fail, and so does the row bench, with 35 errors such as ``broadcast samples
+packet ... left instance 1 0 times``. Run one by one on the frozen RTL, every broadcast section
+fails except the one with bit 55 on types 4 to 15.
 
 Synthesis of the patched copy gave 46,826 cells and 7,532 registers, 6 cells
 and one register more than release 1.0. Its estimate put the worst path from
