@@ -4,6 +4,10 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/caqueta_dsp.toml
 SIGNOFF_JOBS ?= 8
 
+# The whole runs hold their figures to runs/signoff.csv. After a change that moves them, run with
+# SIGNOFF_RECORD=--record and commit the file.
+SIGNOFF_RECORD ?=
+
 include tools/tools.mk
 include protocol/model.mk
 
@@ -39,7 +43,7 @@ eco-function: eco-tree
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/eco-function
 
 eco-signoff: eco-layout
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/eco
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/eco
 	$(MAKE) -k eco-signoff-scripts
 
 eco-signoff-scripts:
@@ -58,9 +62,9 @@ eco-views: eco-layout
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
-# Whole sign-off run on the routed design, recording its figures, then the project's own scripts
+# Whole sign-off run on the routed design, then the project's own scripts
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/full
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/full
 	$(MAKE) -k signoff-scripts
 
 # Project sign-off scripts: what the sign-off command does not measure
