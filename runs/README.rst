@@ -37,5 +37,6 @@ is that of the incremental route of the changed nets, and ``shift_sdc.rst`` the 
 with the reset bypass in its wrapper and the ARRIVE sample credit, after the ECO stage. The
 first synthesis of the full RTL gave 46,727 cells, the frozen RTL (commit ``6907387``) 46,987, the RTL
 with ARRIVE (commit ``f94bb99``) 46,786, and the release RTL (commit ``35e5bc2``) 46,820.
-``signoff.csv`` holds the figures of the last whole sign-off run of each configuration, written by
-``make signoff`` (``signoff.rst``) and ``make eco-signoff`` (``eco_broadcast.rst``).
+``signoff.csv`` holds the figures of the release run of each configuration, ``signoff.rst`` for
+``caqueta_dsp`` and ``eco_broadcast.rst`` for ``caqueta_dsp-eco``. ``make signoff`` and ``make eco-signoff``
+hold a new run to them, and ``SIGNOFF_RECORD=--record`` writes them anew.
