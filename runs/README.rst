@@ -22,7 +22,7 @@ arrive, f94bb99             final, GDS       +36.0      0       +11.5     n.k.  
 sram_stacks, 47c8ba6        sign-off         +24.8      0       +13.1     14 edges    0      7700.7, 60.2%
 eco, dff943f                final, GDS       +24.8      0       +15.1     12 edges    0      7702.4, 60.2%
 release, 35e5bc2            sign-off         +38.0      0       +15.1     7 edges     0      7727.1, 60.3%
-eco_broadcast, 44cf48c      sign-off         +9.0       0       +15.1     0 edges     0      7729.2, 60.4%
+eco_broadcast, 024cf2a      sign-off         +9.0       0       +15.1     0 edges     0      7729.2, 60.4%
 ==========================  ===============  =========  ======  ========  ==========  =====  ===================
 
 The placement row is the ideal-clock placement that the clock tree started from. The last eight rows

@@ -5,9 +5,11 @@ Release 1.1 gives header bit 55 on packet types 0 to 3 its broadcast meaning
 (specification, section Broadcast packets). The change was made as an ECO on
 the routed database of release 1.0, which ``make final`` rebuilds unchanged
 from the frozen tree. This record covers the run of ``make eco-signoff`` on a
-clean checkout of commit ``44cf48c`` with an empty build folder, at 8 threads,
-with the layout of release 1.0 from the same checkout as its start. A run in
-the working checkout at the same commit gave the same figures.
+clean checkout of commit ``024cf2a`` with an empty build folder, at 8 threads,
+with the layout of release 1.0 from the same checkout as its start. Runs in
+the working checkout and in a clean checkout of ``44cf48c``, which differs only
+in writing ``runs/signoff.csv`` instead of holding the run to it, gave the same
+figures.
 
 The patch
 ---------
@@ -81,8 +83,10 @@ place, and the ``cells_moved`` goal failed at 1.
 Sign-off
 --------
 
-``signoff run signoff/caqueta_dsp_eco.toml`` gave SIGNOFF PASS with 29 checks
-passed and goals 6 of 6, the locked ones included. Its ``[frozen]`` table
+``signoff run signoff/caqueta_dsp_eco.toml`` gave SIGNOFF PASS with 30 checks
+passed and goals 6 of 6, the locked ones included. Its record check held all
+22 figures to the rows of ``caqueta_dsp-eco`` in ``runs/signoff.csv``, which the
+run on ``44cf48c`` wrote. Its ``[frozen]`` table
 compares the final layout with the release 1.0 DEF::
 
     PASS  frozen       4 of 4 items passed, 283 s
@@ -204,23 +208,23 @@ Time
    * - step
      - time
    * - release 1.0 layout, synthesis to GDS (``make final``)
-     - 2 minutes 47 s
+     - 2 minutes 46 s
    * - patched copy and its synthesis (``make eco-tree eco-synth``)
-     - 22 s
-   * - target netlist
-     - 3 s
-   * - netlist update, stitching, placement, routing and swaps
-     - 12 s
-   * - ECO stage, extraction and repair at both corners
-     - 11 s
-   * - final report and GDS merge
      - 23 s
+   * - target netlist
+     - 2 s
+   * - netlist update, stitching, placement, routing and swaps
+     - 13 s
+   * - ECO stage, extraction and repair at both corners
+     - 10 s
+   * - final report and GDS merge
+     - 24 s
    * - ``signoff run``, whole configuration
-     - 21 minutes
+     - 19 minutes
    * - the seven own scripts
-     - 13 minutes 28 s
+     - 13 minutes 10 s
    * - ``make eco-signoff`` from an empty build folder, in all
-     - 38 minutes
+     - 36 minutes
 
 Not checked
 -----------
