@@ -452,6 +452,9 @@ tools-check:
 	  command -v $$tool > /dev/null || { echo "tools-check: $$tool is missing"; exit 1; }; \
 	done
 	@echo "tools-check: all $(words $(REQUIRED_TOOLS)) tools found"
+	@test -n "$(FLOW_HOME)" || { echo "tools-check: FLOW_HOME is not set"; exit 1; }
+	@test -d "$(FLOW_HOME)/platforms/asap7/lib/NLDM" || { echo "tools-check: no asap7 platform under FLOW_HOME ($(FLOW_HOME))"; exit 1; }
+	@echo "tools-check: asap7 platform found under $(FLOW_HOME)"
 
 # Release 1.1: broadcast packets, as a functional ECO on the routed database of release 1.0
 # The patched RTL is synthesized as the equivalence reference. Its netlist takes the release's scan links,
