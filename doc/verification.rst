@@ -580,6 +580,17 @@ the draw with ``--seed 2`` catches 30 of 30 and 18 of 20 in control logic
 of 20 (survivors 10, 93 and 97). Every survivor is one that the table says
 stays.
 
+The draw with ``--seed 3`` ran again on the same RTL and case files on
+2026-12-20, with ``signoff`` 1.6d on a replaced machine that was running a
+layout at the same time (``build/mutant-rel10/seed3``). It caught 28 of 30 and
+18 of 20: survivors 10, 93 and 97 as before, and 21, which moves the pending
+mark of a result half file to the first iteration of its output. That is the
+change of the row "seed 3, 20" above, which stays for the reason given there.
+The earlier run's list of mutants was not kept, so whether its draw held this
+mutant, and how it was judged there, is not known. The sign-off replaces a
+mutant only when its proof ends within about a minute, so the verdict on such
+a mutant can depend on the machine's load.
+
 Release 1.1
 -----------
 
@@ -638,6 +649,16 @@ way. The sign-off of the ECO configuration ran the bench, coverage and mutants
 on the patched RTL: 892 of 893 lines and 341 of 344 branches are covered, and
 29 of 30 mutants and 20 of 20 of the control draw are caught. The survivor is
 mutant 26 of release 1.0.
+
+Two more draws ran on the patched copy on 2026-12-20, each as ``signoff run
+signoff/caqueta_dsp_eco.toml --only mutants --seed N -j 4`` in
+``build/mutant-eco/seedN``. The draw with ``--seed 2`` caught 30 of 30 and 18
+of 20 (survivors 91 and 101), and the draw with ``--seed 3`` 28 of 30 and 18
+of 20 (survivors 10, 21, 93 and 97), the survivors of release 1.0's draws on
+the same seeds above. Each draw held one mutant of the broadcast flag, and the
+bench caught both: in the draw with ``--seed 2``, ``head_broadcast`` stuck at 1
+where ``packet_broadcast`` takes it, and in the draw with ``--seed 3`` the
+reset value of ``packet_broadcast`` inverted.
 
 Known weaknesses
 ----------------
