@@ -9,7 +9,12 @@ clean checkout of commit ``024cf2a`` with an empty build folder, at 8 threads,
 with the layout of release 1.0 from the same checkout as its start. Runs in
 the working checkout and in a clean checkout of ``44cf48c``, which differs only
 in writing ``runs/signoff.csv`` instead of holding the run to it, gave the same
-figures.
+figures. On 2026-12-20 the run was repeated on a replaced machine, with
+``signoff`` 1.6d, on a clean checkout of ``af7da74``, whose changes since
+``024cf2a`` are documents and records only. Every ECO log line quoted below,
+the sign-off verdict, the frozen lines, the goals and the seven scripts'
+figures came out the same, and the record check held all 22 figures. That
+run took 58 minutes, since a CI run and two mutant draws ran beside it.
 
 The patch
 ---------

@@ -62,3 +62,20 @@ seed 3     20,573 in 11 rules                            PASS      29 of 30     
 
 The mutant draws differ from those above, since the RTL changed, but the survivors are of the kinds
 that ``doc/verification.rst`` lists as staying, one of them new (seed 3, 97).
+
+Release 1.1 layout
+------------------
+
+Two more DRC draws ran on the ECO layout of release 1.1, in the clean checkout of ``af7da74`` on
+2026-12-20 (``runs/eco_broadcast.rst``), each as ``signoff run signoff/caqueta_dsp_eco.toml --only drc
+--seed N -j 4`` with its own output folder. The default draw is that of the ECO's whole sign-off run:
+
+=========  ===========================================  ========  ===========
+draw       DRC markers in the rules stock blocks break   DRC       wall time
+=========  ===========================================  ========  ===========
+seed 2     20,954 in 11 rules                            PASS      19 minutes
+seed 3     20,589 in 12 rules                            PASS      15 minutes
+=========  ===========================================  ========  ===========
+
+Each took about 2.1 GB. The mutant draws with seeds 2 and 3 on the patched RTL are in
+``doc/verification.rst`` (section Release 1.1).
