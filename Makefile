@@ -148,7 +148,7 @@ liberty-models-bad:
 # Hand-off views
 VIEWS_DIR := build/views
 
-.PHONY: views views-files views-sdc block-sdc block-sdc-bad block-sdc-count-bad block-sdc-one-gate
+.PHONY: views views-files views-sdc block-sdc block-sdc-bad block-sdc-count-bad block-sdc-name-bad block-sdc-one-gate
 
 views: final
 	$(MAKE) views-files
@@ -202,6 +202,22 @@ block-sdc-count-bad:
 	  echo "block-sdc-count-bad: the check did not fail as it must (exit $$status)"; exit 1; \
 	fi
 
+# The shift SDC with one held pin misnamed must hold fewer cell inputs at 1 than the project's SDC at SS
+NAME_BAD_LOG := $(CHECKS_BUILD)/block-sdc-name-bad.log
+
+block-sdc-name-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	@echo "block-sdc-name-bad: running the check on the shift SDC with one held pin misnamed, which must fail"
+	@$(BLOCK_SDC_CHECK) --out $(CHECKS_BUILD)/block-sdc-name-bad --modes shift --corners SS \
+	  --transform tests/cases/block_sdc/unmatched_pin.py 2>&1 | tee $(NAME_BAD_LOG) \
+	  | grep --line-buffered -E "^(block-sdc|unmatched_pin|PASS|FAIL)"; status=$${PIPESTATUS[0]}; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL block-sdc: shift SS: the delivered SDC holds [0-9]* cell inputs at 1" \
+	  $(NAME_BAD_LOG); then \
+	  echo "block-sdc-name-bad: the check failed on its bad input, as it must"; \
+	else \
+	  echo "block-sdc-name-bad: the check did not fail as it must (exit $$status)"; exit 1; \
+	fi
+
 # One clock gate and one flip-flop of the kit under each case value, with the registers that keep a clock
 block-sdc-one-gate:
 	@mkdir -p $(CHECKS_BUILD)/block-sdc-one-gate
@@ -212,7 +228,7 @@ block-sdc-one-gate:
 # make stops at the first failure, so run them with -k to see every result.
 .PHONY: view-checks
 
-view-checks: block-sdc block-sdc-bad block-sdc-count-bad row-check row-check-bad
+view-checks: block-sdc block-sdc-bad block-sdc-count-bad block-sdc-name-bad row-check row-check-bad
 	@echo "view-checks: every check of the views passed"
 
 # Row of four abutted blocks, read back from the hand-off views

@@ -11,7 +11,8 @@ from block_sdc import SdcError, run_sessions
 TOLERANCE_PS = 1.0
 TOP = "caqueta_dsp"
 FIGURES = ("setup", "hold", "input setup", "input hold", "output setup", "output hold")
-COUNTS = ("clocked registers", "register clock pins", "clocked SRAMs", "SRAM clock pins")
+COUNTS = ("clocked registers", "register clock pins", "clocked SRAMs", "SRAM clock pins", "input pins at 0",
+          "input pins at 1")
 FORBIDDEN = ("source ", "env(", "at_mean_arrival", "mean_clock_arrival", "SIGNOFF_MODE")
 
 
@@ -129,6 +130,14 @@ def main():
                     if seen != pins or expected != pins:
                         unclocked.append(f"{mode} {corner}: the delivered SDC clocks {seen} of {pins} {kind}, "
                                          f"the project's SDC {expected}")
+                # A case value that names no pin leaves fewer cell inputs held than the project's file holds
+                for logic_value in ("0", "1"):
+                    count = f"input pins at {logic_value}"
+                    print(f"block-sdc: {mode} {corner} {count}: delivered {block[count]}, project {project[count]}",
+                          flush=True)
+                    if block[count] != project[count]:
+                        unclocked.append(f"{mode} {corner}: the delivered SDC holds {block[count]} cell inputs at "
+                                         f"{logic_value}, the project's SDC {project[count]}")
                 for figure in FIGURES:
                     name = f"{mode} {corner} {figure}"
                     expected, seen = project[figure], block[figure]
@@ -162,7 +171,8 @@ def main():
         return 1
     if unclocked:
         return 1
-    print(f"PASS block-sdc: every register and SRAM clock pin of the netlist is clocked under both files, and "
+    print(f"PASS block-sdc: every register and SRAM clock pin of the netlist is clocked under both files, both "
+          f"hold the same count of cell inputs at 0 and at 1, and "
           f"{compared} worst setup and hold slack figures of {' and '.join(args.modes)} at "
           f"{' and '.join(args.corners)} agree within {TOLERANCE_PS:.0f} ps (largest difference {largest:.2f} ps, "
           f"{at})")

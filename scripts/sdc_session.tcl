@@ -193,5 +193,17 @@ foreach kind {register SRAM} {
   puts $report "clocked ${kind}s\t[dict get $counts "clocked $kind"]"
   puts $report "$kind clock pins\t[dict get $counts $kind]"
 }
+
+# Count the cell inputs that the case values and tie cells hold at 0 and at 1
+# A case value on a pin name that matches nothing only warns, so the file then holds fewer pins than it should.
+set held [dict create 0 0 1 0]
+foreach pin [get_pins -hierarchical * -filter "direction==input"] {
+  set logic_value [sta::pin_sim_logic_value $pin]
+  if {[dict exists $held $logic_value]} {
+    dict incr held $logic_value
+  }
+}
+puts $report "input pins at 0\t[dict get $held 0]"
+puts $report "input pins at 1\t[dict get $held 1]"
 close $report
 puts "sdc_session: wrote $::env(REPORT)"
