@@ -232,6 +232,14 @@ and reports are kept in ``build/checks/``.
      - ``release_case.py`` puts the release 1.0 case value back on the
        ``scan_en`` port of the shift file, which clocks 289 of 7,531
        registers (``block-sdc-count-bad``)
+   * - ``block-sdc``
+     - cell inputs that the case values and tie cells hold at 0 and at 1
+       under each delivered SDC and under the block's own constraints, in
+       both modes at SS and FF
+     - equal counts
+     - ``unmatched_pin.py`` gives the first pin that the shift file holds at
+       1 a name that matches no pin, which OpenSTA only warns about and
+       which changes no slack figure (``block-sdc-name-bad``)
 
 Writing the files
 ~~~~~~~~~~~~~~~~~

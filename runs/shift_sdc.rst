@@ -124,7 +124,32 @@ Open items
   which shows that it clocks the gated registers.
 - A delivered file whose pin names match nothing draws only warnings from OpenSTA. ``scan_en`` is then
   free, every register keeps its clock, and the count passes. The session logs of this run hold no such
-  warning, but the check does not read them.
+  warning, but the check does not read them. Closed later; see the section Held pins.
 - The ENA checks were compared with and without at SS only. No STA other than OpenSTA read the file.
 - The arc with the condition ``(!ENA * !SE)`` is also disabled with both pins at 0, for no reason that
   ``report_disabled_edges`` gives.
+
+Held pins
+---------
+
+To close the open item on pin names that match nothing, each session of ``scripts/sdc_session.tcl``
+now also counts the cell inputs that its case values and tie cells hold at 0 and at 1, and
+``scripts/block_sdc_check.py`` fails unless the delivered file and the project's file hold equal counts
+in each mode and corner. On the release 1.0 views, rebuilt in the clean checkout of ``af7da74``, both
+files hold 7,930 inputs at 0 and 170 at 1 in ``func``, and 36 at 0 and 7,544 at 1 in ``shift``, at SS and
+FF, and ``make block-sdc`` passed with the same slack figures as before. On the release 1.1 views of
+the same checkout, both hold 7,932 at 0 and 171 at 1 in ``func`` and 37 at 0 and 7,546 at 1 in
+``shift``, and the check passed with its figures of release 1.1 (largest difference 0.51 ps).
+
+``make block-sdc-name-bad`` renames the first pin that the shift file holds at 1 with
+``tests/cases/block_sdc/unmatched_pin.py``. OpenSTA only warns. In this run the clock counts stayed at
+7,531 registers and 6 SRAMs and the six slack figures within 0.39 ps of the project's, so only the new
+count fails, as it must (on the release 1.1 views, 7,545 against 7,546)::
+
+    unmatched_pin: g_lane[1].u_lane.rdb[3]$_DFF_P_/SE renamed g_lane[1].u_lane.rdb[3]$_DFF_P__renamed/SE in ...
+    FAIL block-sdc: shift SS: the delivered SDC holds 7543 cell inputs at 1, the project's SDC 7544
+    block-sdc-name-bad: the check failed on its bad input, as it must
+
+The paths in the first line are shortened. The counts do not say which pins are held, so a file that
+held as many wrong pins as it missed would still pass.
+
