@@ -587,9 +587,10 @@ layout at the same time (``build/mutant-rel10/seed3``). It caught 28 of 30 and
 mark of a result half file to the first iteration of its output. That is the
 change of the row "seed 3, 20" above, which stays for the reason given there.
 The earlier run's list of mutants was not kept, so whether its draw held this
-mutant, and how it was judged there, is not known. The sign-off replaces a
-mutant only when its proof ends within about a minute, so the verdict on such
-a mutant can depend on the machine's load.
+mutant, and how it was judged there, is not known. The same draw on the
+patched copy, run again with the machine otherwise idle
+(``build/mutant-eco/seed3-idle``), left mutant 21 as well, so the machine's
+load does not explain the difference.
 
 Release 1.1
 -----------
