@@ -186,37 +186,28 @@ block-sdc-bad:
 	$(call expect_failure,block-sdc,$(BLOCK_SDC_CHECK) --out $(CHECKS_BUILD)/block-sdc-bad --modes func --corners SS \
 	  --transform tests/cases/block_sdc/late_latency.py,func SS input setup)
 
-# The shift SDC with scan_en held at its port, as release 1.0 wrote it, must leave registers without a clock at SS
-COUNT_BAD_LOG := $(CHECKS_BUILD)/block-sdc-count-bad.log
+# The shift SDC rewritten by a bad-input program, checked at SS, must fail with the given line
+# $(1) target, $(2) what the rewrite does, $(3) program in tests/cases/block_sdc, $(4) start of the FAIL line
+define expect_shift_sdc_failure
+	@mkdir -p $(CHECKS_BUILD)
+	@echo "$(1): running the check on the shift SDC with $(2), which must fail"
+	@$(BLOCK_SDC_CHECK) --out $(CHECKS_BUILD)/$(1) --modes shift --corners SS \
+	  --transform tests/cases/block_sdc/$(3).py 2>&1 | tee $(CHECKS_BUILD)/$(1).log \
+	  | grep --line-buffered -E "^(block-sdc|$(3)|PASS|FAIL)"; status=$${PIPESTATUS[0]}; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL block-sdc: shift SS: $(4)" $(CHECKS_BUILD)/$(1).log; then \
+	  echo "$(1): the check failed on its bad input, as it must"; \
+	else \
+	  echo "$(1): the check did not fail as it must (exit $$status)"; exit 1; \
+	fi
+endef
 
+# The shift SDC with scan_en held at its port, as release 1.0 wrote it, must leave registers without a clock
 block-sdc-count-bad:
-	@mkdir -p $(CHECKS_BUILD)
-	@echo "block-sdc-count-bad: running the check on the shift SDC with scan_en held at its port, which must fail"
-	@$(BLOCK_SDC_CHECK) --out $(CHECKS_BUILD)/block-sdc-count-bad --modes shift --corners SS \
-	  --transform tests/cases/block_sdc/release_case.py 2>&1 | tee $(COUNT_BAD_LOG) \
-	  | grep --line-buffered -E "^(block-sdc|release_case|PASS|FAIL)"; status=$${PIPESTATUS[0]}; \
-	if [ $$status -ne 0 ] && grep -q "^FAIL block-sdc: shift SS: the delivered SDC clocks [0-9]* of [0-9]* registers" \
-	  $(COUNT_BAD_LOG); then \
-	  echo "block-sdc-count-bad: the check failed on its bad input, as it must"; \
-	else \
-	  echo "block-sdc-count-bad: the check did not fail as it must (exit $$status)"; exit 1; \
-	fi
+	$(call expect_shift_sdc_failure,block-sdc-count-bad,scan_en held at its port,release_case,the delivered SDC clocks [0-9]* of [0-9]* registers)
 
-# The shift SDC with one held pin misnamed must hold fewer cell inputs at 1 than the project's SDC at SS
-NAME_BAD_LOG := $(CHECKS_BUILD)/block-sdc-name-bad.log
-
+# The shift SDC with one held pin misnamed must hold fewer cell inputs at 1 than the project's SDC
 block-sdc-name-bad:
-	@mkdir -p $(CHECKS_BUILD)
-	@echo "block-sdc-name-bad: running the check on the shift SDC with one held pin misnamed, which must fail"
-	@$(BLOCK_SDC_CHECK) --out $(CHECKS_BUILD)/block-sdc-name-bad --modes shift --corners SS \
-	  --transform tests/cases/block_sdc/unmatched_pin.py 2>&1 | tee $(NAME_BAD_LOG) \
-	  | grep --line-buffered -E "^(block-sdc|unmatched_pin|PASS|FAIL)"; status=$${PIPESTATUS[0]}; \
-	if [ $$status -ne 0 ] && grep -q "^FAIL block-sdc: shift SS: the delivered SDC holds [0-9]* cell inputs at 1" \
-	  $(NAME_BAD_LOG); then \
-	  echo "block-sdc-name-bad: the check failed on its bad input, as it must"; \
-	else \
-	  echo "block-sdc-name-bad: the check did not fail as it must (exit $$status)"; exit 1; \
-	fi
+	$(call expect_shift_sdc_failure,block-sdc-name-bad,one held pin misnamed,unmatched_pin,the delivered SDC holds [0-9]* cell inputs at 1)
 
 # One clock gate and one flip-flop of the kit under each case value, with the registers that keep a clock
 block-sdc-one-gate:
