@@ -18,9 +18,10 @@ ci: function eco-function eco-row-bench eco-row-bench-frozen owner-checks owner-
   equivalence-reset-bypass-bad early check-floorplan check-floorplan-bad
 	@echo "ci: every step passed"
 
-# Release 1.1: the frozen tree with the patches of eco/ applied, in a copy
+# Release 1.1: the frozen tree with the two patches of eco/ applied, in a copy
+# The patches are named, so that no later patch in the folder changes release 1.1.
 ECO_TREE := build/eco/tree
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/01_link_rtl.patch eco/02_bench.patch
 
 .PHONY: eco-tree
 

@@ -16,6 +16,8 @@ def main():
     parser.add_argument("--root", default=".", help="project root, the frozen tree")
     parser.add_argument("--tree", required=True, help="folder of the copy, relative to the root")
     parser.add_argument("--patches", nargs="+", required=True)
+    parser.add_argument("--period-ns", type=float,
+                        help="period and target of the first clock in the copied description")
     args = parser.parse_args()
     root = os.path.abspath(args.root)
     tree = os.path.join(root, args.tree)
@@ -57,6 +59,10 @@ def main():
     for key in ("files", "data", "inc"):
         description["bench"][key] = [prefix + name for name in description["bench"].get(key) or []]
     description["model"] = prefix + description["model"]
+    if args.period_ns is not None:
+        clock = description["clocks"][0]
+        clock["period_ns"] = clock["target_ns"] = args.period_ns
+        print(f"eco tree: clock {clock['port']} at {args.period_ns} ns in the copied description", flush=True)
     with open(description_path, "w") as out:
         json.dump(description, out, indent=2)
         out.write("\n")
