@@ -47,7 +47,12 @@ if {[info exists ::env(RTL_INCLUDE_DIRS)]} {
   }
 }
 read_rtl -top caqueta_dsp {*}$includes {*}$sources
-read_sdc -read_dir /opt/signoff [file join [file dirname [info script]] .. constraints func.sdc]
+# SYNTH_SDC names the functional SDC of another clock, such as the speed grade's.
+set sdc_file [file join [file dirname [info script]] .. constraints func.sdc]
+if {[info exists ::env(SYNTH_SDC)]} {
+  set sdc_file $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # Synthesize
 set_thread_count $threads

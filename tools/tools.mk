@@ -66,7 +66,8 @@ $(FLOW_STAMPS)/synth.sha: FORCE
 $(SYNTH_NETLIST): $(FLOW_STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
 	@echo "Synthesis: $(words $(RTL_FILES)) RTL files, log in $(SYNTH_DIR)/synth.log"
-	cd $(PROJECT_ROOT) && RTL_INCLUDE_DIRS='$(RTL_INCLUDE_DIRS)' $(SYNTH_EXE) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(FLOW_THREADS) $(RTL_FILES) \
+	cd $(PROJECT_ROOT) && RTL_INCLUDE_DIRS='$(RTL_INCLUDE_DIRS)' SYNTH_SDC=$(firstword $(BLOCK_SDC)) \
+	  $(SYNTH_EXE) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(FLOW_THREADS) $(RTL_FILES) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
 	@python3 $(PROJECT_ROOT)/tools/cell_counts.py $(SYNTH_NETLIST) > $(SYNTH_DIR)/cells_by_unit.txt
