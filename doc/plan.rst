@@ -343,3 +343,156 @@ with the gated branches.
 ``rst_n`` is synchronized by ``caq_sync`` and pipelined to each unit. A
 flip-flop that has a reset is reset synchronously, because no ASAP7 scan
 flip-flop has an asynchronous reset. While ``test_mode`` is 1 the synchronizer is bypassed.
+
+Speed grade: 1 GHz
+------------------
+
+Release 1.2 is the function of release 1.1 (broadcast packets) closed at a
+1.0 ns clock for the modem's faster bin. It keeps release 1.1's outline, ports,
+pin shapes and pin order, so that four instances abut in the same row, and it
+is laid out anew: new placement, clock tree and routing, with spare cells for
+later metal-only fixes. Releases 1.0 and 1.1 stay as they are.
+
+The grade is built from its own copy of the release 1.1 tree
+(``build/grade/tree``), which takes ``eco/01_link_rtl.patch`` and
+``eco/02_bench.patch`` by name and then any patch of ``grade/``. Its copied
+description gives ``clk`` a period and target of 1.0 ns, so that the
+testbench, the power analysis and the idle-power script run at the grade's
+clock. The grade's own files are:
+
+================================  ==============================================
+File                              Contents
+================================  ==============================================
+``constraints/grade_func.sdc``    functional mode at 1.0 ns, 500 ps port budgets
+``constraints/shift.sdc``         shift mode, shared, because shift runs at
+                                  100 MHz in both speeds
+``flow/grade.mk``                 flow settings, on top of ``flow/config.mk``
+``flow/fences.tcl``               lane regions
+``flow/spares.tcl``               spare-cell clusters
+``signoff/caqueta_dsp_1g.toml``   sign-off configuration, level
+                                  ``caqueta_dsp_1g``
+================================  ==============================================
+
+Synthesis estimate
+~~~~~~~~~~~~~~~~~~
+
+Synthesis of the grade tree against ``grade_func.sdc`` gives the following.
+The first attempt timed ``scan_en`` and ``test_mode`` at 500 ps like the
+stream ports, as the 800 MHz SDC does. Their paths into the transfer queue
+then missed by 344 ps, and synthesis relaxed the whole clock to that
+miss. In sign-off these inputs are constants in ``func`` and switch only at
+the shift clock, so the grade's SDC times them from the clock edge with the
+whole period.
+
+==========================  ======================  ==========================
+Figure                      release 1.0             grade
+==========================  ======================  ==========================
+cells                       46,826                  47,758
+registers                   7,531                   7,532
+cell area                   6,444 um2               6,526 um2
+SLVT cells                  2.6%                    5.2%
+estimated miss              34 ps at 1.25 ns        163 ps at 1.0 ns
+worst path of the estimate  a lane's multiplier     ``w_data[63]`` to the
+                                                    link's status counter
+==========================  ======================  ==========================
+
+The cell area grows by 1.3%, so the grade's starting utilization in the kept
+outline is about 54.6%.
+
+Timing budget
+~~~~~~~~~~~~~
+
+At SS the kit's SLVT cells take 0.62 to 0.70 of the RVT delay at the same
+footprint (``FAx1``, ``AO22x1`` and ``NAND2x1`` at a mid-range load), and LVT
+cells about 0.8. Release 1.0 and 1.1 used 3.3% SLVT, so threshold is the
+first tool for the grade. The budgets follow the 800 MHz ones with a 1.0 ns
+period.
+
+=============  ========  ====================================  =============================================
+Path           budget    800 MHz layout and grade estimate     plan
+=============  ========  ====================================  =============================================
+chaining       0.85 ns   0.95 ns of logic on the worst path,   SLVT on the multiplier's adders and the
+                         ``mul_b_sel[2]`` to                   connection multiplexers, by repair's threshold
+                         ``mul_high_q[16]``, RVT full adders   swap; each lane in one region, so that operand
+                         and an ``OA332``, launch 46 ps after  wires stay short; a tree that does not launch
+                         capture                               the worst paths late
+header decode  420 ps    about 420 ps from ``w_data`` to the   SLVT on the decode cone; the link is left
+                         east merge (``u_link.e_sop``) in      unfenced, so that timing-driven placement keeps
+                         release 1.1; 615 ps at ideal wires    it at the west pins; an RTL patch only if a
+                         in the grade's synthesis, 14 levels,  report shows the path short after that
+                         mostly RVT
+``e_ready``    420 ps    buffer tree and a 2:1 multiplexer on  buffer tree sized by repair; the output stage
+                         the 67 east output flip-flops, about  may sit anywhere between the west decode and
+                         150 ps                                the east pins, because a buffered 120 um wire
+                                                               costs about 80 ps
+outputs        470 ps    straight from registers               clock-to-output and wire, no action
+=============  ========  ====================================  =============================================
+
+The chaining path is
+``(1.00 - 0.03 - setup - clock-to-output) / 1.05``, about 0.85 ns with 25 ps
+of setup and 55 ps from clock to output. The 800 MHz worst path holds about
+0.95 ns on the same terms, 10% over, which SLVT on about half of its cells
+recovers. The input budget is 500 ps less 30 ps of uncertainty and about
+25 ps of setup, divided by the 1.05 derate. Repair aims at 20 ps of setup
+slack at every stage (``SETUP_SLACK_MARGIN``), because release 1.0 reached its
+margin only by stopping at the first positive slack.
+
+Thresholds
+~~~~~~~~~~
+
+SLVT is open to synthesis and to every repair step, and the count of SLVT
+cells against all cells is taken at synthesis, placement, clock tree, global
+route, the ECO stage and the final layout, against the 35% limit. The lanes'
+chaining logic is about 1,500 cells a lane, so even if all of it takes SLVT
+the share stays near 15%. At TT an SLVT cell leaks about 100 times an RVT
+cell (about 10 nW for a ``NAND2x1``), so 1,000 SLVT cells add about 10 uW to
+both the idle and the full-load power. The idle budget of 15% then holds
+with a wide margin, since release 1.1 measured 9.8% and its full-load power
+grows with the clock.
+
+Floorplan
+~~~~~~~~~
+
+The macros keep release 1.1's positions, because the bank row with its two
+pin channels and the list SRAMs in the south corners already follow the data
+flow. Each lane gets an inclusive region, a strip a quarter of the core wide
+between the crossbar band and the queue band (21.87 to 100.98 um above the
+core's south edge, 29.86 um wide). A lane's register bank and compute units
+share the strip, under the bank channel that serves that half of the die.
+Release 1.0 placed about 1,240 um2 of cells in each lane, which fills a strip
+of 2,362 um2 to about 55%. The regions are inclusive, so clock and repair
+buffers, which join no group, can still be placed inside them. The link, the
+crossbar and channels, the queues and the CSR are not fenced. Timing-driven
+placement draws the link to the stream pins, the crossbar to the bank
+channels and the queues to the list SRAMs, and a fence around them would
+only push repair buffers out of their way.
+
+The floorplan is judged at placement and global route by the wire length of
+the chaining nets (the nets inside each lane), the worst paths, the
+congestion map and the picture, against the same figures of release 1.0.
+
+Clock tree
+~~~~~~~~~~
+
+The tree keeps the 800 MHz settings, BUFx6f to BUFx16f cells on M4 to M7
+with a skew bound of 50 ps, against the specification's 350 ps of insertion
+and 80 ps of skew. The launch and capture arrivals of the 20 worst setup
+paths are reported after the tree. Where the worst paths launch later than
+they capture, as on release 1.0's worst path (280 ps against 234 ps), the
+tree is evened out with skew spent on the data paths, within the 80 ps
+limit, and never against a worst path without a reason in the run record.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are placed as clusters on an even grid over the core, about 1%
+of the logic cells. A cluster holds two each of ``INVx2``, ``BUFx2``,
+``NAND2x1``, ``NOR2x1`` and ``SDFHx1``, one each of ``AOI21x1``, ``OAI21x1``,
+``XOR2x1`` and ``AO22x1`` (the kit has no 2:1 multiplexer cell, and an
+``AO22`` with a spare inverter serves), and a ``TIELOx1`` that ties every
+input. Outputs stay open. Every name starts with ``spare_``, the clusters
+are added after the scan chains are stitched, so that no chain takes them,
+and no spare is clocked. The scan-shift and clock-tree scripts skip a cell
+only if it has the prefix and every input is tied, and print the count.
+``scripts/spare_cells.py`` counts the spares by kind and region on the final
+layout.
