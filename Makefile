@@ -71,6 +71,7 @@ signoff: final
 # Project sign-off scripts: what the sign-off command does not measure
 CLOCK_TREE_DEF ?= $(CHECK_FINAL_DIR)/caqueta_dsp.def
 CLOCK_TREE_SPEF ?= $(CHECK_SPEF)
+CLOCK_TREE_SDC ?= constraints/func.sdc
 SCAN_NETLIST ?= $(CHECK_NETLIST)
 SLVT_DESIGN ?= $(CHECK_FINAL_DIR)/caqueta_dsp.def
 OUTLINE_REPORT ?= $(FLOW_REPORTS)/outline.txt
@@ -128,7 +129,7 @@ CLOCK_TREE = LEF_FILES='$(CHECK_LEFS)' LIB_FILES='$(call check_libs,SS)' \
   RC_FILE=$(FLOW_HOME)/platforms/asap7/setRC.tcl openroad -no_init -no_splash -exit scripts/clock_tree.tcl
 
 clock-tree:
-	$(call run_check,clock-tree,DEF_FILE=$(CLOCK_TREE_DEF) SPEF_FILE=$(CLOCK_TREE_SPEF) SDC_FILE=constraints/func.sdc \
+	$(call run_check,clock-tree,DEF_FILE=$(CLOCK_TREE_DEF) SPEF_FILE=$(CLOCK_TREE_SPEF) SDC_FILE=$(CLOCK_TREE_SDC) \
 	  $(CLOCK_TREE))
 
 clock-tree-bad:
@@ -274,3 +275,55 @@ row-timing-bad:
 	  --port e_data --slower-ps 700
 	$(call expect_failure,row-timing,$(ROW_TIMING) --liberty-ss $(ROW_BAD)/caqueta_dsp_ss.lib \
 	  --out $(CHECKS_BUILD)/row-timing-bad,stream func setup at SS -[0-9.]* ps from u_dsp[0-2]/e_data)
+
+# Release 1.2: the 1 GHz speed grade of release 1.1, laid out anew in release 1.1's outline
+# The grade's tree takes release 1.1's two patches by name, then the grade's own, and its description gives
+# clk a 1.0 ns period. The flow runs the stages of the release flow in a build folder of its own.
+GRADE_TREE := build/grade/tree
+GRADE_PATCHES := $(ECO_PATCHES) $(sort $(wildcard grade/*.patch))
+GRADE_BUILD := $(CURDIR)/build/grade
+GRADE_CONFIG := signoff/caqueta_dsp_1g.toml
+GRADE_FINAL_DIR := $(GRADE_BUILD)/final
+GRADE_FLOW = FLOW_BUILD=$(GRADE_BUILD) FLOW_CONFIG=$(CURDIR)/flow/grade.mk DESIGN_JSON=$(CURDIR)/$(GRADE_TREE)/design.json \
+  BLOCK_SDC='$(CURDIR)/constraints/grade_func.sdc $(CURDIR)/constraints/shift.sdc' \
+  FLOORPLAN_HOOKS='$(addprefix $(CURDIR)/flow/,config.mk grade_floorplan.tcl fences.tcl)' \
+  PLACE_HOOKS='$(addprefix $(CURDIR)/flow/,grade_place.tcl spares.tcl)'
+
+.PHONY: grade-tree grade grade-place grade-cts grade-grt grade-paths grade-picture grade-signoff grade-signoff-scripts
+
+grade-tree:
+	python3 eco/make_tree.py --tree $(GRADE_TREE) --patches $(GRADE_PATCHES) --period-ns 1.0 \
+	  --flow-config flow/grade.mk --flow-sdc constraints/grade_func.sdc
+
+grade: grade-tree
+	$(MAKE) final $(GRADE_FLOW)
+
+# Stages up to placement, the clock tree and global routing, to judge a change
+grade-place: grade-tree
+	$(MAKE) place $(GRADE_FLOW)
+
+grade-cts: grade-tree
+	$(MAKE) cts $(GRADE_FLOW)
+
+grade-grt: grade-tree
+	$(MAKE) grt $(GRADE_FLOW)
+
+# Clock arrivals on the worst paths, lane wires and thresholds of each stage
+grade-paths:
+	$(MAKE) --no-print-directory stage-paths $(GRADE_FLOW)
+
+grade-picture: grade
+	$(MAKE) picture $(GRADE_FLOW) PICTURE_PNG=$(CURDIR)/doc/layout_1g.png
+
+# Whole sign-off of the grade, then the project's own scripts and the spare-cell count on the grade layout
+# The grade keeps release 1.1's outline, which the frozen check holds, so the outline script reads the
+# release's floorplan report, and the frozen check reads release 1.1's routed layout.
+GRADE_CHECKS = CHECK_FINAL_DIR=$(GRADE_FINAL_DIR) CHECKS_BUILD=$(GRADE_BUILD)/checks CLOCK_TREE_SDC=constraints/grade_func.sdc \
+  CHECK_DESIGN_ARGS='--design $(GRADE_TREE)/design.json --config $(GRADE_CONFIG)'
+
+grade-signoff: grade eco-layout
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/grade
+	$(MAKE) -k grade-signoff-scripts
+
+grade-signoff-scripts:
+	$(MAKE) -k signoff-scripts spare-cells $(GRADE_CHECKS)

@@ -18,6 +18,8 @@ def main():
     parser.add_argument("--patches", nargs="+", required=True)
     parser.add_argument("--period-ns", type=float,
                         help="period and target of the first clock in the copied description")
+    parser.add_argument("--flow-config", help="flow settings named in the copied description")
+    parser.add_argument("--flow-sdc", nargs="+", help="flow constraints named in the copied description")
     args = parser.parse_args()
     root = os.path.abspath(args.root)
     tree = os.path.join(root, args.tree)
@@ -63,6 +65,10 @@ def main():
         clock = description["clocks"][0]
         clock["period_ns"] = clock["target_ns"] = args.period_ns
         print(f"eco tree: clock {clock['port']} at {args.period_ns} ns in the copied description", flush=True)
+    if args.flow_config:
+        description["flow"]["config"] = args.flow_config
+    if args.flow_sdc:
+        description["flow"]["sdc"] = args.flow_sdc
     with open(description_path, "w") as out:
         json.dump(description, out, indent=2)
         out.write("\n")
