@@ -21,9 +21,12 @@ SYNTH_NETLIST := $(SYNTH_DIR)/caqueta_dsp.v
 SYNTH_SCRIPT := $(PROJECT_ROOT)/tools/synth.tcl
 BLOCK_SDC := $(addprefix $(PROJECT_ROOT)/constraints/,func.sdc shift.sdc)
 FLOW_CONFIG := $(PROJECT_ROOT)/flow/config.mk
+# A flow setting that names further hook scripts lists them in FLOORPLAN_HOOKS and PLACE_HOOKS.
+FLOORPLAN_HOOKS ?=
+PLACE_HOOKS ?=
 FLOORPLAN_INPUTS := $(FLOW_CONFIG) $(BLOCK_SDC) $(addprefix $(PROJECT_ROOT)/flow/, \
-  outline.tcl pins.tcl caqueta_dsp.pins scan_swap.tcl macros.tcl pdn.tcl pdn_check.tcl write_def.tcl)
-PLACE_INPUTS := $(FLOW_CONFIG) $(addprefix $(PROJECT_ROOT)/flow/,scan_stitch.tcl report_place.tcl)
+  outline.tcl pins.tcl caqueta_dsp.pins scan_swap.tcl macros.tcl pdn.tcl pdn_check.tcl write_def.tcl) $(FLOORPLAN_HOOKS)
+PLACE_INPUTS := $(FLOW_CONFIG) $(addprefix $(PROJECT_ROOT)/flow/,scan_stitch.tcl report_place.tcl) $(PLACE_HOOKS)
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
 FLOW_RESULTS := $(FLOW_BUILD)/orfs/results/asap7/caqueta_dsp/base
 FLOW_REPORTS := $(FLOW_BUILD)/orfs/reports/asap7/caqueta_dsp/base
@@ -179,6 +182,18 @@ $(FINAL_DEF): $(ECO_ODB) $(FLOW_STAMPS)/final.sha
 	cp $(FLOW_RESULTS)/6_final.spef $(FINAL_DIR)/caqueta_dsp.spef
 	cp $(FLOW_RESULTS)/6_final.def $@
 	@cat $(FLOW_REPORTS)/6_final_summary.txt
+
+# Clock arrivals on the worst setup paths, the wires inside each lane and the thresholds, stage by stage
+REPORT_STAGES ?= 3_place 4_cts 5_1_grt 6_final
+
+.PHONY: stage-paths
+
+stage-paths:
+	@for stage in $(REPORT_STAGES); do \
+	  $(ORFS_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/path_report.tcl RUN_LOG_NAME_STEM=$${stage}_paths \
+	    REPORT_STAGE=$$stage REPORT_SDC=$$stage.sdc > /dev/null || exit 1; \
+	  cat $(FLOW_REPORTS)/$${stage}_paths.txt; \
+	done
 
 # Picture of the routed layout for the README
 ASAP7_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
