@@ -362,3 +362,198 @@ specification accepts three to five. A bank word carries one time step of four
 lanes, so five lanes would need two words for each time step and double every
 transfer. The cell count at four lanes decides the size, and a shortfall
 corrects the planned size instead of the lane count.
+
+Speed grade plan
+----------------
+
+One reviewer read the plan's section Speed grade: 1 GHz with the rest of the
+plan, the specification, the earlier reviews, release 1.1's run record and the
+project sign-off scripts document. The files read were the grade's locked
+limits, ``constraints/grade_func.sdc``, ``func.sdc`` and ``shift.sdc``,
+``flow/grade.mk``, ``config.mk``, ``fences.tcl``, ``spares.tcl``,
+``grade_floorplan.tcl``, ``grade_place.tcl``, ``macros.tcl``,
+``post_cts.tcl``, ``stage_summary.tcl`` and ``path_report.tcl``, the Makefile's
+grade section with ``tools/tools.mk``, and the scripts ``scan_shift.py``,
+``clock_tree.tcl``, ``outline.py``, ``slvt_share.py``, ``idle_power.py``,
+``window_power.tcl``, ``liberty_models.py``, ``block_sdc.py``,
+``block_sdc_check.py``, ``row_timing.py`` and ``spare_cells.py``, and the
+grade's sign-off configuration. Most of the grade's files were committed
+during the review (commits ``0a8f10e`` and ``72aaacf``), and the findings hold
+for the plan and for those commits. The figures come from runs in the working
+checkout's build folder: the grade's synthesis, a trial global placement with
+the regions, two runs of the grade's clock-tree stage (the first with the
+regions kept through placement, the second with them released after global
+placement) and release 1.1's final timing report. The clock-tree databases
+were only queried, and the Liberty tables of the kit were read for the delay
+and leakage ratios. The RTL and its patches, the benches and the sign-off
+command were not read, and no stage was run for this review. Findings G1 to
+G4 are not repeated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 20 25 8 24 18
+
+   * - id
+     - finding
+     - failing case
+     - severity
+     - fix
+     - test or run that covers it
+   * - P1
+     - The lane regions keep every cell outside the lanes' groups out of the
+       strips, clock buffers included, although the plan says that clock and
+       repair buffers can be placed there. The four strips span the whole
+       core width from 21.87 to 100.98 um, so no leaf buffer can sit among a
+       lane's registers. Repair buffers, on the other hand, join the lane's
+       group.
+     - In the first clock-tree run none of the 502 clock buffers lay inside a
+       strip, and a lane's leaf buffer reached its farthest register over a
+       median of 34.3 um (9.7 um outside the lanes). The tree came out at
+       ``Latency 212.3 - 346.7 ps, skew 134.4 ps, largest slew at a register
+       101.3 ps`` (CTS-0901), and the stage summary gave clock arrivals of
+       225.3 to 358.1 ps at SS, a spread of 132.8 ps against the limits of
+       350 ps and 80 ps. The lane groups grew from about 8,700 to about 9,800
+       cells through repair. The transfer list SRAM and its halo also take
+       257 um2 of lane 0's strip, which global placement filled to 59.0%
+       (GPL-0019), not 55%.
+     - serious
+     - Use the regions for global placement only, and release them before any
+       step adds cells, as the placement hook of commit ``0a8f10e`` now
+       does. The plan then says so, and its strip figures give lane 0 its
+       strip less the transfer list SRAM.
+     - The second clock-tree run, with the regions released, gave ``Latency
+       228.7 - 260.5 ps, skew 31.7 ps`` and arrivals of 240.7 to 270.1 ps at
+       SS (spread 29.4 ps). The clock-tree script on the grade's layout, and
+       the lane wire lengths of the path report at placement and global route
+   * - P2
+     - No flow step adds the spare cells. The grade's placement hook sources
+       only ``scan_stitch.tcl`` and releases the regions, and the Makefile
+       names ``flow/spares.tcl`` (not yet committed) only in ``PLACE_HOOKS``,
+       which enters the placement stamp and nothing else. Once added, the
+       clusters are counted at global placement, before the repair, clock and
+       hold buffers.
+     - Both grade placements hold no instance named ``spare_c*``, so
+       ``scripts/spare_cells.py`` would end in ``no spare cells``. With the
+       hook fixed, about 47,750 logic cells at global placement give 32
+       clusters of 14 spare cells (448), which meets the script's 0.8% floor
+       only up to 56,000 logic cells. The second clock-tree run already holds
+       about 54,000 before the hold repair of global routing (885 buffers in
+       release 1.0), and the first held 56,501.
+     - serious
+     - Source ``spares.tcl`` from the placement hook after the stitching and
+       after the regions are released, and fail the stage when no spare
+       exists. Size the clusters for the final layout (about 1.2% of the
+       cells at global placement), and say in the plan which cell count the
+       1% refers to.
+     - ``make grade-place`` prints the ``Spares:`` lines and the placed DEF
+       holds 14 spare cells in each cluster. ``scripts/spare_cells.py``
+       passes on the grade's final DEF and fails on release 1.1's, which has
+       none
+   * - P3
+     - The grade's hand-off views and row checks run on the 800 MHz
+       constraints, and the plan's table of grade files has nothing for them.
+       ``block_sdc.py`` and ``block_sdc_check.py`` take each mode's SDC as
+       ``constraints/<mode>.sdc`` with no option, ``row_timing.py`` takes
+       ``scripts/row_func.sdc`` (1,250 ps), and no grade target makes views
+       or runs the row checks. ``make grade-signoff-scripts`` gives the
+       clock-tree script the grade's SDC, but ``idle_power.py`` keeps its
+       default ``constraints/func.sdc``.
+     - ``make views-files`` on the grade writes ``caqueta_dsp_func.sdc`` with
+       ``create_clock -period 1250`` and 625 ps port delays. ``block-sdc``
+       compares it with the same 800 MHz file and passes, and ``row-timing``
+       times four grade blocks at 1.25 ns. An ``e_data`` output 450 ps after
+       the clock into a neighbour whose decode takes 560 ps misses the 1 GHz
+       row by about 60 ps and passes every check. Correct views made from
+       ``grade_func.sdc`` would instead fail ``row-timing`` at its comparison
+       with ``row_func.sdc``.
+     - serious
+     - Give the view and row scripts the SDC of each mode as an argument,
+       pass ``grade_func.sdc`` to ``idle_power.py`` in ``GRADE_CHECKS``, and
+       add grade targets for the views and the row checks with a 1 GHz row
+       SDC. The plan's table of grade files lists the row SDC.
+     - Views of the grade carry ``-period 1000`` and 500 ps port delays, and
+       ``row-timing`` passes on them at 1 GHz. The grade's views checked
+       against ``scripts/row_func.sdc`` must fail the comparison
+   * - P4
+     - The plan gives release 1.1's header decode as about 420 ps against a
+       420 ps budget, and the synthesized cone as mostly RVT, so that SLVT
+       would close it. Release 1.1's path from the pin also holds the port
+       wire and two hold buffers, and the grade's cone is mostly LVT, where
+       SLVT gains only 15 to 20%.
+     - In release 1.1's final timing report (flow report at SS),
+       ``w_data[63]`` reaches ``u_link.spare_valid`` in 522 ps: 22 ps of port
+       wire, 54 ps and 27 ps in ``hold5815`` and ``hold5859``, and 419 ps in
+       the input buffer and the decode, where 7 of 15 cells are already SLVT.
+       Under ``grade_func.sdc`` this path misses by about 116 ps. The grade
+       synthesis' worst path, ``w_data[63]`` to ``u_link.status_pending[1]``,
+       takes 615 ps in 15 cells (6 RVT, 7 LVT, 2 SLVT), and SLVT on every
+       cell still leaves about 470 ps at ideal wires.
+     - moderate
+     - Budget the west inputs as port wire, hold padding and logic. Keep hold
+       buffers off the decode branch, so that the input-stage registers take
+       their padding behind a buffer of their own. Write the RTL patch of the
+       same-cycle decode (a flatter compare of chain ID, type and bit 55) in
+       ``grade/`` ahead of the layout, because SLVT alone does not reach the
+       budget.
+     - The path report at global route and at the final stage lists every
+       ``w_data`` path into ``u_link`` with no hold buffer and at least 20 ps
+       of setup slack at SS, and the sign-off setup check at SS
+   * - P5
+     - The chaining budget takes an LVT scan flip-flop (25 ps of setup and
+       55 ps from clock to output), but 6,848 of the grade's 7,532 flip-flops
+       are ``SDFHx1_ASAP7_75t_R``, and repair cannot change their threshold,
+       because ``SDF*`` is on the flow's dont-use list. The budget is about
+       0.82 ns, and the 800 MHz path is 16% over it, not 10%.
+     - In the first clock-tree run the worst setup path runs from
+       ``g_lane[3].u_lane.rda[14]`` to ``mul_low_q[18]``, both
+       ``SDFHx1_ASAP7_75t_R``, with 96.7 ps from clock to ``QN`` and 18.4 ps
+       of setup. The kit's RVT ``SDFHx1`` at SS takes 73 ps to 95 ps from
+       clock to output at 0.7 fF to 2.9 fF with a 10 ps clock slew (LVT 54 ps
+       to 70 ps), which gives (1.00 - 0.03 - 0.02 - 0.09) / 1.05 = 0.82 ns.
+       The second run's database holds the same 6,848 RVT scan flip-flops
+       after 19,556 threshold swaps.
+     - moderate
+     - Budget with the scan flip-flop of the layout. Let synthesis map the
+       lanes' unit output registers to LVT, which the scan swap keeps, or
+       take ``SDFH*`` off the grade's dont-use list so that repair can swap
+       their threshold.
+     - The 20 worst setup paths of the path report at the clock tree and at
+       global route, with the masters of their launch and capture
+       flip-flops
+
+These lesser points were also found:
+
+* The strip edges of 21.87 um and 100.98 um are die coordinates.
+  ``flow/grade.mk`` gives 21.0 um and 100.0 um above the core's south edge,
+  which snap to 20.79 um and 99.90 um.
+* By the plan's own synthesis figures the starting utilization in the kept
+  outline is (6,526 + 3,521.2) / 18,641.1 = 53.9%, not 54.6%. The grade's
+  floorplan report gives 54.33% after the scan swap.
+* The estimate's worst path ends at ``u_link.status_pending[1]``, a flag of
+  the status request rather than a counter, and the budget table gives its
+  615 ps to the path into ``u_link.e_sop``. At 0.85 ns the 0.95 ns chaining
+  path is 12% over, not 10%.
+* Clock-gate enables have no budget. In the second clock-tree run the clock
+  reaches ``u_mop_queue.u_main_gate.u_icg/CLK`` at 116.1 ps and the launching
+  register at 290.3 ps (setup skew 191.2 ps), and in the first run a half-file
+  gate's ``ENA`` was the worst end before repair, at -113.7 ps. Evening out
+  the tree cannot move a gate, so these paths need a row of about
+  (1.00 - 0.03 - 0.17 - 0.11) / 1.05 = 0.66 ns.
+* The idle clock power grows with the clock as the full load does, so the
+  idle share stays near release 1.1's 9.8% plus the added leakage. The second
+  clock-tree run holds 2,981 SLVT and 7,782 LVT cells, and at TT an LVT
+  ``NAND2x1`` leaks about 10 times an RVT one. The limit still holds by these
+  figures.
+* ``make grade-paths`` writes the 20 worst paths' clock arrivals, the lane
+  wire lengths and the threshold counts at placement, the clock tree, global
+  route and the final layout. The synthesized netlist and the ECO stage have
+  no count, and no stage holds its count to the 35% limit.
+* Each cluster's ``TIELOx1`` drives 32 inputs. A trial clock-tree run of the
+  spares on release 1.0's placement in the working checkout warned
+  ``RSZ-9918`` for 34 tie outputs with too many pins. The grade's sign-off
+  configuration names only the scan ports among the cells that the
+  synthesized netlist lacks. Whether the sign-off command needs an entry for
+  the spare cells was not checked.
+* The grade's limits give the SRAMs 21.25 mW for the drop analysis, and the
+  plan's section Power grid still gives 17 mW. Release 1.1's drop of 0.36%
+  leaves a wide margin.

@@ -358,7 +358,9 @@ The grade is built from its own copy of the release 1.1 tree
 ``eco/02_bench.patch`` by name and then any patch of ``grade/``. Its copied
 description gives ``clk`` a period and target of 1.0 ns, so that the
 testbench, the power analysis and the idle-power script run at the grade's
-clock. The grade's own files are:
+clock. The drop analysis takes the SRAM power estimates scaled with the
+clock, 3.75 mW for each 256x64 and 128x64 and 2.5 mW for the 256x32,
+21.25 mW in all. The grade's own files are:
 
 ================================  ==============================================
 File                              Contents
@@ -397,7 +399,7 @@ worst path of the estimate  a lane's multiplier     ``w_data[63]`` to the
 ==========================  ======================  ==========================
 
 The cell area grows by 1.3%, so the grade's starting utilization in the kept
-outline is about 54.6%.
+outline is (6,526 + 3,521) / 18,641 = 53.9%, and 54.3% after the scan swap.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -416,11 +418,13 @@ chaining       0.85 ns   0.95 ns of logic on the worst path,   SLVT on the multi
                          ``mul_high_q[16]``, RVT full adders   swap; each lane in one region, so that operand
                          and an ``OA332``, launch 46 ps after  wires stay short; a tree that does not launch
                          capture                               the worst paths late
-header decode  420 ps    about 420 ps from ``w_data`` to the   SLVT on the decode cone; the link is left
-                         east merge (``u_link.e_sop``) in      unfenced, so that timing-driven placement keeps
-                         release 1.1; 615 ps at ideal wires    it at the west pins; an RTL patch only if a
-                         in the grade's synthesis, 14 levels,  report shows the path short after that
-                         mostly RVT
+header decode  420 ps    522 ps from the ``w_data`` pin to     SLVT on the decode cone; the link is left
+                         the east merge (``u_link.e_sop``) in  unfenced, so that timing-driven placement keeps
+                         release 1.1, with 22 ps of port wire  it at the west pins; hold buffers kept off the
+                         and 81 ps of hold buffers; 615 ps at  branch; an RTL patch only if a report shows
+                         ideal wires to the status request     the path short after that
+                         flags in the grade's synthesis, 14
+                         levels of RVT and LVT
 ``e_ready``    420 ps    buffer tree and a 2:1 multiplexer on  buffer tree sized by repair; the output stage
                          the 67 east output flip-flops, about  may sit anywhere between the west decode and
                          150 ps                                the east pins, because a buffered 120 um wire
@@ -429,10 +433,13 @@ outputs        470 ps    straight from registers               clock-to-output a
 =============  ========  ====================================  =============================================
 
 The chaining path is
-``(1.00 - 0.03 - setup - clock-to-output) / 1.05``, about 0.85 ns with 25 ps
-of setup and 55 ps from clock to output. The 800 MHz worst path holds about
-0.95 ns on the same terms, 10% over, which SLVT on about half of its cells
-recovers. The input budget is 500 ps less 30 ps of uncertainty and about
+``(1.00 - 0.03 - setup - clock-to-output) / 1.05``. The flip-flops are the
+scan swap's ``SDFHx1_ASAP7_75t_R``, whose threshold repair does not change,
+with about 20 ps of setup and 90 ps from clock to output at SS, which leaves
+about 0.82 ns. The 800 MHz worst path holds about 0.95 ns on the same terms,
+16% over, which SLVT on most of its cells recovers. A clock gate's enable has
+less, because the gate is clocked up to 190 ps before its registers, about
+(1.00 - 0.03 - 0.17 - 0.11) / 1.05 = 0.66 ns. The input budget is 500 ps less 30 ps of uncertainty and about
 25 ps of setup, divided by the 1.05 derate. Repair aims at 20 ps of setup
 slack at every stage (``SETUP_SLACK_MARGIN``), because release 1.0 reached its
 margin only by stopping at the first positive slack.
@@ -455,13 +462,18 @@ Floorplan
 
 The macros keep release 1.1's positions, because the bank row with its two
 pin channels and the list SRAMs in the south corners already follow the data
-flow. Each lane gets an inclusive region, a strip a quarter of the core wide
-between the crossbar band and the queue band (21.87 to 100.98 um above the
-core's south edge, 29.86 um wide). A lane's register bank and compute units
+flow. Each lane gets a region, a strip a quarter of the core wide between the
+crossbar band and the queue band (21.87 to 100.98 um in die coordinates,
+29.86 um wide). A lane's register bank and compute units
 share the strip, under the bank channel that serves that half of the die.
 Release 1.0 placed about 1,240 um2 of cells in each lane, which fills a strip
-of 2,362 um2 to about 55%. The regions are inclusive, so clock and repair
-buffers, which join no group, can still be placed inside them. The link, the
+of 2,362 um2 to about 55% (59% in lane 0, whose strip the transfer list SRAM
+enters). The regions steer global placement only and are released after
+it. The placer keeps every cell outside a region's group out of the region,
+clock and repair buffers included, and with the regions kept through the
+clock tree no clock buffer was placed in a strip and the tree's skew rose to
+134 ps. Released, the lanes stay in their strips through legalization and
+repair, and the buffers land among their loads. The link, the
 crossbar and channels, the queues and the CSR are not fenced. Timing-driven
 placement draws the link to the stream pins, the crossbar to the bank
 channels and the queues to the list SRAMs, and a fence around them would
