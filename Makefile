@@ -83,7 +83,8 @@ PLACED_NETLIST := $(CHECKS_BUILD)/netlists/placed.v
 signoff-scripts: reset-x scan-shift slvt-share outline clock-tree idle-power liberty-models
 	@echo "signoff-scripts: every script passed"
 
-signoff-scripts-bad: reset-x-bad scan-shift-bad slvt-share-bad outline-bad clock-tree-bad idle-power-bad liberty-models-bad
+signoff-scripts-bad: reset-x-bad scan-shift-bad slvt-share-bad outline-bad clock-tree-bad idle-power-bad liberty-models-bad \
+  scan-shift-spare-bad clock-tree-spare-bad spare-cells-bad
 	@echo "signoff-scripts-bad: every script failed on its bad input"
 
 # Cell models from the typical Liberty, without the clock gate, which has a model in tests/
@@ -135,6 +136,31 @@ clock-tree:
 clock-tree-bad:
 	$(call expect_failure,clock-tree,DEF_FILE=tests/cases/clock_tree/skewed_tree.def SPEF_FILE= \
 	  SDC_FILE=tests/cases/clock_tree/skewed_tree.sdc $(CLOCK_TREE),skew [0-9.]* ps (limit 80))
+
+# Spare cells by kind and region
+SPARE_DESIGN ?= $(CHECK_FINAL_DIR)/caqueta_dsp.def
+SPARE_CELLS = python3 scripts/spare_cells.py --lef $(CHECK_LEFS)
+
+.PHONY: spare-cells spare-cells-bad scan-shift-spare-bad clock-tree-spare-bad
+
+spare-cells:
+	$(call run_check,spare-cells,$(SPARE_CELLS) --def $(SPARE_DESIGN) --table $(CHECKS_BUILD)/spare_cells.rst)
+
+# Release 1.1's layout holds no spares
+spare-cells-bad:
+	$(call expect_failure,spare-cells,$(SPARE_CELLS) --def $(ECO_FINAL_DEF),no spare cells in)
+
+# A chain flip-flop renamed with the spare prefix must fail scan shift, and a clocked one the clock tree
+# These keep their logs in a folder of their own, since the bad cases of the same checks use the same names.
+scan-shift-spare-bad: override CHECKS_BUILD := $(CHECKS_BUILD)/spare-faults
+scan-shift-spare-bad: $(CHECK_CELLS)
+	$(call expect_failure,scan-shift,$(SCAN_SHIFT) --out $(CHECKS_BUILD)/scan-shift-spare-bad \
+	  --fault tests/cases/scan_shift/spare_in_chain.json,spare_c07_sdff_3 has the spare prefix but sits in chain 5)
+
+clock-tree-spare-bad: override CHECKS_BUILD := $(CHECKS_BUILD)/spare-faults
+clock-tree-spare-bad:
+	$(call expect_failure,clock-tree,DEF_FILE=tests/cases/clock_tree/spare_clocked.def SPEF_FILE= \
+	  SDC_FILE=tests/cases/clock_tree/skewed_tree.sdc $(CLOCK_TREE),spare register spare_c01_sdff_2 has a clock arrival)
 
 # Liberty models at three corners against the flat timing
 LIBERTY_MODELS = python3 scripts/liberty_models.py --netlist $(CHECK_NETLIST) --spef $(CHECK_SPEF) \
@@ -289,7 +315,7 @@ GRADE_FLOW = FLOW_BUILD=$(GRADE_BUILD) FLOW_CONFIG=$(CURDIR)/flow/grade.mk DESIG
   FLOORPLAN_HOOKS='$(addprefix $(CURDIR)/flow/,config.mk grade_floorplan.tcl fences.tcl)' \
   PLACE_HOOKS='$(addprefix $(CURDIR)/flow/,grade_place.tcl spares.tcl)'
 
-.PHONY: grade-tree grade grade-place grade-cts grade-grt grade-paths grade-picture grade-signoff grade-signoff-scripts
+.PHONY: grade-tree grade grade-function grade-early grade-place grade-cts grade-grt grade-paths grade-picture grade-signoff grade-signoff-scripts
 
 grade-tree:
 	python3 eco/make_tree.py --tree $(GRADE_TREE) --patches $(GRADE_PATCHES) --period-ns 1.0 \
@@ -297,6 +323,14 @@ grade-tree:
 
 grade: grade-tree
 	$(MAKE) final $(GRADE_FLOW)
+
+# Lock, design description and testbench of the grade tree on RTL, at the grade's clock
+grade-function: grade-tree
+	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/grade-function
+
+# Constraints and taps of the grade on its placed design
+grade-early: grade-tree
+	$(MAKE) early $(GRADE_FLOW) SIGNOFF_CONFIG=$(CURDIR)/$(GRADE_CONFIG)
 
 # Stages up to placement, the clock tree and global routing, to judge a change
 grade-place: grade-tree

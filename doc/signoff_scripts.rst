@@ -126,7 +126,10 @@ script finds the delay and inversion that explain ``scan_out[k]`` and compares
 them with the trace. ASAP7's scan flip-flop has only an inverted output, so a
 chain inverts once for every stage. The cell models come from the typical
 Liberty files, which leave out the clock gate, so its model comes from
-``tests/icg_cell.sv``.
+``tests/icg_cell.sv``. A scan flip-flop whose name begins with ``spare_`` is
+left out of the chains and counted in a printed line only when no chain holds
+it and each of its inputs is a constant or sits on a net that a tie cell alone
+drives, and any other flip-flop of that prefix fails the check.
 
 SLVT share and outline
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -145,7 +148,10 @@ The layout is read with the SS Liberty files, the functional constraints
 The insertion delay is the latest rising clock arrival at any register or SRAM
 clock pin, and the skew is the latest minus the earliest of these arrivals.
 Both include the constraints' 5% late derate. The script also prints both
-figures without the derate, for comparison only.
+figures without the derate, for comparison only. A register whose name begins
+with ``spare_`` is left out of both figures and counted in a printed line only
+when its clock pin has no arrival and each of its inputs sits on a net that a
+tie cell alone drives, and any other register of that prefix fails the check.
 
 Idle power
 ~~~~~~~~~~
@@ -195,6 +201,132 @@ numbers that a cell delay derate does not scale. The writer is also kept apart
 from the slack queries on purpose: a model written after them had
 clock-to-output arcs 13 ps too late, and slacks read after the writer had run
 were off by 15 ps.
+
+Spare cells
+-----------
+
+The layout carries spare cells for later metal-only fixes. ``flow/spares.tcl``
+adds them after global placement and scan stitching, so that no chain holds
+them, and the flow's detailed placement legalizes them with the rest. They come
+in clusters of 14 regular-threshold cells and one tie cell:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 20
+
+   * - kind
+     - cell
+     - per cluster
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_R``
+     - 2
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - 2
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+   * - ``aoi21``
+     - ``AOI21x1_ASAP7_75t_R``
+     - 1
+   * - ``oai21``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 1
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_R``
+     - 1
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_R``
+     - 1
+   * - ``sdff``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+   * - ``tielo``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+
+The kit has no multiplexer cell, so a fix builds one from the AO22 and a spare
+inverter. Every spare name begins with ``spare_``. Cluster ``NN`` holds the
+instances ``spare_cNN_<kind>_<k>`` and the tie cell ``spare_cNN_tielo``, which
+drives the net ``spare_cNN_tie0``. Every input of the cluster is on that net,
+the clock, data and scan pins of the flip-flops included, and every output is
+left open. The spares and their tie nets are dont_touch, so that timing repair
+neither removes nor resizes them. A tied clock pin is no sink of the clock
+tree, so the flip-flops are dont_touch too.
+
+The hook counts the logic cells of the design, which are the standard cells
+without taps, fill, decaps and tie cells, and makes one cluster for every 15
+cells of ``SPARE_SHARE_PCT`` percent of them (1 by default), rounded up. The
+cluster centres lie on a grid of columns and rows in the core's aspect. A
+point whose cluster would touch a macro, its halo or a gap in the rows moves to
+the nearest free point of its own grid tile, and a tile without one gets no
+cluster. The smallest grid with enough free points is taken, and its surplus
+points are left out where they lie closest together. The hook prints the
+logic cell count, the centre of each cluster and a summary, and it stops on a
+design that holds spares already.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 14 42
+
+   * - make target
+     - what it measures
+     - limit
+     - bad input (make target)
+   * - ``spare-cells``
+     - spare cells, tie cells left out, over the logic cells of the layout
+     - 0.8%
+     - ``build/eco/final/caqueta_dsp.def``, the release 1.1 layout, which has
+       no spares (``spare-cells-bad``)
+   * - ``spare-cells``
+     - clusters in each of 3 by 4 tiles over the core that macros cover by at
+       most half
+     - 1 or more
+     - as above
+   * - ``spare-cells``
+     - spare inputs on a net of the prefix that a tie cell alone drives, and
+       spare outputs that are connected
+     - every input, no output
+     - as above
+   * - ``scan-shift``
+     - spare flip-flops left out of the chain count
+     - none in a chain, every input tied
+     - ``tests/cases/scan_shift/spare_in_chain.json``, which renames the 41st
+       flip-flop of chain 5 to ``spare_c07_sdff_3`` (``scan-shift-spare-bad``)
+   * - ``clock-tree``
+     - spare registers left out of insertion and skew
+     - no clock arrival, every input tied
+     - ``tests/cases/clock_tree/spare_clocked.def``, a small tree with one
+       clocked register named ``spare_c01_sdff_2`` beside a tied spare
+       flip-flop (``clock-tree-spare-bad``)
+
+``scripts/spare_cells.py`` reads the DEF with the kit's LEF files, which give
+the cell sizes, the pin directions and the macro outlines. It takes the core
+from the rows and names the tiles by position, from ``north west`` to ``south
+east``. A cluster counts in the tile of the mean position of its cells, and a
+tile is mostly covered when the macro outlines take more than half of it. The
+script prints the spares by kind and by region, and with ``--table FILE`` it
+writes both tables in reStructuredText, for the integration notes to quote.
+By default ``spare-cells`` reads the final DEF. Set ``SPARE_DESIGN`` to check
+another one.
+
+The limit lies under the hook's 1% because the clock tree and timing repair add
+cells after the spares are counted. Release 1.0 has 50,046 logic cells at
+global placement (``3_3_place_gp.odb``) and 53,157 in its final layout, so the
+same clusters would hold 0.95% of the first and 0.90% of the second.
+
+The hook was run on the global placement of release 1.0, followed by
+``repair_design`` and detailed placement, outside the flow. It made 34
+clusters on a grid of 5 by 8 points, of which four were left out as surplus
+and three had moved off a macro, with 476 spare cells and 34 tie cells, 0.95%
+of the logic cells. It took 0.1 s. Detailed placement moved no spare by more
+than 1.4 um, and ``spare-cells`` passed on the result with every cell within
+1.8 um of its cluster's mean. Every region had a cluster but the middle of the
+north edge, which the SRAMs cover by 83%. The check takes about 10 s on a
+final DEF.
 
 Block SDC
 ---------

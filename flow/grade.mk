@@ -15,8 +15,11 @@ export LANE_BAND_BOTTOM = 21.0
 export LANE_BAND_TOP = 100.0
 
 # Placement
-# Spare cells are added after the scan chains are stitched, so that no chain takes them.
+# Spare cells are added after the scan chains are stitched, so that no chain takes them. Repair adds about
+# a sixth to the logic cells after global placement, so the spares take 1.2% of the count there to end near
+# 1% of the final layout's.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/grade_place.tcl
+export SPARE_SHARE_PCT = 1.2
 
 # Timing repair
 # Repair aims past zero at every stage, so that routing and extraction do not eat the last picoseconds.

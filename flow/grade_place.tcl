@@ -13,3 +13,5 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 puts "Fences: lane regions released after global placement"
+
+source [file join [file dirname [info script]] spares.tcl]

@@ -65,6 +65,62 @@ foreach pin $sram_pins {
     lappend sinks $pin
   }
 }
+
+# Find the first input of a cell that is not on a net driven by a tie cell alone
+proc untied_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return [[$iterm getMTerm] getName]
+    }
+    set drivers {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        lappend drivers [[$term getInst] getMaster]
+      }
+    }
+    if {[llength $drivers] == 0} {
+      return [[$iterm getMTerm] getName]
+    }
+    foreach master $drivers {
+      if {![string match TIE* [$master getName]]} {
+        return [[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return ""
+}
+
+# Leave out the spare flip-flops
+# A register of the spare prefix is left out only when it has no clock arrival and every input is tied, so
+# that a working register can never pass under a spare name.
+set block [ord::get_db_block]
+set working {}
+set spares 0
+foreach pin $sinks {
+  if {![regexp {^(spare_.*)/[^/]+$} [get_full_name $pin] -> name]} {
+    lappend working $pin
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival] && abs($arrival) < 1e20} {
+    fail [format "spare register %s has a clock arrival of %.1f ps" $name $arrival]
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    fail "spare register $name is not in the layout"
+  }
+  set input [untied_input $inst]
+  if {$input ne ""} {
+    fail "spare register $name has its $input on a net that no tie cell holds"
+  }
+  incr spares
+}
+set sinks $working
+puts "clock-tree: $spares spare flip-flops with every input tied left out"
 puts "clock-tree: [llength $sinks] clock pins, [llength $sram_pins] of them on SRAMs"
 
 # Take the late rising arrival at each pin

@@ -18,6 +18,10 @@ PIN = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]+)\s*\)")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(L|R|SL)$")
 BUFFER = re.compile(r"^(BUFx\w+|HBxp\w+)_ASAP7_75t_(L|R|SL)$")
 INVERTER = re.compile(r"^INVx\w+_ASAP7_75t_(L|R|SL)$")
+TIE_CELL = re.compile(r"^TIE(HI|LO)x\d+_ASAP7_75t_(L|R|SL)$")
+CONSTANT = re.compile(r"^\d*'[bBhHdD][0-9a-fA-F]+$")
+PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[[^\]]*\]\s*)?(\\\S+|[A-Za-z_][\w$]*)\s*;", re.M)
+MODULE = re.compile(r"^module\s+(\w+)\s*\(.*?\);(.*?)^endmodule", re.S | re.M)
 SHIFT_LINE = re.compile(r"^SHIFT (\d+) ([0-9a-fA-F]{2}) ([0-9a-fA-FxXzZ]{2})$")
 DONE_LINE = re.compile(r"^SCANSHIFT DONE cycles=(\d+)$")
 
@@ -37,6 +41,35 @@ def read_netlist(path):
     if not instances:
         raise ValueError(f"no cell instances found in {path}")
     return body, instances, sinks
+
+
+# Read the input and output pins of each cell model
+def read_cell_pins(path):
+    with open(path) as text:
+        body = text.read()
+    pins = {}
+    for name, module in MODULE.findall(body):
+        pins[name] = {direction: {pin for kind, pin in PORT.findall(module) if kind == direction}
+                      for direction in ("input", "output")}
+    if not pins:
+        raise ValueError(f"no cell models found in {path}")
+    return pins
+
+
+# Tell whether a net is a constant, or is driven by tie cells and nothing else
+def tied(net, instances, sinks, cell_pins, input_ports):
+    if CONSTANT.match(net):
+        return True
+    if net.lstrip("\\").split("[")[0] in input_ports:
+        return False
+    drivers = []
+    for name, pin in sinks.get(net, []):
+        master = instances[name][0]
+        if master not in cell_pins:
+            return False
+        if pin in cell_pins[master]["output"]:
+            drivers.append(master)
+    return bool(drivers) and all(TIE_CELL.match(master) for master in drivers)
 
 
 # Find the scan inputs and output ports reached from a net through buffers and inverters
@@ -84,12 +117,18 @@ def trace_chain(chain, instances, sinks):
 
 
 # Apply a recorded fault to a copy of the netlist
-def break_chain(body, instances, chains, fault, path):
+def apply_fault(body, instances, chains, fault, path):
     chain, stage = fault["chain"], fault["stage"]
     name = chains[chain][stage]
     master, connections = instances[name]
-    old, new = connections["SI"], connections[fault["connect_scan_input_to"]]
     start = body.index(f"{master} {name} ")
+    if "rename_to" in fault:
+        new = fault["rename_to"]
+        with open(path, "w") as text:
+            text.write(body[:start] + f"{master} {new} " + body[start + len(f"{master} {name} "):])
+        print(f"scan-shift: renamed stage {stage} of chain {chain}, counted from 0, from {name} to {new}", flush=True)
+        return
+    old, new = connections["SI"], connections[fault["connect_scan_input_to"]]
     end = body.index(");", start)
     block = body[start:end]
     replacement = f".SI({new} )" if new.startswith("\\") else f".SI({new})"
@@ -154,20 +193,46 @@ def main():
                 fault = json.load(text)
             chains = [trace_chain(k, instances, sinks)[0] for k in range(CHAINS)]
             netlist = os.path.join(out, "faulty.v")
-            break_chain(body, instances, chains, fault, netlist)
+            apply_fault(body, instances, chains, fault, netlist)
             body, instances, sinks = read_netlist(netlist)
+            flops = sorted(name for name, (master, _) in instances.items() if SCAN_FLOP.match(master))
 
-        traced, problems = [], []
+        traced, problems, chain_of = [], [], {}
         for chain in range(CHAINS):
             stages, parity, problem = trace_chain(chain, instances, sinks)
             traced.append((len(stages), parity) if problem is None else None)
             print(f"scan-shift: " + (problem or f"chain {chain}: {len(stages)} flip-flops, "
                                              f"{'inverting' if parity else 'not inverting'}"), flush=True)
+            chain_of.update((name, chain) for name in stages)
             if problem:
                 problems.append(problem)
             else:
                 chained = set(stages)
                 flops = [name for name in flops if name not in chained]
+
+        # Leave out the spare flip-flops
+        # A flip-flop of the spare prefix is left out only when it is in no chain and every input is tied, so
+        # that a working flip-flop can never pass under a spare name.
+        cell_pins = read_cell_pins(os.path.abspath(args.cells))
+        input_ports = {name.lstrip("\\") for kind, name in PORT.findall(body) if kind in ("input", "inout")}
+        spares = 0
+        for name, (master, connections) in sorted(instances.items()):
+            if not SCAN_FLOP.match(master) or not name.lstrip("\\").startswith("spare_"):
+                continue
+            if master not in cell_pins:
+                raise ValueError(f"no cell model for {master} of {name}")
+            untied = [pin for pin in sorted(cell_pins[master]["input"])
+                      if pin not in connections or not tied(connections[pin], instances, sinks, cell_pins, input_ports)]
+            if name in chain_of:
+                problems.append(f"{name} has the spare prefix but sits in chain {chain_of[name]}")
+            elif untied:
+                net = connections.get(untied[0])
+                problems.append(f"{name} has the spare prefix but its {untied[0]} is "
+                                + (f"on {net}, which is not tied" if net else "unconnected"))
+            else:
+                spares += 1
+                flops = [flop for flop in flops if flop != name]
+        print(f"scan-shift: {spares} spare flip-flops with every input tied left out", flush=True)
         if not problems and flops:
             problems.append(f"{len(flops)} scan flip-flops in no chain, such as {flops[0]}")
 
