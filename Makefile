@@ -14,8 +14,8 @@ include protocol/model.mk
 .PHONY: ci function signoff
 
 # Test command of the continuous integration
-ci: function eco-function eco-row-bench eco-row-bench-frozen owner-checks owner-checks-bad place equivalence equivalence-bad equivalence-reset-bypass \
-  equivalence-reset-bypass-bad early check-floorplan check-floorplan-bad
+ci: function eco-function eco-row-bench eco-row-bench-frozen grade-function owner-checks owner-checks-bad place equivalence equivalence-bad \
+  equivalence-reset-bypass equivalence-reset-bypass-bad early check-floorplan check-floorplan-bad
 	@echo "ci: every step passed"
 
 # Release 1.1: the frozen tree with the two patches of eco/ applied, in a copy
