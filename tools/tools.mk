@@ -195,6 +195,21 @@ stage-paths:
 	  cat $(FLOW_REPORTS)/$${stage}_paths.txt; \
 	done
 
+# Useful-skew trial on a copy of the clock-tree database, which the flow's stages never read
+TRIAL_USEFUL_SKEW ?= 30
+TRIAL_MAX_SKEW ?= 60
+SKEW_TRIAL_HOME := $(FLOW_BUILD)/skew_trial
+
+.PHONY: skew-trial
+
+skew-trial: $(CTS_ODB)
+	@mkdir -p $(SKEW_TRIAL_HOME)/results/asap7/caqueta_dsp/base
+	cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(SKEW_TRIAL_HOME)/results/asap7/caqueta_dsp/base/
+	$(ORFS_MAKE) WORK_HOME=$(SKEW_TRIAL_HOME) run RUN_SCRIPT=$(PROJECT_ROOT)/tools/skew_trial.tcl RUN_LOG_NAME_STEM=skew_trial \
+	  TRIAL_USEFUL_SKEW=$(TRIAL_USEFUL_SKEW) TRIAL_MAX_SKEW=$(TRIAL_MAX_SKEW) > $(SKEW_TRIAL_HOME)/skew_trial.log 2>&1 \
+	  || { tail -5 $(SKEW_TRIAL_HOME)/skew_trial.log; exit 1; }
+	@grep -E "Skew trial|CTS-090[34]" $(SKEW_TRIAL_HOME)/skew_trial.log
+
 # Picture of the routed layout for the README
 ASAP7_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
