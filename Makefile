@@ -315,7 +315,7 @@ GRADE_FLOW = FLOW_BUILD=$(GRADE_BUILD) FLOW_CONFIG=$(CURDIR)/flow/grade.mk DESIG
   FLOORPLAN_HOOKS='$(addprefix $(CURDIR)/flow/,config.mk grade_floorplan.tcl fences.tcl)' \
   PLACE_HOOKS='$(addprefix $(CURDIR)/flow/,grade_place.tcl spares.tcl)'
 
-.PHONY: grade-tree grade grade-function grade-early grade-place grade-cts grade-grt grade-paths grade-picture grade-signoff grade-signoff-scripts
+.PHONY: grade-tree grade grade-function grade-early grade-place grade-cts grade-grt grade-paths grade-skew-trial grade-picture grade-signoff grade-signoff-scripts
 
 grade-tree:
 	python3 eco/make_tree.py --tree $(GRADE_TREE) --patches $(GRADE_PATCHES) --period-ns 1.0 \
@@ -345,6 +345,10 @@ grade-grt: grade-tree
 # Clock arrivals on the worst paths, lane wires and thresholds of each stage
 grade-paths:
 	$(MAKE) --no-print-directory stage-paths $(GRADE_FLOW)
+
+# The router's tree repair, given skew to spend on the data paths, on a copy of the grade's clock tree
+grade-skew-trial: grade-tree
+	$(MAKE) --no-print-directory skew-trial $(GRADE_FLOW)
 
 grade-picture: grade
 	$(MAKE) picture $(GRADE_FLOW) PICTURE_PNG=$(CURDIR)/doc/layout_1g.png

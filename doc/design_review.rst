@@ -363,6 +363,113 @@ lanes, so five lanes would need two words for each time step and double every
 transfer. The cell count at four lanes decides the size, and a shortfall
 corrects the planned size instead of the lane count.
 
+Speed grade findings
+--------------------
+
+Release 1.2, the 1 GHz speed grade, is laid out anew from release 1.1's tree.
+Reading release 1.1's layout for it gave findings F2 to F4, and the review of
+the grade in the plan's record gave G1 to G4. Each is answered by a run of the
+grade (``runs/grade.rst``), whose figures come from the layout of commit
+``7f9943f`` unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 20 25 8 24 18
+
+   * - id
+     - finding
+     - failing case
+     - severity
+     - fix
+     - test or run that covers it
+   * - F2
+     - The placer is not fenced, so each lane forms two clusters and the
+       lanes interleave.
+     - Release 1.1's picture (``doc/layout.png``) shows lane 2 under the
+       east bank pair and again in the middle of the die, and lanes 0 and 1
+       each above and below the queues.
+     - moderate
+     - Each lane gets a region, a strip a quarter of the core wide, for
+       global placement (``flow/fences.tcl``). The regions are released
+       after it, because the placer keeps every other cell out of a region,
+       clock and repair buffers included.
+     - The grade's picture (``doc/layout_1g.png``) shows each lane as one
+       strip. The nets inside a lane average 4.37 to 4.52 um at the final
+       stage, against 4.17 to 4.70 um in release 1.0, so the strips did not
+       shorten them (``make grade-paths``).
+   * - F3
+     - On the worst setup path of releases 1.0 and 1.1 the launch clock
+       arrives later than the capture clock at SS, so the tree works against
+       the critical path.
+     - Release 1.1 timed with the grade's SDC: ``mul_b_sel[2]`` to
+       ``mul_high_q[16]`` of lane 0 misses by 212.0 ps, launched at
+       280.0 ps and captured at 233.9 ps, with 18.9 ps of common-path credit.
+     - moderate
+     - The path report gives the launch and capture arrivals and the credit
+       of the 20 worst setup paths at every stage. The launch registers, the
+       operand selects, hang on the lane's configuration gate and the
+       multiplier registers on the lane gate, about 21 ps later at nominal
+       delay. A trial on the grade's clock-tree database let the router's
+       tree repair spend up to 30 ps of skew on the data paths within a 60 ps
+       bound: setup stayed at +38.8 ps and hold fell from +14.0 to +4.6 ps,
+       so the tree stays as built. The high product registers leave little
+       room anyway, because their own paths to ``mul_out`` are within 8 ps
+       of the worst slack.
+     - ``make grade-paths``: at the final stage the worst path,
+       ``mul_a_sel[2]`` to ``mul_low_q[23]`` of lane 3, meets by 43.5 ps,
+       launched at 282.4 ps and captured at 235.8 ps with 21.3 ps of credit.
+       ``make clock-tree`` on the grade: 293.8 ps of insertion and 32.2 ps
+       of skew.
+   * - F4
+     - Release 1.0's setup margin came from repair stopping at the first
+       positive slack, with 3.3% SLVT against a budget of 35%.
+     - The worst 800 MHz path meets by 38 ps in the flow's final report
+       through RVT full adders and an ``OA332``.
+     - moderate
+     - Repair aims at 20 ps of setup slack at every stage
+       (``SETUP_SLACK_MARGIN``), SLVT is open to synthesis and repair, and
+       the path report counts the thresholds at each stage.
+     - The grade meets by 43.5 ps in the flow's final report and by the
+       sign-off figure of ``runs/grade.rst``, with 5.8% SLVT (3,191 of
+       55,111 cells, ``make slvt-share``).
+   * - G1
+     - Spare flip-flops fail the scan-shift and clock-tree scripts.
+     - A tied spare scan flip-flop is in no chain and has no clock arrival.
+     - serious
+     - The spares carry the prefix ``spare_``. Both scripts leave out a cell
+       only if it has the prefix and every input is tied, print the count,
+       and fail on a working flip-flop with the prefix.
+     - On the grade both scripts pass and leave out 82 spare flip-flops.
+       ``make scan-shift-spare-bad`` and ``make clock-tree-spare-bad`` fail
+       as they must.
+   * - G2
+     - The kept outline and a 54% starting-utilization check on the grade's
+       own floorplan cannot both hold.
+     - Synthesis at 1.0 ns adds cell area, and the outline must stay release
+       1.1's.
+     - serious
+     - The outline script reads release 1.1's floorplan report, as the ECO's
+       does, and the grade's own utilization goes into its run record.
+     - ``make outline`` on the grade passes on release 1.1's report
+       (53.89%, 1.3011). The grade starts at 54.33% after the scan swap and
+       ends at 61.38% (``runs/grade.rst``).
+   * - G3
+     - A speed patch in ``eco/`` would change release 1.1.
+     - ``make eco-tree`` applied every ``eco/*.patch``.
+     - serious
+     - The release 1.1 tree takes its two patches by name, and the grade's
+       own patches would live in ``grade/``. No speed patch was needed.
+     - ``make eco-signoff`` and its record check in the grade's release run.
+   * - G4
+     - Nothing moves the grade's description to 1.0 ns.
+     - The copied description kept ``period_ns`` 1.25, so the bench and the
+       power analysis would run at 800 MHz against a 1.0 ns SDC.
+     - serious
+     - ``eco/make_tree.py --period-ns 1.0`` gives the grade tree's ``clk`` a
+       period and target of 1.0 ns.
+     - ``make grade-function`` (bench at 1.0 ns, in CI), the sign-off's
+       bench and power checks and ``make idle-power`` on the grade.
+
 Speed grade plan
 ----------------
 

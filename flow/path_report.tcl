@@ -61,6 +61,21 @@ foreach path_end $path_ends {
     [get_full_name $start] [get_full_name $end]]
 }
 
+# Find the worst setup slack of each port budget and of the register paths inside the lanes
+proc budget_slack {args} {
+  set path_ends [find_timing_paths -path_delay max -group_path_count 1 {*}$args]
+  if {[llength $path_ends] == 0} {
+    return "none"
+  }
+  return [format "%.1f" [get_property [lindex $path_ends 0] slack]]
+}
+set west_inputs [get_ports {w_data[*] w_valid w_sop chain_id_in[*]}]
+set outputs [get_ports {w_ready e_data[*] e_valid e_sop chain_id_out[*]}]
+puts $report "budget west_inputs [budget_slack -from $west_inputs]"
+puts $report "budget e_ready [budget_slack -from [get_ports e_ready]]"
+puts $report "budget outputs [budget_slack -to $outputs]"
+puts $report "budget lanes [budget_slack -to [get_pins -quiet {g_lane*/D}]]"
+
 # Sum the wire length of the nets inside each lane
 # A net counts for a lane when every cell on it belongs to that lane, and its length is the half perimeter
 # of its pins' box.
