@@ -40,3 +40,9 @@ with ARRIVE (commit ``f94bb99``) 46,786, and the release RTL (commit ``35e5bc2``
 ``signoff.csv`` holds the figures of the release run of each configuration, ``signoff.rst`` for
 ``caqueta_dsp`` and ``eco_broadcast.rst`` for ``caqueta_dsp-eco``. ``make signoff`` and ``make eco-signoff``
 hold a new run to them, and ``SIGNOFF_RECORD=--record`` writes them anew.
+
+The 1 GHz speed grade (release 1.2) is laid out anew in ``build/grade``, and its runs have a table of
+their own in ``grade.rst``, with the grade's budgets, paths, thresholds and spare cells by stage.
+``grade_spares.rst`` is the spare-cell table that ``scripts/spare_cells.py`` wrote from the grade's final
+DEF. ``signoff.csv`` holds the grade's figures under ``caqueta_dsp_1g``, and ``make grade-signoff``
+holds a new run to them.

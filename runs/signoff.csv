@@ -39,3 +39,23 @@ caqueta_dsp-eco,setup_slack_ns,0.019089
 caqueta_dsp-eco,synth_cells,46826
 caqueta_dsp-eco,timed_endpoints,31295
 caqueta_dsp-eco,wire_length_um,401885
+caqueta_dsp_1g,bench_cycles,1679
+caqueta_dsp_1g,bench_fir_cycles_per_output,8
+caqueta_dsp_1g,bench_forward_latency_cycles,3
+caqueta_dsp_1g,bench_idle_end_ns,1638
+caqueta_dsp_1g,bench_idle_start_ns,1187
+caqueta_dsp_1g,bench_load_end_ns,1140
+caqueta_dsp_1g,bench_load_start_ns,289
+caqueta_dsp_1g,cell_area_um2,7854.17
+caqueta_dsp_1g,core_area_um2,18641.1
+caqueta_dsp_1g,die_area_um2,19240.8
+caqueta_dsp_1g,excepted_endpoints,8
+caqueta_dsp_1g,exceptions,8
+caqueta_dsp_1g,hold_slack_ns,0.014379
+caqueta_dsp_1g,max_delays_ns,11
+caqueta_dsp_1g,period_ns,1
+caqueta_dsp_1g,power_mw,30.3486
+caqueta_dsp_1g,setup_slack_ns,0.052061
+caqueta_dsp_1g,synth_cells,47752
+caqueta_dsp_1g,timed_endpoints,31295
+caqueta_dsp_1g,wire_length_um,448572
