@@ -196,15 +196,16 @@ views-files: liberty-models views-sdc
 # Block SDC for each mode, generated from the project's SDC and the routed tree
 # The generator reads the routed design where the flow left it, so that it can run alone, after the flow.
 SDC_LIBERTY = --liberty-ss $(call check_libs,SS) --liberty-ff $(call check_libs,FF)
+VIEWS_PROJECT_SDC := func=constraints/func.sdc shift=constraints/shift.sdc
 
 views-sdc:
 	@mkdir -p $(VIEWS_DIR)
 	@python3 scripts/block_sdc.py --netlist $(FINAL_DIR)/caqueta_dsp.v --spef $(FINAL_DIR)/caqueta_dsp.spef \
-	  $(SDC_LIBERTY) --views $(VIEWS_DIR) --out $(CHECKS_BUILD)/views-sdc
+	  $(SDC_LIBERTY) --project-sdc $(VIEWS_PROJECT_SDC) --views $(VIEWS_DIR) --out $(CHECKS_BUILD)/views-sdc
 
 # Delivered SDC against the project's, with the delivered netlist and SPEF at SS and FF
 BLOCK_SDC_CHECK = python3 scripts/block_sdc_check.py --netlist $(VIEWS_DIR)/caqueta_dsp.v \
-  --spef $(VIEWS_DIR)/caqueta_dsp.spef $(SDC_LIBERTY) --views $(VIEWS_DIR)
+  --spef $(VIEWS_DIR)/caqueta_dsp.spef $(SDC_LIBERTY) --project-sdc $(VIEWS_PROJECT_SDC) --views $(VIEWS_DIR)
 
 block-sdc:
 	$(call run_check,block-sdc,$(BLOCK_SDC_CHECK) --out $(CHECKS_BUILD)/block-sdc)
@@ -258,10 +259,11 @@ ROW_PYTHON := $(or $(PYTHON_EXE),python3)
 ROW_ABUTMENT = python3 scripts/row_abutment.py --tech-lef $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef \
   --pins $(ROW_VIEWS)/caqueta_dsp.pins
 ROW_GDS = $(ROW_PYTHON) scripts/row_gds.py --lef $(ROW_VIEWS)/caqueta_dsp.lef
+ROW_SDC := scripts/row_func.sdc scripts/row_shift.sdc
 ROW_TIMING = python3 scripts/row_timing.py --netlist $(ROW_VIEWS)/caqueta_dsp.v --pins $(ROW_VIEWS)/caqueta_dsp.pins \
   --liberty-ss-early $(ROW_VIEWS)/caqueta_dsp_ss_early.lib --liberty-ff $(ROW_VIEWS)/caqueta_dsp_ff.lib \
   --liberty-ff-early $(ROW_VIEWS)/caqueta_dsp_ff_early.lib \
-  --block-sdc $(ROW_VIEWS)/caqueta_dsp_func.sdc $(ROW_VIEWS)/caqueta_dsp_shift.sdc
+  --block-sdc $(ROW_VIEWS)/caqueta_dsp_func.sdc $(ROW_VIEWS)/caqueta_dsp_shift.sdc --row-sdc $(ROW_SDC)
 
 .PHONY: row-check row-check-bad row-abutment row-abutment-bad row-gds row-gds-bad row-timing row-timing-bad
 
@@ -365,3 +367,16 @@ grade-signoff: grade eco-layout
 
 grade-signoff-scripts:
 	$(MAKE) -k signoff-scripts spare-cells $(GRADE_CHECKS)
+
+# Views of release 1.2 from the grade layout, read back by the view checks
+# The grade keeps release 1.1's footprint and pins, so only the timing views change. Its block SDC comes from
+# the grade's functional SDC, and its row is clocked at the grade's 1.0 ns period.
+GRADE_VIEWS = VIEWS_DIR=build/grade/views FINAL_DIR=$(GRADE_FINAL_DIR) FINAL_DEF=$(GRADE_FINAL_DIR)/caqueta_dsp.def \
+  $(GRADE_CHECKS) VIEWS_PROJECT_SDC='func=constraints/grade_func.sdc shift=constraints/shift.sdc' \
+  ROW_SDC='scripts/row_grade_func.sdc scripts/row_shift.sdc'
+
+.PHONY: grade-views
+
+grade-views: grade
+	$(MAKE) views-files $(GRADE_VIEWS)
+	$(MAKE) -k view-checks $(GRADE_VIEWS)

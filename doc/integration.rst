@@ -370,6 +370,117 @@ but their cells (``fakeram_256x64``, ``fakeram7_128x64`` and
 these macros but no layout, so the GDS merge has nothing to put into them. The
 GDS cannot serve a DRC or LVS of the row until it holds their layout.
 
+Release 1.2 views
+-----------------
+
+Release 1.2 is the 1 GHz speed grade of release 1.1, laid out anew in release
+1.1's outline. ``make grade-views`` builds its views from the grade's routed
+layout into ``build/grade/views``, with the file names of the table in Hand-off
+views, and reads them back with the view checks. The generator and the checks
+take the grade's constraints from ``VIEWS_PROJECT_SDC`` and ``ROW_SDC``, whose
+defaults are those of releases 1.0 and 1.1.
+
+The footprint does not change. The grade's ``caqueta_dsp.lef`` and
+``caqueta_dsp.pins`` are the same files as release 1.1's, byte for byte, with
+the 121.608 x 158.220 um outline and the 164 pins (supplies included) in the
+same order and shapes, so a row floorplanned with the release 1.1 abstract
+takes the grade unchanged. The timing views and the layout behind them do change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - release 1.1
+     - release 1.2
+   * - ``caqueta_dsp_func.sdc``
+     - 1250 ps period, 625 ps port budgets, ``rst_n`` bounded by 1250 ps
+     - 1000 ps period, 500 ps port budgets, ``rst_n`` bounded by 1000 ps
+   * - ``caqueta_dsp_shift.sdc``
+     - 10000 ps period, from the shared shift constraints
+     - the same constraints, with the reference register and the loads that
+       hold ``scan_en`` taken from the grade's netlist and clock tree
+   * - late and early Liberty models at SS, TT and FF
+     - from the ECO layout
+     - from the grade's netlist and SPEF
+   * - ``caqueta_dsp.v``, ``caqueta_dsp.spef``, ``caqueta_dsp.gds``
+     - the ECO layout
+     - the grade's layout, with its spare cells
+
+In the grade's ``caqueta_dsp_func.sdc`` the input delays of ``scan_en`` and
+``test_mode`` are 0 rather than a port budget. The file holds both at 0, so
+this changes no slack. The port delays count from the mean clock arrival, as
+in release 1.1, and the grade's mean latency is 261.4 ps at SS and 149.7 ps at
+FF. The 500 ps budgets on the two sides of a boundary add up to the 1.0 ns
+period, so any skew between the ``clk`` pins of two neighbours comes out of
+that period. The grade's clock insertion delay and skew, its sign-off slacks,
+drop and power are not repeated here (see the grade's run record).
+
+The Liberty models of both releases are written under the 1250 ps clock of
+the model constraints, because the period changes neither the models nor
+their check. Written under a 1000 ps clock from the release 1.1 layout, the six
+models were the same byte for byte, every setup slack of the flat design and
+of the models moved by exactly 250 ps, and no hold slack moved. The grade's
+models agree with its flat timing within 1.3 ps at each corner (limit 10 ps).
+
+The row check times four grade instances at 1 GHz with
+``scripts/row_grade_func.sdc``, the row's functional constraints at a 1000 ps
+period, and with the shared ``scripts/row_shift.sdc``. The row script fails
+unless the row's clock is that of the block SDC of the same mode, so neither
+release's row constraints can time the other's views. The table gives the
+worst boundary slack in the ``func`` mode, in ps. In ``shift`` each setup
+slack is 9000 ps larger and each hold slack is the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path group
+     - setup at SS
+     - hold at FF
+   * - stream (``e_data``, ``e_valid``, ``e_sop``)
+     - 443.4
+     - 82.5
+   * - ready (``w_ready`` to ``e_ready``)
+     - 405.4
+     - 127.6
+   * - chain ID
+     - 536.4
+     - 97.7
+   * - scan
+     - 584.4
+     - 81.9
+
+An instance whose clock lags its west neighbour's must therefore stay within
+81 ps of it at FF, and one whose clock leads within 127 ps. The bad case of
+the row timing keeps its ``e_data`` outputs 700 ps slower, and at 1 GHz it
+fails with -291.6 ps on the stream. The abutment check passes, and the GDS
+check fails as for release 1.1, because the SRAM cells are empty.
+
+The delivered block SDC files agree with the grade's own constraints within
+1 ps in every figure, with the largest difference 0.88 ps (setup at SS, in
+both modes).
+``make block-sdc`` leaves out a register whose name begins with ``spare_`` only
+when it has no clock and a tie cell drives every input, as the clock-tree
+script does, so the grade's 82 spare flip-flops count under neither file and
+every other register must be clocked. The figures of this section come from
+the view checks of ``make grade-views`` on the grade layout (see the grade's
+run record for the run).
+
+Spare cells
+~~~~~~~~~~~
+
+The grade carries 41 clusters of spare cells for metal-only fixes, 574 cells
+in all, each cluster with its own ``TIELOx1`` that ties every input. Outputs
+are open, no spare is in a scan chain or on the clock, and every spare is
+``dont_touch``. Each name gives its cluster and kind (``spare_c07_nand2_1``),
+and the prefix ``spare_`` marks them for the project's scripts. To use one,
+cut its input from the cluster's tie net (``spare_cNN_tie0``) and wire it in
+metal. A spare flip-flop (``SDFHx1``) needs a clock from the nearest leaf of
+the tree and its scan input tied or stitched, because it has no clock and is
+in no chain. ``make spare-cells`` wrote this table from the grade's final DEF:
+
+.. include:: ../runs/grade_spares.rst
+
+
 Known limits
 ------------
 

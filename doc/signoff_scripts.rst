@@ -339,7 +339,11 @@ and ``make block-sdc-bad`` runs it on a copy of the functional file that
 views of a routed design (``make views``), so it stays out of the continuous
 integration. Set ``VIEWS_DIR`` to check files in another folder. The check
 takes about 6 minutes on two threads and its bad input about 2, and the logs
-and reports are kept in ``build/checks/``.
+and reports are kept in ``build/checks/``. Both scripts take each mode's
+project SDC from ``--project-sdc MODE=PATH`` (``VIEWS_PROJECT_SDC`` in make),
+which ``make grade-views`` sets to ``constraints/grade_func.sdc`` for the
+1 GHz grade. A register whose name begins with ``spare_`` counts in neither
+file's register total when it has no clock and a tie cell drives every input.
 
 .. list-table::
    :header-rows: 1
@@ -574,7 +578,8 @@ first ``chain_id_in`` is the row's base ID. It lists the 237 boundary paths
 OpenSTA sessions, two at a time: setup at SS and hold at FF, in each mode.
 Each session reads one corner's late model with ``read_liberty -max`` and its
 early model with ``-min``. The constraints are ``scripts/row_func.sdc`` and
-``scripts/row_shift.sdc``, and the script fails unless their clock,
+``scripts/row_shift.sdc`` (``scripts/row_grade_func.sdc`` at 1.0 ns for the
+grade, through ``--row-sdc`` and ``ROW_SDC``), and the script fails unless their clock,
 uncertainty, case analysis and derate lines are those of the block's SDC of
 the same mode. Every boundary path must have a timed path in every session,
 and none may have negative slack.

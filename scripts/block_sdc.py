@@ -11,6 +11,7 @@ import sys
 import textwrap
 
 CORNERS = ("SS", "FF")
+MODES = ("func", "shift")
 TOP = "caqueta_dsp"
 PLAIN_WORD = re.compile(r"^[\w.\-/]+$")
 PLAIN_PIN = re.compile(r"^[^\s{}\\]+$")
@@ -94,6 +95,21 @@ def choose_reference(by_corner):
     pin = ranked[0][1]
     offsets = {corner: by_corner[corner][pin] - means[corner] for corner in CORNERS}
     return pin, means, offsets, len(pins)
+
+
+# Name each mode's project SDC, constraints/MODE.sdc unless a MODE=PATH item names another
+def project_sdcs(items, modes):
+    named = {}
+    for item in items or []:
+        mode, _, path = item.partition("=")
+        if not mode or not path:
+            raise SdcError(f"--project-sdc takes MODE=PATH, not '{item}'")
+        if mode in named:
+            raise SdcError(f"--project-sdc names the {mode} SDC twice")
+        if mode not in modes and mode not in MODES:
+            raise SdcError(f"--project-sdc names an SDC of {mode}, which is no mode")
+        named[mode] = path
+    return {mode: named.get(mode, os.path.join("constraints", f"{mode}.sdc")) for mode in modes}
 
 
 def quote(pattern):
@@ -237,7 +253,9 @@ def main():
     parser.add_argument("--spef", required=True)
     for corner in CORNERS:
         parser.add_argument(f"--liberty-{corner.lower()}", nargs="+", required=True, help=f"{corner} cells and macros")
-    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--modes", nargs="+", default=list(MODES))
+    parser.add_argument("--project-sdc", nargs="+", metavar="MODE=PATH",
+                        help="project SDC of a mode, relative to the root; by default constraints/MODE.sdc")
     parser.add_argument("--views", required=True, help="folder for caqueta_dsp_MODE.sdc")
     parser.add_argument("--out", required=True, help="folder for the session logs and latencies")
     parser.add_argument("--sta", default="sta")
@@ -252,9 +270,9 @@ def main():
     os.makedirs(args.views, exist_ok=True)
     libraries = {corner: [os.path.abspath(path) for path in getattr(args, f"liberty_{corner.lower()}")]
                  for corner in CORNERS}
-    project = {mode: os.path.join("constraints", f"{mode}.sdc") for mode in args.modes}
 
     try:
+        project = project_sdcs(args.project_sdc, args.modes)
         for path in [args.netlist, args.spef, *[os.path.join(root, sdc) for sdc in project.values()],
                      *sum(libraries.values(), [])]:
             if not os.path.isfile(path):

@@ -6,7 +6,7 @@ import shlex
 import subprocess
 import sys
 
-from block_sdc import SdcError, run_sessions
+from block_sdc import MODES, SdcError, project_sdcs, run_sessions
 
 TOLERANCE_PS = 1.0
 TOP = "caqueta_dsp"
@@ -60,7 +60,9 @@ def main():
     parser.add_argument("--liberty-ss", nargs="+", required=True, help="SS cells and macros")
     parser.add_argument("--liberty-ff", nargs="+", required=True, help="FF cells and macros")
     parser.add_argument("--views", required=True, help="folder of caqueta_dsp_MODE.sdc")
-    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--modes", nargs="+", default=list(MODES))
+    parser.add_argument("--project-sdc", nargs="+", metavar="MODE=PATH",
+                        help="project SDC of a mode, relative to the root; by default constraints/MODE.sdc")
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"], choices=["SS", "FF"])
     parser.add_argument("--transform", help="program that rewrites each delivered SDC first, as IN OUT")
     parser.add_argument("--sta", default="sta")
@@ -78,10 +80,12 @@ def main():
     base = {key: value for key, value in os.environ.items() if key != "SIGNOFF_MODE"}
 
     try:
+        project_files = {mode: os.path.join(root, path)
+                         for mode, path in project_sdcs(args.project_sdc, args.modes).items()}
         delivered = {}
         for mode in args.modes:
             path = os.path.abspath(os.path.join(args.views, f"{TOP}_{mode}.sdc"))
-            for needed in (path, os.path.join(root, "constraints", f"{mode}.sdc")):
+            for needed in (path, project_files[mode]):
                 if not os.path.isfile(needed):
                     raise SdcError(f"missing {needed}")
             if args.transform:
@@ -106,7 +110,7 @@ def main():
                           "NETLIST": os.path.abspath(args.netlist), "SPEF_FILE": os.path.abspath(args.spef),
                           "MEASURE": "slack"}
                 sessions[f"project {mode} at {corner}"] = dict(
-                    common, SIGNOFF_MODE=mode, SDC_FILE=os.path.join(root, "constraints", f"{mode}.sdc"),
+                    common, SIGNOFF_MODE=mode, SDC_FILE=project_files[mode],
                     REPORT=os.path.join(out, f"project_{mode}_{corner}.tsv"),
                     CASE_LOADS=os.path.join(out, f"project_case_loads_{mode}_{corner}.tsv"))
                 sessions[f"delivered {mode} at {corner}"] = dict(

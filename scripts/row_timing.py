@@ -144,6 +144,9 @@ def main():
         parser.add_argument(f"--liberty-{corner}-early", required=True, help=f"early model at {corner.upper()}")
     parser.add_argument("--block-sdc", nargs=2, required=True, metavar=("FUNC", "SHIFT"),
                         help="the block's constraints of the func and shift modes")
+    parser.add_argument("--row-sdc", nargs=2, metavar=("FUNC", "SHIFT"),
+                        default=[f"scripts/row_{mode}.sdc" for mode in MODES],
+                        help="the row's constraints of the func and shift modes, relative to the root")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--root", default=".")
     parser.add_argument("--out", required=True)
@@ -155,15 +158,17 @@ def main():
     out = os.path.abspath(args.out)
     os.makedirs(out, exist_ok=True)
     models = {"SS": (args.liberty_ss, args.liberty_ss_early), "FF": (args.liberty_ff, args.liberty_ff_early)}
+    row_sdc = {mode: os.path.join(root, path) for mode, path in zip(MODES, args.row_sdc)}
 
     try:
-        for path in [args.netlist, args.pins, *args.block_sdc] + [model for pair in models.values() for model in pair]:
+        model_files = [model for pair in models.values() for model in pair]
+        for path in [args.netlist, args.pins, *args.block_sdc, *row_sdc.values(), *model_files]:
             if not os.path.isfile(path):
                 raise FileNotFoundError(f"missing {path}")
 
         # Check the row's constraints against the block's
         for mode, block_sdc in zip(MODES, args.block_sdc):
-            count = compare_constraints(os.path.join(root, f"scripts/row_{mode}.sdc"), block_sdc)
+            count = compare_constraints(row_sdc[mode], block_sdc)
             print(f"row-timing: {mode}: clock, uncertainty, test controls and derates as in {block_sdc} "
                   f"({count} commands)", flush=True)
 
@@ -185,7 +190,7 @@ def main():
                 name = f"{mode}_{check}_{corner}"
                 environment = {"MODEL_LATE": os.path.abspath(late), "MODEL_EARLY": os.path.abspath(early),
                                "NETLIST": netlist, "TOP": ROW, "CHECK": check, "PATHS": paths,
-                               "SDC_FILE": os.path.join(root, f"scripts/row_{mode}.sdc"),
+                               "SDC_FILE": row_sdc[mode],
                                "REPORT": os.path.join(out, f"{name}.tsv")}
                 sessions.append((name, environment))
         waiting, running = list(sessions), []

@@ -179,16 +179,41 @@ puts $report "input hold\t[worst_slack -from $inputs -path_delay min]"
 puts $report "output setup\t[worst_slack -to $outputs -path_delay max]"
 puts $report "output hold\t[worst_slack -to $outputs -path_delay min]"
 
+# Tell whether a tie cell drives every input of a cell
+proc tied_inputs {cell} {
+  foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      return 0
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $drivers] != 1 || ![string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Count the register and SRAM clock pins that get a rising clock arrival
+# A register of the spare prefix is left out only when it has no clock arrival and a tie cell drives every
+# input, so that a working register can never pass under a spare name.
 set counts [dict create register 0 {clocked register} 0 SRAM 0 {clocked SRAM} 0]
+set spares 0
 foreach pin [all_registers -clock_pins] {
-  set kind [expr {[get_property [get_cells -of_objects $pin] is_memory] ? "SRAM" : "register"}]
-  dict incr counts $kind
+  set cell [get_cells -of_objects $pin]
+  set kind [expr {[get_property $cell is_memory] ? "SRAM" : "register"}]
   set arrival [get_property $pin arrival_max_rise]
-  if {[string is double -strict $arrival] && abs($arrival) < 1e9} {
+  set clocked [expr {[string is double -strict $arrival] && abs($arrival) < 1e9}]
+  if {!$clocked && [string match spare_* [get_full_name $cell]] && [tied_inputs $cell]} {
+    incr spares
+    continue
+  }
+  dict incr counts $kind
+  if {$clocked} {
     dict incr counts "clocked $kind"
   }
 }
+puts "sdc_session: $spares spare registers with every input tied left out"
 foreach kind {register SRAM} {
   puts $report "clocked ${kind}s\t[dict get $counts "clocked $kind"]"
   puts $report "$kind clock pins\t[dict get $counts $kind]"
