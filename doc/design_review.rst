@@ -524,14 +524,13 @@ G4 are not repeated.
        257 um2 of lane 0's strip, which global placement filled to 59.0%
        (GPL-0019), not 55%.
      - serious
-     - Use the regions for global placement only, and release them before any
-       step adds cells, as the placement hook of commit ``0a8f10e`` now
-       does. The plan then says so, and its strip figures give lane 0 its
-       strip less the transfer list SRAM.
-     - The second clock-tree run, with the regions released, gave ``Latency
-       228.7 - 260.5 ps, skew 31.7 ps`` and arrivals of 240.7 to 270.1 ps at
-       SS (spread 29.4 ps). The clock-tree script on the grade's layout, and
-       the lane wire lengths of the path report at placement and global route
+     - The regions steer global placement only and are released in the
+       placement hook before any step adds cells (commit ``0a8f10e``). The
+       plan says so, with lane 0's strip at 59%.
+     - The second clock-tree run, with the regions released, gave
+       ``Latency 228.7 - 260.5 ps, skew 31.7 ps``. On the signed-off layout
+       the clock-tree script measures 293.8 ps of insertion and 32.2 ps of
+       skew at SS, and the picture shows each lane as one strip.
    * - P2
      - No flow step adds the spare cells. The grade's placement hook sources
        only ``scan_stitch.tcl`` and releases the regions, and the Makefile
@@ -547,15 +546,12 @@ G4 are not repeated.
        about 54,000 before the hold repair of global routing (885 buffers in
        release 1.0), and the first held 56,501.
      - serious
-     - Source ``spares.tcl`` from the placement hook after the stitching and
-       after the regions are released, and fail the stage when no spare
-       exists. Size the clusters for the final layout (about 1.2% of the
-       cells at global placement), and say in the plan which cell count the
-       1% refers to.
-     - ``make grade-place`` prints the ``Spares:`` lines and the placed DEF
-       holds 14 spare cells in each cluster. ``scripts/spare_cells.py``
-       passes on the grade's final DEF and fails on release 1.1's, which has
-       none
+     - ``flow/grade_place.tcl`` sources ``flow/spares.tcl`` after the
+       stitching and the release of the regions, and ``SPARE_SHARE_PCT`` is
+       1.2 at global placement, so that the final layout keeps about 1%.
+     - The placement log prints 41 clusters with 574 spare cells, and
+       ``make spare-cells`` passes on the grade's final DEF (1.05% of 54,496
+       logic cells) and fails on release 1.1's (``make spare-cells-bad``).
    * - P3
      - The grade's hand-off views and row checks run on the 800 MHz
        constraints, and the plan's table of grade files has nothing for them.
@@ -574,13 +570,15 @@ G4 are not repeated.
        ``grade_func.sdc`` would instead fail ``row-timing`` at its comparison
        with ``row_func.sdc``.
      - serious
-     - Give the view and row scripts the SDC of each mode as an argument,
-       pass ``grade_func.sdc`` to ``idle_power.py`` in ``GRADE_CHECKS``, and
-       add grade targets for the views and the row checks with a 1 GHz row
-       SDC. The plan's table of grade files lists the row SDC.
-     - Views of the grade carry ``-period 1000`` and 500 ps port delays, and
-       ``row-timing`` passes on them at 1 GHz. The grade's views checked
-       against ``scripts/row_func.sdc`` must fail the comparison
+     - The view scripts take each mode's SDC (``--project-sdc``) and the
+       row's SDC (``--row-sdc``), and ``make grade-views`` passes
+       ``grade_func.sdc`` and ``scripts/row_grade_func.sdc``. The
+       idle-power script takes the period from the grade tree's
+       description, and its SDC plays no part in it.
+     - The grade's delivered SDC carries ``-period 1000`` and 500 ps port
+       delays, ``row-timing`` passes at 1 GHz, and the row script fails when
+       the grade's row SDC meets release 1.1's views (integration notes,
+       section Release 1.2 views).
    * - P4
      - The plan gives release 1.1's header decode as about 420 ps against a
        420 ps budget, and the synthesized cone as mostly RVT, so that SLVT
@@ -596,15 +594,12 @@ G4 are not repeated.
        takes 615 ps in 15 cells (6 RVT, 7 LVT, 2 SLVT), and SLVT on every
        cell still leaves about 470 ps at ideal wires.
      - moderate
-     - Budget the west inputs as port wire, hold padding and logic. Keep hold
-       buffers off the decode branch, so that the input-stage registers take
-       their padding behind a buffer of their own. Write the RTL patch of the
-       same-cycle decode (a flatter compare of chain ID, type and bit 55) in
-       ``grade/`` ahead of the layout, because SLVT alone does not reach the
-       budget.
-     - The path report at global route and at the final stage lists every
-       ``w_data`` path into ``u_link`` with no hold buffer and at least 20 ps
-       of setup slack at SS, and the sign-off setup check at SS
+     - The plan gives the 522 ps path as measured. The layout met the
+       budget with SLVT on the decode and the link at the west pins, so no
+       RTL patch was written.
+     - ``make grade-paths``: the west inputs meet by 37.9 ps at global route
+       and 54.7 ps at the final stage, and the sign-off setup check at SS by
+       52.1 ps.
    * - P5
      - The chaining budget takes an LVT scan flip-flop (25 ps of setup and
        55 ps from clock to output), but 6,848 of the grade's 7,532 flip-flops
@@ -620,13 +615,11 @@ G4 are not repeated.
        The second run's database holds the same 6,848 RVT scan flip-flops
        after 19,556 threshold swaps.
      - moderate
-     - Budget with the scan flip-flop of the layout. Let synthesis map the
-       lanes' unit output registers to LVT, which the scan swap keeps, or
-       take ``SDFH*`` off the grade's dont-use list so that repair can swap
-       their threshold.
-     - The 20 worst setup paths of the path report at the clock tree and at
-       global route, with the masters of their launch and capture
-       flip-flops
+     - The plan budgets the chaining path with the layout's RVT scan
+       flip-flop (0.82 ns). The layout met it with repair's threshold swaps on
+       the logic, so the flip-flops were left as they are.
+     - The 20 worst setup paths of ``make grade-paths`` at the final stage
+       meet by 43.5 ps and more, all inside the lanes.
 
 These lesser points were also found:
 
@@ -664,3 +657,12 @@ These lesser points were also found:
 * The grade's limits give the SRAMs 21.25 mW for the drop analysis, and the
   plan's section Power grid still gives 17 mW. Release 1.1's drop of 0.36%
   leaves a wide margin.
+
+The plan now gives the strip edges in die coordinates, the starting
+utilization, the path's endpoint and the percentages as measured, and budgets
+the gate enables and the SRAM power at 1 GHz. Each cluster keeps one tie cell
+for its 32 inputs: the warning is the repair's, and the sign-off's electrical
+check passed on the grade. The spare cells needed no entry in the sign-off
+configuration, whose run passed on the grade with them. The SLVT count is
+printed at each stage and held to 35% by ``make slvt-share`` on the final
+layout only.
