@@ -8,7 +8,14 @@ from the grade tree, which takes release 1.1's two patches and gives ``clk`` a
 1.0 ns period, with ``constraints/grade_func.sdc`` and ``flow/grade.mk``. No
 RTL patch was needed, so ``grade/`` holds none. The figures below come from
 the working checkout at 7 threads, at commit ``7f9943f`` of the flow, unless a
-row names another run.
+row names another run. ``make grade-signoff`` on a clean checkout of
+``cbc03cc`` (release 1.2) with an empty build folder, at 8 threads, rebuilt the
+grade with the same figures, down to the flow's final report (+43.5 ps at SS,
++15.1 ps at FF), and gave SIGNOFF PASS with 30 checks, its record check holding
+all 22 of the grade's figures, and the eight scripts' figures below. It took
+59 minutes with other runs beside it. ``make grade-views`` in the same checkout
+wrote the grade's views and read them back (integration notes, section
+Release 1.2 views).
 
 Runs
 ----
