@@ -116,7 +116,8 @@ previous cycle. A packet is consumed when its chain field equals the own chain
 ID and its type is neither 4 nor 6. Every other packet, including every result
 and status reply whatever its chain field holds, is forwarded east unchanged.
 A broadcast packet (release 1.1, see Broadcast packets) is both consumed and
-forwarded, whatever its chain field holds.
+forwarded, whatever its chain field holds, unless the instance ignores
+broadcast packets (release 1.3, see Broadcast mask).
 A consumed packet of a reserved type is dropped with its payload, and so is the
 payload of a status request. A configuration write whose register index passes
 0xFF is ignored, while list and sample addresses wrap as the table gives.
@@ -199,6 +200,40 @@ fetches, as for an addressed packet (see the interface, Where requests meet),
 so the local write never waits. The result and status reply headers that an
 instance sends carry bit 55 at zero.
 
+Broadcast mask
+~~~~~~~~~~~~~~
+
+Release 1.3 lets one instance of a row keep lists, configuration and samples of
+its own while its neighbours are loaded by broadcast packets. While
+``LINK.BCAST_IGNORE`` is 1 (see Control registers), the instance applies no
+broadcast packet, whatever its chain field holds, and still forwards every
+broadcast packet east unchanged, within the same three cycles. Nothing of an
+ignored packet is written: no register, list entry or sample, and the sample
+credit and the sample count stay as they are. Every other header is consumed
+or forwarded as in release 1.1, so an addressed packet is applied while the
+bit is 1.
+
+.. list-table:: Routing of a broadcast header (type 0 to 3, bit 55 set)
+   :header-rows: 1
+
+   * - ``BCAST_IGNORE``
+     - chain field equals the own chain ID
+     - chain field differs
+   * - 0
+     - consumed and forwarded
+     - consumed and forwarded
+   * - 1
+     - forwarded
+     - forwarded
+
+The bit decides at the header. A packet keeps the decision made at its header
+to its end, even when a write of ``LINK`` lands while its payload passes. A
+write of ``LINK`` takes effect from the next header, even one taken in the cycle
+after the one in which the write's payload word is taken. A broadcast
+configuration packet writes ``LINK`` only in the instances that apply it, so
+an instance that ignores broadcast packets is released by a configuration
+packet addressed to it. A reset of the instance clears the bit.
+
 Status word
 ~~~~~~~~~~~
 
@@ -216,6 +251,8 @@ with its own chain ID, type 6, length 1 and address 0.
      - transfer queue busy
    * - 2
      - transfer queue waits at an ARRIVE
+   * - 3
+     - ``LINK.BCAST_IGNORE`` (release 1.3; 0 before)
    * - 15:8
      - half-file owners, bit ``h`` is 1 when the compute side owns half file ``h``
    * - 31:16
@@ -255,11 +292,19 @@ ignored. No register can be read except through the status word.
    * - 0x02
      - XFER_BASE
      - ``[7:0]`` first transfer list entry
+   * - 0x03
+     - LINK
+     - ``[0]`` ``BCAST_IGNORE``: while 1, broadcast packets are forwarded and not
+       applied (release 1.3, see Broadcast mask). Bits 63:1 are reserved.
    * - 0x08 to 0x0F
      - PARAM0 to PARAM7
      - parameter register ``index - 8`` of every lane, in the lane word layout
 
-MOP_BASE, XFER_BASE and the parameter registers reset to zero. A write to a
+MOP_BASE, XFER_BASE, LINK and the parameter registers reset to zero. Index 0x03
+was ignored before release 1.3, so a configuration packet that runs across it,
+such as one of sixteen words from index 0x00, now writes ``LINK`` with the
+fourth word. Write every index that a packet covers with the value meant there,
+and write the unused indices (0x04 to 0x07 and 0x10 to 0xFF) as zero. A write to a
 parameter register while a macro-operation runs takes effect in the next cycle,
 and the bench does not do it.
 
