@@ -129,7 +129,8 @@ Liberty files, which leave out the clock gate, so its model comes from
 ``tests/icg_cell.sv``. A scan flip-flop whose name begins with ``spare_`` is
 left out of the chains and counted in a printed line only when no chain holds
 it and each of its inputs is a constant or sits on a net that a tie cell alone
-drives, and any other flip-flop of that prefix fails the check.
+drives, and any other flip-flop of that prefix fails the check. A spare that a
+metal fix has taken is a working flip-flop instead (see Used spares below).
 
 SLVT share and outline
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -152,6 +153,8 @@ figures without the derate, for comparison only. A register whose name begins
 with ``spare_`` is left out of both figures and counted in a printed line only
 when its clock pin has no arrival and each of its inputs sits on a net that a
 tie cell alone drives, and any other register of that prefix fails the check.
+A used spare register counts in both figures like any other (see Used spares
+below).
 
 Idle power
 ~~~~~~~~~~
@@ -327,6 +330,72 @@ than 1.4 um, and ``spare-cells`` passed on the result with every cell within
 1.8 um of its cluster's mean. Every region had a cluster but the middle of the
 north edge, which the SRAMs cover by 83%. The check takes about 10 s on a
 final DEF.
+
+Used spares
+~~~~~~~~~~~
+
+A metal-only fix that wires spares into the design keeps their names and
+writes a list of the cells it has taken, one a line, with the cell, its master
+and its role in one word. Lines that begin with ``#`` are comments:
+
+.. code-block:: text
+
+   # Spare cells taken by the release 1.3 ECO
+   # cell master role
+   spare_c17_sdff_1 SDFHx1_ASAP7_75t_R register
+   spare_c17_ao22_1 AO22x1_ASAP7_75t_R hold_mux
+   spare_c17_inv_1 INVx2_ASAP7_75t_R select
+
+You pass the list with ``USED_SPARES=FILE`` on the make command line, and
+``make grade-eco-signoff-scripts`` passes release 1.3's own list from
+``build/grade-eco/spares_used.txt``. ``scan-shift`` and ``spare-cells`` then
+get ``--used-spares FILE``, and ``clock-tree`` gets it in
+``USED_SPARES_FILE``. Without the list, or with the
+variable empty, every ``spare_`` cell is held to the spare rules above. With
+it, a listed cell is a working cell, and every other spare is still held to the
+spare rules. Each script fails when a listed name is not in its netlist or
+layout, when the master differs from the listed one, and on a line that does
+not hold three fields.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 42
+
+   * - make target
+     - rule for a listed spare
+     - bad input (make target)
+   * - ``scan-shift``
+     - a listed scan flip-flop must sit in a chain and is shifted through like
+       any other, so its chain is one stage longer
+     - ``tests/cases/scan_shift/unchained_spare.txt`` names
+       ``spare_c07_sdff_1``, which release 1.2 leaves tied
+       (``scan-shift-unchained-bad``)
+   * - ``clock-tree``
+     - a listed register must have a clock arrival, and it counts in
+       insertion and skew
+     - ``tests/cases/clock_tree/unclocked_spare.txt`` names both flip-flops
+       of ``spare_clocked.def``, of which ``spare_c01_sdff_1`` is tied
+       (``clock-tree-unclocked-bad``)
+   * - ``spare-cells``
+     - every input of a listed cell must be on a net other than a
+       ``spare_cNN_tie0`` net
+     - ``tests/cases/spare_cells/tied_spare.txt`` names ``spare_c17_sdff_1``
+       of release 1.2, which is still tied (``spare-cells-tied-bad``)
+   * - all three
+     - every listed name exists with the listed master
+     - ``tests/cases/spare_cells/missing_spare.txt`` and
+       ``wrong_master.txt`` (``spare-cells-missing-bad``,
+       ``spare-cells-master-bad``, ``scan-shift-master-bad``,
+       ``clock-tree-missing-bad``)
+
+``spare-cells`` counts a listed cell among the logic cells and judges the 0.8%
+floor on the spare cells left. It prints the spares by kind and by region with
+the used and left counts, and ``--table`` then writes both tables with a
+``used`` and a ``left`` column. The outputs of a listed cell are not checked.
+The clusters keep every cell, used or not, for the region count.
+``make clock-tree-used-spare`` runs ``clock-tree`` on ``spare_clocked.def``
+with only its clocked flip-flop listed, which must pass, and
+``make used-spares-bad`` runs every bad list above on release 1.2.
 
 Block SDC
 ---------

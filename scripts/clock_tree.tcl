@@ -22,6 +22,10 @@ set spef [expr {[info exists ::env(SPEF_FILE)] ? $::env(SPEF_FILE) : ""}]
 if {$spef ne "" && ![file exists $spef]} {
   fail "missing $spef"
 }
+set used_file [expr {[info exists ::env(USED_SPARES_FILE)] ? $::env(USED_SPARES_FILE) : ""}]
+if {$used_file ne "" && ![file exists $used_file]} {
+  fail "missing $used_file"
+}
 
 # Read the layout and the slow corner
 puts "clock-tree: reading $::env(DEF_FILE)"
@@ -32,6 +36,43 @@ foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 read_def $::env(DEF_FILE)
+set block [ord::get_db_block]
+
+# Read the list of used spares
+set used {}
+if {$used_file ne ""} {
+  set channel [open $used_file]
+  set number 0
+  while {[gets $channel line] >= 0} {
+    incr number
+    set words [regexp -all -inline {\S+} $line]
+    if {[llength $words] == 0 || [string index [lindex $words 0] 0] eq "#"} {
+      continue
+    }
+    if {[llength $words] != 3} {
+      fail "$used_file line $number: expected cell, master and role, found \"[string trim $line]\""
+    }
+    lassign $words name master role
+    if {![string match spare_* $name]} {
+      fail "$used_file line $number: $name is not a spare name"
+    }
+    if {[dict exists $used $name]} {
+      fail "$used_file line $number: $name is listed twice"
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      fail "used spare $name is not in the layout"
+    }
+    set actual [[$inst getMaster] getName]
+    if {$actual ne $master} {
+      fail "used spare $name is $actual in the layout, not $master"
+    }
+    dict set used $name [[$inst getMaster] isSequential]
+  }
+  close $channel
+  set used_registers [llength [dict keys [dict filter $used value 1]]]
+  puts "clock-tree: [dict size $used] spares used in $used_file, $used_registers of them registers that must be clocked"
+}
 
 # Apply the functional mode, with the clock propagated through the tree
 set ::env(SIGNOFF_MODE) func
@@ -96,16 +137,25 @@ proc untied_input {inst} {
 
 # Leave out the spare flip-flops
 # A register of the spare prefix is left out only when it has no clock arrival and every input is tied, so
-# that a working register can never pass under a spare name.
-set block [ord::get_db_block]
+# that a working register can never pass under a spare name. A used spare counts like any register.
 set working {}
 set spares 0
+set clocked {}
 foreach pin $sinks {
   if {![regexp {^(spare_.*)/[^/]+$} [get_full_name $pin] -> name]} {
     lappend working $pin
     continue
   }
   set arrival [get_property $pin arrival_max_rise]
+  if {[dict exists $used $name]} {
+    if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+      fail "used spare register $name has no clock arrival"
+    }
+    puts [format "clock-tree: used spare register %s clocked at %.1f ps" $name $arrival]
+    dict set clocked $name 1
+    lappend working $pin
+    continue
+  }
   if {[string is double -strict $arrival] && abs($arrival) < 1e20} {
     fail [format "spare register %s has a clock arrival of %.1f ps" $name $arrival]
   }
@@ -118,6 +168,11 @@ foreach pin $sinks {
     fail "spare register $name has its $input on a net that no tie cell holds"
   }
   incr spares
+}
+dict for {name sequential} $used {
+  if {$sequential && ![dict exists $clocked $name]} {
+    fail "used spare register $name has no clock pin among the registers"
+  }
 }
 set sinks $working
 puts "clock-tree: $spares spare flip-flops with every input tied left out"

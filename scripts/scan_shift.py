@@ -152,6 +152,29 @@ def measure(inputs, outputs, shortest_overlap):
     return None
 
 
+# Read the list of used spares
+def read_used_spares(path, instances):
+    used = {}
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 3:
+                raise ValueError(f"{path} line {number}: expected cell, master and role, found {line.strip()!r}")
+            name, master, role = words
+            if not name.startswith("spare_"):
+                raise ValueError(f"{path} line {number}: {name} is not a spare name")
+            if name in used:
+                raise ValueError(f"{path} line {number}: {name} is listed twice")
+            if name not in instances:
+                raise ValueError(f"used spare {name} is not in the netlist")
+            if instances[name][0] != master:
+                raise ValueError(f"used spare {name} is {instances[name][0]} in the netlist, not {master}")
+            used[name] = (master, role)
+    return used
+
+
 def run(step, words, cwd, log_path, timeout):
     print(f"scan-shift: {step}, log in {log_path}", flush=True)
     result = subprocess.run(words, cwd=cwd, capture_output=True, text=True, timeout=timeout)
@@ -171,6 +194,7 @@ def main():
     parser.add_argument("--config", default="signoff/caqueta_dsp.toml", help="sign-off configuration with the macro models")
     parser.add_argument("--out", required=True)
     parser.add_argument("--fault", help="a recorded fault to put into a copy of the netlist first")
+    parser.add_argument("--used-spares", help="spares taken by a metal fix, which count as working cells")
     parser.add_argument("--cycles", type=int, default=0, help="shift cycles, by default three times the longest chain")
     parser.add_argument("--verilator", default="verilator")
     parser.add_argument("--threads", type=int, default=4)
@@ -196,6 +220,12 @@ def main():
             apply_fault(body, instances, chains, fault, netlist)
             body, instances, sinks = read_netlist(netlist)
             flops = sorted(name for name, (master, _) in instances.items() if SCAN_FLOP.match(master))
+        used = {}
+        if args.used_spares:
+            used = read_used_spares(args.used_spares, instances)
+            used_flops = sorted(name for name in used if SCAN_FLOP.match(used[name][0]))
+            print(f"scan-shift: {len(used)} spares used in {args.used_spares}, {len(used_flops)} of them "
+                  f"scan flip-flops that must be in a chain", flush=True)
 
         traced, problems, chain_of = [], [], {}
         for chain in range(CHAINS):
@@ -210,6 +240,15 @@ def main():
                 chained = set(stages)
                 flops = [name for name in flops if name not in chained]
 
+        # Check the used spare flip-flops
+        for name in sorted(used):
+            if not SCAN_FLOP.match(used[name][0]):
+                continue
+            if name in chain_of:
+                print(f"scan-shift: used spare {name} sits in chain {chain_of[name]}", flush=True)
+            else:
+                problems.append(f"used spare {name} is a working flip-flop in no chain")
+
         # Leave out the spare flip-flops
         # A flip-flop of the spare prefix is left out only when it is in no chain and every input is tied, so
         # that a working flip-flop can never pass under a spare name.
@@ -217,7 +256,7 @@ def main():
         input_ports = {name.lstrip("\\") for kind, name in PORT.findall(body) if kind in ("input", "inout")}
         spares = 0
         for name, (master, connections) in sorted(instances.items()):
-            if not SCAN_FLOP.match(master) or not name.lstrip("\\").startswith("spare_"):
+            if not SCAN_FLOP.match(master) or not name.lstrip("\\").startswith("spare_") or name in used:
                 continue
             if master not in cell_pins:
                 raise ValueError(f"no cell model for {master} of {name}")
@@ -293,7 +332,9 @@ def main():
     if problems:
         print(f"FAIL scan-shift: {'; '.join(problems)}")
         return 1
-    print(f"PASS scan-shift: {CHAINS} chains of {min(lengths)} to {max(lengths)} flip-flops ({sum(lengths)} in all) "
+    taken = sum(1 for name in used if SCAN_FLOP.match(used[name][0]))
+    counted = f"{sum(lengths)} in all, {taken} of them used spares" if args.used_spares else f"{sum(lengths)} in all"
+    print(f"PASS scan-shift: {CHAINS} chains of {min(lengths)} to {max(lengths)} flip-flops ({counted}) "
           f"shift {cycles} cycles from scan_in to scan_out in {os.path.basename(args.netlist)}")
     return 0
 

@@ -13,6 +13,7 @@ COLUMN_NAMES = ["west", "middle", "east"]
 KINDS = ["inv", "buf", "nand2", "nor2", "aoi21", "oai21", "xor2", "ao22", "sdff"]
 
 SPARE = re.compile(r"^spare_c(\d+)_(?:(tielo)|([a-z0-9]+)_(\d+))$")
+TIE_NET = re.compile(r"^spare_.*_tie0$")
 TIE_CELL = re.compile(r"^TIE(HI|LO)x\w+_ASAP7_75t_(L|R|SL)$")
 NOT_LOGIC = re.compile(r"^(TAPCELL|FILLER|DECAP|TIEHI|TIELO)")
 PLACEMENT = re.compile(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
@@ -129,6 +130,51 @@ def write_tables(path, source, by_kind, masters, tiles, clusters_by_tile, cells_
         text.write("\n".join(lines) + "\n")
 
 
+# Write the tables with the used spares beside those left
+def write_used_tables(path, source, used_list, by_kind, used_by_kind, masters, tiles, clusters_by_tile,
+                      cells_by_tile, used_by_tile):
+    lines = [f".. Written by scripts/spare_cells.py from {source} and {used_list}", ""]
+    lines += ["=======  ====================  =====  ====  ====", "kind     cell                  count  used  left",
+              "=======  ====================  =====  ====  ===="]
+    for kind in KINDS + ["tielo"]:
+        count, taken = by_kind.get(kind, 0), used_by_kind.get(kind, 0)
+        lines.append(f"{kind:<7}  {masters.get(kind, '-'):<20}  {count:>5}  {taken:>4}  {count - taken:>4}")
+    lines += ["=======  ====================  =====  ====  ====", ""]
+    lines += ["=============  ============  ========  ====  ====", "region         macro cover   clusters  used  left",
+              "=============  ============  ========  ====  ===="]
+    for name, _, share in tiles:
+        lines.append(f"{name:<13}  {100 * share:>11.0f}%  {clusters_by_tile[name]:>8}  {used_by_tile[name]:>4}  "
+                     f"{cells_by_tile[name]:>4}")
+    lines += [f"{'core':<13}  {'':>12}  {sum(clusters_by_tile.values()):>8}  {sum(used_by_tile.values()):>4}  "
+              f"{sum(cells_by_tile.values()):>4}",
+              "=============  ============  ========  ====  ===="]
+    with open(path, "w") as text:
+        text.write("\n".join(lines) + "\n")
+
+
+# Read the list of used spares
+def read_used_spares(path, components):
+    used = {}
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 3:
+                raise ValueError(f"{path} line {number}: expected cell, master and role, found {line.strip()!r}")
+            name, master, role = words
+            if not SPARE.match(name):
+                raise ValueError(f"{path} line {number}: {name} is not a spare name")
+            if name in used:
+                raise ValueError(f"{path} line {number}: {name} is listed twice")
+            if name not in components:
+                raise ValueError(f"used spare {name} is not in the layout")
+            if components[name][0] != master:
+                raise ValueError(f"used spare {name} is {components[name][0]} in the layout, not {master}")
+            used[name] = (master, role)
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser(description="Count the spare cells of a layout by kind and region.")
     parser.add_argument("--def", dest="def_file", required=True, help="placed or final DEF")
@@ -136,6 +182,7 @@ def main():
     parser.add_argument("--columns", type=int, default=3)
     parser.add_argument("--rows", type=int, default=4)
     parser.add_argument("--table", help="file for the tables in reStructuredText")
+    parser.add_argument("--used-spares", help="spares taken by a metal fix, which count as working cells")
     args = parser.parse_args()
     if args.columns != len(COLUMN_NAMES) or args.rows != len(ROW_NAMES):
         column_names = [f"column {k + 1}" for k in range(args.columns)]
@@ -150,6 +197,7 @@ def main():
         missing = sorted({master for master, _ in components.values() if master not in cells})
         if missing:
             raise ValueError(f"{len(missing)} cells have no LEF, such as {missing[0]}")
+        used = read_used_spares(args.used_spares, components) if args.used_spares else {}
     except (OSError, ValueError, AttributeError, IndexError) as error:
         print(f"FAIL spare-cells: {error}")
         return 1
@@ -197,10 +245,22 @@ def main():
     print(f"spare-cells: {logic} logic cells, {spare_count} spare cells and {by_kind['tielo']} tie cells "
           f"in {len(clusters)} clusters", flush=True)
 
+    # Move the used spares to the logic cells
+    used_by_kind = Counter(spares[name][1] for name in used)
+    if args.used_spares:
+        logic += sum(1 for name in used if not NOT_LOGIC.match(used[name][0]))
+        spare_count -= sum(count for kind, count in used_by_kind.items() if kind != "tielo")
+        print(f"spare-cells: {len(used)} spares used in {args.used_spares}, {spare_count} spare cells left, "
+              f"{logic} logic cells with the used ones", flush=True)
+
     # Count by kind
-    print("spare-cells: spares by kind")
+    print("spare-cells: spares by kind" + (", all, used and left" if args.used_spares else ""))
     for kind in KINDS + ["tielo"]:
-        print(f"  {kind:<6} {masters.get(kind, '-'):<22} {by_kind.get(kind, 0):>5}")
+        count = by_kind.get(kind, 0)
+        line = f"  {kind:<6} {masters.get(kind, '-'):<22} {count:>5}"
+        if args.used_spares:
+            line += f" {used_by_kind.get(kind, 0):>5} {count - used_by_kind.get(kind, 0):>5}"
+        print(line)
     unknown = sorted(set(by_kind) - set(KINDS) - {"tielo"})
     if unknown:
         problems.append(f"unknown spare kinds {', '.join(unknown)}")
@@ -220,13 +280,15 @@ def main():
         return tiles[row * args.columns + column][0]
 
     centres = defaultdict(list)
-    cells_by_tile = Counter()
+    cells_by_tile, used_by_tile = Counter(), Counter()
     for name, (cluster, kind, _) in spares.items():
         if name not in placed:
             continue
         x0, y0, x1, y1 = box(name)
         centres[cluster].append(((x0 + x1) / 2, (y0 + y1) / 2))
-        if kind != "tielo":
+        if name in used:
+            used_by_tile[tile_of((x0 + x1) / 2, (y0 + y1) / 2)] += 1
+        elif kind != "tielo":
             cells_by_tile[tile_of((x0 + x1) / 2, (y0 + y1) / 2)] += 1
     clusters_by_tile = Counter()
     spread = 0.0
@@ -239,7 +301,7 @@ def main():
           f"{width / args.columns / dbu:.1f} by {height / args.rows / dbu:.1f} um")
     for name, _, share in tiles:
         print(f"  {name:<14} macros {100 * share:>3.0f}%  clusters {clusters_by_tile[name]:>3}  "
-              f"spare cells {cells_by_tile[name]:>4}")
+              f"spare cells {cells_by_tile[name]:>4}" + (f"  used {used_by_tile[name]:>3}" if args.used_spares else ""))
     if centres:
         print(f"spare-cells: every cell lies within {spread / dbu:.1f} um of its cluster's mean", flush=True)
     empty = [name for name, _, share in tiles if share <= MOSTLY_COVERED and clusters_by_tile[name] == 0]
@@ -264,7 +326,7 @@ def main():
 
     untied, driving = [], []
     for name, (_, kind, master) in sorted(spares.items()):
-        if kind == "tielo":
+        if kind == "tielo" or name in used:
             continue
         for pin in sorted(cells[master]["inputs"]):
             net = pins_of[name].get(pin)
@@ -278,18 +340,41 @@ def main():
     if driving:
         problems.append(f"{len(driving)} spare outputs are connected, such as {driving[0]}")
 
+    # Check that every used spare has left its tie net
+    still_tied = []
+    for name in sorted(used):
+        for pin in sorted(cells[used[name][0]]["inputs"]):
+            net = pins_of[name].get(pin)
+            if net is None or TIE_NET.match(net):
+                still_tied.append(f"{name}/{pin}" + (f" on {net}" if net else " unconnected"))
+                print(f"spare-cells: used spare {still_tied[-1]}", flush=True)
+    if still_tied:
+        problems.append(f"{len(still_tied)} inputs of used spares are unconnected or on a spare tie net, "
+                        f"such as {still_tied[0]}")
+
     # Judge the count
     share = 100.0 * spare_count / logic if logic else 0.0
     if not spares:
         problems.insert(0, f"no spare cells in {args.def_file}")
     elif share < LIMIT_PCT:
-        problems.insert(0, f"{spare_count} spare cells are {share:.2f}% of {logic} logic cells, under {LIMIT_PCT}%")
-    if args.table:
+        left = " left" if args.used_spares else ""
+        problems.insert(0, f"{spare_count} spare cells{left} are {share:.2f}% of {logic} logic cells, under {LIMIT_PCT}%")
+    if args.table and args.used_spares:
+        write_used_tables(args.table, args.def_file, args.used_spares, by_kind, used_by_kind, masters, tiles,
+                          clusters_by_tile, cells_by_tile, used_by_tile)
+        print(f"spare-cells: tables in {args.table}")
+    elif args.table:
         write_tables(args.table, args.def_file, by_kind, masters, tiles, clusters_by_tile, cells_by_tile, spare_count)
         print(f"spare-cells: tables in {args.table}")
     if problems:
         print(f"FAIL spare-cells: {'; '.join(problems)}")
         return 1
+    if args.used_spares:
+        print(f"PASS spare-cells: {spare_count} spare cells left and {len(used)} used in {len(clusters)} clusters, "
+              f"{share:.2f}% of {logic} logic cells (limit {LIMIT_PCT}%), every region not mostly under macros has "
+              f"a cluster, every input of a spare left tied and every output open, every input of a used spare "
+              f"off the tie nets")
+        return 0
     print(f"PASS spare-cells: {spare_count} spare cells in {len(clusters)} clusters, {share:.2f}% of {logic} logic "
           f"cells (limit {LIMIT_PCT}%), every region not mostly under macros has a cluster, every input tied "
           f"and every output open")
