@@ -661,6 +661,164 @@ bench caught both: in the draw with ``--seed 2``, ``head_broadcast`` stuck at 1
 where ``packet_broadcast`` takes it, and in the draw with ``--seed 3`` the
 reset value of ``packet_broadcast`` inverted.
 
+Release 1.3
+-----------
+
+The broadcast mask of release 1.3 is tested from the tree that ``make
+grade-eco-tree`` builds in ``build/grade-eco/tree``. ``eco/release_1.3_bench.patch``
+gives the reference model the LINK register at index 0x03, whose bit 0
+(``BCAST_IGNORE``) is taken at each broadcast header and read back as status
+bit 3, and adds one case, ``mask``, with a testbench of its own,
+``tests/caqueta_dsp_mask_tb.sv``. The locked testbench and its twelve case
+files stay as they are and still pass on the release 1.3 RTL. The model's new
+tests fail on copies of the model that apply an ignored broadcast, leave bit 3
+out of the status word, keep the bit through a reset or take the whole word
+rather than bit 0. Regenerating the cases leaves every earlier case file as it
+was, because the only earlier write of index 0x03 is a zero.
+
+The sign-off configuration of release 1.3 runs the mask testbench as an extra
+bench with ``+test=mask``. It reads the case format above with two more bits
+in the tag of a west word, and it takes ``+case=PATH`` in place of
+``tests/cases/NAME.hex``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - tag bit
+     - meaning
+   * - 2 (``14`` to ``17``)
+     - The word must be taken in the cycle right after the west word before
+       it, so that a header follows a LINK write with no idle cycle.
+   * - 3 (``18`` to ``1F``)
+     - The forwarded word must find the east link free, so that its latency
+       is always timed against the bound of 3 cycles.
+
+The mask testbench has no random west or east side and no FIR figure, so it
+fails a case with flags other than zero, and it knows only the commands
+``20``, ``21``, ``30``, ``35``, ``37`` and ``3F``. A case with an idle cycle
+put in front of a tag-2 word fails at that word, and a case whose words under
+``e_ready`` low carry tag bit 3 fails at the first of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - section of ``mask``
+     - what it checks
+   * - mask setup
+     - Samples, parameters, both lists and the bases are written by address.
+       A readback job sends the eight parameters and 16 sample words, and
+       decoy lists sit at the bases that a wrongly applied broadcast would
+       set.
+   * - LINK set by an addressed write
+     - Status bit 3 reads 1.
+   * - ignored broadcasts, own chain field, and other chain field
+     - One broadcast of each of types 0 to 3 (samples, parameters, bases,
+       both lists and a CONTROL write that starts both queues and clears the
+       credit) leaves east whole, with every word timed. A status word right
+       after the sample packet shows the sample count and credit unchanged,
+       and the readback shows nothing applied.
+   * - ignored broadcast under east backpressure
+     - ``e_ready`` is held low for 16 cycles while an ignored broadcast
+       passes.
+   * - LINK write right before a broadcast
+     - For each of types 0 to 3, a packet whose last word clears the bit,
+       then one whose last word sets it, each followed by a broadcast header
+       in the next cycle. The readback shows exactly the four that were
+       applied. Some LINK writes carry ones in the reserved bits 63:1.
+   * - broadcast write of LINK
+     - A broadcast from index 0x01 that sets the bit at index 0x03 is applied
+       whole, the parameters after it included. A broadcast header right
+       behind it, and a broadcast clear later, are not applied. A broadcast
+       whose last word sets the bit is followed at once by one that is
+       ignored.
+   * - addressed and forwarded packets while ignoring
+     - Addressed packets of types 0 to 3 are applied, packets of types 0 to 3
+       and a status request for other chains are forwarded, and an ignored
+       broadcast cut short by a header is forwarded as far as it came.
+   * - status with both queues busy
+     - Status bits 3:0 all read 1, with a run waiting for its half files and
+       an ARRIVE that waits until a clear of the credit finishes it.
+   * - sixteen words from index 0
+     - A configuration packet from index 0x00 to 0x0F clears the bit with its
+       fourth word, then another sets it. A broadcast sample packet after
+       each is applied and ignored.
+   * - reset alone, reset in mid-traffic, access in the first cycle after reset
+     - A reset clears the bit with the link idle, and in the middle of an
+       ignored broadcast, whose rest is dropped. After a reset, a broadcast
+       header taken in the first cycle in which ``w_ready`` is high is
+       applied, and a LINK write taken in that cycle sets the bit for the
+       broadcast right behind it.
+
+In the coverage run of the sign-off below, the case runs 3,109 cycles with
+290 own and 200 forwarded words, 157 of them marked for timing, and 11 west
+words taken right after a LINK write. Every
+timed word left within 3 cycles. On the release 1.2 RTL the case fails at its
+second status word, which shows bit 3 as 0.
+
+``tests/caqueta_dsp_mask_row_tb.sv`` abuts four instances as the release 1.1
+row bench does, with ``tests/cases/mask_row.hex``. An addressed write sets the
+bit in the second instance (chain ID 15), and the release 1.1 job follows as
+broadcast packets, one of them a start whose chain field names that instance.
+A broadcast clear of the bit does not reach it, while an addressed one does,
+and a broadcast set then reaches all four. The bench checks that every
+broadcast leaves each instance exactly once and that each status reply shows
+the expected ``BCAST_IGNORE``, sample count and credit. ``make
+grade-eco-row-bench`` runs it on the release 1.3 tree::
+
+    PASS mask-row-bench: 9 broadcast packets left each of 4 instances once, and 8 status replies showed the expected BCAST_IGNORE, sample count and credit, among 23 packets in 567 cycles
+
+``make grade-eco-row-bench-frozen`` runs it on release 1.2's RTL with the
+release 1.3 bench patch, where the second instance runs the job and sends two
+result packets of its own. Among its FAIL lines must be::
+
+    FAIL mask-row-bench: cycle 425: status reply of chain 15 shows BCAST_IGNORE 0, 16 sample words and a credit of 8, expected BCAST_IGNORE 1, 0 sample words and a credit of 0
+
+The sign-off's design, bench, coverage and mutant checks ran on a tree of the
+four patches, with a copy of ``signoff/caqueta_dsp_1g_eco.toml`` that points
+at that tree. They pass all twelve locked runs, cover 899 of 900 lines and
+347 of 350 branches, and catch 29 of 30 mutants and 20 of 20 of the control
+draw. The survivor is mutant 26 of release 1.0. No mutant of that
+draw lies in a line that release 1.3 adds, so the draw below covers them.
+
+Targeted mutant draw
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/mask_mutants.py`` reads the lines that ``eco/release_1.3_rtl.patch``
+adds to ``caq_link.sv`` and makes a mutant of each constant bit, each
+operator, each one-bit term (inverted and stuck at 0 and 1), each one-bit
+assigned value and each reset condition, the lost reset included. It runs
+the mask testbench once without a mutant, which must pass, and then on a copy
+of the file for each mutant. A mutant is caught when the run fails or hangs,
+and a mutant that does not build fails the script. ``make grade-eco-mutants``
+runs it on the release 1.3 tree::
+
+    PASS mask-mutants: 69 of 69 mutants of the 9 lines that eco/release_1.3_rtl.patch adds are caught by +test=mask
+
+``make grade-eco-mutants-bad`` runs it with
+``tests/cases/mask_mutants/mask_without_addressed_forwarded.hex``, the mask
+case without its section of addressed and forwarded packets, and must fail
+with::
+
+    FAIL mask-mutants: 1 of 69 mutants survive: 17 (caq_link.sv:265, head_here stuck at 1)
+
+That mutant applies every header of another chain as well as forwarding it.
+The generator writes this case file from the release 1.3 tree with
+``python3 model/gen_cases.py --mask-leave-out addressed_forwarded --out
+FILE``, and its first line names that command.
+
+The same draw ran on the mask case with each other section left out in turn.
+Only the section with both queues busy leaves survivors (bits 0 to 2 of the
+status word stuck at 0). The sections with a header right behind a LINK
+write kill no mutant of this draw on their own, because no inverted or stuck
+term removes the path by which a header sees a write of the previous cycle.
+With ``tests/cases/mask_mutants/header_reads_register.patch``, whose header
+decision reads the LINK register instead of its next value, the mask case
+fails in the section ``LINK write right before a broadcast``, and it passes
+once that section, the broadcast write of LINK and the access after a reset
+are left out.
+
 Known weaknesses
 ----------------
 
@@ -712,6 +870,12 @@ Known weaknesses
   a count since the start.
 * The row bench ties the last instance's ``e_ready`` high and resets no
   instance during a broadcast. ``test=reset`` covers that reset for one block.
+  The same holds for the release 1.3 row bench.
+* The sign-off's bench check runs only the locked testbench. The mask
+  testbench runs in the coverage and mutant checks, which do not count it at
+  a release, so the release 1.3 cases are also run by the mutant draw above.
+* Some LINK writes of the mask case carry ones in reserved bits, which the
+  specification ignores on input although a writer must write them as zero.
 * The workload's modem has the ring's first 24 words ready when the queues
   start and then stays ahead of the lanes, so its ARRIVEs wait only at the
   start and the figure measures the lanes. A modem that starts at the lanes'
