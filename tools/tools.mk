@@ -585,3 +585,188 @@ eco-row-bench-frozen:
 	cd $(PROJECT_ROOT) && python3 eco/make_tree.py --tree $(ECO_ROW_FROZEN_TREE) --patches eco/02_bench.patch
 	$(call eco_row_files,$(ECO_ROW_FROZEN_TREE))
 	$(call expect_failure,row-bench,cd $(PROJECT_ROOT) && $(ECO_ROW_SIM) $(ECO_ROW_FROZEN_TREE)/row_bench.f,$(ECO_ROW_MISSED))
+
+# Release 1.3: broadcast mask, as a metal-only ECO on release 1.2's routed database
+# The ECO script reads release 1.2's routed database, fill included, and writes the fill stage's result, so
+# that only the final report and the GDS merge follow. The resynthesized release 1.3 RTL is the netlist that
+# sign-off's equivalence check compares with.
+GRADE_ECO_DIR = $(PROJECT_ROOT)/build/grade-eco
+GRADE_ECO_FLOW = $(GRADE_ECO_DIR)/orfs
+GRADE_ECO_RESULTS = $(GRADE_ECO_FLOW)/results/asap7/caqueta_dsp/base
+GRADE_ECO_REPORTS = $(GRADE_ECO_FLOW)/reports/asap7/caqueta_dsp/base
+GRADE_ECO_LOGS = $(GRADE_ECO_FLOW)/logs/asap7/caqueta_dsp/base
+GRADE_ECO_SYNTH_NETLIST = $(GRADE_ECO_DIR)/synth/caqueta_dsp.v
+GRADE_ECO_FINAL_DIR = $(GRADE_ECO_DIR)/final
+GRADE_ECO_FINAL_DEF = $(GRADE_ECO_FINAL_DIR)/caqueta_dsp.def
+GRADE_ECO_SPARES = $(GRADE_ECO_DIR)/spares_used.txt
+GRADE_RELEASE_RESULTS = $(PROJECT_ROOT)/build/grade/orfs/results/asap7/caqueta_dsp/base
+GRADE_ECO_LAYOUT_INPUTS = $(PROJECT_ROOT)/eco/broadcast_mask.tcl $(PROJECT_ROOT)/flow/grade.mk $(FINAL_INPUTS)
+GRADE_ECO_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(GRADE_ECO_DIR)/tree/design.json)
+GRADE_ECO_SDC = $(PROJECT_ROOT)/constraints/grade_func.sdc $(PROJECT_ROOT)/constraints/shift.sdc
+GRADE_ECO_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/grade.mk WORK_HOME=$(GRADE_ECO_FLOW) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) CAQ_NETLIST=$(GRADE_ECO_SYNTH_NETLIST) \
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ*'
+
+.PHONY: grade-eco-synth grade-eco-layout
+
+# Synthesis of the release 1.3 RTL at the grade's clock
+grade-eco-synth: $(GRADE_ECO_SYNTH_NETLIST)
+
+$(GRADE_ECO_DIR)/stamps/synth.sha: FORCE
+	$(call update_stamp,$@,$(addprefix $(PROJECT_ROOT)/,$(GRADE_ECO_RTL_FILES)) $(SYNTH_SCRIPT) $(GRADE_ECO_SDC),$(shell $(SYNTH_EXE) --version))
+
+$(GRADE_ECO_SYNTH_NETLIST): $(GRADE_ECO_DIR)/stamps/synth.sha
+	@mkdir -p $(dir $@)
+	@echo "Release 1.3 synthesis: log in $(dir $@)synth.log"
+	cd $(PROJECT_ROOT) && SYNTH_SDC=$(firstword $(GRADE_ECO_SDC)) \
+	  $(SYNTH_EXE) $(SYNTH_SCRIPT) $(dir $@) $(FLOW_THREADS) $(GRADE_ECO_RTL_FILES) \
+	  > $(dir $@)synth.log 2>&1 || { tail -20 $(dir $@)synth.log; exit 1; }
+	@grep -E "FLOW-040|PROOF-001" $(dir $@)synth.log
+
+# Metal-only ECO, final report and GDS
+grade-eco-layout: $(GRADE_ECO_FINAL_DEF)
+
+$(GRADE_ECO_DIR)/stamps/layout.sha: FORCE
+	$(call update_stamp,$@,$(PROJECT_ROOT)/build/grade/stamps/final.sha $(GRADE_ECO_LAYOUT_INPUTS),$(FLOW_THREADS))
+
+$(GRADE_ECO_FINAL_DEF): $(GRADE_ECO_DIR)/stamps/layout.sha
+	rm -rf $(GRADE_ECO_FLOW) $(GRADE_ECO_FINAL_DIR) $(GRADE_ECO_SPARES)
+	mkdir -p $(GRADE_ECO_RESULTS)
+	cp $(GRADE_RELEASE_RESULTS)/5_route.odb $(GRADE_RELEASE_RESULTS)/5_route.sdc $(GRADE_ECO_RESULTS)/
+	@echo "Release 1.3 ECO: broadcast mask on release 1.2's routed database, log in $(GRADE_ECO_LOGS)/6_0_broadcast_mask.log"
+	$(GRADE_ECO_ORFS_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/broadcast_mask.tcl RUN_LOG_NAME_STEM=6_0_broadcast_mask \
+	  ECO_SPARES_FILE=$(GRADE_ECO_SPARES)
+	@cat $(GRADE_ECO_REPORTS)/6_0_broadcast_mask_summary.txt
+	$(GRADE_ECO_ORFS_MAKE) do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(GRADE_ECO_ORFS_MAKE) do-gds
+	@mkdir -p $(GRADE_ECO_FINAL_DIR)
+	cp $(GRADE_ECO_RESULTS)/6_final.gds $(GRADE_ECO_FINAL_DIR)/caqueta_dsp.gds
+	cp $(GRADE_ECO_RESULTS)/6_final.v $(GRADE_ECO_FINAL_DIR)/caqueta_dsp.v
+	cp $(GRADE_ECO_RESULTS)/6_final.sdc $(GRADE_ECO_FINAL_DIR)/caqueta_dsp.sdc
+	cp $(GRADE_ECO_RESULTS)/6_final.spef $(GRADE_ECO_FINAL_DIR)/caqueta_dsp.spef
+	cp $(GRADE_ECO_RESULTS)/6_final.def $@
+	@cat $(GRADE_ECO_REPORTS)/6_final_summary.txt
+
+# Release 1.3: row bench with the second instance ignoring broadcast packets
+GRADE_ECO_ROW_SIM = poppy sim --top caqueta_dsp_mask_row_tb --seed 1 -f
+GRADE_ECO_ROW_FROZEN_TREE := build/grade-eco-row/frozen
+GRADE_ECO_ROW_MISSED := status reply of chain 15 shows BCAST_IGNORE 0
+
+# Mutants of the lines that the release 1.3 RTL patch adds, each run on the mask bench
+MASK_MUTANT_SIM = poppy sim --top caqueta_dsp_mask_tb --seed 1 --threads 1 -f {files}
+MASK_MUTANTS = python3 $(PROJECT_ROOT)/scripts/mask_mutants.py --simulator '$(MASK_MUTANT_SIM)' --root $(PROJECT_ROOT) \
+  --tree $(GRADE_ECO_TREE) --patch eco/release_1.3_rtl.patch --config $(GRADE_ECO_CONFIG) --jobs 4
+MASK_MUTANTS_BAD_CASE := tests/cases/mask_mutants/mask_without_addressed_forwarded.hex
+MASK_MUTANTS_MISSED := head_here stuck at 1
+
+# File list of a tree for the masked row bench
+# $(1) tree folder
+define grade_eco_row_files
+	@cd $(PROJECT_ROOT) && { python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
+	  $(1)/design.json && ls $(1)/models/*.sv && printf '%s\n' $(addprefix $(1)/tests/,icg_cell.sv reset_cells.sv \
+	  caqueta_dsp_mask_row_tb.sv); } > $(1)/mask_row_bench.f
+endef
+
+.PHONY: grade-eco-row-bench grade-eco-row-bench-frozen grade-eco-mutants grade-eco-mutants-bad
+
+grade-eco-row-bench grade-eco-row-bench-frozen grade-eco-mutants grade-eco-mutants-bad: \
+  override CHECKS_BUILD = $(GRADE_ECO_BUILD)/checks
+
+grade-eco-row-bench: grade-eco-tree
+	$(call grade_eco_row_files,$(GRADE_ECO_TREE))
+	$(call run_check,mask-row-bench,cd $(PROJECT_ROOT) && $(GRADE_ECO_ROW_SIM) $(GRADE_ECO_TREE)/mask_row_bench.f)
+
+# Release 1.2's RTL with the release 1.3 bench must apply the broadcast packets in the second instance
+grade-eco-row-bench-frozen:
+	cd $(PROJECT_ROOT) && python3 eco/make_tree.py --tree $(GRADE_ECO_ROW_FROZEN_TREE) \
+	  --patches $(ECO_PATCHES) eco/release_1.3_bench.patch --period-ns 1.0
+	$(call grade_eco_row_files,$(GRADE_ECO_ROW_FROZEN_TREE))
+	$(call expect_failure,mask-row-bench,cd $(PROJECT_ROOT) && $(GRADE_ECO_ROW_SIM) \
+	  $(GRADE_ECO_ROW_FROZEN_TREE)/mask_row_bench.f,$(GRADE_ECO_ROW_MISSED))
+
+grade-eco-mutants: grade-eco-tree
+	$(call run_check,mask-mutants,$(MASK_MUTANTS) --out $(CHECKS_BUILD)/mask-mutants)
+
+# The mask case without its addressed and forwarded packets lets a header of another chain be applied
+grade-eco-mutants-bad: grade-eco-tree
+	$(call expect_failure,mask-mutants,$(MASK_MUTANTS) --out $(CHECKS_BUILD)/mask-mutants-bad \
+	  --case $(MASK_MUTANTS_BAD_CASE),$(MASK_MUTANTS_MISSED))
+
+# Mask cases of the mask bench, on the RTL of a tree or on a netlist with the cell and macro models
+# The netlist starts from a random state, as in the idle-power run, because registers without a reset would
+# stay unknown in four states.
+MASK_SIM = poppy sim --top caqueta_dsp_mask_tb --seed 1 --threads 4 -f
+MASK_GATE_SIM = poppy sim --top caqueta_dsp_mask_tb --seed 1 --two-state=random:1 --two-state-module caqueta_dsp \
+  --threads 4 -f
+MASK_MISSED := BENCH FAIL test=mask .*section="LINK set by an addressed write"
+
+# File list of the mask bench on a tree's RTL
+# $(1) tree folder
+define grade_eco_mask_files
+	@cd $(PROJECT_ROOT) && { python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
+	  $(1)/design.json && ls $(1)/models/*.sv && printf '%s\n' $(addprefix $(1)/tests/,icg_cell.sv reset_cells.sv \
+	  caqueta_dsp_mask_tb.sv); } > $(1)/mask_bench.f
+endef
+
+# File list of the mask bench on a netlist
+# $(1) netlist, $(2) list file
+define grade_eco_mask_gate_files
+	@mkdir -p $(dir $(2))
+	@{ echo $(1); echo $(CHECK_CELLS); echo $(PROJECT_ROOT)/tests/icg_cell.sv; ls $(PROJECT_ROOT)/models/*.sv; \
+	  echo $(PROJECT_ROOT)/$(GRADE_ECO_TREE)/tests/caqueta_dsp_mask_tb.sv; } > $(2)
+endef
+
+# Run the mask bench and pass only on its BENCH PASS line
+# $(1) check name, $(2) simulator command with its file list
+define mask_bench_run
+	@mkdir -p $(CHECKS_BUILD)
+	@echo "$(1): log in $(CHECKS_BUILD)/$(1).log"
+	@cd $(PROJECT_ROOT) && $(2) +test=mask +period_ns=1.0 > $(CHECKS_BUILD)/$(1).log 2>&1; status=$$?; \
+	tail -3 $(CHECKS_BUILD)/$(1).log; \
+	if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(CHECKS_BUILD)/$(1).log && ! grep -q "BENCH FAIL" $(CHECKS_BUILD)/$(1).log; then \
+	  echo "PASS $(1): the mask cases passed"; \
+	else \
+	  echo "FAIL $(1): the mask cases did not pass (exit $$status)"; exit 1; \
+	fi
+endef
+
+# Run the mask bench where it must fail, with the expected line in its log
+# $(1) check name, $(2) simulator command with its file list
+define mask_bench_failure
+	@mkdir -p $(CHECKS_BUILD)
+	@echo "$(1): running the mask cases where they must fail"
+	@cd $(PROJECT_ROOT) && $(2) +test=mask +period_ns=1.0 > $(CHECKS_BUILD)/$(1).log 2>&1; status=$$?; \
+	grep -m1 -E "$(MASK_MISSED)" $(CHECKS_BUILD)/$(1).log; \
+	if grep -q -E "$(MASK_MISSED)" $(CHECKS_BUILD)/$(1).log && ! grep -q "^BENCH PASS" $(CHECKS_BUILD)/$(1).log; then \
+	  echo "$(1): the mask cases failed, as they must"; \
+	else \
+	  echo "$(1): the mask cases did not fail as they must (exit $$status)"; exit 1; \
+	fi
+endef
+
+.PHONY: grade-eco-mask grade-eco-mask-frozen grade-eco-mask-gates grade-eco-mask-gates-frozen
+
+grade-eco-mask grade-eco-mask-frozen grade-eco-mask-gates grade-eco-mask-gates-frozen: \
+  override CHECKS_BUILD = $(GRADE_ECO_BUILD)/checks
+
+grade-eco-mask: grade-eco-tree
+	$(call grade_eco_mask_files,$(GRADE_ECO_TREE))
+	$(call mask_bench_run,mask-bench,$(MASK_SIM) $(GRADE_ECO_TREE)/mask_bench.f)
+
+# Release 1.2's RTL with the release 1.3 bench must fail the mask cases
+grade-eco-mask-frozen:
+	cd $(PROJECT_ROOT) && python3 eco/make_tree.py --tree $(GRADE_ECO_ROW_FROZEN_TREE) \
+	  --patches $(ECO_PATCHES) eco/release_1.3_bench.patch --period-ns 1.0
+	$(call grade_eco_mask_files,$(GRADE_ECO_ROW_FROZEN_TREE))
+	$(call mask_bench_failure,mask-bench-frozen,$(MASK_SIM) $(GRADE_ECO_ROW_FROZEN_TREE)/mask_bench.f)
+
+# The ECO netlist must pass the mask cases, and release 1.2's routed netlist must fail them
+grade-eco-mask-gates: $(CHECK_CELLS)
+	$(call grade_eco_mask_gate_files,$(GRADE_ECO_FINAL_DIR)/caqueta_dsp.v,$(CHECKS_BUILD)/mask_gates.f)
+	$(call mask_bench_run,mask-gates,$(MASK_GATE_SIM) $(CHECKS_BUILD)/mask_gates.f)
+
+grade-eco-mask-gates-frozen: $(CHECK_CELLS)
+	$(call grade_eco_mask_gate_files,$(PROJECT_ROOT)/build/grade/final/caqueta_dsp.v,$(CHECKS_BUILD)/mask_gates_frozen.f)
+	$(call mask_bench_failure,mask-gates-frozen,$(MASK_GATE_SIM) $(CHECKS_BUILD)/mask_gates_frozen.f)
