@@ -14,7 +14,9 @@ include protocol/model.mk
 .PHONY: ci function signoff
 
 # Test command of the continuous integration
-ci: function eco-function eco-row-bench eco-row-bench-frozen grade-function owner-checks owner-checks-bad place equivalence equivalence-bad \
+ci: function eco-function eco-row-bench eco-row-bench-frozen grade-function grade-eco-function grade-eco-mask grade-eco-mask-frozen \
+  grade-eco-row-bench grade-eco-row-bench-frozen grade-eco-mutants grade-eco-mutants-bad \
+  owner-checks owner-checks-bad place equivalence equivalence-bad \
   equivalence-reset-bypass equivalence-reset-bypass-bad early check-floorplan check-floorplan-bad
 	@echo "ci: every step passed"
 
@@ -84,7 +86,7 @@ signoff-scripts: reset-x scan-shift slvt-share outline clock-tree idle-power lib
 	@echo "signoff-scripts: every script passed"
 
 signoff-scripts-bad: reset-x-bad scan-shift-bad slvt-share-bad outline-bad clock-tree-bad idle-power-bad liberty-models-bad \
-  scan-shift-spare-bad clock-tree-spare-bad spare-cells-bad
+  scan-shift-spare-bad clock-tree-spare-bad spare-cells-bad used-spares-bad
 	@echo "signoff-scripts-bad: every script failed on its bad input"
 
 # Cell models from the typical Liberty, without the clock gate, which has a model in tests/
@@ -102,7 +104,11 @@ $(PLACED_NETLIST): $(PLACED_DEF)
 	  > $(CHECKS_BUILD)/netlists/placed.log 2>&1 || { tail -5 $(CHECKS_BUILD)/netlists/placed.log; exit 1; }
 
 # Scan shift through every chain
-SCAN_SHIFT = python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --cells $(CHECK_CELLS) --threads 4
+# A list of used spares, written by an ECO that wires spare cells, makes them working cells in three scripts.
+USED_SPARES ?=
+
+SCAN_SHIFT = python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --cells $(CHECK_CELLS) --threads 4 \
+  $(if $(USED_SPARES),--used-spares $(USED_SPARES))
 
 scan-shift: $(CHECK_CELLS)
 	$(call run_check,scan-shift,$(SCAN_SHIFT) --out $(CHECKS_BUILD)/scan-shift)
@@ -126,7 +132,7 @@ outline-bad:
 
 # Clock insertion delay and skew at the slow corner
 # Without a SPEF, as on a clock tree that is not routed yet, the script estimates the wires from placement.
-CLOCK_TREE = LEF_FILES='$(CHECK_LEFS)' LIB_FILES='$(call check_libs,SS)' \
+CLOCK_TREE = USED_SPARES_FILE='$(USED_SPARES)' LEF_FILES='$(CHECK_LEFS)' LIB_FILES='$(call check_libs,SS)' \
   RC_FILE=$(FLOW_HOME)/platforms/asap7/setRC.tcl openroad -no_init -no_splash -exit scripts/clock_tree.tcl
 
 clock-tree:
@@ -139,7 +145,7 @@ clock-tree-bad:
 
 # Spare cells by kind and region
 SPARE_DESIGN ?= $(CHECK_FINAL_DIR)/caqueta_dsp.def
-SPARE_CELLS = python3 scripts/spare_cells.py --lef $(CHECK_LEFS)
+SPARE_CELLS = python3 scripts/spare_cells.py --lef $(CHECK_LEFS) $(if $(USED_SPARES),--used-spares $(USED_SPARES))
 
 .PHONY: spare-cells spare-cells-bad scan-shift-spare-bad clock-tree-spare-bad
 
@@ -161,6 +167,67 @@ clock-tree-spare-bad: override CHECKS_BUILD := $(CHECKS_BUILD)/spare-faults
 clock-tree-spare-bad:
 	$(call expect_failure,clock-tree,DEF_FILE=tests/cases/clock_tree/spare_clocked.def SPEF_FILE= \
 	  SDC_FILE=tests/cases/clock_tree/skewed_tree.sdc $(CLOCK_TREE),spare register spare_c01_sdff_2 has a clock arrival)
+
+# Bad lists of used spares, each on release 1.2's layout, which must fail
+# They keep their logs in folders of their own, since the bad cases of the same check use the same names.
+USED_SPARE_CASES = CHECK_FINAL_DIR=$(GRADE_FINAL_DIR) CLOCK_TREE_SDC=constraints/grade_func.sdc
+
+.PHONY: used-spares-bad spare-cells-tied-bad spare-cells-missing-bad spare-cells-master-bad scan-shift-unchained-bad \
+  scan-shift-master-bad clock-tree-unclocked-bad clock-tree-missing-bad
+
+used-spares-bad:
+	$(MAKE) -k spare-cells-tied-bad spare-cells-missing-bad spare-cells-master-bad scan-shift-unchained-bad \
+	  scan-shift-master-bad clock-tree-unclocked-bad clock-tree-missing-bad $(USED_SPARE_CASES)
+	@echo "used-spares-bad: every script failed on its bad list"
+
+spare-cells-tied-bad: override CHECKS_BUILD := $(CHECKS_BUILD)/used-spares/tied
+spare-cells-tied-bad: USED_SPARES = tests/cases/spare_cells/tied_spare.txt
+spare-cells-tied-bad:
+	$(call expect_failure,spare-cells,$(SPARE_CELLS) --def $(SPARE_DESIGN),such as spare_c17_sdff_1/CLK on spare_c17_tie0)
+
+spare-cells-missing-bad: override CHECKS_BUILD := $(CHECKS_BUILD)/used-spares/missing
+spare-cells-missing-bad: USED_SPARES = tests/cases/spare_cells/missing_spare.txt
+spare-cells-missing-bad:
+	$(call expect_failure,spare-cells,$(SPARE_CELLS) --def $(SPARE_DESIGN),used spare spare_c99_inv_1 is not in the layout)
+
+spare-cells-master-bad: override CHECKS_BUILD := $(CHECKS_BUILD)/used-spares/master
+spare-cells-master-bad: USED_SPARES = tests/cases/spare_cells/wrong_master.txt
+spare-cells-master-bad:
+	$(call expect_failure,spare-cells,$(SPARE_CELLS) --def $(SPARE_DESIGN),used spare spare_c17_ao22_1 is AO22x1_ASAP7_75t_R)
+
+scan-shift-unchained-bad: override CHECKS_BUILD := $(CHECKS_BUILD)/used-spares/unchained
+scan-shift-unchained-bad: USED_SPARES = tests/cases/scan_shift/unchained_spare.txt
+scan-shift-unchained-bad: $(CHECK_CELLS)
+	$(call expect_failure,scan-shift,$(SCAN_SHIFT) \
+	  --out $(CHECKS_BUILD)/scan-shift-unchained-bad,used spare spare_c07_sdff_1 is a working flip-flop in no chain)
+
+scan-shift-master-bad: override CHECKS_BUILD := $(CHECKS_BUILD)/used-spares/master
+scan-shift-master-bad: USED_SPARES = tests/cases/spare_cells/wrong_master.txt
+scan-shift-master-bad: $(CHECK_CELLS)
+	$(call expect_failure,scan-shift,$(SCAN_SHIFT) \
+	  --out $(CHECKS_BUILD)/scan-shift-master-bad,used spare spare_c17_ao22_1 is AO22x1_ASAP7_75t_R)
+
+# The small tree of clock-tree-spare-bad, with its clocked spare listed and its tied spare listed too
+clock-tree-unclocked-bad: override CHECKS_BUILD := $(CHECKS_BUILD)/used-spares/unclocked
+clock-tree-unclocked-bad: USED_SPARES = tests/cases/clock_tree/unclocked_spare.txt
+clock-tree-unclocked-bad:
+	$(call expect_failure,clock-tree,DEF_FILE=tests/cases/clock_tree/spare_clocked.def SPEF_FILE= \
+	  SDC_FILE=tests/cases/clock_tree/skewed_tree.sdc $(CLOCK_TREE),used spare register spare_c01_sdff_1 has no clock arrival)
+
+clock-tree-missing-bad: override CHECKS_BUILD := $(CHECKS_BUILD)/used-spares/missing
+clock-tree-missing-bad: USED_SPARES = tests/cases/spare_cells/missing_spare.txt
+clock-tree-missing-bad:
+	$(call expect_failure,clock-tree,DEF_FILE=tests/cases/clock_tree/spare_clocked.def SPEF_FILE= \
+	  SDC_FILE=tests/cases/clock_tree/skewed_tree.sdc $(CLOCK_TREE),used spare spare_c99_inv_1 is not in the layout)
+
+# The same small tree with only its clocked spare listed, which must pass
+.PHONY: clock-tree-used-spare
+
+clock-tree-used-spare: override CHECKS_BUILD := $(CHECKS_BUILD)/used-spares/clocked
+clock-tree-used-spare: USED_SPARES = tests/cases/clock_tree/clocked_spare.txt
+clock-tree-used-spare:
+	$(call run_check,clock-tree,DEF_FILE=tests/cases/clock_tree/spare_clocked.def SPEF_FILE= \
+	  SDC_FILE=tests/cases/clock_tree/skewed_tree.sdc $(CLOCK_TREE))
 
 # Liberty models at three corners against the flat timing
 LIBERTY_MODELS = python3 scripts/liberty_models.py --netlist $(CHECK_NETLIST) --spef $(CHECK_SPEF) \
@@ -380,3 +447,162 @@ GRADE_VIEWS = VIEWS_DIR=build/grade/views FINAL_DIR=$(GRADE_FINAL_DIR) FINAL_DEF
 grade-views: grade
 	$(MAKE) views-files $(GRADE_VIEWS)
 	$(MAKE) -k view-checks $(GRADE_VIEWS)
+
+# Release 1.3: broadcast mask, as a metal-only ECO on release 1.2's routed layout
+# The tree takes release 1.1's two patches by name, then release 1.3's RTL and bench patches, with clk at 1.0 ns.
+GRADE_ECO_TREE := build/grade-eco/tree
+GRADE_ECO_PATCHES := $(ECO_PATCHES) eco/release_1.3_rtl.patch eco/release_1.3_bench.patch
+GRADE_ECO_BUILD := $(CURDIR)/build/grade-eco
+GRADE_ECO_CONFIG := signoff/caqueta_dsp_1g_eco.toml
+
+.PHONY: grade-eco-tree grade-eco grade-eco-function grade-eco-signoff grade-eco-signoff-scripts grade-eco-views \
+  grade-eco-footprint grade-eco-picture
+
+grade-eco-tree:
+	python3 eco/make_tree.py --tree $(GRADE_ECO_TREE) --patches $(GRADE_ECO_PATCHES) --period-ns 1.0 \
+	  --flow-config flow/grade.mk --flow-sdc constraints/grade_func.sdc
+
+# Lock, design description and the locked bench of the release 1.3 tree on RTL
+# Sign-off runs the mask bench, an extra bench, only in its coverage and mutant checks, so the mask cases
+# have targets of their own, on the RTL and on the ECO netlist.
+grade-eco-function: grade-eco-tree
+	signoff run $(GRADE_ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/grade-eco-function
+
+# Digest of release 1.2 as signed off: every cell with its fill, and the base layers of the GDS
+# The digest in runs/ is written once from the signed-off layout and committed. A rebuilt layout, or release
+# 1.3's, is held to it by the compare target.
+DIGEST_BUILD := $(CURDIR)/build/grade-eco/digest
+DIGEST_PYTHON := $(or $(PYTHON_EXE),python3)
+GRADE_DIGEST := runs/release_1.2_digest.txt
+GRADE_DEF := $(GRADE_FINAL_DIR)/caqueta_dsp.def
+GRADE_GDS := $(GRADE_FINAL_DIR)/caqueta_dsp.gds
+LAYOUT_DIGEST = $(DIGEST_PYTHON) scripts/layout_digest.py --lef $(CHECK_LEFS) --digest $(GRADE_DIGEST) --threads 4
+MOVED_SHAPE_GDS := $(DIGEST_BUILD)/moved_shape.gds
+
+.PHONY: grade-digest grade-digest-write grade-digest-bad grade-digest-fill grade-digest-fill-bad gds-compare gds-compare-bad \
+  grade-digest-checks
+
+# Each target keeps its log in a folder of its own, since they share the check name.
+grade-digest-write: override CHECKS_BUILD := $(DIGEST_BUILD)/checks/write
+grade-digest-write:
+	$(call run_check,layout-digest,$(LAYOUT_DIGEST) write --def $(GRADE_DEF) --gds $(GRADE_GDS))
+
+grade-digest: override CHECKS_BUILD := $(DIGEST_BUILD)/checks/release
+grade-digest:
+	$(call run_check,layout-digest,$(LAYOUT_DIGEST) compare --def $(GRADE_DEF) --gds $(GRADE_GDS))
+
+# Release 1.2's GDS with one V0 shape of one placed cell moved east by the 1 nm grid
+$(MOVED_SHAPE_GDS): $(GRADE_GDS) tests/cases/layout_digest/move_shape.py
+	@mkdir -p $(dir $@)
+	$(DIGEST_PYTHON) tests/cases/layout_digest/move_shape.py $(GRADE_GDS) $@ --layer 18/0
+
+grade-digest-bad: override CHECKS_BUILD := $(DIGEST_BUILD)/checks/moved-shape
+grade-digest-bad: $(MOVED_SHAPE_GDS)
+	$(call expect_failure,layout-digest,$(LAYOUT_DIGEST) compare --def $(GRADE_DEF) \
+	  --gds $(MOVED_SHAPE_GDS),base layers differ: V0 18/0)
+
+# Release 1.2 with its fill placed again, then merged as the flow merges it
+# The fill list is the platform's for the grade's three thresholds, in the order of the release's fill log.
+# The router's databases are of a newer schema than OpenROAD reads, so the fill is taken out of the signed-off
+# DEF and placed again, as the ECO stage placed it last.
+DIGEST_FILL_KINDS := FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
+digest_fill_cells = $(foreach vt,L R SL,$(addsuffix _ASAP7_75t_$(vt),$(filter-out $(1),$(DIGEST_FILL_KINDS))))
+DIGEST_CELL_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GRADE_ORFS := $(GRADE_BUILD)/orfs
+
+# $(1) folder, $(2) fill kinds left out
+define digest_refill
+	@mkdir -p $(1)
+	@echo "refill: fill of release 1.2 placed again$(if $(2), without $(2)), log in $(1)/refill.log"
+	@LEF_FILES='$(CHECK_LEFS)' DEF_FILE=$(GRADE_DEF) DEF_OUT=$(1)/refill.def FILL_CELLS='$(call digest_fill_cells,$(2))' \
+	  openroad -no_init -no_splash -exit tests/cases/layout_digest/refill.tcl > $(1)/refill.log 2>&1 \
+	  || { tail -5 $(1)/refill.log; exit 1; }
+	@grep "^refill: [0-9]" $(1)/refill.log
+	@$(DIGEST_PYTHON) tests/cases/layout_digest/merge_gds.py --def $(1)/refill.def \
+	  --tech $(GRADE_ORFS)/objects/asap7/caqueta_dsp/base/klayout.lyt \
+	  --def-folder $(GRADE_ORFS)/results/asap7/caqueta_dsp/base --gds $(DIGEST_CELL_GDS) --out $(1)/refill.gds \
+	  > $(1)/merge.log 2>&1 || { tail -5 $(1)/merge.log; exit 1; }
+	@tail -1 $(1)/merge.log
+endef
+
+# The same list must give release 1.2 again
+grade-digest-fill: override CHECKS_BUILD := $(DIGEST_BUILD)/checks/fill
+grade-digest-fill:
+	$(call digest_refill,$(DIGEST_BUILD)/fill,)
+	$(call run_check,layout-digest,$(LAYOUT_DIGEST) compare --def $(DIGEST_BUILD)/fill/refill.def \
+	  --gds $(DIGEST_BUILD)/fill/refill.gds)
+
+# The list without the widest decap must fail on the fill cells
+grade-digest-fill-bad: override CHECKS_BUILD := $(DIGEST_BUILD)/checks/fill-bad
+grade-digest-fill-bad:
+	$(call digest_refill,$(DIGEST_BUILD)/fill-bad,DECAPx10)
+	$(call expect_failure,layout-digest,$(LAYOUT_DIGEST) compare --def $(DIGEST_BUILD)/fill-bad/refill.def \
+	  --gds $(DIGEST_BUILD)/fill-bad/refill.gds,of them fill cells such as FILLER_)
+
+# Masks that release 1.3 changes against release 1.2, layer by layer
+# Release 1.3 is a metal-only ECO, so no base layer may change.
+GDS_COMPARE_OLD ?= $(GRADE_GDS)
+GDS_COMPARE_NEW ?= $(GRADE_ECO_BUILD)/final/caqueta_dsp.gds
+GDS_COMPARE = $(DIGEST_PYTHON) scripts/gds_compare.py --threads 4 \
+  --layer-properties $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+
+gds-compare: override CHECKS_BUILD := $(DIGEST_BUILD)/checks/gds
+gds-compare:
+	$(call run_check,gds-compare,$(GDS_COMPARE) $(GDS_COMPARE_OLD) $(GDS_COMPARE_NEW) \
+	  --table $(DIGEST_BUILD)/gds_compare.rst)
+
+gds-compare-bad: override CHECKS_BUILD := $(DIGEST_BUILD)/checks/gds
+gds-compare-bad: $(MOVED_SHAPE_GDS)
+	$(call expect_failure,gds-compare,$(GDS_COMPARE) $(GRADE_GDS) \
+	  $(MOVED_SHAPE_GDS),base layers among them: V0 drawing 18/0)
+
+# The digest checks and the comparison's failing case, for the release run
+grade-digest-checks:
+	$(MAKE) -k grade-digest grade-digest-bad grade-digest-fill grade-digest-fill-bad gds-compare-bad
+	@echo "grade-digest-checks: the digest and the GDS comparison passed and failed as they must"
+
+# Release 1.2 checked against its digest, then the release 1.3 synthesis, the ECO, the final report and the GDS
+grade-eco: grade grade-eco-tree
+	$(MAKE) --no-print-directory grade-digest
+	$(MAKE) --no-print-directory grade-eco-synth grade-eco-layout
+
+# Whole sign-off of release 1.3, then the project's own scripts, the spare count and the GDS comparison
+# Listed spares count as working cells in scan-shift, clock-tree and spare-cells. The outline script reads
+# the release's floorplan report, as for release 1.2.
+GRADE_ECO_CHECKS = CHECK_FINAL_DIR=$(GRADE_ECO_BUILD)/final CHECKS_BUILD=$(GRADE_ECO_BUILD)/checks \
+  CLOCK_TREE_SDC=constraints/grade_func.sdc USED_SPARES=$(GRADE_ECO_BUILD)/spares_used.txt \
+  CHECK_DESIGN_ARGS='--design $(GRADE_ECO_TREE)/design.json --config $(GRADE_ECO_CONFIG)'
+
+grade-eco-signoff: grade-eco floorplan
+	signoff run $(GRADE_ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/grade-eco
+	$(MAKE) -k grade-eco-signoff-scripts
+
+grade-eco-signoff-scripts:
+	$(MAKE) -k signoff-scripts spare-cells gds-compare grade-eco-mask-gates grade-eco-mask-gates-frozen $(GRADE_ECO_CHECKS)
+
+# Views of release 1.3, read back by the view checks
+# The footprint must be release 1.2's: its LEF is written again from release 1.2's routed design and compared.
+GRADE_ECO_VIEWS = VIEWS_DIR=build/grade-eco/views FINAL_DIR=$(GRADE_ECO_BUILD)/final \
+  FINAL_DEF=$(GRADE_ECO_BUILD)/final/caqueta_dsp.def $(GRADE_ECO_CHECKS) \
+  VIEWS_PROJECT_SDC='func=constraints/grade_func.sdc shift=constraints/shift.sdc' \
+  ROW_SDC='scripts/row_grade_func.sdc scripts/row_shift.sdc'
+
+grade-eco-views: grade-eco
+	$(MAKE) views-files $(GRADE_ECO_VIEWS)
+	$(MAKE) grade-eco-footprint
+	$(MAKE) -k view-checks $(GRADE_ECO_VIEWS)
+
+grade-eco-footprint:
+	@mkdir -p build/grade-eco/footprint
+	LEF_FILES='$(CHECK_LEFS)' DEF_FILE=$(GRADE_FINAL_DIR)/caqueta_dsp.def LEF_OUT=build/grade-eco/footprint/release_1.2.lef \
+	  openroad -no_init -no_splash -exit scripts/write_lef.tcl > build/grade-eco/footprint/write_lef.log 2>&1 \
+	  || { tail -5 build/grade-eco/footprint/write_lef.log; exit 1; }
+	cmp build/grade-eco/footprint/release_1.2.lef build/grade-eco/views/caqueta_dsp.lef
+	cmp flow/caqueta_dsp.pins build/grade-eco/views/caqueta_dsp.pins
+	@echo "grade-eco-footprint: the LEF and the pin file are release 1.2's, byte for byte"
+
+# Picture of the ECO's cells and new wires
+grade-eco-picture: grade-eco
+	$(or $(PYTHON_EXE),python3) scripts/eco_picture.py --def $(GRADE_ECO_BUILD)/final/caqueta_dsp.def --lef $(PICTURE_LEFS) \
+	  --spares $(GRADE_ECO_BUILD)/spares_used.txt \
+	  --nets $(GRADE_ECO_BUILD)/orfs/reports/asap7/caqueta_dsp/base/6_0_broadcast_mask_nets.txt --png doc/eco_1.3.png
