@@ -177,7 +177,8 @@ The framing rules hold for broadcast packets unchanged. A broadcast packet
 that is cut short by a header is applied and forwarded as far as it came. A
 configuration index past 0xFF is ignored, and every sample word that an
 instance writes raises that instance's sample credit by one, so a broadcast
-sample packet of ``n`` words raises the credit of every instance by ``n``.
+sample packet of ``n`` words raises the credit of every instance that applies
+it by ``n``.
 
 A reset of one instance clears its forward path, and after the reset its
 router drops the rest of the open packet until the next header. While a
@@ -234,6 +235,16 @@ configuration packet writes ``LINK`` only in the instances that apply it, so
 an instance that ignores broadcast packets is released by a configuration
 packet addressed to it. A reset of the instance clears the bit.
 
+A reset of an instance that ignores broadcast packets leaves it applying them.
+Its lists keep their contents through the reset, but a
+broadcast header taken in the first cycle in which ``w_ready`` is high after
+the reset is already applied. Recover it as follows: hold back broadcast
+packets until the row has forwarded every one sent before the reset, write
+``LINK`` with ``BCAST_IGNORE`` set by a packet addressed to the instance, read
+status bit 3 as 1, and then send broadcast packets again. Send the instance's
+own lists and configuration again by address if a broadcast packet reached it
+in between. The recovery of the other instances is given in Broadcast packets.
+
 Status word
 ~~~~~~~~~~~
 
@@ -267,7 +278,7 @@ output buffer. It counts every sample word of the packets that came before the
 request on the west stream, and also the words of later packets that are
 written by then. A broadcast packet whose header reaches the west pins before
 the reply starts goes ahead of the reply, as a forwarded packet does, so all
-its sample words are counted.
+its sample words are counted if the instance applies it.
 
 Control registers
 -----------------
