@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Patched copy of the frozen tree
 import argparse
+import filecmp
 import glob
 import json
 import os
@@ -22,9 +23,12 @@ def main():
     parser.add_argument("--flow-sdc", nargs="+", help="flow constraints named in the copied description")
     args = parser.parse_args()
     root = os.path.abspath(args.root)
-    tree = os.path.join(root, args.tree)
+    final_tree = os.path.join(root, args.tree)
 
-    # Copy the frozen files
+    # Copy the frozen files into a new folder beside the tree
+    # The tree is replaced only when the copy differs, so that a check that reads it while another target
+    # makes it again never finds it half written.
+    tree = final_tree.rstrip("/") + ".new"
     if os.path.exists(tree):
         shutil.rmtree(tree)
     os.makedirs(tree)
@@ -79,7 +83,34 @@ def main():
             open(bench, "w").write(text.replace('"tests/cases/', f'"{prefix}tests/cases/'))
             moved += 1
     print(f"eco tree: design.json and {moved} benches point at {args.tree}", flush=True)
+
+    # Keep an equal tree, or put the new one in its place
+    if os.path.isdir(final_tree) and same_tree(tree, final_tree):
+        shutil.rmtree(tree)
+        print(f"eco tree: {args.tree} is unchanged", flush=True)
+        return 0
+    old_tree = final_tree.rstrip("/") + ".old"
+    if os.path.exists(old_tree):
+        shutil.rmtree(old_tree)
+    if os.path.exists(final_tree):
+        os.rename(final_tree, old_tree)
+    os.rename(tree, final_tree)
+    if os.path.exists(old_tree):
+        shutil.rmtree(old_tree)
+    print(f"eco tree: {args.tree} written", flush=True)
     return 0
+
+
+# Tell whether every file of the new copy stands unchanged in the tree
+# Files that later steps wrote into the tree, such as bench file lists, are left out of the comparison.
+def same_tree(first, second):
+    comparison = filecmp.dircmp(first, second)
+    if comparison.left_only or comparison.funny_files:
+        return False
+    _, mismatch, errors = filecmp.cmpfiles(first, second, comparison.common_files, shallow=False)
+    if mismatch or errors:
+        return False
+    return all(same_tree(os.path.join(first, name), os.path.join(second, name)) for name in comparison.common_dirs)
 
 
 if __name__ == "__main__":
