@@ -700,7 +700,7 @@ grade-eco-mutants-bad: grade-eco-tree
 MASK_SIM = poppy sim --top caqueta_dsp_mask_tb --seed 1 --threads 4 -f
 MASK_GATE_SIM = poppy sim --top caqueta_dsp_mask_tb --seed 1 --two-state=random:1 --two-state-module caqueta_dsp \
   --threads 4 -f
-MASK_MISSED := BENCH FAIL test=mask .*section="LINK set by an addressed write"
+MASK_MISSED := BENCH FAIL test=mask .*LINK set by an addressed write
 
 # File list of the mask bench on a tree's RTL
 # $(1) tree folder
