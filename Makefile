@@ -456,7 +456,7 @@ GRADE_ECO_BUILD := $(CURDIR)/build/grade-eco
 GRADE_ECO_CONFIG := signoff/caqueta_dsp_1g_eco.toml
 
 .PHONY: grade-eco-tree grade-eco grade-eco-function grade-eco-signoff grade-eco-signoff-scripts grade-eco-views \
-  grade-eco-footprint grade-eco-picture
+  grade-eco-footprint grade-eco-picture grade-eco-paths
 
 grade-eco-tree:
 	python3 eco/make_tree.py --tree $(GRADE_ECO_TREE) --patches $(GRADE_ECO_PATCHES) --period-ns 1.0 \
@@ -600,6 +600,13 @@ grade-eco-footprint:
 	cmp build/grade-eco/footprint/release_1.2.lef build/grade-eco/views/caqueta_dsp.lef
 	cmp flow/caqueta_dsp.pins build/grade-eco/views/caqueta_dsp.pins
 	@echo "grade-eco-footprint: the LEF and the pin file are release 1.2's, byte for byte"
+
+# Worst slack through each touched net, before and after the ECO, in both modes, for the run record
+grade-eco-paths:
+	python3 scripts/eco_paths.py --before $(GRADE_FINAL_DIR) --after $(GRADE_ECO_BUILD)/final \
+	  --nets-file $(GRADE_ECO_BUILD)/orfs/reports/asap7/caqueta_dsp/base/6_0_broadcast_mask_nets.txt \
+	  --liberty-ss $(call check_libs,SS) --liberty-ff $(call check_libs,FF) --out $(GRADE_ECO_BUILD)/paths \
+	  --table $(GRADE_ECO_BUILD)/paths/eco_paths.rst
 
 # Picture of the ECO's cells and new wires
 grade-eco-picture: grade-eco
