@@ -14,6 +14,9 @@ foreach lib $::env(LIB_FILES) {
 read_verilog $::env(NETLIST)
 link_design caqueta_dsp
 read_spef $::env(SPEF_FILE)
+
+# Count the port delays from the built tree, as sign-off does
+set ::clock_tree_built 1
 foreach sdc $::env(SDC_FILES) {
   read_sdc $sdc
 }
