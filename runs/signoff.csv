@@ -59,3 +59,23 @@ caqueta_dsp_1g,setup_slack_ns,0.052061
 caqueta_dsp_1g,synth_cells,47752
 caqueta_dsp_1g,timed_endpoints,31295
 caqueta_dsp_1g,wire_length_um,448572
+caqueta_dsp_1g-eco,bench_cycles,1679
+caqueta_dsp_1g-eco,bench_fir_cycles_per_output,8
+caqueta_dsp_1g-eco,bench_forward_latency_cycles,3
+caqueta_dsp_1g-eco,bench_idle_end_ns,1638
+caqueta_dsp_1g-eco,bench_idle_start_ns,1187
+caqueta_dsp_1g-eco,bench_load_end_ns,1140
+caqueta_dsp_1g-eco,bench_load_start_ns,289
+caqueta_dsp_1g-eco,cell_area_um2,7854.17
+caqueta_dsp_1g-eco,core_area_um2,18641.1
+caqueta_dsp_1g-eco,die_area_um2,19240.8
+caqueta_dsp_1g-eco,excepted_endpoints,8
+caqueta_dsp_1g-eco,exceptions,8
+caqueta_dsp_1g-eco,hold_slack_ns,0.014379
+caqueta_dsp_1g-eco,max_delays_ns,11
+caqueta_dsp_1g-eco,period_ns,1
+caqueta_dsp_1g-eco,power_mw,30.35
+caqueta_dsp_1g-eco,setup_slack_ns,0.052061
+caqueta_dsp_1g-eco,synth_cells,47787
+caqueta_dsp_1g-eco,timed_endpoints,31299
+caqueta_dsp_1g-eco,wire_length_um,448806
