@@ -666,3 +666,223 @@ check passed on the grade. The spare cells needed no entry in the sign-off
 configuration, whose run passed on the grade with them. The SLVT count is
 printed at each stage and held to 35% by ``make slvt-share`` on the final
 layout only.
+
+Metal-only ECO: broadcast mask (release 1.3)
+--------------------------------------------
+
+The method of release 1.3, a metal-only ECO on release 1.2's routed layout,
+was reviewed before the ECO script was written. The findings rest on the
+specification's sections Broadcast mask and Control registers, release 1.2's
+netlist, clock tree and run record, release 1.1's ECO record and the
+project's scan-shift, clock-tree and spare-cell scripts. The review hunted for
+a write of ``LINK`` that never reaches the new register, a header that sees
+the old bit, a broadcast applied where it should be ignored or lost to the
+instances east, a spare that a script rejects, a step that adds, resizes or
+moves a cell or changes a base layer, a rebuilt release 1.2 that differs from
+the one made, and an old configuration packet whose meaning changes. It
+showed the seven faults below, and the plan was corrected for each. The
+covering runs are those of the release 1.3 targets and the mask bench
+(``test=mask``), and their results go into ``runs/grade_eco.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 20 25 8 24 18
+
+   * - id
+     - finding
+     - failing case
+     - severity
+     - fix
+     - test or run that covers it
+   * - H1
+     - A new flip-flop on a leaf of the CSR's clock never sees a write of
+       index 0x03.
+     - An addressed write of ``LINK`` raises the configuration write strobe
+       with index 0x03. The CSR's base and parameter gates open only for
+       their own indices or in reset, so no edge reaches the flip-flop and
+       the next broadcast is applied. In ``shift`` every gate is open, which
+       hides the fault.
+     - serious
+     - The flip-flop is clocked from a leaf of the link's own gated clock
+       (``u_link._0467_``), whose enable holds the write strobe and the
+       link's reset, or from an ungated link leaf, with spares near the
+       router.
+     - Mask bench case that sets the bit by an addressed write and then
+       sends a broadcast. The sign-off's equivalence check of the ECO
+       netlist against the resynthesized release 1.3 RTL and its gate-level
+       bench runs on the ECO netlist (``make grade-eco-signoff``).
+   * - H2
+     - A broadcast header right behind the write still sees the old bit.
+     - The write's last word is taken in cycle ``t``, the strobe is high in
+       ``t + 1`` and the flip-flop loads at the end of ``t + 1``. The next
+       header, already in the skid buffer, loads the packet kind at the same
+       edge from the old value.
+     - serious
+     - The apply select takes the register's next value, the output of the
+       hold multiplexer.
+     - Mask bench cases with the write as the last word of its packet and a
+       broadcast header behind it with no idle cycle, one setting the bit
+       and one clearing it.
+   * - H3
+     - One gate on the broadcast term cannot block a broadcast whose chain
+       field matches, and a gate on the broadcast net stops forwarding.
+     - Chain ID 5 with the bit set, and a broadcast configuration packet
+       with chain field 5. Under "chain match or broadcast" the match alone
+       still applies it. With the broadcast net gated, the instance consumes
+       the packet without forwarding it, so every instance east misses it.
+     - serious
+     - The select becomes "broadcast and not ignoring, or not broadcast and
+       a chain match" and acts only on the load of the packet kind. The ECO
+       lists the nets and their fanouts from the release 1.2 netlist before
+       it cuts any.
+     - Mask bench broadcasts of types 0 to 3 with the own and another chain
+       field, each leaving east whole with nothing applied. Row bench with a
+       middle instance ignoring.
+   * - H4
+     - The project's scripts reject every spare that the ECO uses.
+     - A used spare keeps its name, because a rename counts as a cell
+       removed and a cell added. The scan-shift and clock-tree scripts fail
+       on a working flip-flop with the prefix ``spare_``, and the spare-cell
+       script fails on a spare whose inputs leave the tie net or whose
+       output drives a load.
+     - serious
+     - The ECO writes the spares it takes and their roles to
+       ``build/grade-eco/spares_used.txt``. The three scripts treat a listed
+       spare as working and every other spare as in release 1.2. The spare
+       count reports the cells used and left and holds its floor on those
+       left.
+     - The three scripts on the release 1.3 layout (``make
+       grade-eco-signoff``). The earlier failing cases still fail, and a
+       listed spare left on its tie net fails.
+   * - H5
+     - Release 1.1's ECO route adds, resizes and re-places cells.
+     - Release 1.2 ends with hold at +15.1 ps at FF in the flow's final
+       report, against the flow's 15 ps hold margin. Any cost on a new hop
+       starts the timing ECO stage's full repair, which removes and places
+       the fill again, adds hold buffers, resizes cells and swaps
+       thresholds. That breaks the frozen base layers and the cell goals.
+     - serious
+     - Release 1.3 has its own script (``eco/broadcast_mask.tcl``), followed
+       only by the final report and the GDS, with no timing ECO stage and no
+       threshold swap. A hold or slew miss takes spare buffers.
+     - The sign-off's frozen check with ``base_layers`` kept and the four
+       cell goals at 0, and the layer-by-layer GDS comparison (``make
+       grade-eco-signoff``).
+   * - H6
+     - Nothing shows that the rebuilt release 1.2 is the one that was made.
+     - A changed thread count or tool version would move the placement.
+       Every check would still pass on the rebuilt layout, and the masks
+       would no longer fit it. Two GDS written from identical DEFs were seen
+       to differ in bytes, so a byte comparison cannot decide.
+     - moderate
+     - A committed digest of release 1.2 as signed off (each cell's name,
+       master, place and orientation, fill included, and a geometric digest
+       of each base layer of the GDS) is compared before the ECO. GDS files
+       are compared by geometry, layer by layer.
+     - The digest comparison in ``make grade-eco``, and its failing case,
+       which rebuilds release 1.2's fill step with one flow setting changed.
+   * - H7
+     - A release 1.2 configuration packet that runs across index 0x03 now
+       sets the bit.
+     - A broadcast configuration packet of sixteen words from index 0x00,
+       whose fourth word has bit 0 set, makes every instance of the row
+       ignore broadcast packets.
+     - moderate
+     - The specification (section Control registers) and the integration
+       notes say that index 0x03 is ``LINK`` from release 1.3 and that
+       unused indices are written as zero.
+     - Mask bench case with such a packet, once with bit 0 set and once
+       with it clear.
+
+A second review, by one reviewer who had no part in the plan, read the plan's
+section on release 1.3, the specification's sections on packets, the locked
+limits, the RTL patch, the ECO script and the first ECO layout with its
+netlists. It compared the input cone of every flip-flop, clock-gate enable and
+SRAM input of the ECO netlist with the resynthesized release 1.3 netlist by
+random and exhaustive simulation, and traced the scan chains. It found one
+serious fault and five moderate ones. The select, status bit 3, reset, clock,
+scan chains and base layers of that layout were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 20 25 8 24 18
+
+   * - id
+     - finding
+     - failing case
+     - severity
+     - fix
+     - test or run that covers it
+   * - P1
+     - A reset clears ``BCAST_IGNORE``, and the written recovery then loads
+       the ignoring instance with the row's lists.
+     - The second instance ignores broadcasts and holds its own list. It is
+       reset while a broadcast of the first standard's list passes. Its bit
+       is cleared, its list survives, and a broadcast header taken in the
+       first cycle after the reset is applied, as is the broadcast that the
+       recovery of release 1.1 sends again.
+     - serious
+     - The specification (section Broadcast mask) and the integration notes
+       give the recovery of an ignoring instance: hold back broadcasts, set
+       the bit again by address, read status bit 3, then send broadcasts,
+       and send its own lists again by address if a broadcast reached it.
+       The reset keeps clearing the bit, as the function asks.
+     - Mask bench sections on a reset alone and in mid-traffic, and a header
+       taken in the first cycle after the reset. A row bench case that
+       follows the recovery is not written.
+   * - P2
+     - The first ECO layout cut a scan link across clock branches, and hold
+       at FF fell from +15.1 ps to +8.0 ps.
+     - The register sat in the cluster beside the write registers and took
+       the link from ``u_xbar.read_data[194]`` to ``u_xbar.read_data[143]``,
+       whose launch arrives 23 ps before the register's leaf. The script
+       had no stop on a miss, and the register's reset wire of about 50 um
+       added 11 fF to the link's reset net, which feeds the link's clock-gate
+       enable.
+     - moderate
+     - The register moved to the cluster beside the router, on the leaf of
+       the link's gated clock nearest to it, and the script takes only a
+       chain link whose two ends hang on that leaf. The script stops on a
+       setup, hold or limit miss after the route.
+     - ``make grade-eco`` gives hold at +15.0 ps at FF in the flow, and the
+       sign-off's hold in both modes (``runs/grade_eco.rst``).
+   * - P3
+     - The row bench and the targeted mutant draw had no targets, and the
+       sign-off runs the mask bench only in its coverage and mutant checks.
+     - ``doc/verification.rst`` quoted ``make grade-eco-row-bench`` and
+       ``make grade-eco-mutants``, which the Makefile lacked.
+     - moderate
+     - Targets for the row bench, the mask bench on the RTL and on the ECO
+       netlist, and the targeted draw, each with its failing case, the RTL
+       ones in the continuous integration.
+     - ``make ci``, ``make grade-eco-signoff-scripts``.
+   * - P4
+     - The first layout and tree predated the script and the bench patch.
+     - The ECO log was older than the script, and the tree had no mask
+       bench, which the sign-off configuration names.
+     - moderate
+     - The release run builds the tree and the ECO from the committed files
+       before its sign-off.
+     - The release run (``runs/grade_eco.rst``).
+   * - P5
+     - The specification and the plan did not follow the change.
+     - The specification said that a broadcast sample packet raises the
+       credit of every instance, and the plan said that status bit 3 takes
+       one gate and that every spare comes from beside the router.
+     - moderate
+     - The specification counts broadcast samples only where the packet is
+       applied, and the plan gives the two gates of status bit 3 and the two
+       clusters.
+     - Reading of the documents. The mask bench checks the sample count and
+       credit of an ignoring instance.
+   * - P6
+     - The reroute goal is loose and the script's own count was too.
+     - The goal allows 1,102 nets against the 24 that the first ECO touched,
+       and the script counted a net as routed again only when its wire
+       length changed.
+     - moderate
+     - The goal stays at the 2% that the change allows. The script tells a
+       wire by its length and its number of entries, and lists every touched
+       net with its pins and wire lengths.
+     - The sign-off's ``nets_rerouted`` figure and the script's count in
+       ``runs/grade_eco.rst``.

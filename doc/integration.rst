@@ -54,7 +54,8 @@ From release 1.1 one packet can load every instance of the row. Set header bit
 55 on a packet of type 0 to 3 (samples, configuration, macro-operation list or
 transfer list), and every instance applies it, whatever its chain field holds,
 and forwards it east unchanged. Send it into the first instance's west stream,
-as any other packet.
+as any other packet. From release 1.3 an instance can be set to pass broadcast
+packets on without applying them (see Release 1.3: broadcast mask).
 
 The packet leaves the row at the last instance's east edge, after the results
 and status replies ahead of it. The modem port there must take it and drop
@@ -480,6 +481,92 @@ in no chain. ``make spare-cells`` wrote this table from the grade's final DEF:
 
 .. include:: ../runs/grade_spares.rst
 
+
+Release 1.3: broadcast mask
+---------------------------
+
+Release 1.3 lets you keep one instance of the row out of broadcast packets,
+such as an instance that runs the second standard with lists and
+coefficients of its own. Write 1 to ``LINK.BCAST_IGNORE`` in that instance
+with a configuration packet addressed to it. From the next header on, the
+instance forwards every broadcast packet east unchanged, within the same
+three cycles, and applies none of it, whatever its chain field holds.
+Addressed packets are applied as before. The rules are in the specification,
+section Broadcast mask.
+
+.. list-table::
+   :header-rows: 1
+
+   * - index or bit
+     - name
+     - meaning
+     - reset
+   * - configuration index 0x03, bit 0
+     - ``LINK.BCAST_IGNORE``
+     - 1 forwards broadcast packets without applying them. Bits 63:1 are
+       reserved.
+     - 0
+   * - status word, bit 3
+     - ``BCAST_IGNORE``
+     - the value of ``LINK.BCAST_IGNORE`` (0 in releases 1.0 to 1.2)
+     - 0
+
+A broadcast configuration packet writes ``LINK`` only in the instances that
+apply it, so no broadcast can release an instance that ignores broadcast
+packets. To release it, write 0 to ``LINK`` with a packet addressed to it, or
+reset that instance, which clears the bit.
+
+A reset clears the bit, so an instance that was reset applies broadcast
+packets again, starting with a broadcast header that reaches it in the first
+cycle after the reset. After a reset of an ignoring instance, hold back
+broadcast packets until the row has forwarded those already sent, set
+``LINK.BCAST_IGNORE`` again by an addressed packet, read status bit 3 as 1,
+and only then send broadcast packets. If a broadcast packet reached the
+instance in between, send its own lists and configuration again by address.
+
+Index 0x03 was ignored up to release 1.2, and a configuration packet that
+runs across it now writes ``LINK``. A packet of sixteen words from index
+0x00, for example, writes ``LINK`` with its fourth word, and a broadcast one
+with bit 0 set there turns every instance of the row away from broadcast
+packets. Give every index that a configuration packet covers the value meant
+there, and write the unused indices (0x04 to 0x07 and 0x10 to 0xFF) as zero.
+
+The footprint does not change. Release 1.3 is a metal-only ECO on release
+1.2's routed layout, every cell keeps its place, and the outline, the pins,
+their shapes and the pin order are those of releases 1.1 and 1.2, so a row
+floorplanned with either abstract takes release 1.3 unchanged. ``make
+grade-eco-views`` checks that ``caqueta_dsp.lef`` and ``caqueta_dsp.pins`` are
+the same files as release 1.2's.
+
+The timing views are new. ``make grade-eco-views`` writes them from the ECO
+layout with the file names of the table in Hand-off views: the late and early
+Liberty models at SS, TT and FF, a block SDC for each mode, the netlist, the
+SPEF and the GDS. The constraints are those of release 1.2, and the view
+checks time the row of four instances at 1 GHz. Use the release 1.3 views
+for a row of release 1.3 instances, because the ECO rewires nets and adds a
+sink to the link's clock. The figures of the view checks will be entered in the run record
+``runs/grade_eco.rst``.
+
+Only metal and via layers change. Signals stay on M1 to M7, and the base
+layers (wells, fins, gates, diffusion, implants, threshold layers, local
+interconnect and V0) are release 1.2's. Before the ECO, the rebuilt release
+1.2 is checked against a committed digest of release 1.2 as signed off, so
+that its base-layer masks fit. The list of layers that change comes from the
+layer-by-layer comparison of the release 1.2 and release 1.3 GDS in ``make
+grade-eco-signoff``, and the run record ``runs/grade_eco.rst`` gives it.
+
+The new register is a spare scan flip-flop, stitched into the nearest scan
+chain of the instance, so that chain grows by one flip-flop and one load of
+the row takes at most four cycles more. The run record will give the chain
+and its length.
+
+The ECO takes its cells from release 1.2's spare clusters near the link's
+router, and a used spare keeps its ``spare_`` name. The ECO writes every
+spare it takes, with its role, to ``build/grade-eco/spares_used.txt``. A spare
+on that list is a working cell and cannot serve a later fix, which must take
+its cells from the spares left. ``make spare-cells`` on the ECO layout counts
+the spares used and left by kind and region, and the run record
+``runs/grade_eco.rst`` will give the counts.
 
 Known limits
 ------------

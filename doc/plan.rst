@@ -508,3 +508,167 @@ and no spare is clocked. The scan-shift and clock-tree scripts skip a cell
 only if it has the prefix and every input is tied, and print the count.
 ``scripts/spare_cells.py`` counts the spares by kind and region on the final
 layout.
+
+Metal-only ECO: broadcast mask (release 1.3)
+--------------------------------------------
+
+The modem runs the instances of a row on two standards at once, so one
+instance often holds other lists and coefficients than its neighbours, and
+every broadcast packet of release 1.1 overwrites them. Release 1.3 gives each
+instance a bit, ``LINK.BCAST_IGNORE`` at configuration index 0x03, that makes
+it pass broadcast packets east without applying them. A broadcast header is
+applied only while the bit is 0 and is always forwarded within the three-cycle
+bound, a write of ``LINK`` counts from the next header, and status bit 3 shows
+the bit. The rules are in the specification, sections Broadcast packets,
+Broadcast mask, Status word and Control registers.
+
+Release 1.2's masks are taken as made, so release 1.3 is a metal-only ECO on
+release 1.2's routed layout. Every cell, fill included, keeps its master,
+place and orientation, and the change is new wiring to the spare cells that
+release 1.2 holds (41 clusters, 574 cells). Releases 1.0, 1.1 and 1.2 stay as
+they are and keep building with their figures.
+
+Method
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - part
+     - method
+   * - RTL
+     - ``eco/release_1.3_rtl.patch`` on the release 1.2 tree, which takes
+       ``eco/01_link_rtl.patch`` and ``eco/02_bench.patch`` by name and gives
+       ``clk`` 1.0 ns. In ``caq_link``, ``link_write`` decodes a configuration
+       write of index 0x03, ``bcast_ignore_next`` is the register's next
+       value, and ``bcast_ignore`` is a register on the link's gated clock
+       ``core_clk`` with the link's synchronous reset. On a header
+       ``packet_kind`` loads ``head_kind`` only when ``head_apply`` is 1, and
+       ``packet_broadcast`` still loads ``head_broadcast``, so an ignored
+       broadcast is forwarded. ``eco/release_1.3_bench.patch`` adds the mask
+       cases in a bench file of their own. The locked bench and its cases are
+       unchanged and must still pass.
+   * - cells
+     - Spare cells only, from two clusters of the link: the index decode and
+       the hold multiplexer from the cluster beside the link's write
+       registers, and the register, its reset gate, the select and the status
+       bit from the cluster beside the router, whose reset and clock leaf the
+       register takes. The register is a spare ``SDFHx1`` with a synchronous
+       reset and a hold multiplexer built from spare gates, because no spare
+       is a clock gate.
+       The index decode taps the net that already decodes a write of indices
+       0x00 to 0x03. Status bit 3 takes two gates, an OAI21 and an inverter in
+       front of the merge's bit 3, because synthesis folded the bit's constant
+       zero into the merge and left no net that carries the status word alone.
+   * - apply select
+     - "Broadcast and not ignoring, or not broadcast and a chain match", fed
+       by the hold multiplexer's output, so a header taken right behind the
+       write sees the new value. It acts only on the load of the packet kind.
+       The broadcast net, which also drives forwarding, and the header decode
+       from the pins are not touched. The nets and their fanouts are listed
+       from the release 1.2 netlist before any is cut.
+   * - clock
+     - A leaf of the link's own gated clock. ``u_link.u_core_gate.u_icg``
+       drives ``u_link._0467_`` and its leaves
+       ``clknet_leaf_N_u_link__0467_``, and its enable holds the configuration
+       write strobe and the link's reset. The CSR's gates open only for their
+       own indices or in reset, so a CSR leaf would never clock a write of
+       0x03.
+   * - scan
+     - The new flip-flop is stitched in metal into the nearest chain, which
+       grows by one. The chains still shift at 100 MHz with hold met at FF.
+   * - spares used
+     - The ECO script writes each spare it takes, with its role, to
+       ``build/grade-eco/spares_used.txt``. The scan-shift, clock-tree and
+       spare-cell scripts treat a listed spare as a working cell and every
+       other spare as in release 1.2. The spare count reports the cells used
+       and left and holds its floor on those left. A used spare keeps its
+       name, because a rename counts as a cell removed and a cell added.
+   * - stage
+     - ``eco/broadcast_mask.tcl`` on release 1.2's routed database, followed
+       only by the final report and the GDS. It rewires spares, routes the
+       nets it touched and leaves fill alone. The timing ECO stage of releases
+       1.0 to 1.2 is not run, because it adds, resizes and swaps cells, and a
+       threshold swap changes an implant layer. A hold or slew miss takes
+       spare buffers.
+   * - base as made
+     - Release 1.2 as signed off has a committed digest
+       (``scripts/layout_digest.py``, ``runs/release_1.2_digest.*``) with each
+       cell's name, master, place and orientation, fill included, and a
+       geometric digest of each base layer of the GDS. The rebuilt release
+       1.2 is compared with it before the ECO. A failing case rebuilds release
+       1.2's fill step with one flow setting changed. GDS files are compared
+       by geometry, layer by layer (``scripts/gds_compare.py``), because two
+       GDS written from identical DEFs can differ in bytes.
+   * - timing
+     - 1 GHz at SS with the locked limits of ``caqueta_dsp_1g``, hold at FF,
+       in the ``func`` and ``shift`` modes.
+   * - layers
+     - Signals on M1 to M7. The layers below M1 (wells, fins, gates,
+       diffusion, implants, threshold layers, local interconnect and V0) are
+       the base layers and must not change.
+
+The release's own files are:
+
+===================================  ==========================================
+File                                 Contents
+===================================  ==========================================
+``eco/release_1.3_rtl.patch``        ``LINK`` register and apply select
+``eco/release_1.3_bench.patch``      mask bench and its cases
+``eco/broadcast_mask.tcl``           the ECO on release 1.2's routed database
+``scripts/layout_digest.py``         digest of a layout, and its committed
+                                     copy ``runs/release_1.2_digest.*``
+``scripts/gds_compare.py``           layer-by-layer comparison of two GDS
+``signoff/caqueta_dsp_1g_eco.toml``  sign-off configuration, level
+                                     ``caqueta_dsp_1g-eco``
+===================================  ==========================================
+
+``make grade-eco`` builds release 1.2, compares it with its digest, and runs
+the ECO, the final report and the GDS in ``build/grade-eco``. ``make
+grade-eco-signoff`` runs the whole sign-off and then the project's scripts on
+the ECO layout: reset-x, scan-shift, clock-tree, slvt-share, outline on
+release 1.1's floorplan report, idle-power, liberty-models, spare-cells and
+the GDS comparison. ``make grade-eco-views`` writes the views, checks that the
+LEF and pin file are those of release 1.2, writes Liberty at three corners
+and an SDC for each mode with the netlist and SPEF, reads them back and times
+the row at 1 GHz.
+
+Sign-off
+~~~~~~~~
+
+``signoff/caqueta_dsp_1g_eco.toml`` (level ``caqueta_dsp_1g-eco``) includes
+the locked ``signoff/caqueta_dsp_1g.limits.toml`` unchanged. Its synthesis
+file is the resynthesized release 1.3 RTL, so the equivalence check compares
+the ECO netlist with it, and the mask bench runs beside the locked bench. Its
+``[frozen]`` table starts from release 1.2's routed DEF and keeps
+``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``. The goals
+hold the ECO to wiring:
+
+=====================================================  =========
+goal                                                   at most
+=====================================================  =========
+``cells_added``, ``cells_removed``, ``cells_resized``  0 each
+``cells_moved``                                        0
+``nets_rerouted``                                      1,102
+=====================================================  =========
+
+Release 1.2's routed DEF from ``make grade`` holds 55,146 signal nets, clock
+nets not counted. Two percent of them is 1,102.9, so the bound is 1,102, the
+same share that release 1.1's ECO had.
+
+Budget
+~~~~~~
+
+The new select replaces an OR2 with an AO22 on the path from the link's input
+stage registers to its packet-kind registers, a path between registers inside
+the link. The hold multiplexer's output also feeds the select, so the path
+from the configuration write registers passes the index decode, the
+multiplexer, about 60 um of wire to the router, the select and the packet
+kind's load. The header decode from the pins, release 1.2's longest input
+path, is not touched. Release 1.2's run record gives only the worst path of
+the layout, which meets by 43.5 ps in the flow's final report
+(``runs/grade.rst``), and hold at +15.1 ps at FF. The new scan link is the
+hold risk, because a link between two clock branches takes their skew, so
+the register takes a chain link whose two ends hang on its own clock leaf.
+The ECO's own figures are in ``runs/grade_eco.rst``.
