@@ -606,7 +606,7 @@ grade-eco-paths:
 	python3 scripts/eco_paths.py --before $(GRADE_FINAL_DIR) --after $(GRADE_ECO_BUILD)/final \
 	  --nets-file $(GRADE_ECO_BUILD)/orfs/reports/asap7/caqueta_dsp/base/6_0_broadcast_mask_nets.txt \
 	  --liberty-ss $(call check_libs,SS) --liberty-ff $(call check_libs,FF) --out $(GRADE_ECO_BUILD)/paths \
-	  --table $(GRADE_ECO_BUILD)/paths/eco_paths.rst
+	  --table $(GRADE_ECO_BUILD)/paths/eco_paths.rst --nets-table $(GRADE_ECO_BUILD)/paths/eco_nets.rst
 
 # Picture of the ECO's cells and new wires
 grade-eco-picture: grade-eco

@@ -9,6 +9,18 @@ from concurrent.futures import ThreadPoolExecutor
 MODES = {"func": ["constraints/grade_func.sdc"], "shift": ["constraints/shift.sdc"]}
 
 
+def write_table(path, comment, header, rows):
+    widths = [max(len(row[index]) for row in rows + [header]) for index in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    with open(path, "w") as table:
+        table.write(f".. {comment}\n\n")
+        table.write(rule + "\n" + "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip() + "\n")
+        table.write(rule + "\n")
+        for row in rows:
+            table.write("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() + "\n")
+        table.write(rule + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--before", required=True, help="final folder of the release before the ECO")
@@ -18,11 +30,16 @@ def main():
     parser.add_argument("--liberty-ff", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--table", required=True)
+    parser.add_argument("--nets-table", help="table of the touched nets with their pins and wire lengths")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
     # Read the touched nets, leaving out tie nets
-    nets = [line.split()[0] for line in open(args.nets_file) if line.strip() and not line.startswith("#")]
+    entries = [line.split() for line in open(args.nets_file) if line.strip() and not line.startswith("#")]
+    if args.nets_table:
+        write_table(args.nets_table, "Written by scripts/eco_paths.py from the nets that the ECO wrote",
+                    ["net", "pins before", "pins after", "wire before (um)", "wire after (um)"], entries)
+    nets = [entry[0] for entry in entries]
     nets = [name for name in nets if not name.endswith("_tie0")]
     print(f"eco-paths: {len(nets)} nets from {args.nets_file}", flush=True)
 
@@ -68,15 +85,8 @@ def main():
             after = slacks[(name, "after", mode, corner)]
             cells.append(f"{before} / {after}" if before != "absent" else f"new / {after}")
         rows.append(cells)
-    widths = [max(len(row[index]) for row in rows + [header]) for index in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    with open(args.table, "w") as table:
-        table.write(".. Written by scripts/eco_paths.py: worst slack in ps through each net, release 1.2 / release 1.3\n\n")
-        table.write(rule + "\n" + "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip() + "\n")
-        table.write(rule + "\n")
-        for row in rows:
-            table.write("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() + "\n")
-        table.write(rule + "\n")
+    write_table(args.table, "Written by scripts/eco_paths.py: worst slack in ps through each net, release 1.2 / release 1.3",
+                header, rows)
     timed = [float(value) for key, value in slacks.items() if key[1] == "after" and value not in ("absent", "untimed")]
     if not timed:
         print("eco-paths: no path through the nets was timed")
