@@ -456,7 +456,7 @@ GRADE_ECO_BUILD := $(CURDIR)/build/grade-eco
 GRADE_ECO_CONFIG := signoff/caqueta_dsp_1g_eco.toml
 
 .PHONY: grade-eco-tree grade-eco grade-eco-function grade-eco-signoff grade-eco-signoff-scripts grade-eco-views \
-  grade-eco-footprint grade-eco-picture grade-eco-paths
+  grade-eco-footprint grade-eco-picture grade-eco-paths grade-eco-record
 
 grade-eco-tree:
 	python3 eco/make_tree.py --tree $(GRADE_ECO_TREE) --patches $(GRADE_ECO_PATCHES) --period-ns 1.0 \
@@ -607,6 +607,13 @@ grade-eco-paths:
 	  --nets-file $(GRADE_ECO_BUILD)/orfs/reports/asap7/caqueta_dsp/base/6_0_broadcast_mask_nets.txt \
 	  --liberty-ss $(call check_libs,SS) --liberty-ff $(call check_libs,FF) --out $(GRADE_ECO_BUILD)/paths \
 	  --table $(GRADE_ECO_BUILD)/paths/eco_paths.rst --nets-table $(GRADE_ECO_BUILD)/paths/eco_nets.rst
+
+# Tables of the run record, copied from the ECO's reports
+grade-eco-record:
+	cp $(GRADE_ECO_BUILD)/paths/eco_paths.rst runs/grade_eco_paths.rst
+	cp $(GRADE_ECO_BUILD)/paths/eco_nets.rst runs/grade_eco_nets.rst
+	cp $(DIGEST_BUILD)/gds_compare.rst runs/grade_eco_masks.rst
+	@echo "grade-eco-record: three tables written to runs/"
 
 # Picture of the ECO's cells and new wires
 grade-eco-picture: grade-eco
