@@ -46,3 +46,13 @@ their own in ``grade.rst``, with the grade's budgets, paths, thresholds and spar
 ``grade_spares.rst`` is the spare-cell table that ``scripts/spare_cells.py`` wrote from the grade's final
 DEF. ``signoff.csv`` holds the grade's figures under ``caqueta_dsp_1g``, and ``make grade-signoff``
 holds a new run to them.
+
+Release 1.3 is a metal-only ECO on the grade's routed database in ``build/grade-eco``. ``grade_eco.rst``
+records it: the nets tapped from release 1.2's netlist, the spares taken, the nets with new wires
+(``grade_eco_nets.rst``), the worst slack through each of them before and after (``grade_eco_paths.rst``)
+and the masks that change (``grade_eco_masks.rst``), with the first ECO run, whose cross-branch scan link
+cost 7 ps of hold. Its flow figures are setup +43.5 ps at SS and hold +15.0 ps at FF after the ECO, with
+no cell changed and no router violation. ``signoff.csv`` holds its figures under ``caqueta_dsp_1g-eco``, and
+``make grade-eco-signoff`` holds a new run to them. ``release_1.2_digest.txt`` and
+``release_1.2_digest.cells.gz`` are the digest of release 1.2 as signed off, which ``make grade-digest``
+compares a rebuilt release 1.2 with.
