@@ -244,12 +244,19 @@ except through the status word.
      - XFER_BASE
      - 0
      - used at the next start of the transfer queue
+   * - 0x03
+     - LINK (release 1.3)
+     - 0
+     - ``BCAST_IGNORE`` (bit 0) decides from the next header whether broadcast
+       packets are applied, and status bit 3 shows it
    * - 0x08 to 0x0F
      - PARAM0 to PARAM7
      - 0
      - seen by the lanes from the next cycle on
 
-Writes to other indices are ignored. The two lists are written by packets of
+Writes to other indices are ignored. Before release 1.3 index 0x03 was ignored
+too, so write it, as every index that a packet covers, with the value meant
+there, and write unused indices as zero. The two lists are written by packets of
 type 2 and type 3 in the same way, and they keep their contents through a
 reset.
 
