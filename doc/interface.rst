@@ -168,7 +168,9 @@ Broadcast packets
 Release 1.1 gives header bit 55 a meaning. A packet of type 0 to 3 with bit 55
 set is a broadcast packet: every instance consumes it, whatever its chain
 field holds, and forwards it east unchanged. The bit is ignored for every
-other type, and release 1.0 ignores it for every type.
+other type, and release 1.0 ignores it for every type. From release 1.3 an
+instance whose ``LINK.BCAST_IGNORE`` is 1 forwards a broadcast packet in the
+same way but applies none of it.
 
 .. list-table:: Header fields of release 1.1
    :header-rows: 1
