@@ -551,22 +551,25 @@ Only metal and via layers change. Signals stay on M1 to M7, and the base
 layers (wells, fins, gates, diffusion, implants, threshold layers, local
 interconnect and V0) are release 1.2's. Before the ECO, the rebuilt release
 1.2 is checked against a committed digest of release 1.2 as signed off, so
-that its base-layer masks fit. The list of layers that change comes from the
-layer-by-layer comparison of the release 1.2 and release 1.3 GDS in ``make
-grade-eco-signoff``, and the run record ``runs/grade_eco.rst`` gives it.
+that its base-layer masks fit. The layer-by-layer comparison of the release
+1.2 and release 1.3 GDS in ``make grade-eco-signoff`` finds twelve masks
+changed, M2 to M7 and V1 to V6. M1, V7, M8, V8, M9 and every layer below M1
+are release 1.2's (``runs/grade_eco.rst``).
 
-The new register is a spare scan flip-flop, stitched into the nearest scan
-chain of the instance, so that chain grows by one flip-flop and one load of
-the row takes at most four cycles more. The run record will give the chain
-and its length.
+The new register is a spare scan flip-flop, stitched into scan chain 6 between
+``u_link.write_data[35]`` and ``u_link.write_data[34]``. Chain 6 grows from
+941 to 942 flip-flops, the length of the longest chains already, so a load of
+the row takes as many shift cycles as with release 1.2. The chains still
+shift at 100 MHz, with hold met at FF.
 
-The ECO takes its cells from release 1.2's spare clusters near the link's
+The ECO takes nine cells from two of release 1.2's spare clusters,
+``spare_c35`` beside the link's write registers and ``spare_c36`` beside its
 router, and a used spare keeps its ``spare_`` name. The ECO writes every
 spare it takes, with its role, to ``build/grade-eco/spares_used.txt``. A spare
 on that list is a working cell and cannot serve a later fix, which must take
-its cells from the spares left. ``make spare-cells`` on the ECO layout counts
-the spares used and left by kind and region, and the run record
-``runs/grade_eco.rst`` will give the counts.
+its cells from the 565 spares left (1.04% of the logic cells, in all 41
+clusters). ``make spare-cells`` on the ECO layout counts them by kind and
+region.
 
 Known limits
 ------------

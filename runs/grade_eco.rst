@@ -17,6 +17,11 @@ Nets tapped
 The nets were read from release 1.2's routed netlist before the script was
 written. The script holds each one to its driver and fanout and stops if a
 rebuilt release 1.2 differs.
+Every tapped net keeps its driver and its loads, and gains an input of a
+spare, except the select net ``u_link._1897_``, which the select now drives,
+and ``u_link._0526_``, whose loads take status bit 3 behind two gates. The
+broadcast net ``u_link._1396_``, which also drives forwarding, is not gated,
+and the header decode from the pins is not touched.
 
 ==================  ===============================  ======  =====================================================
 net                 driver                           fanout  carries
