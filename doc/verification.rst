@@ -677,7 +677,11 @@ rather than bit 0. Regenerating the cases leaves every earlier case file as it
 was, because the only earlier write of index 0x03 is a zero.
 
 The sign-off configuration of release 1.3 runs the mask testbench as an extra
-bench with ``+test=mask``. It reads the case format above with two more bits
+bench with ``+test=mask``, which the sign-off runs only in its coverage and
+mutant checks. ``make grade-eco-mask`` runs it on the release 1.3 RTL and
+``make grade-eco-mask-frozen`` on release 1.2's, where it must fail, both in
+CI, and ``make grade-eco-mask-gates`` runs it on the ECO netlist, with
+``make grade-eco-mask-gates-frozen`` failing on release 1.2's routed netlist. It reads the case format above with two more bits
 in the tag of a west word, and it takes ``+case=PATH`` in place of
 ``tests/cases/NAME.hex``:
 
