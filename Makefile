@@ -620,3 +620,63 @@ grade-eco-picture: grade-eco
 	$(or $(PYTHON_EXE),python3) scripts/eco_picture.py --def $(GRADE_ECO_BUILD)/final/caqueta_dsp.def --lef $(PICTURE_LEFS) \
 	  --spares $(GRADE_ECO_BUILD)/spares_used.txt \
 	  --nets $(GRADE_ECO_BUILD)/orfs/reports/asap7/caqueta_dsp/base/6_0_broadcast_mask_nets.txt --png doc/eco_1.3.png
+
+# Release 1.4: the 800 MHz low-power part, release 1.3's function laid out anew in release 1.1's outline
+# The tree takes release 1.1's and release 1.3's patches by name, then release 1.4's own, with clk at 1.25 ns.
+LP_TREE := build/lp/tree
+LP_PATCHES := $(ECO_PATCHES) eco/release_1.3_rtl.patch eco/release_1.3_bench.patch \
+  $(wildcard eco/release_1.4_rtl.patch eco/release_1.4_bench.patch)
+LP_BUILD := $(CURDIR)/build/lp
+LP_CONFIG := signoff/caqueta_dsp_lp.toml
+
+LP_FINAL_DIR := $(LP_BUILD)/final
+LP_FLOW = FLOW_BUILD=$(LP_BUILD) FLOW_CONFIG=$(CURDIR)/flow/lp.mk DESIGN_JSON=$(CURDIR)/$(LP_TREE)/design.json \
+  BLOCK_SDC='$(CURDIR)/constraints/func.sdc $(CURDIR)/constraints/shift.sdc' \
+  FLOORPLAN_HOOKS='$(addprefix $(CURDIR)/flow/,config.mk grade_floorplan.tcl fences.tcl)' \
+  PLACE_HOOKS='$(addprefix $(CURDIR)/flow/,grade_place.tcl spares.tcl)'
+
+.PHONY: lp-tree lp-function lp lp-place lp-cts lp-grt lp-paths lp-stage-power
+
+lp-tree:
+	python3 eco/make_tree.py --tree $(LP_TREE) --patches $(LP_PATCHES) --period-ns 1.25 \
+	  --flow-config flow/lp.mk --flow-sdc constraints/func.sdc
+
+# Lock, design description and the locked bench of the release 1.4 tree on RTL
+lp-function: lp-tree
+	signoff run $(LP_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/lp-function
+
+lp: lp-tree
+	$(MAKE) final $(LP_FLOW)
+
+# Stages up to placement, the clock tree and global routing, to judge a change
+lp-place: lp-tree
+	$(MAKE) place $(LP_FLOW)
+
+lp-cts: lp-tree
+	$(MAKE) cts $(LP_FLOW)
+
+lp-grt: lp-tree
+	$(MAKE) grt $(LP_FLOW)
+
+lp-paths:
+	$(MAKE) --no-print-directory stage-paths $(LP_FLOW)
+
+# Standard-cell power of a stage on the workload (POWER_STAGE=3_place, 4_cts or 5_1_grt)
+lp-stage-power:
+	$(MAKE) --no-print-directory stage-power $(LP_FLOW) STAGE_POWER_CONFIG=$(CURDIR)/$(LP_CONFIG)
+
+# Whole sign-off of release 1.4, then the project's own scripts and the spare-cell count on its layout
+# The part keeps release 1.1's outline, so the outline script reads release 1.1's floorplan report, and the
+# idle-power script judges the idle window against the part's absolute bound besides its 15% rule.
+LP_CHECKS = CHECK_FINAL_DIR=$(LP_FINAL_DIR) CHECKS_BUILD=$(LP_BUILD)/checks IDLE_LIMIT_MW=0.45 \
+  CHECK_DESIGN_ARGS='--design $(LP_TREE)/design.json --config $(LP_CONFIG)'
+
+.PHONY: lp-signoff lp-signoff-scripts
+
+lp-signoff: lp eco-layout
+	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/lp
+	$(MAKE) -k lp-signoff-scripts
+
+lp-signoff-scripts:
+	$(MAKE) -k signoff-scripts spare-cells $(LP_CHECKS)
+

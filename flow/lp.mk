@@ -1,0 +1,39 @@
+# caqueta_dsp 800 MHz low-power part flow settings
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Constraints
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export BLOCK_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+
+# Libraries
+# Regular threshold comes first, so it gives the flip-flops, clock buffers, taps, ties and fill. Repair takes
+# low or super-low threshold cells only where a path needs them.
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# Floorplan
+# The outline, pins and macros are release 1.1's, and each lane takes a strip as in release 1.2.
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/grade_floorplan.tcl
+export LANE_BAND_BOTTOM = 21.0
+export LANE_BAND_TOP = 100.0
+
+# Placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/grade_place.tcl
+export SPARE_SHARE_PCT = 1.2
+
+# Clock tree
+# Release 1.1's tree cells, BUFx16f at the root and BUFx6f to BUFx16f below, since a trial with regular-threshold
+# BUFx4f to BUFx12f built 604 buffers where release 1.0 has 490, and drew more clock power at the tree stage.
+export CTS_ARGS = -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -max_skew 50 -max_sink_slew 55
+
+# Timing repair
+# Repair aims at zero, as in release 1.1, since a setup margin of 10 ps upsized 800 flip-flops after the tree.
+# Hold keeps a smaller margin than the other releases, and the ECO stage mends what extraction takes.
+export HOLD_SLACK_MARGIN = 8
+
+# Power recovery at global route
+# Cells on paths with slack are downsized or moved to a higher threshold.
+export RECOVER_POWER = 50
