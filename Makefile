@@ -625,7 +625,7 @@ grade-eco-picture: grade-eco
 # The tree takes release 1.1's and release 1.3's patches by name, then release 1.4's own, with clk at 1.25 ns.
 LP_TREE := build/lp/tree
 LP_PATCHES := $(ECO_PATCHES) eco/release_1.3_rtl.patch eco/release_1.3_bench.patch \
-  $(wildcard eco/release_1.4_rtl.patch eco/release_1.4_bench.patch)
+  eco/release_1.4_rtl.patch eco/release_1.4_bench.patch
 LP_BUILD := $(CURDIR)/build/lp
 LP_CONFIG := signoff/caqueta_dsp_lp.toml
 
@@ -633,7 +633,7 @@ LP_FINAL_DIR := $(LP_BUILD)/final
 LP_FLOW = FLOW_BUILD=$(LP_BUILD) FLOW_CONFIG=$(CURDIR)/flow/lp.mk DESIGN_JSON=$(CURDIR)/$(LP_TREE)/design.json \
   BLOCK_SDC='$(CURDIR)/constraints/func.sdc $(CURDIR)/constraints/shift.sdc' \
   FLOORPLAN_HOOKS='$(addprefix $(CURDIR)/flow/,config.mk grade_floorplan.tcl fences.tcl)' \
-  PLACE_HOOKS='$(addprefix $(CURDIR)/flow/,grade_place.tcl spares.tcl)'
+  PLACE_HOOKS='$(addprefix $(CURDIR)/flow/,grade_place.tcl spares.tcl)' CTS_HOOKS=$(CURDIR)/flow/lp_post_cts.tcl
 
 .PHONY: lp-tree lp-function lp lp-place lp-cts lp-grt lp-paths lp-stage-power
 
@@ -679,4 +679,24 @@ lp-signoff: lp eco-layout
 
 lp-signoff-scripts:
 	$(MAKE) -k signoff-scripts spare-cells $(LP_CHECKS)
+
+# Views of release 1.4, read back by the view checks and timed as a row at 800 MHz
+# The footprint must be release 1.1's: its LEF is written again from release 1.1's routed design and compared.
+LP_VIEWS = VIEWS_DIR=build/lp/views FINAL_DIR=$(LP_FINAL_DIR) FINAL_DEF=$(LP_FINAL_DIR)/caqueta_dsp.def $(LP_CHECKS)
+
+.PHONY: lp-views lp-footprint
+
+lp-views: lp
+	$(MAKE) views-files $(LP_VIEWS)
+	$(MAKE) lp-footprint
+	$(MAKE) -k view-checks $(LP_VIEWS)
+
+lp-footprint:
+	@mkdir -p build/lp/footprint
+	LEF_FILES='$(CHECK_LEFS)' DEF_FILE=$(ECO_FINAL_DEF) LEF_OUT=build/lp/footprint/release_1.1.lef \
+	  openroad -no_init -no_splash -exit scripts/write_lef.tcl > build/lp/footprint/write_lef.log 2>&1 \
+	  || { tail -5 build/lp/footprint/write_lef.log; exit 1; }
+	cmp build/lp/footprint/release_1.1.lef build/lp/views/caqueta_dsp.lef
+	cmp flow/caqueta_dsp.pins build/lp/views/caqueta_dsp.pins
+	@echo "lp-footprint: the LEF and the pin file are release 1.1's, byte for byte"
 

@@ -45,6 +45,13 @@ top = "caqueta_dsp_mask_tb"
 files = ["build/lp/tree/tests/caqueta_dsp_mask_tb.sv"]
 plusargs = ["+test=mask"]
 
+# Clock-gate enables of release 1.4 over the workload, against bounds from the reference model
+[[extra_bench]]
+top = "caqueta_dsp_power_tb"
+files = ["build/lp/tree/tb/caqueta_dsp_tb.sv", "build/lp/tree/tests/caqueta_dsp_power_enables.sv",
+         "build/lp/tree/tests/caqueta_dsp_power_tb.sv"]
+plusargs = ["+test=workload"]
+
 # Release 1.1's footprint, so that the part drops into the same row
 [frozen]
 start = "build/eco/final/caqueta_dsp.def"
