@@ -23,17 +23,21 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/grade_place.tcl
 export SPARE_SHARE_PCT = 1.2
 
 # Clock tree
-# Release 1.1's tree cells, BUFx16f at the root and BUFx6f to BUFx16f below, since a trial with regular-threshold
-# BUFx4f to BUFx12f built 604 buffers where release 1.0 has 490, and drew more clock power at the tree stage.
+# Release 1.1's tree cells, BUFx16f at the root and BUFx6f to BUFx16f below. The skew aim leaves the tree
+# builder the room that it asks for beside its routing reserve (67 ps), within the 80 ps limit, so that it adds
+# no balancing buffers the limit does not need. Leaf clusters of up to 30 sinks within 60 um, against 14 sinks
+# on average before, cut the leaf buffers, which drew half of the tree's power at the tree stage.
 export CTS_ARGS = -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -max_skew 50 -max_sink_slew 55
+  -max_skew 70 -max_sink_slew 55 -sink_clustering_size 30 -sink_clustering_max_diameter 60
 
 # Timing repair
 # Repair aims at zero, as in release 1.1, since a setup margin of 10 ps upsized 800 flip-flops after the tree.
 # Hold keeps a smaller margin than the other releases, and the ECO stage mends what extraction takes.
 export HOLD_SLACK_MARGIN = 8
 
-# Power recovery at global route
-# Cells on paths with slack are downsized or moved to a higher threshold.
-export RECOVER_POWER = 50
+# Power recovery after the clock tree
+# The flow's own recovery at global route stops on a power report that names no corner, so the tree stage's
+# hook recovers power on paths with slack instead.
+export POST_CTS_TCL = $(FLOW_DIR)/lp_post_cts.tcl
+export LP_RECOVER_POWER_PCT = 50
