@@ -21,9 +21,10 @@ SYNTH_NETLIST := $(SYNTH_DIR)/caqueta_dsp.v
 SYNTH_SCRIPT := $(PROJECT_ROOT)/tools/synth.tcl
 BLOCK_SDC := $(addprefix $(PROJECT_ROOT)/constraints/,func.sdc shift.sdc)
 FLOW_CONFIG := $(PROJECT_ROOT)/flow/config.mk
-# A flow setting that names further hook scripts lists them in FLOORPLAN_HOOKS and PLACE_HOOKS.
+# A flow setting that names further hook scripts lists them in FLOORPLAN_HOOKS, PLACE_HOOKS and CTS_HOOKS.
 FLOORPLAN_HOOKS ?=
 PLACE_HOOKS ?=
+CTS_HOOKS ?=
 FLOORPLAN_INPUTS := $(FLOW_CONFIG) $(BLOCK_SDC) $(addprefix $(PROJECT_ROOT)/flow/, \
   outline.tcl pins.tcl caqueta_dsp.pins scan_swap.tcl macros.tcl pdn.tcl pdn_check.tcl write_def.tcl) $(FLOORPLAN_HOOKS)
 PLACE_INPUTS := $(FLOW_CONFIG) $(addprefix $(PROJECT_ROOT)/flow/,scan_stitch.tcl report_place.tcl) $(PLACE_HOOKS)
@@ -32,7 +33,7 @@ FLOW_RESULTS := $(FLOW_BUILD)/orfs/results/asap7/caqueta_dsp/base
 FLOW_REPORTS := $(FLOW_BUILD)/orfs/reports/asap7/caqueta_dsp/base
 FLOORPLAN_DEF := $(FLOW_BUILD)/floorplan.def
 PLACED_DEF := $(FLOW_BUILD)/placed.def
-CTS_INPUTS := $(FLOW_CONFIG) $(BLOCK_SDC) $(addprefix $(PROJECT_ROOT)/flow/,cts.tcl post_cts.tcl stage_summary.tcl)
+CTS_INPUTS := $(FLOW_CONFIG) $(BLOCK_SDC) $(addprefix $(PROJECT_ROOT)/flow/,cts.tcl post_cts.tcl stage_summary.tcl) $(CTS_HOOKS)
 CTS_ODB := $(FLOW_RESULTS)/4_cts.odb
 GRT_INPUTS := $(FLOW_CONFIG) $(addprefix $(PROJECT_ROOT)/flow/,global_route.tcl stage_summary.tcl)
 GRT_ODB := $(FLOW_RESULTS)/5_1_grt.odb
@@ -194,6 +195,28 @@ stage-paths:
 	    REPORT_STAGE=$$stage REPORT_SDC=$$stage.sdc > /dev/null || exit 1; \
 	  cat $(FLOW_REPORTS)/$${stage}_paths.txt; \
 	done
+
+# Standard-cell power of a stage on the workload, with the stage's own netlist and estimated wires
+# The netlist is simulated as the idle-power run does, from a random start, over the whole run and its two
+# windows, and the power comes from the typical Liberty. The router writes the estimate once for each corner,
+# with the same wires, and the slow corner's file is read.
+POWER_STAGE ?= 4_cts
+STAGE_POWER_DIR = $(FLOW_BUILD)/stage_power/$(POWER_STAGE)
+STAGE_POWER_CONFIG ?= $(SIGNOFF_CONFIG)
+
+.PHONY: stage-power
+
+stage-power: override CHECKS_BUILD = $(STAGE_POWER_DIR)
+stage-power: $(CHECK_CELLS)
+	@mkdir -p $(STAGE_POWER_DIR)
+	$(ORFS_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/stage_power_export.tcl RUN_LOG_NAME_STEM=$(POWER_STAGE)_power_export \
+	  POWER_STAGE=$(POWER_STAGE) POWER_SDC=$(POWER_STAGE).sdc POWER_NETLIST=$(STAGE_POWER_DIR)/stage.v \
+	  POWER_SPEF=$(STAGE_POWER_DIR)/stage.spef > $(STAGE_POWER_DIR)/export.log 2>&1 || { tail -5 $(STAGE_POWER_DIR)/export.log; exit 1; }
+	$(call run_check,stage-power,python3 $(PROJECT_ROOT)/scripts/stage_power.py --simulator '$(POWER_SIM)' \
+	  --netlist $(STAGE_POWER_DIR)/stage.v --spef $(STAGE_POWER_DIR)/stage_slow.spef --cells $(CHECK_CELLS) \
+	  --liberty $(call check_libs,TT) --root $(PROJECT_ROOT) --config $(STAGE_POWER_CONFIG) --design $(DESIGN_JSON) \
+	  --label $(POWER_STAGE) --out $(STAGE_POWER_DIR))
+	@grep -A4 "^stage-power: $(POWER_STAGE)" $(CHECKS_BUILD)/stage-power.log
 
 # Useful-skew trial on a copy of the clock-tree database, which the flow's stages never read
 TRIAL_USEFUL_SKEW ?= 30
@@ -461,9 +484,11 @@ owner-checks-bad:
 	$(call expect_failure,owner-checks,$(OWNER_CHECKS) --out $(CHECKS_BUILD)/owner-checks-bad --only handshake \
 	  --patch $(PROJECT_ROOT)/tests/cases/owner_checks/swap_without_store_wait.patch,store read of row 24)
 
+# Idle-power run, with an absolute bound on the idle window when IDLE_LIMIT_MW is set
+IDLE_LIMIT_MW ?=
 IDLE_POWER = python3 $(PROJECT_ROOT)/scripts/idle_power.py --simulator '$(POWER_SIM)' --netlist $(CHECK_NETLIST) \
   --spef '$(CHECK_SPEF)' --cells $(CHECK_CELLS) --liberty $(call check_libs,TT) --root $(PROJECT_ROOT) \
-  $(CHECK_DESIGN_ARGS)
+  $(CHECK_DESIGN_ARGS) $(if $(IDLE_LIMIT_MW),--idle-limit-mw $(IDLE_LIMIT_MW))
 
 idle-power: $(CHECK_CELLS)
 	$(call run_check,idle-power,$(IDLE_POWER) --out $(CHECKS_BUILD)/idle-power)
@@ -472,6 +497,88 @@ idle-power: $(CHECK_CELLS)
 idle-power-bad: $(CHECK_CELLS)
 	$(call expect_failure,idle-power,$(IDLE_POWER) --out $(CHECKS_BUILD)/idle-power-bad \
 	  --windows $(PROJECT_ROOT)/tests/cases/idle_power/idle_during_load.txt,idle .* mW against)
+
+# A netlist over the idle bound must fail with a line that names the bound
+idle-power-bound-bad: $(CHECK_CELLS)
+	$(if $(IDLE_LIMIT_MW),,$(error idle-power-bound-bad needs IDLE_LIMIT_MW))
+	$(call expect_failure,idle-power,$(IDLE_POWER) --out $(CHECKS_BUILD)/idle-power-bound-bad,above the idle bound of)
+
+# Standard-cell power of a sign-off run by group and unit, held to the run's own figures
+POWER_BREAKDOWN = python3 $(PROJECT_ROOT)/scripts/power_breakdown.py
+POWER_BREAKDOWN_RUN ?= $(PROJECT_ROOT)/build/signoff/eco
+POWER_BREAKDOWN_BAD = $(CHECKS_BUILD)/power-breakdown-bad
+
+.PHONY: idle-power-bound-bad power-breakdown power-breakdown-bad
+
+power-breakdown:
+	$(call run_check,power-breakdown,$(POWER_BREAKDOWN) --signoff $(POWER_BREAKDOWN_RUN))
+
+# The run's instance table without lane 0's datapath must fall short of its report
+power-breakdown-bad:
+	@mkdir -p $(POWER_BREAKDOWN_BAD)/power
+	@cp $(POWER_BREAKDOWN_RUN)/report.json $(POWER_BREAKDOWN_BAD)/
+	@cp $(POWER_BREAKDOWN_RUN)/power/clocks.log $(POWER_BREAKDOWN_BAD)/power/
+	@grep -v '^g_lane\[0\]\.u_lane\.' $(POWER_BREAKDOWN_RUN)/power/instances.tsv > $(POWER_BREAKDOWN_BAD)/power/instances.tsv
+	$(call expect_failure,power-breakdown,$(POWER_BREAKDOWN) --signoff $(POWER_BREAKDOWN_BAD),standard cells .* against)
+
+# Release 1.4 baseline: power of releases 1.1 and 1.3 by group and unit, gate duty, and the idle bound
+# Release 1.1 runs at 800 MHz and release 1.3 at 1 GHz, each from its own tree's description. The idle-power
+# runs write an instance table beside each window's trace, which the breakdown reads with the window's report.
+LP_POWER_BUILD := $(PROJECT_ROOT)/build/lp-power
+LP_IDLE_LIMIT_MW := 0.45
+LP_RELEASE_1.1 = CHECK_FINAL_DIR=$(ECO_FINAL_DIR) CHECKS_BUILD=$(LP_POWER_BUILD)/release-1.1 \
+  CHECK_DESIGN_ARGS='--design $(ECO_TREE)/design.json --config $(ECO_CONFIG)'
+LP_RELEASE_1.3 = CHECK_FINAL_DIR=$(GRADE_ECO_BUILD)/final CHECKS_BUILD=$(LP_POWER_BUILD)/release-1.3 \
+  CHECK_DESIGN_ARGS='--design $(GRADE_ECO_TREE)/design.json --config $(GRADE_ECO_CONFIG)'
+GATE_DUTY = python3 $(PROJECT_ROOT)/scripts/gate_duty.py --simulator '$(POWER_SIM)' --cells $(CHECK_CELLS) \
+  --root $(PROJECT_ROOT)
+
+.PHONY: lp-baseline-power lp-baseline-idle lp-idle-bound-bad lp-gate-duty lp-gate-duty-1.1 lp-gate-duty-1.3 \
+  lp-gate-duty-bad
+
+lp-baseline-power: lp-baseline-idle lp-gate-duty
+	$(MAKE) --no-print-directory power-breakdown CHECKS_BUILD=$(LP_POWER_BUILD)/release-1.1 \
+	  POWER_BREAKDOWN_RUN=$(PROJECT_ROOT)/build/signoff/eco
+	$(MAKE) --no-print-directory power-breakdown CHECKS_BUILD=$(LP_POWER_BUILD)/release-1.3 \
+	  POWER_BREAKDOWN_RUN=$(PROJECT_ROOT)/build/signoff/grade-eco
+
+# Idle window of both releases by unit
+lp-baseline-idle:
+	POWER_INSTANCE_TABLE=1 $(MAKE) --no-print-directory idle-power $(LP_RELEASE_1.1)
+	POWER_INSTANCE_TABLE=1 $(MAKE) --no-print-directory idle-power $(LP_RELEASE_1.3)
+	@for release in 1.1 1.3; do \
+	  window=$(LP_POWER_BUILD)/release-$$release/idle-power; \
+	  $(POWER_BREAKDOWN) --table $$window/idle_instances.tsv --report $$window/idle_power.log \
+	    > $(LP_POWER_BUILD)/release-$$release/idle-breakdown.txt || { cat $(LP_POWER_BUILD)/release-$$release/idle-breakdown.txt; exit 1; }; \
+	  grep -E "^(PASS|FAIL) " $(LP_POWER_BUILD)/release-$$release/idle-breakdown.txt; \
+	done
+
+# Release 1.1's netlist, 0.895 mW in idle, must fail release 1.4's idle bound
+lp-idle-bound-bad:
+	$(MAKE) --no-print-directory idle-power-bound-bad $(LP_RELEASE_1.1) IDLE_LIMIT_MW=$(LP_IDLE_LIMIT_MW)
+
+# Enable duty of every clock gate against the cycles in which its registers take a new value
+lp-gate-duty: lp-gate-duty-1.1 lp-gate-duty-1.3
+
+lp-gate-duty-1.1 lp-gate-duty-bad: override CHECKS_BUILD = $(LP_POWER_BUILD)/release-1.1
+lp-gate-duty-1.3: override CHECKS_BUILD = $(LP_POWER_BUILD)/release-1.3
+
+lp-gate-duty-1.1: $(CHECK_CELLS)
+	$(call run_check,gate-duty,$(GATE_DUTY) --netlist $(ECO_FINAL_DIR)/caqueta_dsp.v \
+	  --activity $(PROJECT_ROOT)/build/signoff/eco/activity/activity.tcl \
+	  --design $(ECO_TREE)/design.json --config $(ECO_CONFIG) --out $(CHECKS_BUILD)/gate-duty)
+
+lp-gate-duty-1.3: $(CHECK_CELLS)
+	$(call run_check,gate-duty,$(GATE_DUTY) --netlist $(GRADE_ECO_BUILD)/final/caqueta_dsp.v \
+	  --activity $(PROJECT_ROOT)/build/signoff/grade-eco/activity/activity.tcl \
+	  --design $(GRADE_ECO_TREE)/design.json --config $(GRADE_ECO_CONFIG) --out $(CHECKS_BUILD)/gate-duty)
+
+# Release 1.3's netlist read against release 1.1's trace must fail on the nets that the trace lacks
+lp-gate-duty-bad: $(CHECK_CELLS)
+	$(call expect_failure,gate-duty,$(GATE_DUTY) --netlist $(GRADE_ECO_BUILD)/final/caqueta_dsp.v \
+	  --activity $(PROJECT_ROOT)/build/signoff/grade-eco/activity/activity.tcl \
+	  --design $(GRADE_ECO_TREE)/design.json --config $(GRADE_ECO_CONFIG) \
+	  --trace $(CHECKS_BUILD)/gate-duty/whole.vcd --out $(CHECKS_BUILD)/gate-duty-bad,nets are not in the trace)
 
 # Tools that the build and the checks call
 REQUIRED_TOOLS := $(SYNTH_EXE) $(PNR_EXE) poppy $(EQUIVALENCE_EXE) signoff openroad yosys verilator python3
@@ -770,3 +877,111 @@ grade-eco-mask-gates: $(CHECK_CELLS)
 grade-eco-mask-gates-frozen: $(CHECK_CELLS)
 	$(call grade_eco_mask_gate_files,$(PROJECT_ROOT)/build/grade/final/caqueta_dsp.v,$(CHECKS_BUILD)/mask_gates_frozen.f)
 	$(call mask_bench_failure,mask-gates-frozen,$(MASK_GATE_SIM) $(CHECKS_BUILD)/mask_gates_frozen.f)
+
+# Release 1.4: output ports of the release 1.4 RTL against release 1.3's, cycle for cycle
+# The twelve locked bench entries, the row bench, the mask bench and the masked row bench run on both trees, with
+# a bound trace of every output port at each rising clock edge. The clock-gate checkers of release 1.4's bench
+# patch are compiled into each run of the release 1.4 tree, so that their assertions run over every locked run.
+# They print their summaries only with +lp_gate_summary, which keeps the pass line last in a sign-off bench.
+LP_BEFORE_TREE := build/lp/release_1.3
+LP_BEFORE_PATCHES = $(ECO_PATCHES) eco/release_1.3_rtl.patch eco/release_1.3_bench.patch
+LP_CHECKERS ?= $(LP_TREE)/tests/lp_gate_checks.sv
+PORT_COMPARE_SIM = poppy sim --top {top} --seed 1 --threads 1 -f {files} +lp_gate_summary
+PORT_COMPARE = python3 $(PROJECT_ROOT)/scripts/port_compare.py --simulator '$(PORT_COMPARE_SIM)' --root $(PROJECT_ROOT) \
+  --config $(LP_CONFIG) --before $(LP_BEFORE_TREE) --after $(LP_TREE) --jobs 4 \
+  $(if $(strip $(LP_CHECKERS)),--checkers $(LP_CHECKERS))
+PORT_COMPARE_BAD_CASE := tests/cases/port_compare/e_data_while_invalid.patch
+PORT_COMPARE_MISSED := e_data\[0\] is [01] in release 1.4
+
+.PHONY: lp-before-tree lp-port-compare lp-port-compare-bad
+
+lp-port-compare lp-port-compare-bad: override CHECKS_BUILD = $(LP_BUILD)/checks
+
+lp-before-tree:
+	cd $(PROJECT_ROOT) && python3 eco/make_tree.py --tree $(LP_BEFORE_TREE) --patches $(LP_BEFORE_PATCHES) \
+	  --period-ns 1.25 --flow-config flow/lp.mk --flow-sdc constraints/func.sdc
+
+lp-port-compare: lp-tree lp-before-tree
+	$(call run_check,port-compare,$(PORT_COMPARE) --out $(CHECKS_BUILD)/port-compare)
+
+# The release 1.4 RTL with e_data[0] inverted while e_valid is low passes every bench, and must differ at that port
+lp-port-compare-bad: lp-tree lp-before-tree
+	$(call expect_failure,port-compare,$(PORT_COMPARE) --out $(CHECKS_BUILD)/port-compare-bad \
+	  --patch $(PORT_COMPARE_BAD_CASE),$(PORT_COMPARE_MISSED))
+
+# Release 1.4: clock-gate enables over the workload, against bounds from the reference model
+# The power bench, its enables file and the clock-gate checkers reach the tree only through release 1.4's bench
+# patch. The enables file is generated from the tree's model and workload case. The power bench runs the locked
+# bench on the workload and counts the edges that each listed gate passes, over the run and in the idle window,
+# and must fail on the RTL with the link's east enable held high.
+# To change the bench or the checkers, edit them in the tree and run lp-bench-patch before any target that makes
+# the tree again, since that would replace them with the patch's copies.
+LP_BENCH_PATCH := eco/release_1.4_bench.patch
+POWER_BOUNDS = python3 $(PROJECT_ROOT)/scripts/power_bounds.py --root $(PROJECT_ROOT) --tree $(LP_TREE)
+BENCH_PATCH = python3 $(PROJECT_ROOT)/eco/bench_patch.py --root $(PROJECT_ROOT) --tree $(LP_TREE) --out $(LP_BENCH_PATCH)
+POWER_BENCH_SIM = poppy sim --top caqueta_dsp_power_tb --seed 1 --threads 4 -f
+POWER_BENCH_BAD_TREE := build/lp/power_intent_bad
+POWER_BENCH_BAD_CASE := tests/cases/power_intent/east_enable_high.patch
+POWER_BENCH_MISSED := BENCH FAIL test=workload: u_link.east_enable opened its gate
+
+# File list of the power bench on a tree's RTL
+# $(1) tree folder
+define power_bench_files
+	@cd $(PROJECT_ROOT) && { python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
+	  $(1)/design.json && ls $(1)/models/*.sv && printf '%s\n' $(addprefix $(1)/tests/,icg_cell.sv reset_cells.sv) \
+	  $(1)/tb/caqueta_dsp_tb.sv $(addprefix $(1)/tests/,caqueta_dsp_power_enables.sv caqueta_dsp_power_tb.sv); } \
+	  > $(1)/power_bench.f
+endef
+
+# Run the power bench, which passes only when its last line is BENCH PASS
+# $(1) check name, $(2) tree folder
+define power_bench_run
+	@mkdir -p $(CHECKS_BUILD)
+	@echo "$(1): log in $(CHECKS_BUILD)/$(1).log"
+	@cd $(PROJECT_ROOT) && $(POWER_BENCH_SIM) $(2)/power_bench.f +test=workload +period_ns=1.25 \
+	  > $(CHECKS_BUILD)/$(1).log 2>&1; status=$$?; \
+	grep -E "^(enable|checked|BENCH FAIL)" $(CHECKS_BUILD)/$(1).log; \
+	if [ $$status -eq 0 ] && [ "$$(tail -1 $(CHECKS_BUILD)/$(1).log)" = "BENCH PASS" ] && \
+	  ! grep -q "BENCH FAIL" $(CHECKS_BUILD)/$(1).log; then \
+	  echo "PASS $(1): every clock-gate enable stayed within its bound"; \
+	else \
+	  echo "FAIL $(1): the power bench did not pass (exit $$status)"; exit 1; \
+	fi
+endef
+
+.PHONY: lp-power-bounds lp-bench-patch lp-power-bounds-check lp-power-bench lp-power-bench-bad
+
+lp-power-bounds lp-power-bounds-check lp-power-bench lp-power-bench-bad: override CHECKS_BUILD = $(LP_BUILD)/checks
+
+# Write the enables file into the tree and the bench patch again, for a commit
+lp-power-bounds: lp-tree
+	$(POWER_BOUNDS)
+	$(BENCH_PATCH)
+
+# Write the bench patch from the tree's files as they stand
+lp-bench-patch:
+	$(BENCH_PATCH)
+
+lp-power-bounds-check: lp-tree
+	$(call run_check,power-bounds,$(POWER_BOUNDS) --check --patch $(LP_BENCH_PATCH))
+
+lp-power-bench: lp-tree lp-power-bounds-check
+	$(call power_bench_files,$(LP_TREE))
+	$(call power_bench_run,power-bench,$(LP_TREE))
+
+# The release 1.4 RTL with the link's east enable held high passes the locked bench, and must fail the power bench
+lp-power-bench-bad: lp-power-bounds-check
+	cd $(PROJECT_ROOT) && python3 eco/make_tree.py --tree $(POWER_BENCH_BAD_TREE) \
+	  --patches $(LP_PATCHES) $(POWER_BENCH_BAD_CASE) --period-ns 1.25 --flow-config flow/lp.mk --flow-sdc constraints/func.sdc
+	$(call power_bench_files,$(POWER_BENCH_BAD_TREE))
+	@mkdir -p $(CHECKS_BUILD)
+	@echo "power-bench-bad: running the power bench with the east enable held high, which must fail"
+	@cd $(PROJECT_ROOT) && $(POWER_BENCH_SIM) $(POWER_BENCH_BAD_TREE)/power_bench.f +test=workload +period_ns=1.25 \
+	  > $(CHECKS_BUILD)/power-bench-bad.log 2>&1; status=$$?; \
+	grep -E "BENCH (PASS|FAIL)" $(CHECKS_BUILD)/power-bench-bad.log; \
+	if [ $$status -ne 0 ] && grep -q "$(POWER_BENCH_MISSED)" $(CHECKS_BUILD)/power-bench-bad.log && \
+	  [ "$$(tail -1 $(CHECKS_BUILD)/power-bench-bad.log)" != "BENCH PASS" ]; then \
+	  echo "power-bench-bad: the power bench failed on the held enable, as it must"; \
+	else \
+	  echo "power-bench-bad: the power bench did not fail as it must (exit $$status)"; exit 1; \
+	fi
