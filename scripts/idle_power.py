@@ -63,8 +63,12 @@ def main():
     parser.add_argument("--design", default="design.json", help="design description, whose paths count from the root")
     parser.add_argument("--windows", help="file of window figures that replace the workload run's")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--idle-limit-mw", type=float, help="bound on the idle window's standard-cell power in mW, "
+                                                               "held beside the share of full load")
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
+    if args.idle_limit_mw is not None and args.idle_limit_mw <= 0:
+        parser.error("--idle-limit-mw must be above zero")
 
     root = os.path.abspath(args.root)
     args.out = os.path.abspath(args.out)
@@ -150,8 +154,12 @@ def main():
     # Judge
     share = 100.0 * power["idle"] / power["load"] if power["load"] > 0 else float("inf")
     source = f"with {os.path.basename(args.spef)}" if args.spef else "without parasitics, an estimate"
-    figure = (f"idle {1e3 * power['idle']:.3f} mW against {1e3 * power['load']:.3f} mW at full load, {share:.1f}% "
-              f"(limit {LIMIT_PCT:.0f}%), standard cells of {os.path.basename(args.netlist)} {source}")
+    bound = "" if args.idle_limit_mw is None else f" (bound {args.idle_limit_mw:.3f} mW)"
+    figure = (f"idle {1e3 * power['idle']:.3f} mW{bound} against {1e3 * power['load']:.3f} mW at full load, "
+              f"{share:.1f}% (limit {LIMIT_PCT:.0f}%), standard cells of {os.path.basename(args.netlist)} {source}")
+    if args.idle_limit_mw is not None and 1e3 * power["idle"] > args.idle_limit_mw:
+        print(f"FAIL idle-power: above the idle bound of {args.idle_limit_mw:.3f} mW: {figure}")
+        return 1
     if share > LIMIT_PCT:
         print(f"FAIL idle-power: {figure}")
         return 1
