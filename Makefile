@@ -633,7 +633,7 @@ LP_FINAL_DIR := $(LP_BUILD)/final
 LP_FLOW = FLOW_BUILD=$(LP_BUILD) FLOW_CONFIG=$(CURDIR)/flow/lp.mk DESIGN_JSON=$(CURDIR)/$(LP_TREE)/design.json \
   BLOCK_SDC='$(CURDIR)/constraints/func.sdc $(CURDIR)/constraints/shift.sdc' \
   FLOORPLAN_HOOKS='$(addprefix $(CURDIR)/flow/,config.mk grade_floorplan.tcl fences.tcl)' \
-  PLACE_HOOKS='$(addprefix $(CURDIR)/flow/,grade_place.tcl spares.tcl)' CTS_HOOKS=$(CURDIR)/flow/lp_post_cts.tcl
+  PLACE_HOOKS='$(addprefix $(CURDIR)/flow/,grade_place.tcl spares.tcl)' CTS_HOOKS='$(addprefix $(CURDIR)/flow/,lp_cts.tcl lp_post_cts.tcl)'
 
 .PHONY: lp-tree lp-function lp lp-place lp-cts lp-grt lp-paths lp-stage-power
 

@@ -27,6 +27,7 @@ export SPARE_SHARE_PCT = 1.2
 # builder the room that it asks for beside its routing reserve (67 ps), within the 80 ps limit, so that it adds
 # no balancing buffers the limit does not need. Leaf clusters of up to 30 sinks within 60 um, against 14 sinks
 # on average before, cut the leaf buffers, which drew half of the tree's power at the tree stage.
+export PRE_CTS_TCL = $(FLOW_DIR)/lp_cts.tcl
 export CTS_ARGS = -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -max_skew 70 -max_sink_slew 55 -sink_clustering_size 30 -sink_clustering_max_diameter 60

@@ -18,3 +18,24 @@ module ICGx1_ASAP7_75t_R (
     assign GCLK = CLK & enable_latched;
 
 endmodule
+
+// Low-threshold clock gate cell model
+module ICGx1_ASAP7_75t_L (
+    output logic GCLK,
+    input  logic ENA,
+    input  logic SE,
+    input  logic CLK
+);
+
+    logic enable_latched;
+
+    // Latch the enable while the clock is low
+    always_latch begin
+        if (!CLK) begin
+            enable_latched = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule
