@@ -200,7 +200,7 @@ diff -ruN a/rtl/caq_lane.sv b/rtl/caq_lane.sv
 diff -ruN a/rtl/caq_link.sv b/rtl/caq_link.sv
 --- a/rtl/caq_link.sv
 +++ b/rtl/caq_link.sv
-@@ -86,6 +86,11 @@
+@@ -86,6 +86,23 @@
  
      logic        core_clk;
      logic        core_enable;
@@ -209,10 +209,22 @@ diff -ruN a/rtl/caq_link.sv b/rtl/caq_link.sv
 +    logic        east_clk;
 +    logic        east_enable;
 +    logic        reset_last;
++    logic        packet_clk;
++    logic        packet_load;
++    logic        write_clk;
++    logic        write_load;
++    logic        middle_clk;
++    logic        middle_load;
++    logic [1:0]  local_clk;
++    logic [1:0]  local_load;
++    logic        send_clk;
++    logic        send_load;
++    logic        count_clk;
++    logic        count_load;
  
      logic [1:0][63:0] in_data;
      logic [1:0]  in_sop;
-@@ -173,12 +178,27 @@
+@@ -173,12 +190,27 @@
          chain_id_out <= chain_id_in + 4'd1;
      end
  
@@ -245,7 +257,138 @@ diff -ruN a/rtl/caq_link.sv b/rtl/caq_link.sv
      end
  
      // Count the words held after this edge
-@@ -483,13 +503,31 @@
+@@ -281,7 +313,17 @@
+         end
+     end
+ 
+-    always_ff @(posedge core_clk) begin
++    // Gate the packet counters, which load only on a taken header or payload word
++    assign packet_load = head_taken && (head_sop || head_payload);
++
++    caq_clock_gate u_packet_gate (
++        .clk        (clk),
++        .enable     (packet_load),
++        .test_enable(scan_en),
++        .gated_clk  (packet_clk)
++    );
++
++    always_ff @(posedge packet_clk) begin
+         if (head_taken && head_sop) begin
+             packet_remaining <= head_data[47:32];
+             packet_addr <= head_data[9:0];
+@@ -294,7 +336,16 @@
+     end
+ 
+     // Register consumed payload words
+-    always_ff @(posedge core_clk) begin
++    assign write_load = head_valid && head_payload;
++
++    caq_clock_gate u_write_gate (
++        .clk        (clk),
++        .enable     (write_load),
++        .test_enable(scan_en),
++        .gated_clk  (write_clk)
++    );
++
++    always_ff @(posedge write_clk) begin
+         if (head_valid && head_payload) begin
+             write_data <= head_data;
+             write_addr <= packet_addr;
+@@ -338,7 +389,16 @@
+     end
+ 
+     // Count sample writes
+-    always_ff @(posedge core_clk) begin
++    assign count_load = sw_valid || !rst_n;
++
++    caq_clock_gate u_count_gate (
++        .clk        (clk),
++        .enable     (count_load),
++        .test_enable(scan_en),
++        .gated_clk  (count_clk)
++    );
++
++    always_ff @(posedge count_clk) begin
+         if (!rst_n) begin
+             sample_count <= 16'd0;
+         end else if (sw_valid) begin
+@@ -357,8 +417,18 @@
+         end
+     end
+ 
+-    // Load the data whenever the stage is free, so that the head decision only sets the valid flag
+-    always_ff @(posedge core_clk) begin
++    // Load the data whenever the stage is free and a word waits, so that the head decision only sets the valid flag
++    // The data is read only while middle_valid is set, and every push loads it, so it may hold without a word.
++    assign middle_load = head_valid && (!middle_valid || middle_pop);
++
++    caq_clock_gate u_middle_gate (
++        .clk        (clk),
++        .enable     (middle_load),
++        .test_enable(scan_en),
++        .gated_clk  (middle_clk)
++    );
++
++    always_ff @(posedge middle_clk) begin
+         if (!middle_valid || middle_pop) begin
+             middle_data <= head_data;
+             middle_sop <= head_sop;
+@@ -390,11 +460,30 @@
+         end
+     end
+ 
+-    always_ff @(posedge core_clk) begin
+-        if (local_push) begin
+-            local_data[local_write] <= rs_data;
+-            local_sop[local_write] <= rs_sop;
++    // Write each local entry on its own gated clock
++    for (genvar i = 0; i < 2; i++) begin : g_local_entry
++        logic [63:0] entry_data;
++        logic        entry_sop;
++
++        assign local_load[i] = local_push && (local_write == 1'(i));
++
++        caq_clock_gate u_local_gate (
++            .clk        (clk),
++            .enable     (local_load[i]),
++            .test_enable(scan_en),
++            .gated_clk  (local_clk[i])
++        );
++
++        // Keep the write condition under the gate, so that an unknown enable before reset loads nothing
++        always_ff @(posedge local_clk[i]) begin
++            if (local_load[i]) begin
++                entry_data <= rs_data;
++                entry_sop <= rs_sop;
++            end
+         end
++
++        assign local_data[i] = entry_data;
++        assign local_sop[i] = entry_sop;
+     end
+ 
+     // Build the status reply
+@@ -464,7 +553,18 @@
+     end
+ 
+     // Load the length while idle, so that the start decision reaches no counter flop
+-    always_ff @(posedge core_clk) begin
++    // The length is read only in SEND_RESULT, which starts from an idle cycle with a valid local head, so it
++    // loads only in those cycles and on a result word.
++    assign send_load = ((send_state == SEND_IDLE) && local_head_valid) || result_pop;
++
++    caq_clock_gate u_send_gate (
++        .clk        (clk),
++        .enable     (send_load),
++        .test_enable(scan_en),
++        .gated_clk  (send_clk)
++    );
++
++    always_ff @(posedge send_clk) begin
+         if (send_state == SEND_IDLE) begin
+             send_remaining <= local_head_data[47:32];
+         end else if (result_pop) begin
+@@ -483,13 +583,31 @@
          end
      end
  
@@ -278,7 +421,7 @@ diff -ruN a/rtl/caq_link.sv b/rtl/caq_link.sv
          if (!spare_valid) begin
              spare_data <= merge_data;
              spare_sop <= merge_sop;
-@@ -497,7 +535,7 @@
+@@ -497,7 +615,7 @@
      end
  
      // Only the output flops and the spare flag see e_ready, as a hold select, which keeps the port path short
@@ -287,7 +430,7 @@ diff -ruN a/rtl/caq_link.sv b/rtl/caq_link.sv
          if (!rst_n) begin
              e_valid <= 1'b0;
              spare_valid <= 1'b0;
-@@ -510,7 +548,7 @@
+@@ -510,7 +628,7 @@
          end
      end
  
@@ -296,7 +439,7 @@ diff -ruN a/rtl/caq_link.sv b/rtl/caq_link.sv
          if (e_ready) begin
              e_data <= taken_data;
          end else begin
-@@ -519,7 +557,7 @@
+@@ -519,7 +637,7 @@
      end
  
      // Keep e_sop low with e_valid, so that no control output is unknown after reset

@@ -26,6 +26,7 @@ IDLE_ALLOWANCE = 2
 XFER_ENTRIES = 4
 READER_ENTRIES = 5
 MOP_SLOTS = 2
+LOCAL_ENTRIES = 2
 
 # Terms of a run of the macro-operation queue, from its setup to the drain of the lane pipeline
 RUN_TERMS = [("operand reads", 1), ("results written", 1), ("macro-operation runs", 12)]
@@ -35,6 +36,10 @@ RUN_TERMS = [("operand reads", 1), ("results written", 1), ("macro-operation run
 # flattened netlist, where the enable signals do not. An entry gate of the west input stage is bounded by the
 # run's cycles less those in which the other entry must be written, because it loads in every cycle that
 # w_ready is high while the write pointer rests on it.
+# The link's write and send gates also open while a word waits behind another packet. With e_ready high and the
+# result reader supplying a word each cycle, as on the workload, a forwarded payload word waits at most a cycle
+# for each result or status word sent, and an idle local head waits while a forwarded word passes the middle
+# stage, or while a forwarded header crosses the port and the west stage.
 ENABLES = [
     {"enable": "u_link.core_enable", "gate": "u_link.u_core_gate",
      "when": "a west word or a word for the east port in the link core, a register or list write, a status reply",
@@ -42,6 +47,29 @@ ENABLES = [
     {"enable": "u_link.east_enable", "gate": "u_link.u_east_gate",
      "when": "a word in the output stage, the spare or middle stage or a local sender, and the cycle after reset",
      "terms": [("east words", 1), ("east packets", 1)], "reset": True},
+    {"enable": "u_link.packet_load", "gate": "u_link.u_packet_gate",
+     "when": "a header or payload word taken from the west stage",
+     "terms": [("west words", 1)], "reset": False},
+    {"enable": "u_link.write_load", "gate": "u_link.u_write_gate",
+     "when": "a payload word at the head of the west stage, and a forwarded one that waits behind a local packet",
+     "terms": [("payload words", 1), ("sent words", 1), ("status replies", 1)], "reset": False},
+    {"enable": "u_link.count_load", "gate": "u_link.u_count_gate",
+     "when": "a sample word written to the banks",
+     "terms": [("sample words", 1)], "reset": True},
+    {"enable": "u_link.middle_load", "gate": "u_link.u_middle_gate",
+     "when": "a word at the head of the west stage while the middle stage is free, consumed here or forwarded",
+     "terms": [("west words", 1)], "reset": False},
+] + [
+    {"enable": f"u_link.local_load[{entry}]", "gate": f"u_link.g_local_entry[{entry}].u_local_gate",
+     "when": f"a result header or word pushed into local entry {entry}",
+     "terms": [("local pushes per entry", 1)], "reset": False}
+    for entry in range(LOCAL_ENTRIES)
+] + [
+    {"enable": "u_link.send_load", "gate": "u_link.u_send_gate",
+     "when": "a result word sent, and an idle sender with a local head, which waits for forwarded words and a "
+             "status header",
+     "terms": [("result packets", 1), ("sent words", 1), ("forwarded words", 1), ("forwarded packets", 2),
+               ("status replies", 1)], "reset": False},
 ] + [
     {"enable": f"u_link.in_enable[{entry}]", "gate": f"u_link.g_in_entry[{entry}].u_in_gate",
      "when": f"w_ready high with the write pointer at entry {entry}",
@@ -120,6 +148,8 @@ COUNTS = [
     ("idle entry", "west entry that the write pointer rests on in the idle window"),
     ("idle words", "west words between the idle marks of the case"),
     ("forwarded words", "words forwarded east"),
+    ("forwarded packets", "packets forwarded east, broadcasts included"),
+    ("payload words", "west words of an open packet, consumed here or forwarded"),
     ("own words", "words of the block's own packets sent east"),
     ("east words", "words sent east, forwarded and own"),
     ("east packets", "packets sent east, forwarded and own"),
@@ -154,6 +184,7 @@ COUNTS = [
     ("list fetches", "list entries fetched by both queues, with a full prefetch past each END"),
     ("transfer captures per entry", "transfer list entries captured into each buffer entry"),
     ("reader pushes per entry", "result headers and words pushed into each reader entry"),
+    ("local pushes per entry", "result headers and words pushed into each local entry of the link"),
 ]
 
 
@@ -185,6 +216,7 @@ def model_counts(tree, case_name, root):
             self.counts["west packets"] += int(sop)
             kind = None if self.packet is None or sop else self.packet["kind"]
             address = None if kind != caqueta_model.SAMPLE else self.packet["address"] + self.packet["index"]
+            self.counts["payload words"] += int(kind is not None and self.packet["remaining"] > 0)
             forwarded = super().west_word(sop, data)
             if kind == caqueta_model.SAMPLE:
                 self.counts["sample words"] += 1
@@ -287,6 +319,7 @@ def model_counts(tree, case_name, root):
     counts["own words"] = len(case.model.own_words)
     counts["east words"] = counts["forwarded words"] + counts["own words"]
     counts["east packets"] = sum(sop for sop, _ in case.model.forward_words + case.model.own_words)
+    counts["forwarded packets"] = sum(sop for sop, _ in case.model.forward_words)
     counts["sent words"] = sum(1 for sop, _ in case.model.own_words if not sop) - counts["status replies"]
     counts["idle words"] = sum(1 for tag, _ in window if tag & 0xF0 == gen_cases.WORD)
 
@@ -328,6 +361,7 @@ def model_counts(tree, case_name, root):
     counts["transfer captures per entry"] = math.ceil((counts["transfer entries"] + XFER_ENTRIES) / XFER_ENTRIES)
     counts["reader pushes per entry"] = math.ceil((counts["result packets"] + counts["sent words"])
                                                   / READER_ENTRIES)
+    counts["local pushes per entry"] = math.ceil((counts["result packets"] + counts["sent words"]) / LOCAL_ENTRIES)
     return counts
 
 
