@@ -486,9 +486,11 @@ owner-checks-bad:
 
 # Idle-power run, with an absolute bound on the idle window when IDLE_LIMIT_MW is set
 IDLE_LIMIT_MW ?=
+# The power analysis takes the clock's rate from the SDC, so a release at another clock names its own SDC.
+IDLE_POWER_SDC ?= constraints/func.sdc
 IDLE_POWER = python3 $(PROJECT_ROOT)/scripts/idle_power.py --simulator '$(POWER_SIM)' --netlist $(CHECK_NETLIST) \
   --spef '$(CHECK_SPEF)' --cells $(CHECK_CELLS) --liberty $(call check_libs,TT) --root $(PROJECT_ROOT) \
-  $(CHECK_DESIGN_ARGS) $(if $(IDLE_LIMIT_MW),--idle-limit-mw $(IDLE_LIMIT_MW))
+  --sdc $(IDLE_POWER_SDC) $(CHECK_DESIGN_ARGS) $(if $(IDLE_LIMIT_MW),--idle-limit-mw $(IDLE_LIMIT_MW))
 
 idle-power: $(CHECK_CELLS)
 	$(call run_check,idle-power,$(IDLE_POWER) --out $(CHECKS_BUILD)/idle-power)
@@ -522,19 +524,22 @@ power-breakdown-bad:
 	$(call expect_failure,power-breakdown,$(POWER_BREAKDOWN) --signoff $(POWER_BREAKDOWN_BAD),standard cells .* against)
 
 # Release 1.4 baseline: power of releases 1.1 and 1.3 by group and unit, gate duty, and the idle bound
-# Release 1.1 runs at 800 MHz and release 1.3 at 1 GHz, each from its own tree's description. The idle-power
-# runs write an instance table beside each window's trace, which the breakdown reads with the window's report.
+# Release 1.1 runs at 800 MHz and release 1.3 at 1 GHz, each from its own tree's description. The power analysis
+# takes the toggle rate of the clock tree from the SDC's clock, not from the trace, so release 1.3 needs its own SDC.
+# The idle-power runs write an instance table beside each window's trace, which the breakdown reads with the
+# window's report.
 LP_POWER_BUILD := $(PROJECT_ROOT)/build/lp-power
 LP_IDLE_LIMIT_MW := 0.45
 LP_RELEASE_1.1 = CHECK_FINAL_DIR=$(ECO_FINAL_DIR) CHECKS_BUILD=$(LP_POWER_BUILD)/release-1.1 \
   CHECK_DESIGN_ARGS='--design $(ECO_TREE)/design.json --config $(ECO_CONFIG)'
 LP_RELEASE_1.3 = CHECK_FINAL_DIR=$(GRADE_ECO_BUILD)/final CHECKS_BUILD=$(LP_POWER_BUILD)/release-1.3 \
-  CHECK_DESIGN_ARGS='--design $(GRADE_ECO_TREE)/design.json --config $(GRADE_ECO_CONFIG)'
+  CHECK_DESIGN_ARGS='--design $(GRADE_ECO_TREE)/design.json --config $(GRADE_ECO_CONFIG)' \
+  IDLE_POWER_SDC=constraints/grade_func.sdc
 GATE_DUTY = python3 $(PROJECT_ROOT)/scripts/gate_duty.py --simulator '$(POWER_SIM)' --cells $(CHECK_CELLS) \
   --root $(PROJECT_ROOT)
 
 .PHONY: lp-baseline-power lp-baseline-idle lp-idle-bound-bad lp-gate-duty lp-gate-duty-1.1 lp-gate-duty-1.3 \
-  lp-gate-duty-bad
+  lp-gate-duty-bad lp-gate-duty-window-bad
 
 lp-baseline-power: lp-baseline-idle lp-gate-duty
 	$(MAKE) --no-print-directory power-breakdown CHECKS_BUILD=$(LP_POWER_BUILD)/release-1.1 \
@@ -561,6 +566,7 @@ lp-idle-bound-bad:
 lp-gate-duty: lp-gate-duty-1.1 lp-gate-duty-1.3
 
 lp-gate-duty-1.1 lp-gate-duty-bad: override CHECKS_BUILD = $(LP_POWER_BUILD)/release-1.1
+lp-gate-duty-window-bad: override CHECKS_BUILD = $(LP_POWER_BUILD)/release-1.1/window
 lp-gate-duty-1.3: override CHECKS_BUILD = $(LP_POWER_BUILD)/release-1.3
 
 lp-gate-duty-1.1: $(CHECK_CELLS)
@@ -579,6 +585,13 @@ lp-gate-duty-bad: $(CHECK_CELLS)
 	  --activity $(PROJECT_ROOT)/build/signoff/grade-eco/activity/activity.tcl \
 	  --design $(GRADE_ECO_TREE)/design.json --config $(GRADE_ECO_CONFIG) \
 	  --trace $(CHECKS_BUILD)/gate-duty/whole.vcd --out $(CHECKS_BUILD)/gate-duty-bad,nets are not in the trace)
+
+# The idle window's trace of lp-baseline-idle in place of the whole run must fail against the sign-off's enable duty
+lp-gate-duty-window-bad: $(CHECK_CELLS)
+	$(call expect_failure,gate-duty,$(GATE_DUTY) --netlist $(ECO_FINAL_DIR)/caqueta_dsp.v \
+	  --activity $(PROJECT_ROOT)/build/signoff/eco/activity/activity.tcl \
+	  --design $(ECO_TREE)/design.json --config $(ECO_CONFIG) \
+	  --trace $(LP_POWER_BUILD)/release-1.1/idle-power/idle.vcd --out $(CHECKS_BUILD)/gate-duty-bad,the trace is not the sign-off)
 
 # Tools that the build and the checks call
 REQUIRED_TOOLS := $(SYNTH_EXE) $(PNR_EXE) poppy $(EQUIVALENCE_EXE) signoff openroad yosys verilator python3
