@@ -426,7 +426,7 @@ grade-picture: grade
 # The grade keeps release 1.1's outline, which the frozen check holds, so the outline script reads the
 # release's floorplan report, and the frozen check reads release 1.1's routed layout.
 GRADE_CHECKS = CHECK_FINAL_DIR=$(GRADE_FINAL_DIR) CHECKS_BUILD=$(GRADE_BUILD)/checks CLOCK_TREE_SDC=constraints/grade_func.sdc \
-  CHECK_DESIGN_ARGS='--design $(GRADE_TREE)/design.json --config $(GRADE_CONFIG)'
+  IDLE_POWER_SDC=constraints/grade_func.sdc CHECK_DESIGN_ARGS='--design $(GRADE_TREE)/design.json --config $(GRADE_CONFIG)'
 
 grade-signoff: grade eco-layout
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/grade
@@ -570,7 +570,7 @@ grade-eco: grade grade-eco-tree
 # Listed spares count as working cells in scan-shift, clock-tree and spare-cells. The outline script reads
 # the release's floorplan report, as for release 1.2.
 GRADE_ECO_CHECKS = CHECK_FINAL_DIR=$(GRADE_ECO_BUILD)/final CHECKS_BUILD=$(GRADE_ECO_BUILD)/checks \
-  CLOCK_TREE_SDC=constraints/grade_func.sdc USED_SPARES=$(GRADE_ECO_BUILD)/spares_used.txt \
+  CLOCK_TREE_SDC=constraints/grade_func.sdc IDLE_POWER_SDC=constraints/grade_func.sdc USED_SPARES=$(GRADE_ECO_BUILD)/spares_used.txt \
   CHECK_DESIGN_ARGS='--design $(GRADE_ECO_TREE)/design.json --config $(GRADE_ECO_CONFIG)'
 
 grade-eco-signoff: grade-eco floorplan
