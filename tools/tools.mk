@@ -203,6 +203,7 @@ stage-paths:
 POWER_STAGE ?= 4_cts
 STAGE_POWER_DIR = $(FLOW_BUILD)/stage_power/$(POWER_STAGE)
 STAGE_POWER_CONFIG ?= $(SIGNOFF_CONFIG)
+STAGE_POWER_LIMIT_MW ?=
 
 .PHONY: stage-power
 
@@ -215,7 +216,7 @@ stage-power: $(CHECK_CELLS)
 	$(call run_check,stage-power,python3 $(PROJECT_ROOT)/scripts/stage_power.py --simulator '$(POWER_SIM)' \
 	  --netlist $(STAGE_POWER_DIR)/stage.v --spef $(STAGE_POWER_DIR)/stage_slow.spef --cells $(CHECK_CELLS) \
 	  --liberty $(call check_libs,TT) --root $(PROJECT_ROOT) --config $(STAGE_POWER_CONFIG) --design $(DESIGN_JSON) \
-	  --label $(POWER_STAGE) --out $(STAGE_POWER_DIR))
+	  --label $(POWER_STAGE) --out $(STAGE_POWER_DIR) $(if $(STAGE_POWER_LIMIT_MW),--limit-mw $(STAGE_POWER_LIMIT_MW)))
 	@grep -A4 "^stage-power: $(POWER_STAGE)" $(CHECKS_BUILD)/stage-power.log
 
 # Useful-skew trial on a copy of the clock-tree database, which the flow's stages never read
@@ -998,3 +999,33 @@ lp-power-bench-bad: lp-power-bounds-check
 	else \
 	  echo "power-bench-bad: the power bench did not fail as it must (exit $$status)"; exit 1; \
 	fi
+
+# Leakage and internal power in the Liberty models of the views, at three corners
+# The models are written with their power to LIBERTY_POWER_MODELS, which may be the views folder itself, since a
+# second run replaces the power of the first. The netlist is simulated over the whole workload run of the design
+# description in CHECK_DESIGN_ARGS, whose clk period must be LIBERTY_POWER_PERIOD_NS, unless LIBERTY_POWER_VCD
+# names a trace of that run.
+LIBERTY_POWER_VIEWS ?= $(VIEWS_DIR)
+LIBERTY_POWER_NETLIST ?= $(LIBERTY_POWER_VIEWS)/caqueta_dsp.v
+LIBERTY_POWER_SPEF ?= $(LIBERTY_POWER_VIEWS)/caqueta_dsp.spef
+LIBERTY_POWER_PERIOD_NS ?= 1.25
+LIBERTY_POWER_MODELS ?= $(CHECKS_BUILD)/liberty-power/models
+LIBERTY_POWER_VCD ?=
+LIBERTY_POWER = python3 scripts/liberty_power.py --netlist $(LIBERTY_POWER_NETLIST) --spef $(LIBERTY_POWER_SPEF) \
+  --period-ns $(LIBERTY_POWER_PERIOD_NS) --liberty-ss $(call check_libs,SS) --liberty-tt $(call check_libs,TT) \
+  --liberty-ff $(call check_libs,FF) --simulator '$(POWER_SIM)' --cells $(CHECK_CELLS) $(CHECK_DESIGN_ARGS) \
+  $(if $(LIBERTY_POWER_VCD),--vcd $(LIBERTY_POWER_VCD))
+LIBERTY_POWER_BAD := $(CHECKS_BUILD)/liberty-power-bad
+
+.PHONY: liberty-power liberty-power-bad
+
+liberty-power: $(CHECK_CELLS)
+	$(call run_check,liberty-power,$(LIBERTY_POWER) --views $(LIBERTY_POWER_VIEWS) --models $(LIBERTY_POWER_MODELS) \
+	  --out $(CHECKS_BUILD)/liberty-power)
+
+# The views with the cell group cut out of the TT late model must fail before any simulation
+liberty-power-bad: $(CHECK_CELLS)
+	python3 tests/cases/liberty_power/remove_cell.py $(LIBERTY_POWER_VIEWS) $(LIBERTY_POWER_BAD)/views \
+	  --model caqueta_dsp_tt.lib
+	$(call expect_failure,liberty-power,$(LIBERTY_POWER) --views $(LIBERTY_POWER_BAD)/views \
+	  --out $(LIBERTY_POWER_BAD),caqueta_dsp_tt.lib: no cell caqueta_dsp in the library group)
