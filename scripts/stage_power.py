@@ -42,6 +42,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--design", required=True)
     parser.add_argument("--label", default="stage")
+    parser.add_argument("--limit-mw", type=float, help="bound on the standard-cell power over the whole run in mW")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
@@ -81,7 +82,8 @@ def main():
         if result.returncode != 0 or "BENCH PASS" not in lines:
             raise RuntimeError(f"the workload run on the netlist did not pass (log {log})")
         figures = {match.group(1): float(match.group(2)) for line in lines if (match := FIGURE_LINE.match(line))}
-        windows = {"whole": (0.0, figures["idle_end_ns"]),
+        # The whole run is the sign-off's: every cycle of the workload from time zero
+        windows = {"whole": (0.0, figures["cycles"] * period),
                    "load": (figures["load_start_ns"], figures["load_end_ns"]),
                    "idle": (figures["idle_start_ns"], figures["idle_end_ns"])}
 
@@ -132,7 +134,12 @@ def main():
               f"{1e3 * groups['Combinational']:14.3f} {1e3 * total:8.3f}")
     whole = sum(power["whole"][group] for group in STANDARD_GROUPS)
     idle = sum(power["idle"][group] for group in STANDARD_GROUPS)
-    print(f"PASS stage-power: {args.label} {1e3 * whole:.3f} mW over the workload, {1e3 * idle:.3f} mW in idle")
+    figure = (f"{args.label} {1e3 * whole:.3f} mW over the workload, {1e3 * idle:.3f} mW in idle, an estimate "
+              f"from the stage's wires and a random start")
+    if args.limit_mw is not None and 1e3 * whole > args.limit_mw:
+        print(f"FAIL stage-power: above the bound of {args.limit_mw:.3f} mW: {figure}")
+        return 1
+    print(f"PASS stage-power: {figure}" + ("" if args.limit_mw is None else f" (bound {args.limit_mw:.3f} mW)"))
     return 0
 
 
