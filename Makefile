@@ -16,6 +16,7 @@ include protocol/model.mk
 # Test command of the continuous integration
 ci: function eco-function eco-row-bench eco-row-bench-frozen grade-function grade-eco-function grade-eco-mask grade-eco-mask-frozen \
   grade-eco-row-bench grade-eco-row-bench-frozen grade-eco-mutants grade-eco-mutants-bad \
+  lp-function lp-power-bounds-check lp-power-bench lp-power-bench-bad lp-port-compare lp-port-compare-bad \
   owner-checks owner-checks-bad place equivalence equivalence-bad \
   equivalence-reset-bypass equivalence-reset-bypass-bad early check-floorplan check-floorplan-bad
 	@echo "ci: every step passed"
@@ -633,9 +634,10 @@ LP_FINAL_DIR := $(LP_BUILD)/final
 LP_FLOW = FLOW_BUILD=$(LP_BUILD) FLOW_CONFIG=$(CURDIR)/flow/lp.mk DESIGN_JSON=$(CURDIR)/$(LP_TREE)/design.json \
   BLOCK_SDC='$(CURDIR)/constraints/func.sdc $(CURDIR)/constraints/shift.sdc' \
   FLOORPLAN_HOOKS='$(addprefix $(CURDIR)/flow/,config.mk grade_floorplan.tcl fences.tcl)' \
-  PLACE_HOOKS='$(addprefix $(CURDIR)/flow/,grade_place.tcl spares.tcl)' CTS_HOOKS='$(addprefix $(CURDIR)/flow/,lp_cts.tcl lp_post_cts.tcl)'
+  PLACE_HOOKS='$(addprefix $(CURDIR)/flow/,grade_place.tcl spares.tcl lp_place.tcl scan_ports.tcl)' \
+  CTS_HOOKS='$(addprefix $(CURDIR)/flow/,lp_cts.tcl lp_post_cts.tcl)'
 
-.PHONY: lp-tree lp-function lp lp-place lp-cts lp-grt lp-paths lp-stage-power
+.PHONY: lp-tree lp-function lp lp-place lp-cts lp-grt lp-paths lp-picture lp-stage-power
 
 lp-tree:
 	python3 eco/make_tree.py --tree $(LP_TREE) --patches $(LP_PATCHES) --period-ns 1.25 \
@@ -661,6 +663,9 @@ lp-grt: lp-tree
 lp-paths:
 	$(MAKE) --no-print-directory stage-paths $(LP_FLOW)
 
+lp-picture: lp
+	$(MAKE) picture $(LP_FLOW) PICTURE_PNG=$(CURDIR)/doc/layout_lp.png
+
 # Standard-cell power of a stage on the workload (POWER_STAGE=3_place, 4_cts or 5_1_grt)
 lp-stage-power:
 	$(MAKE) --no-print-directory stage-power $(LP_FLOW) STAGE_POWER_CONFIG=$(CURDIR)/$(LP_CONFIG)
@@ -681,15 +686,17 @@ lp-signoff-scripts:
 	$(MAKE) -k signoff-scripts spare-cells $(LP_CHECKS)
 
 # Views of release 1.4, read back by the view checks and timed as a row at 800 MHz
-# The footprint must be release 1.1's: its LEF is written again from release 1.1's routed design and compared.
+# The Liberty models take the block's leakage and its dynamic energy a cycle on the workload at each corner. The
+# footprint must be release 1.1's: its LEF is written again from release 1.1's routed design and compared.
 LP_VIEWS = VIEWS_DIR=build/lp/views FINAL_DIR=$(LP_FINAL_DIR) FINAL_DEF=$(LP_FINAL_DIR)/caqueta_dsp.def $(LP_CHECKS)
 
 .PHONY: lp-views lp-footprint
 
 lp-views: lp
 	$(MAKE) views-files $(LP_VIEWS)
+	$(MAKE) liberty-power $(LP_VIEWS) LIBERTY_POWER_MODELS=$(CURDIR)/build/lp/views
 	$(MAKE) lp-footprint
-	$(MAKE) -k view-checks $(LP_VIEWS)
+	$(MAKE) -k view-checks liberty-power-bad $(LP_VIEWS)
 
 lp-footprint:
 	@mkdir -p build/lp/footprint

@@ -8,9 +8,16 @@ export BLOCK_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 
 # Libraries
-# Regular threshold comes first, so it gives the flip-flops, clock buffers, taps, ties and fill. Repair takes
-# low or super-low threshold cells only where a path needs them.
+# Regular threshold comes first, so it gives the flip-flops, taps and fill. Repair takes low or super-low
+# threshold cells only where a path needs them.
 export ASAP7_USE_VT = RVT LVT SLVT
+
+# Ties
+# The tie cells are those of synthesis. With the regular-threshold tie the floorplan split none of synthesis's
+# low-threshold ties, buffer removal then merged the eight tied scan-out nets into one, and seven chains ended
+# at nothing.
+export TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_L L
+export TIEHI_CELL_AND_PORT = TIEHIx1_ASAP7_75t_L H
 
 # Floorplan
 # The outline, pins and macros are release 1.1's, and each lane takes a strip as in release 1.2.
@@ -19,14 +26,15 @@ export LANE_BAND_BOTTOM = 21.0
 export LANE_BAND_TOP = 100.0
 
 # Placement
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/grade_place.tcl
+# The placement hook of release 1.2, then a stop on any scan-out port that shares its net.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/lp_place.tcl
 export SPARE_SHARE_PCT = 1.2
 
 # Clock tree
 # Release 1.1's tree cells, BUFx16f at the root and BUFx6f to BUFx16f below. The skew aim leaves the tree
 # builder the room that it asks for beside its routing reserve (67 ps), within the 80 ps limit, so that it adds
-# no balancing buffers the limit does not need. Leaf clusters of up to 30 sinks within 60 um, against 14 sinks
-# on average before, cut the leaf buffers, which drew half of the tree's power at the tree stage.
+# no balancing buffers the limit does not need. Leaf clusters may take up to 30 sinks within 60 um, against
+# 14 sinks on average before, though the builder kept about as many leaf buffers.
 export PRE_CTS_TCL = $(FLOW_DIR)/lp_cts.tcl
 export CTS_ARGS = -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
