@@ -1029,3 +1029,29 @@ liberty-power-bad: $(CHECK_CELLS)
 	  --model caqueta_dsp_tt.lib
 	$(call expect_failure,liberty-power,$(LIBERTY_POWER) --views $(LIBERTY_POWER_BAD)/views \
 	  --out $(LIBERTY_POWER_BAD),caqueta_dsp_tt.lib: no cell caqueta_dsp in the library group)
+
+# Release 1.4: mutants of the lines that the release 1.4 RTL patch adds to the clock-gate enables, the clock
+# demands and the clocks of the gated registers and units. Each mutant runs the power bench, and the locked bench
+# with the gate checkers on its twelve entries and on the directed cases of tests/cases/enable_mutants.
+ENABLE_MUTANT_SIM = poppy sim --top {top} --seed 1 --threads 1 -f {files}
+ENABLE_MUTANT_CASES := enable_mutants/one_cycle_reset enable_mutants/shifter_self_select
+ENABLE_MUTANTS = python3 $(PROJECT_ROOT)/scripts/enable_mutants.py --simulator '$(ENABLE_MUTANT_SIM)' \
+  --root $(PROJECT_ROOT) --tree $(LP_TREE) --patch eco/release_1.4_rtl.patch --config $(LP_CONFIG) --jobs 4 \
+  --cases $(ENABLE_MUTANT_CASES) $(if $(strip $(LP_CHECKERS)),--checkers $(LP_CHECKERS))
+ENABLE_MUTANTS_LOOSE = python3 $(PROJECT_ROOT)/tests/cases/enable_mutants/loose_bounds.py \
+  --bounds $(PROJECT_ROOT)/$(LP_TREE)/tests/caqueta_dsp_power_enables.sv
+ENABLE_MUTANTS_MISSED := caq_link.sv:[0-9]*, east_enable stuck at 1)
+
+.PHONY: lp-mutants lp-mutants-bad
+
+lp-mutants lp-mutants-bad: override CHECKS_BUILD = $(LP_BUILD)/checks
+
+lp-mutants: lp-tree
+	$(call run_check,enable-mutants,$(ENABLE_MUTANTS) --out $(CHECKS_BUILD)/enable-mutants)
+
+# The power bench with every bound out of reach lets the link's output stage enable stay open
+lp-mutants-bad: lp-tree
+	@mkdir -p $(CHECKS_BUILD)
+	$(ENABLE_MUTANTS_LOOSE) --out $(CHECKS_BUILD)/loose_bounds.sv
+	$(call expect_failure,enable-mutants,$(ENABLE_MUTANTS) --out $(CHECKS_BUILD)/enable-mutants-bad \
+	  --power-bench $(CHECKS_BUILD)/loose_bounds.sv $(LP_TREE)/tests/caqueta_dsp_power_tb.sv,$(ENABLE_MUTANTS_MISSED))
