@@ -36,10 +36,13 @@ RUN_TERMS = [("operand reads", 1), ("results written", 1), ("macro-operation run
 # flattened netlist, where the enable signals do not. An entry gate of the west input stage is bounded by the
 # run's cycles less those in which the other entry must be written, because it loads in every cycle that
 # w_ready is high while the write pointer rests on it.
-# The link's write and send gates also open while a word waits behind another packet. With e_ready high and the
-# result reader supplying a word each cycle, as on the workload, a forwarded payload word waits at most a cycle
-# for each result or status word sent, and an idle local head waits while a forwarded word passes the middle
-# stage, or while a forwarded header crosses the port and the west stage.
+# The link's write gate opens for every payload word at the head of the west stage, forwarded ones included, and
+# again in each cycle that a forwarded word waits behind a local packet. Its bound counts the consumed payload
+# words and one cycle for each result or status word sent, which on the workload covers the 64 forwarded payload
+# words and their waits (431 edges against 465 in the power bench run of the workload).
+# The send gate opens for each result word and in the idle cycles with a local head. The head waits while a
+# forwarded header crosses the port and the west stage, two cycles for each forwarded packet, and on the workload
+# never behind a forwarded payload word (143 edges against 173 in the same run).
 ENABLES = [
     {"enable": "u_link.core_enable", "gate": "u_link.u_core_gate",
      "when": "a west word or a word for the east port in the link core, a register or list write, a status reply",
@@ -52,7 +55,7 @@ ENABLES = [
      "terms": [("west words", 1)], "reset": False},
     {"enable": "u_link.write_load", "gate": "u_link.u_write_gate",
      "when": "a payload word at the head of the west stage, and a forwarded one that waits behind a local packet",
-     "terms": [("payload words", 1), ("sent words", 1), ("status replies", 1)], "reset": False},
+     "terms": [("consumed payload words", 1), ("sent words", 1), ("status replies", 1)], "reset": False},
     {"enable": "u_link.count_load", "gate": "u_link.u_count_gate",
      "when": "a sample word written to the banks",
      "terms": [("sample words", 1)], "reset": True},
@@ -68,8 +71,8 @@ ENABLES = [
     {"enable": "u_link.send_load", "gate": "u_link.u_send_gate",
      "when": "a result word sent, and an idle sender with a local head, which waits for forwarded words and a "
              "status header",
-     "terms": [("result packets", 1), ("sent words", 1), ("forwarded words", 1), ("forwarded packets", 2),
-               ("status replies", 1)], "reset": False},
+     "terms": [("result packets", 1), ("sent words", 1), ("forwarded packets", 2), ("status replies", 1)],
+     "reset": False},
 ] + [
     {"enable": f"u_link.in_enable[{entry}]", "gate": f"u_link.g_in_entry[{entry}].u_in_gate",
      "when": f"w_ready high with the write pointer at entry {entry}",
@@ -150,6 +153,7 @@ COUNTS = [
     ("forwarded words", "words forwarded east"),
     ("forwarded packets", "packets forwarded east, broadcasts included"),
     ("payload words", "west words of an open packet, consumed here or forwarded"),
+    ("consumed payload words", "payload words consumed here and not forwarded"),
     ("own words", "words of the block's own packets sent east"),
     ("east words", "words sent east, forwarded and own"),
     ("east packets", "packets sent east, forwarded and own"),
@@ -216,8 +220,10 @@ def model_counts(tree, case_name, root):
             self.counts["west packets"] += int(sop)
             kind = None if self.packet is None or sop else self.packet["kind"]
             address = None if kind != caqueta_model.SAMPLE else self.packet["address"] + self.packet["index"]
-            self.counts["payload words"] += int(kind is not None and self.packet["remaining"] > 0)
+            payload = kind is not None and self.packet["remaining"] > 0
+            self.counts["payload words"] += int(payload)
             forwarded = super().west_word(sop, data)
+            self.counts["consumed payload words"] += int(payload and not forwarded)
             if kind == caqueta_model.SAMPLE:
                 self.counts["sample words"] += 1
                 self.counts["bank accesses"] += 1
