@@ -11,8 +11,6 @@ from collections import defaultdict
 TOLERANCE = 0.005
 
 # Units by instance-name prefix, first match wins
-# The tree builder names each buffer after the clock net that it buffers, so the root tree's buffers end in _clk
-# and those behind a clock gate carry the gated net's name.
 UNITS = (
     (r"g_lane\[(\d+)\]\.u_lane\.", "lane {} datapath"),
     (r"g_lane\[(\d+)\]\.u_regbank\.", "lane {} register bank"),
@@ -25,8 +23,7 @@ UNITS = (
     (r"g_channel\[\d+\]\.", "channels"),
     (r"u_bank\d+\.", "bank wrappers"),
     (r"u_(mop|xfer)_list\.", "list wrappers"),
-    (r"clkbuf_(leaf_)?[\d_]*(_f_)?clk$", "clock tree, root"),
-    (r"clk(buf|load)_", "clock tree, gated branches"),
+    (r"(?:g_lane\[\d+\]\.u_root_gate|u_control_root_gate|u_memory_root_gate)\.", "clock tree, root gates"),
     (r"u_reset_sync\.|reset_stage\$|[a-z]+_rst_n(\[\d+\])?\$", "reset pipeline"),
     (r"(rebuffer|hold|input|output|load_slew)\d|scan_(in|out)\d+_buffer", "top-level buffers"),
     (r"_\d+_$|(remap|eco)\d", "top-level logic"),
@@ -34,6 +31,24 @@ UNITS = (
     (r"(FILLER|TAP|PHY)_", "fill and taps"),
 )
 UNIT_PATTERNS = [(re.compile(pattern), name) for pattern, name in UNITS]
+ROOT_GATES = "clock tree, root gates"
+
+# Clock tree by trace from the clock port
+CLOCK_PORT = "clk"
+ROOT_TREE = "clock tree, root"
+BRANCH_ROOTS = "clock tree, branch roots"
+UNIT_BRANCHES = "clock tree, unit branches"
+TREE_CELL = re.compile(r"^(BUF|HB|INV|CKINV)\w*_ASAP7_75t_(R|L|SL)$")
+GATE_CELL = re.compile(r"^ICG\w*_ASAP7_75t_(R|L|SL)$")
+
+# Clock tree by buffer name, only without a netlist
+# The tree builder names each buffer after the clock net that it buffers, so the root tree's buffers end in _clk.
+# The nets that the root gates drive carry synthesized names (_3068_), so their buffers fall under the branches.
+NAME_RULES = (
+    (r"clkbuf_(leaf_)?[\d_]*(_f_)?clk$", "clock tree, root by name"),
+    (r"clk(buf|load)_", "clock tree, gated branches by name"),
+)
+NAME_PATTERNS = [(re.compile(pattern), name) for pattern, name in NAME_RULES]
 
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 GROUPS = ("clock", "sequential", "combinational")
@@ -42,12 +57,142 @@ REPORT_LINE = re.compile(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(
                          r"([-\d.eE+]+)\s+([-\d.eE+]+)")
 
 
-def unit_of(name):
-    for pattern, unit in UNIT_PATTERNS:
+def unit_of(name, tree=None):
+    if tree is not None and name in tree:
+        return tree[name]
+    patterns = UNIT_PATTERNS if tree is not None else UNIT_PATTERNS + NAME_PATTERNS
+    for pattern, unit in patterns:
         match = pattern.match(name)
         if match:
             return unit.format(*match.groups()[:1])
     return None
+
+
+def unit_order():
+    order = []
+    for _, name in UNITS:
+        if name == ROOT_GATES:
+            order += [ROOT_TREE, ROOT_GATES, BRANCH_ROOTS, UNIT_BRANCHES] + [name for _, name in NAME_RULES]
+        else:
+            order.append(name)
+    return {name: index for index, name in enumerate(order)}
+
+
+# Flat gate-level netlist: cell and pin connections of each instance, with assigned nets merged
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{[^{}]*\}|\\\S+|[^\s(){}]*)\s*\)")
+
+
+def read_netlist(path):
+    if not os.path.isfile(path):
+        raise FileNotFoundError(f"missing {path}")
+    with open(path) as text:
+        source = re.sub(r"/\*.*?\*/|//[^\n]*", "", text.read(), flags=re.S)
+    instances = {}
+    aliases = {}
+    modules = 0
+
+    def canonical(net):
+        while net in aliases:
+            net = aliases[net]
+        return net
+
+    for statement in source.split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] == "endmodule":
+            words = words[1:]
+            if not words:
+                continue
+        if words[0] == "module":
+            modules += 1
+            if modules > 1:
+                raise ValueError(f"{path} holds more than one module, a flat netlist is needed")
+            continue
+        if words[0] in ("input", "output", "inout", "wire"):
+            continue
+        if words[0] == "assign":
+            match = re.fullmatch(r"\s*assign\s+(\S+)\s*=\s*(\S+)\s*", statement)
+            if not match:
+                raise ValueError(f"{path}: unparsed assignment {' '.join(words)[:80]}")
+            left, right = (canonical(name.replace("\\", "")) for name in match.groups())
+            if left != right:
+                aliases[left] = right
+            continue
+        match = re.fullmatch(r"\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*", statement, flags=re.S)
+        if not match:
+            raise ValueError(f"{path}: unparsed statement {' '.join(words)[:80]}")
+        cell, name, body = match.groups()
+        pins = {}
+        for pin, net in CONNECTION.findall(body):
+            if net.startswith("{"):
+                for index, bit in enumerate(reversed(net[1:-1].split(","))):
+                    pins[f"{pin}[{index}]"] = bit.strip().replace("\\", "")
+            elif net:
+                pins[pin] = net.replace("\\", "")
+        if re.sub(r"[\s,]", "", CONNECTION.sub("", body)):
+            raise ValueError(f"{path}: unparsed connection of {name}")
+        instances[name.replace("\\", "")] = (cell, pins)
+    if not instances:
+        raise ValueError(f"{path} holds no instances")
+    for cell, pins in instances.values():
+        for pin, net in pins.items():
+            pins[pin] = canonical(net)
+    return instances
+
+
+# Follow the clock from its port through buffers and clock gates
+# Every gate starts a branch of its own. A gate whose branch reaches other gates is a root gate, and its branch is
+# a branch root. Anything else on a clock net ends the trace.
+def trace_clock(instances):
+    loads = defaultdict(list)
+    for name, (cell, pins) in instances.items():
+        for pin, net in pins.items():
+            loads[net].append((name, pin))
+    if CLOCK_PORT not in loads:
+        raise ValueError(f"no instance is driven by {CLOCK_PORT}")
+
+    owner = {}
+    fed = defaultdict(list)
+    sinks = defaultdict(int)
+    pending = [(CLOCK_PORT, None)]
+    seen = set()
+    while pending:
+        net, gate = pending.pop()
+        if net in seen:
+            raise ValueError(f"clock net {net} is reached twice")
+        seen.add(net)
+        for name, pin in loads[net]:
+            cell, pins = instances[name]
+            if TREE_CELL.match(cell) and pin == "A":
+                owner[name] = gate
+                if "Y" in pins:
+                    pending.append((pins["Y"], gate))
+            elif TREE_CELL.match(cell) and pin == "Y" or GATE_CELL.match(cell) and pin == "GCLK":
+                continue
+            elif GATE_CELL.match(cell) and pin == "CLK":
+                fed[gate].append(name)
+                if "GCLK" in pins:
+                    pending.append((pins["GCLK"], name))
+            else:
+                sinks[gate] += 1
+
+    gates = {name for names in fed.values() for name in names}
+    root_gates = {gate for gate in gates if fed[gate]}
+
+    def part(gate):
+        return ROOT_TREE if gate is None else BRANCH_ROOTS if gate in root_gates else UNIT_BRANCHES
+
+    tree = {name: part(gate) for name, gate in owner.items()}
+    summary = {}
+    for gate in [None] + sorted(gates):
+        entry = summary.setdefault(part(gate), {"buffers": 0, "owners": 0, "gates": 0, "sinks": 0})
+        entry["owners"] += 1
+        entry["gates"] += len(fed[gate])
+        entry["sinks"] += sinks[gate]
+    for gate in owner.values():
+        summary[part(gate)]["buffers"] += 1
+    return tree, root_gates, gates, summary
 
 
 def read_table(path):
@@ -152,6 +297,8 @@ def main():
     parser.add_argument("--signoff", help="sign-off output folder")
     parser.add_argument("--table", help="instance table of a window, as window_power.tcl writes it")
     parser.add_argument("--report", help="power report of the same window")
+    parser.add_argument("--netlist", help="netlist of the run, to trace the clock tree (default for a sign-off run: "
+                                          "its layout/final.v)")
     args = parser.parse_args()
     if bool(args.signoff) == bool(args.table) or bool(args.table) != bool(args.report):
         parser.error("give either --signoff, or --table with --report")
@@ -162,6 +309,38 @@ def main():
         else:
             rows, totals, design_parts, source = read_window(args.table, args.report)
         print(f"power-breakdown: {source}, {len(rows)} instances", flush=True)
+        netlist = args.netlist
+        if netlist is None and args.signoff and os.path.isfile(os.path.join(args.signoff, "layout", "final.v")):
+            netlist = os.path.join(args.signoff, "layout", "final.v")
+
+        # Split the clock tree by trace, or by buffer name without a netlist
+        tree = None
+        if netlist:
+            instances = read_netlist(netlist)
+            names = {row["instance"] for row in rows}
+            missing = [name for name in instances if name not in names]
+            if missing:
+                raise ValueError(f"{len(missing)} instances of {netlist} are not in the table, first "
+                                 f"{', '.join(missing[:5])}")
+            tree, root_gates, gates, summary = trace_clock(instances)
+            named = {name for name, (cell, _) in instances.items()
+                     if GATE_CELL.match(cell) and unit_of(name) == ROOT_GATES}
+            if named != root_gates:
+                raise ValueError("root gates by name and by trace differ: named only "
+                                 f"{', '.join(sorted(named - root_gates)) or 'none'}, traced only "
+                                 f"{', '.join(sorted(root_gates - named)) or 'none'}")
+            print(f"power-breakdown: clock tree traced from {CLOCK_PORT} in {netlist}, {len(gates)} gates, "
+                  f"{len(root_gates)} of them root gates", flush=True)
+            for part, origin in ((ROOT_TREE, "the clock port"), (BRANCH_ROOTS, "root gates"),
+                                 (UNIT_BRANCHES, "unit gates")):
+                entry = summary.get(part, {"buffers": 0, "owners": 0, "gates": 0, "sinks": 0})
+                if part != ROOT_TREE:
+                    origin = f"{entry['owners']} {origin}"
+                print(f"power-breakdown: {part}, {entry['buffers']} buffers from {origin} to {entry['gates']} "
+                      f"gates and {entry['sinks']} other clock pins", flush=True)
+        else:
+            print("power-breakdown: no netlist, so the clock tree is split by buffer name only, with the branch "
+                  "roots under the gated branches", flush=True)
 
         # Sum the instances by group and unit
         by_group = defaultdict(lambda: defaultdict(float))
@@ -173,7 +352,7 @@ def main():
                 by_group[group][part] += row[part]
             if group in ("macro", "pad"):
                 continue
-            unit = unit_of(row["instance"])
+            unit = unit_of(row["instance"], tree)
             if unit is None:
                 unmapped.append(row["instance"])
                 continue
@@ -219,7 +398,7 @@ def main():
     print(rst_table(["group", "internal", "switching", "leakage", "total", "share %"], group_rows))
 
     # Print the units, lanes in order
-    order = {name: index for index, (_, name) in enumerate(UNITS)}
+    order = unit_order()
     units = sorted(by_unit, key=lambda unit: (order.get(re.sub(r"\d+", "{}", unit, count=1), len(order)), unit))
     unit_rows = []
     for unit in units:
