@@ -29,6 +29,11 @@ export LANE_BAND_TOP = 100.0
 # The placement hook of release 1.2, then a stop on any scan-out port that shares its net.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/lp_place.tcl
 export SPARE_SHARE_PCT = 1.2
+# Timing-driven placement weights nets by slack but keeps none of its trial buffering. Kept, that buffering
+# left 3,741 repair buffers in the routed layout, 0.26 mW of top-level logic on the workload by the sign-off's
+# power run. Without it the routed layout holds 2,606 of them (0.09 mW) and 954 placement repair buffers
+# (0.11 mW), meets setup by 25.3 ps against 18.1 ps, and its standard cells take 4.153 mW against 4.217 mW.
+export GPL_KEEP_OVERFLOW = 0
 
 # Clock tree
 # Release 1.1's tree cells, BUFx16f at the root and BUFx6f to BUFx16f below. The skew aim leaves the tree
