@@ -631,7 +631,8 @@ LP_BUILD := $(CURDIR)/build/lp
 LP_CONFIG := signoff/caqueta_dsp_lp.toml
 
 LP_FINAL_DIR := $(LP_BUILD)/final
-LP_FLOW = FLOW_BUILD=$(LP_BUILD) FLOW_CONFIG=$(CURDIR)/flow/lp.mk DESIGN_JSON=$(CURDIR)/$(LP_TREE)/design.json \
+# The layout was made and judged at four threads, and the router's result follows the thread count.
+LP_FLOW = FLOW_BUILD=$(LP_BUILD) FLOW_CONFIG=$(CURDIR)/flow/lp.mk DESIGN_JSON=$(CURDIR)/$(LP_TREE)/design.json FLOW_THREADS=4 \
   BLOCK_SDC='$(CURDIR)/constraints/func.sdc $(CURDIR)/constraints/shift.sdc' \
   FLOORPLAN_HOOKS='$(addprefix $(CURDIR)/flow/,config.mk grade_floorplan.tcl fences.tcl)' \
   PLACE_HOOKS='$(addprefix $(CURDIR)/flow/,grade_place.tcl spares.tcl lp_place.tcl scan_ports.tcl)' \
