@@ -886,3 +886,150 @@ scan chains and base layers of that layout were found sound.
        net with its pins and wire lengths.
      - The sign-off's ``nets_rerouted`` figure and the script's count in
        ``runs/grade_eco.rst``.
+
+Low-power part: 800 MHz (release 1.4)
+-------------------------------------
+
+The plan of release 1.4 had two reviews. The first read the specification, the
+plan with its section on release 1.4, the locked limits of the block, the
+draft limits of ``caqueta_dsp_lp``, the README and plan, the clock gate, top,
+lane, link, crossbar and register bank RTL, the tree-making, flow and clock
+tree scripts, the idle-power script, the constraints and sign-off
+configurations, and release 1.3's power by group and unit. It hunted for what
+would stop release 1.4 from working, from being signed off or from being
+measured fairly against its power target, and its five findings (L1 to L5)
+changed the plan and the locked limits. The second, a fresh review, read the
+plan section as written, the RTL and bench patches, the flow settings and
+hooks, the sign-off configuration, the power, port-comparison and bound
+scripts and the first routed layout, and found the four faults R1 to R4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 20 25 8 24 18
+
+   * - id
+     - finding
+     - failing case
+     - severity
+     - fix
+     - test or run that covers it
+   * - L1
+     - The power goal could be met by moving the measurement, not the
+       design.
+     - A configuration that sets ``from_ns = "idle_start_ns"`` under
+       ``[power]`` measures only the idle window, where release 1.1's own
+       layout reads about 0.9 mW and passes 4.15 mW. Another corner would
+       break the comparison with release 1.1 and with the idle-power script.
+     - serious
+     - The locked limits fix the power run's mode and corner (``func``,
+       typical) and hold it to the whole workload run with a goal on
+       ``workload_ns`` (1,679 cycles at 1.25 ns). Release 1.1's figure is
+       read on the same terms, and ``signoff/caqueta_dsp_lp.toml`` sets no
+       power window or corner.
+     - The sign-off's lock check on the configuration, and its goals on
+       ``workload_ns`` and ``standard_cell_power_mw`` (``make lp-signoff``).
+   * - L2
+     - Nothing could fail the idle target.
+     - The idle-power script judged only idle against full load (15%), so
+       release 1.1's 0.895 mW passes at 9.8%, and a release 1.4 at twice
+       0.45 mW would pass every script.
+     - serious
+     - The script takes an absolute bound (``--idle-limit-mw``), which
+       release 1.4 sets to 0.45 mW, and keeps the 15% rule.
+     - ``make lp-signoff-scripts`` runs the idle-power script with the bound
+       on the release 1.4 layout, and ``make lp-idle-bound-bad`` runs it on
+       release 1.1's netlist, where it fails at 0.895 mW.
+   * - L3
+     - A gate ahead of each trunk branch adds a second gate level that the
+       insertion and skew limits were not budgeted for.
+     - Release 1.1's tree has 287 ps of insertion with one gate level. A
+       second level of x1 gates with smaller buffers gives an estimated 330
+       to 370 ps against 350 ps, and the ungated link branch lands 80 to
+       100 ps ahead of the gated registers.
+     - serious
+     - The plan budgets both levels (trunk 110 ps, gates 90 ps, leaf tree
+       110 ps), the ungated branch is balanced with the gated ones, and the
+       gate cells in use have their simulation models. The first tree with
+       root gates reached 341 ps at global route, so the gates take the
+       low-threshold cell before the tree is built.
+     - The clock-tree script on the routed layout, the sign-off's clock and
+       gating checks, and the idle-power and scan-shift scripts on the
+       release 1.4 netlist (``make lp-signoff``).
+   * - L4
+     - A gate on the east output stage whose enable reads the west header
+       decode or ``e_ready`` fails its clock-gating check.
+     - The header decode from ``w_data`` to the east merge takes about
+       522 ps of the 543 ps left inside the 625 ps budget. The same decode
+       into a gate's enable, which is clocked up to 190 ps earlier, misses by
+       an estimated 100 to 170 ps at SS.
+     - serious
+     - Every new enable comes from registered state. The east stage's
+       enable is its valid flags, the middle and local valid flags, the
+       status and send states and the reset, with the cycle after a reset.
+     - The sign-off's gating slack at SS and FF, the locked bench and the
+       row and mask benches, and the port comparison of every output port in
+       every cycle of the locked runs against release 1.3
+       (``make lp-port-compare``, which fails on ``e_data[0]`` inverted while
+       ``e_valid`` is low).
+   * - L5
+     - An enable that only saves power leaves mutants that no port shows.
+     - A mutant that holds a new enable high changes only power, so it
+       survives every draw.
+     - moderate
+     - The power-intent bench, an extra bench of the sign-off, counts the
+       edges through each new gate on the workload against bounds from the
+       reference model and fails on an enable held open.
+     - The sign-off's mutant check with the default draw and seeds 2 and 3,
+       the targeted draw over the new enable lines (``make lp-mutants``),
+       and ``make lp-power-bench-bad``, which holds the east enable high.
+   * - R1
+     - The eight scan-out ports share one net, so chains 0 to 6 end at
+       nothing.
+     - With regular threshold first the flow's tie cell is
+       ``TIELOx1_ASAP7_75t_R``, so the floorplan splits none of synthesis's
+       low-threshold ties. One tie drives the eight tied scan-out buffers,
+       buffer removal in global placement merges their nets, and the
+       stitch rewires the surviving buffer to each chain in turn. The
+       scan-shift script on the first routed layout printed ``chain 0 leads
+       to nothing after 942 flip-flops``.
+     - serious
+     - The flow takes synthesis's tie cells (``TIELO_CELL_AND_PORT`` and
+       ``TIEHI_CELL_AND_PORT`` in ``flow/lp.mk``), and the placement hook
+       stops when a scan-out port shares its net (``flow/scan_ports.tcl``).
+     - ``make lp-signoff-scripts`` (scan-shift). The placement check fails
+       on the first layout's placed database with ``scan_out[0] shares net
+       scan_out[0] with scan_out[7], ...`` and passes on release 1.2's.
+   * - R2
+     - The first routed layout lands on the 4.15 mW goal with no margin.
+     - The stage power run of the first routed layout read 4.327 mW, which
+       release 1.1's factor (5.160 mW at sign-off for 5.369 mW on the same
+       run) puts at about 4.15 to 4.16 mW. The lanes' logic did not move and
+       the branch-root nets carry 68 buffers.
+     - serious
+     - Placement keeps none of its trial buffering, which halved the
+       repair buffers, and each candidate layout is judged by the sign-off's
+       own power check.
+     - The sign-off's ``standard_cell_power_mw`` goal (``make lp-signoff``)
+       and the run record's table of attempts (``runs/lp.rst``).
+   * - R3
+     - The stage power run was not on the sign-off's terms and judged
+       nothing.
+     - Its whole window ended at the idle window's end (2,047.5 ns), not
+       the run's last cycle (2,098.75 ns), and it printed PASS for any
+       figure, 4.279 mW included.
+     - moderate
+     - The whole window runs every cycle of the workload, the result is
+       called an estimate, and ``lp-stage-power`` fails above its bound.
+     - ``make lp-stage-power`` with its bound, and release 1.1's routed
+       netlist as the calibration of the estimate (``runs/lp.rst``).
+   * - R4
+     - The power breakdown could not run on release 1.4 and split its clock
+       tree unfairly.
+     - The unit table had no prefix for the six root gates
+       (``17 instances belong to no unit``), and the name rule filed the
+       branch-root buffers under the gated branches.
+     - moderate
+     - Units for the root gates, and the clock network split by tracing the
+       netlist from ``clk``.
+     - ``make power-breakdown`` on release 1.4's sign-off run and on the
+       baseline runs, with its failing case.

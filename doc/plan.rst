@@ -672,3 +672,164 @@ the layout, which meets by 43.5 ps in the flow's final report
 hold risk, because a link between two clock branches takes their skew, so
 the register takes a chain link whose two ends hang on its own clock leaf.
 The ECO's own figures are in ``runs/grade_eco.rst``.
+
+Low-power part: 800 MHz (release 1.4)
+-------------------------------------
+
+Most handsets run the row at 800 MHz, and the modem's power budget charges
+the engine for what its standard cells burn on the workload. Release 1.4 is
+the 800 MHz part with release 1.3's function, laid out anew for power in
+release 1.1's outline, with its ports, pin shapes and pin order, so that it
+drops into the same row. It is a new base with new masks. Releases 1.0 to 1.3
+stay as they are and keep building.
+
+The tree takes release 1.1's two patches and release 1.3's two patches by
+name, then ``eco/release_1.4_rtl.patch`` and ``eco/release_1.4_bench.patch``,
+and its copied description gives ``clk`` 1.25 ns. The RTL patch changes no
+port behaviour, cycle for cycle, and the locked bench and cases and the bench
+patches of releases 1.1 and 1.3 pass on it unchanged.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The baseline is release 1.1's sign-off run at 800 MHz (``caqueta_dsp-eco``),
+whose power run uses the ``func`` mode, the typical corner and the whole
+workload of 1,679 cycles, the same terms as release 1.4's limits. Its
+standard cells take 5.160 mW, the sign-off's ``power_mw`` less
+``macro_power_mw``. The breakdown by group, unit and clock gate, and the same
+for release 1.3 at 1 GHz, are in ``runs/lp_baseline.rst``.
+
+* The clock network takes 1.203 mW, of which the root tree from ``clk`` to
+  the 100 gates and the 289 ungated flip-flops takes 0.543 mW. In the idle
+  window it still runs, and it is two thirds of the 0.895 mW that the
+  standard cells take there.
+* The flip-flops take 2.062 mW, mostly the internal power of their clock
+  pins. The link's east output stage (131 flip-flops) is clocked in every
+  cycle and loads only when a word leaves, and each lane's gate is open in
+  about half the cycles, where its shifter and store stage load in few of
+  them. The transfer queue's and the result reader's buffers sit behind one
+  gate each that opens for every word of any entry.
+* Combinational logic takes 1.896 mW, 1.09 mW of it in the lanes'
+  multipliers and ALUs, which the workload keeps busy, and 0.38 mW in
+  top-level repair and hold buffers.
+* Leakage is 0.033 mW at the typical corner, so thresholds buy little power
+  and are chosen for timing.
+
+Budget
+~~~~~~
+
+The target is 4.15 mW over the workload and 0.45 mW in the idle window. The
+budget takes the saving from the clock network and the flip-flops, where the
+workload leaves registers clocked without a new value, and leaves the lanes'
+arithmetic as it is.
+
+===========================  ===========  ============  ==========================================
+unit                         release 1.1  release 1.4   lever
+===========================  ===========  ============  ==========================================
+lanes, datapath              2.140        1.90          shifter, store stage and chained selects
+                                                        on gates of their own
+lanes, register banks        0.266        0.26          none, already gated by half file
+link                         0.480        0.22          gated east stage, west entries and data
+                                                        registers
+crossbar                     0.176        0.10          read registers load only on a granted read
+macro-operation queue        0.170        0.14          setup and write registers gated apart
+transfer queue               0.125        0.05          one gate for each buffer entry
+result reader                0.085        0.04          one gate for each buffer entry
+control registers, channels  0.092        0.09          none
+and wrappers, reset
+clock tree, root             0.543        0.30          branch-root gates stop the trunk in idle
+clock tree, gated branches   0.618        0.55          fewer registers behind open gates
+top-level buffers            0.381        0.33          no setup margin, smaller hold margin
+top-level logic              0.084        0.08          none
+total                        5.160        4.06
+===========================  ===========  ============  ==========================================
+
+By group that is about 0.95 mW for the clock network, 1.40 mW for the
+flip-flops and 1.71 mW for combinational logic. In idle only the link's input
+stage, its chain ID registers, the reset pipeline and the tree that feeds them
+may be clocked. The budget there is 0.25 mW for the clock network, 0.12 mW
+for those flip-flops and 0.05 mW for logic, 0.42 mW in all.
+
+Gates
+~~~~~
+
+Every gate is a ``caq_clock_gate`` whose enable comes from registered state,
+never from a port or from the header decode at the west pins, which already
+fills the input budget. A packet that arrives at the ungated input stage sets
+``head_valid`` one edge later, which opens the link's gates behind it, so
+forwarding keeps its three cycles.
+
+* The link's east stage opens on its valid flags, the middle and local valid
+  flags, the status and send states, the reset and the cycle after a reset.
+  Each west entry opens on ``w_ready`` and its write pointer. The packet
+  counters, the write registers, the sample count, the middle stage, each
+  local entry and the send length get gates that open only when they load.
+* Six branch-root gates, one for each lane with its register bank, one for
+  the control units (control registers and both queues with the result
+  reader) and one for the memories (crossbar, SRAM wrappers and channels),
+  take their enable from the OR of the ``clock_demand`` outputs of the units
+  behind them, each the OR of that unit's gate enables. A nested gate's latch
+  is transparent while its clock is low, so the root must be open in every
+  cycle in which a gate behind it is.
+* The lanes' shifter, store stage and chained selects, the crossbar's sample
+  and read registers, the queue's setup and write registers and the buffer
+  entries of the transfer queue and the result reader get gates narrower
+  than their unit's.
+
+A register that now holds where it loaded before has a checker in the bench
+patch that holds it to a shadow with release 1.3's load rule, or shows that
+the held value is not read. The power-intent bench counts the edges through
+each new gate on the workload against bounds from the reference model.
+
+Clock tree
+~~~~~~~~~~
+
+With two gate levels the insertion budget is 110 ps for the trunk, 90 ps for
+the two gates with their first buffers and 110 ps for the leaf tree, about
+310 ps against the 350 ps limit. The ungated link branch is balanced with the
+gated ones within the 80 ps skew limit. The tree keeps release 1.1's cells and
+aims at 70 ps of skew, the room that the builder asks for beside its routing
+reserve, so that it adds no balancing buffers that the limit does not need.
+The clock gates take the low-threshold cell of the same size before the tree
+is built, because the regular-threshold gate took about 50 ps at SS in each
+level of the first trees. The simulation models of the project's scripts
+hold both gate cells (``tests/icg_cell.sv``).
+
+Cells and placement
+~~~~~~~~~~~~~~~~~~~
+
+Regular threshold comes first, so it gives the flip-flops, taps, ties and
+fill, and repair takes low or super-low threshold cells only where a path
+needs them. Repair aims at zero setup slack, as in release 1.1, because a
+10 ps margin upsized 800 flip-flops after the tree, and hold is repaired with
+an 8 ps margin, against 15 ps in the other releases, so that fewer hold
+buffers are added. Each lane takes a strip as in release 1.2, and 1.2% of the
+logic cells are added as spare clusters after the scan chains are stitched.
+
+The release's own files are:
+
+===================================  ==========================================
+File                                 Contents
+===================================  ==========================================
+``eco/release_1.4_rtl.patch``        the gates and root gates
+``eco/release_1.4_bench.patch``      power-intent bench, generated bounds,
+                                     gate checkers
+``flow/lp.mk``                       flow settings, on top of ``flow/config.mk``
+``flow/lp_cts.tcl``                  clock gate threshold before the tree
+``flow/lp_post_cts.tcl``             power recovery after the tree's repair
+``signoff/caqueta_dsp_lp.toml``      sign-off configuration, level
+                                     ``caqueta_dsp_lp``
+===================================  ==========================================
+
+Sign-off
+~~~~~~~~
+
+``signoff/caqueta_dsp_lp.toml`` (level ``caqueta_dsp_lp``) includes the locked
+``signoff/caqueta_dsp_lp.limits.toml`` unchanged, with clock ``clk``, modes
+``func`` and ``shift``, and the block's port names. It runs the mask bench of
+release 1.3 and the power-intent bench as extra benches. Its ``[frozen]``
+table starts from release 1.1's routed DEF and keeps ``ports``, ``pins``,
+``pin_order`` and ``outline``. It sets no power window or corner of its own,
+so the power run is the one that the locked limits fix. ``make lp-signoff``
+runs it and then the project's scripts, the idle-power script with its
+0.45 mW bound among them.

@@ -881,6 +881,42 @@ and the output buffer. It does not clear the register bank, the banks, the lists
 definitions and pointers of the macro-operation registers. A RUN after a reset
 and before a DEFB therefore issues nothing unless it loads the counter.
 
+Clock gating and idle
+---------------------
+
+Every register that is not in the link's input stage, the chain ID registers
+or the reset pipeline sits behind a clock gate whose enable comes from
+registered state. A gate is open in every cycle in which one of its registers
+takes a new value, so gating changes no port, cycle for cycle. The workload's
+idle window is the span between the case's idle marks, in which no packet
+arrives and no macro-operation or transfer runs.
+
+In releases 1.0 to 1.3 the clock tree runs up to every gate in idle, and the
+link's input stage, its output stage (``e_data``, ``e_sop``, ``e_valid`` and
+the spare word behind them), the chain ID registers and the reset pipeline are
+clocked in every cycle, 289 flip-flops in all.
+
+Release 1.4 clocks less in idle:
+
+* The link's output stage sits behind a gate that opens while a word is held
+  there or can reach it (the output, spare, middle and local valid flags, a
+  send or a status reply under way), in reset and in the cycle after a reset.
+* Each entry of the west input stage has a gate of its own, opened while
+  ``w_ready`` is high and the write pointer is at that entry. In idle
+  ``w_ready`` is high, so the entry at the write pointer (65 flip-flops) keeps
+  loading the west pins, which the block may not use to gate.
+* Six branch-root gates stop the clock tree ahead of the lanes with their
+  register banks, the control units and the memories, and each opens only
+  while a gate behind it is open.
+
+In idle release 1.4 therefore clocks the open west entry, the input stage's
+valid flags and pointers, ``w_ready``, the chain ID registers, the reset
+pipeline, the link's one-bit register that marks the cycle after a reset
+(``reset_last``, which opens the output stage's gate in that cycle) and the
+tree up to the branch-root and link gates. A packet that
+arrives in idle opens the gates behind the input stage one cycle after it is
+taken, so the three-cycle forwarding bound holds.
+
 RTL freeze
 ----------
 
