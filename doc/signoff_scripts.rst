@@ -53,10 +53,11 @@ to catch.
        register behind six extra buffers (``clock-tree-bad``)
    * - ``idle-power``
      - standard-cell power of the workload's idle window over that of its
-       load window
-     - 15%
+       load window, and with ``IDLE_LIMIT_MW`` the idle window's power itself
+     - 15%, and 0.45 mW for release 1.4
      - ``tests/cases/idle_power/idle_during_load.txt``, which puts the idle
-       window over the load window (``idle-power-bad``)
+       window over the load window (``idle-power-bad``); release 1.1's
+       netlist against the 0.45 mW bound (``lp-idle-bound-bad``)
    * - ``liberty-models``
      - worst setup and hold slack at every port, from each corner's late and
        early models against the flat routed design
@@ -167,6 +168,14 @@ side. Standard-cell power is the sum of the sequential, combinational and clock
 groups, and the macro group is left out. Every pin must have activity from the
 VCD file.
 
+With ``--idle-limit-mw`` (``IDLE_LIMIT_MW`` in make) the idle window's
+standard-cell power must also stay at or under that bound. Release 1.4's
+scripts run with 0.45 mW, and ``make lp-idle-bound-bad`` runs the script with
+that bound on release 1.1's routed netlist, which must fail with ``above the
+idle bound of``. A run of a grade at 1 GHz takes its own SDC
+(``IDLE_POWER_SDC=constraints/grade_func.sdc``), because the power analysis
+takes the clock tree's toggle rate from the SDC's clock, not from the trace.
+
 Liberty models
 ~~~~~~~~~~~~~~
 
@@ -204,6 +213,59 @@ numbers that a cell delay derate does not scale. The writer is also kept apart
 from the slack queries on purpose: a model written after them had
 clock-to-output arcs 13 ps too late, and slacks read after the writer had run
 were off by 15 ps.
+
+Power scripts of release 1.4
+----------------------------
+
+Four more scripts measure where power goes. They judge no target of their
+own, but each fails on an input that it cannot read whole, and each has a
+failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - make target
+     - what it measures
+     - bad input (make target)
+   * - ``power-breakdown``
+     - a sign-off run's standard-cell power by group and by unit, from the
+       power check's instance table, with the clock network split into the
+       root tree, the branch roots and the unit branches by tracing the
+       netlist from ``clk``. The groups and parts must add up to the run's own
+       report within 0.5%, and every instance must belong to a unit
+     - the instance table without lane 0's datapath, which falls short of the
+       report (``power-breakdown-bad``)
+   * - ``lp-gate-duty``
+     - each clock gate's enable duty over the whole workload, from a
+       simulation of the routed netlist, against the share of cycles in which
+       a register behind it takes a new value, for releases 1.1 and 1.3. Each
+       gate's open share in the trace must match its enable duty in the
+       sign-off's own activity file
+     - release 1.3's netlist read against release 1.1's trace
+       (``lp-gate-duty-bad``), and the idle window's trace in place of the
+       whole run (``lp-gate-duty-window-bad``)
+   * - ``stage-power``
+     - an estimate of a stage's standard-cell power (placement, clock tree or
+       global route) over the workload, from a simulation of the stage's
+       netlist with its estimated wires, with ``STAGE_POWER_LIMIT_MW`` as a
+       bound. On release 1.1's routed netlist it reads 4% above the
+       sign-off's figure (``runs/lp.rst``)
+     - none: the estimate only ranks changes, and the sign-off's power check
+       judges each candidate
+   * - ``liberty-power``
+     - the block's leakage and its dynamic energy a cycle over the whole
+       workload at SS, TT and FF, written into each Liberty model and read
+       back from it in a harness. The report's macro leakage must equal the
+       sum of the macros' own Liberty figures, and the trace's clock must be
+       the views' period
+     - the TT late model without its cell group (``liberty-power-bad``)
+
+``make lp-signoff-scripts`` runs the seven scripts and the spare-cell count
+on release 1.4's layout, with the idle bound. ``make lp-baseline-power`` runs
+the breakdown, the gate duty and the idle window by unit on releases 1.1 and
+1.3, which ``runs/lp_baseline.rst`` records. ``make lp-views`` runs the
+Liberty power on release 1.4's views.
 
 Spare cells
 -----------

@@ -56,3 +56,11 @@ no cell changed and no router violation. ``signoff.csv`` holds its figures under
 ``make grade-eco-signoff`` holds a new run to them. ``release_1.2_digest.txt`` and
 ``release_1.2_digest.cells.gz`` are the digest of release 1.2 as signed off, which ``make grade-digest``
 compares a rebuilt release 1.2 with.
+
+Release 1.4, the 800 MHz low-power part, is laid out anew in ``build/lp`` at four threads, at which its
+candidate was made and measured. ``lp_baseline.rst`` records where release 1.1's and release 1.3's
+standard-cell power goes, by group, unit and clock gate, on the workload and in its idle window, and
+``lp.rst`` the release 1.4 runs: each change with the power that the tree stage's estimate measured, the
+attempts that did not pay, the sign-off power of each routed candidate, and the timing and clock tree
+figures. ``signoff.csv`` holds its figures under ``caqueta_dsp_lp``, and ``make lp-signoff`` holds a new
+run to them.
