@@ -35,6 +35,16 @@ export SPARE_SHARE_PCT = 1.2
 # (0.11 mW), meets setup by 25.3 ps against 18.1 ps, and its standard cells take 4.153 mW against 4.217 mW.
 export GPL_KEEP_OVERFLOW = 0
 
+# Scan order
+# Each band is chained by columns of 15 um, to the nearest flip-flop, with a link to another clock net counted
+# 10 um longer. Chained by x, the bands of the routed layout took 35.5 mm of scan links, 4,541 of them between
+# two clock nets, which carried 1,767 buffers on the scan inputs, and both the wires and the buffers switch with
+# the functional outputs that the scan inputs share. By columns the stitch makes 641 such links, the tree's
+# hold repair adds 275 buffers against 978, and the standard cells take 4.134 mW against 4.153 mW.
+export SCAN_ORDER = nearest
+export SCAN_COLUMN_UM = 15
+export SCAN_CLOCK_PENALTY_UM = 10
+
 # Clock tree
 # Release 1.1's tree cells, BUFx16f at the root and BUFx6f to BUFx16f below. The skew aim leaves the tree
 # builder the room that it asks for beside its routing reserve (67 ps), within the 80 ps limit, so that it adds
@@ -47,8 +57,11 @@ export CTS_ARGS = -root_buf BUFx16f_ASAP7_75t_L \
 
 # Timing repair
 # Repair aims at zero, as in release 1.1, since a setup margin of 10 ps upsized 800 flip-flops after the tree.
-# Hold keeps a smaller margin than the other releases, and the ECO stage mends what extraction takes.
-export HOLD_SLACK_MARGIN = 8
+# Hold keeps 3 ps beyond the constraints' 10 ps uncertainty, against 15 ps in the other releases. Sign-off has
+# read hold 0.2 to 1.2 ps below the flow's final report (releases 1.0 and 1.2, and release 1.4's run 7). With the
+# scan order the margin changed the tree's hold buffers little (274 against 275), and the standard cells took
+# 4.117 mW. The ECO stage mends what extraction takes.
+export HOLD_SLACK_MARGIN = 3
 
 # Power recovery after the clock tree
 # The flow's own recovery at global route stops on a power report that names no corner, so the tree stage's

@@ -45,20 +45,85 @@ proc samples_outside {inst} {
   return 1
 }
 
+# Order the flip-flops of one band west to east, by columns
+# Within each column the chain goes to the nearest flip-flop, and a link to a flip-flop on another clock net
+# counts as a longer one. Such a link joins two gated branches whose skew takes hold buffers on the scan
+# input, and those buffers switch with the functional output that the scan input shares.
+proc order_by_columns {band column_um penalty_um} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set column [expr {round($column_um * $dbu)}]
+  set penalty [expr {round($penalty_um * $dbu)}]
+  set columns {}
+  foreach entry $band {
+    lassign $entry inst x y
+    set clock_net [[$inst findITerm CLK] getNet]
+    set clock [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}]
+    dict lappend columns [expr {$x / $column}] [list $inst $x $y $clock]
+  }
+  set order {}
+  set here {}
+  foreach key [lsort -integer [dict keys $columns]] {
+    set left [lsort -integer -index 1 [dict get $columns $key]]
+    if {$here eq {}} {
+      set here [lindex $left 0]
+      lappend order [lindex $here 0]
+      set left [lrange $left 1 end]
+    }
+    while {[llength $left] > 0} {
+      lassign $here - hx hy hclock
+      set best -1
+      set best_cost 0
+      set index 0
+      foreach candidate $left {
+        lassign $candidate - cx cy cclock
+        set cost [expr {abs($cx - $hx) + abs($cy - $hy) + ($cclock eq $hclock ? 0 : $penalty)}]
+        if {$best < 0 || $cost < $best_cost} {
+          set best $index
+          set best_cost $cost
+        }
+        incr index
+      }
+      set here [lindex $left $best]
+      lappend order [lindex $here 0]
+      set left [lreplace $left $best $best]
+    }
+  }
+  return $order
+}
+
 # Cut the flip-flops into horizontal bands of equal count, south to north
+# By default each band is chained in order of x. SCAN_ORDER = nearest chains it by columns instead.
+set scan_order [expr {[info exists ::env(SCAN_ORDER)] ? $::env(SCAN_ORDER) : "x"}]
+if {$scan_order ni {x nearest}} {
+  error "scan_stitch: SCAN_ORDER is $scan_order, not x or nearest"
+}
 set by_height [lsort -integer -index 2 $flops]
 set chains {}
+set links_apart 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$chain * $flop_count / $chain_count}]
   set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
   set band [lsort -integer -index 1 [lrange $by_height $first $last]]
-  set members [lmap entry $band {lindex $entry 0}]
+  if {$scan_order eq "nearest"} {
+    set members [order_by_columns $band $::env(SCAN_COLUMN_UM) $::env(SCAN_CLOCK_PENALTY_UM)]
+  } else {
+    set members [lmap entry $band {lindex $entry 0}]
+  }
 
   # Move a synchronizer first stage away from the end of the chain
   if {[samples_outside [lindex $members end]]} {
     set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
   }
   lappend chains $members
+  set previous ""
+  foreach inst $members {
+    set clock_net [[$inst findITerm CLK] getNet]
+    set clock [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}]
+    if {$previous ne "" && $clock ne $previous} {
+      incr links_apart
+    }
+    set previous $clock
+  }
   set dbu [$block getDbUnitsPerMicron]
   set low [expr {[lindex $by_height $first 2] / double($dbu)}]
   set high [expr {[lindex $by_height $last 2] / double($dbu)}]
@@ -148,4 +213,4 @@ foreach members $chains {
   }
   incr chain
 }
-puts "Scan: $flop_count flip-flops stitched into $chain_count chains"
+puts "Scan: $flop_count flip-flops stitched into $chain_count chains in order $scan_order, $links_apart links between two clock nets"
