@@ -699,7 +699,7 @@ lp-views: lp
 	$(MAKE) lp-footprint
 	$(MAKE) -k view-checks liberty-power-bad $(LP_VIEWS)
 
-lp-footprint:
+lp-footprint: eco-layout
 	@mkdir -p build/lp/footprint
 	LEF_FILES='$(CHECK_LEFS)' DEF_FILE=$(ECO_FINAL_DEF) LEF_OUT=build/lp/footprint/release_1.1.lef \
 	  openroad -no_init -no_splash -exit scripts/write_lef.tcl > build/lp/footprint/write_lef.log 2>&1 \
