@@ -79,3 +79,24 @@ caqueta_dsp_1g-eco,setup_slack_ns,0.052061
 caqueta_dsp_1g-eco,synth_cells,47787
 caqueta_dsp_1g-eco,timed_endpoints,31299
 caqueta_dsp_1g-eco,wire_length_um,448806
+caqueta_dsp_lp,bench_cycles,1679
+caqueta_dsp_lp,bench_fir_cycles_per_output,8
+caqueta_dsp_lp,bench_forward_latency_cycles,3
+caqueta_dsp_lp,bench_idle_end_ns,2047.5
+caqueta_dsp_lp,bench_idle_start_ns,1483.75
+caqueta_dsp_lp,bench_load_end_ns,1425
+caqueta_dsp_lp,bench_load_start_ns,361.25
+caqueta_dsp_lp,cell_area_um2,7543.71
+caqueta_dsp_lp,core_area_um2,18641.1
+caqueta_dsp_lp,die_area_um2,19240.8
+caqueta_dsp_lp,excepted_endpoints,8
+caqueta_dsp_lp,exceptions,8
+caqueta_dsp_lp,hold_slack_ns,0.009237
+caqueta_dsp_lp,max_delays_ns,11.25
+caqueta_dsp_lp,period_ns,1.25
+caqueta_dsp_lp,power_mw,23.0544
+caqueta_dsp_lp,setup_slack_ns,0.031035
+caqueta_dsp_lp,standard_cell_power_mw,4.11713
+caqueta_dsp_lp,synth_cells,45333
+caqueta_dsp_lp,timed_endpoints,31427
+caqueta_dsp_lp,wire_length_um,458695
