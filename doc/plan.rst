@@ -798,13 +798,22 @@ hold both gate cells (``tests/icg_cell.sv``).
 Cells and placement
 ~~~~~~~~~~~~~~~~~~~
 
-Regular threshold comes first, so it gives the flip-flops, taps, ties and
-fill, and repair takes low or super-low threshold cells only where a path
-needs them. Repair aims at zero setup slack, as in release 1.1, because a
-10 ps margin upsized 800 flip-flops after the tree, and hold is repaired with
-an 8 ps margin, against 15 ps in the other releases, so that fewer hold
-buffers are added. Each lane takes a strip as in release 1.2, and 1.2% of the
-logic cells are added as spare clusters after the scan chains are stitched.
+Regular threshold comes first, so it gives the flip-flops, taps and fill,
+and repair takes low or super-low threshold cells only where a path needs
+them. The tie cells are synthesis's. Repair aims at zero setup slack, as in
+release 1.1, because a 10 ps margin upsized 800 flip-flops after the tree,
+and hold is repaired with a 3 ps margin beyond the constraints' 10 ps
+uncertainty, against 15 ps in the other releases, so that fewer hold buffers
+are added. Each lane takes a strip as in release 1.2, and 1.2% of the logic
+cells are added as spare clusters after the scan chains are stitched.
+
+A scan input shares the net of the functional output that feeds it, so every
+wire and hold buffer of a scan link switches with that output on the
+workload. A link between flip-flops on two clock gates takes the skew between
+the gates' branches, and in the first layouts most of the hold buffers sat on
+such links. Each scan band is therefore chained by columns of 15 um, each
+time to the nearest flip-flop, with a link to another clock net counted 10 um
+longer, and the bands keep their flip-flops, so the chains keep their lengths.
 
 The release's own files are:
 
@@ -814,7 +823,10 @@ File                                 Contents
 ``eco/release_1.4_rtl.patch``        the gates and root gates
 ``eco/release_1.4_bench.patch``      power-intent bench, generated bounds,
                                      gate checkers
-``flow/lp.mk``                       flow settings, on top of ``flow/config.mk``
+``flow/lp.mk``                       flow settings, on top of ``flow/config.mk``,
+                                     the scan order among them
+``flow/scan_stitch.tcl``             the scan order by columns, an option that
+                                     only release 1.4 sets
 ``flow/lp_cts.tcl``                  clock gate threshold before the tree
 ``flow/lp_post_cts.tcl``             power recovery after the tree's repair
 ``signoff/caqueta_dsp_lp.toml``      sign-off configuration, level
