@@ -823,6 +823,192 @@ fails in the section ``LINK write right before a broadcast``, and it passes
 once that section, the broadcast write of LINK and the access after a reset
 are left out.
 
+Release 1.4
+-----------
+
+Release 1.4 changes no port behaviour, so its function is tested by the
+locked bench and cases, the bench patches of releases 1.1 and 1.3, the row
+bench and the mask benches, unchanged, on the tree that ``make lp-tree``
+builds in ``build/lp/tree``. ``make lp-function`` runs the sign-off's lock,
+design and bench checks on it in CI. ``eco/release_1.4_bench.patch`` adds
+three files of its own, and the checks below.
+
+Output ports against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/port_compare.py`` (``make lp-port-compare``, in CI) builds the
+release 1.3 tree at 1.25 ns beside the release 1.4 tree and runs the twelve
+locked bench entries, the row bench, the mask bench and the masked row bench
+on both, with ``tests/port_trace.sv`` bound to the block, which writes every
+output port at each rising clock edge. The two traces must be equal in every
+cycle of every run, and each run must pass on both trees. The clock-gate
+checkers below are compiled into every release 1.4 run, so their assertions
+run over all the locked runs as well. ``make lp-port-compare-bad`` applies
+``tests/cases/port_compare/e_data_while_invalid.patch``, which inverts
+``e_data[0]`` while ``e_valid`` is low: every bench passes on that RTL, and
+the comparison must fail on that port. In the CI run of a clean clone of
+``9626064`` both did::
+
+    PASS port-compare: 15 runs, 21 traces and 35550 cycles, every output port of release 1.4 equal to release 1.3 in every cycle
+    FAIL port-compare: mask bench: cycle 220 (274.375 ns): e_data[0] is 0 in release 1.4 and 1 in release 1.3
+
+Power-intent bench
+~~~~~~~~~~~~~~~~~~
+
+``tests/caqueta_dsp_power_tb.sv`` wraps the locked testbench on the workload
+case and binds a probe into each clock gate cell, which counts the rising
+edges that the gate passes over the whole run and inside the idle window.
+``tests/caqueta_dsp_power_enables.sv`` lists the 51 enables that release 1.4
+adds or narrows, each with an upper bound of open cycles, and is written by
+``scripts/power_bounds.py`` from the reference model's counts on the
+workload (west and east words, packets, register and list writes, results,
+operand reads and so on), with the first line naming its generator. Where
+the model gives a gate no work in the idle window, the file gives it an idle
+bound as well. The bench fails when a listed gate passes more edges than its
+bound over the run or in the idle window, when a listed gate is not found,
+when the case is not the workload or did not pass, and when it marks no idle
+window. ``make lp-power-bounds-check`` fails when the committed file is not
+what the generator writes from the tree's model.
+
+The sign-off configuration runs it as an extra bench, so its coverage and
+mutant checks include it. ``make lp-power-bench`` runs it on the RTL, and
+``make lp-power-bench-bad`` on the RTL with
+``tests/cases/power_intent/east_enable_high.patch``, which holds the link's
+east enable high. The locked bench passes on that RTL, and the power bench
+must fail with ``u_link.east_enable opened its gate``. Both run in CI.
+
+Held registers
+~~~~~~~~~~~~~~
+
+A register that release 1.4 holds where release 1.3 loaded it has a checker
+in ``tests/lp_gate_checks.sv``, bound into the release 1.4 tree in every run
+of the port comparison and of the targeted draw:
+
+* Each lane register behind the shifter, store and select gates has a
+  shadow that loads on every lane clock edge, as in release 1.3. The register
+  may differ from its shadow only while no select reads it.
+* The crossbar's sample and read registers, the macro-operation queue's
+  offsets, needs and write pointer, the transfer queue's buffer and
+  descriptor, and the result reader's entries must equal a shadow that loads
+  on the parent clock under release 1.3's load condition, in the cycles in
+  which their unit reads them.
+* The link's packet counters, write register, sample count, local entries,
+  middle stage and result length have shadows under release 1.3's loads on
+  the core clock, compared while they are read.
+* Each branch-root gate must be open in every cycle in which a gate inside
+  the units behind it is enabled, each unit's ``clock_demand`` must be high
+  while any of its gates is enabled, and each unit must be clocked by its
+  root and by nothing else.
+
+Mutants
+~~~~~~~
+
+The sign-off's mutant check on the release 1.4 configuration, with the
+power bench among its benches, caught 28 of the 30 mutants over all modules
+that it did not judge equivalent in the default draw of the release run, 26
+of them by the locked bench alone, and 20 of 20 in control logic. The power
+bench caught the other two, 8 and 28, which hold the result reader's clock
+demand and the macro-operation queue's write enable open, and 107 of the
+control draw, which holds a lane's shifter enable open. The
+survivors, 24 and 30, change the register bank's choice between two
+transfer write paths of one row, as mutant 26 of release 1.0 does, which the
+known weaknesses explain. With
+``--seed 2`` it caught 30 mutants over all modules, judged one equivalent and
+set one aside by its rule, and caught 19 of 20 in control logic. The
+survivor, 92, holds lane 2's select of the multiplier's own output for its
+``b`` input at 0, the change of the row "seed 2, 91" in Extra mutant draws,
+which stays for the reason given there. With ``--seed 3`` it caught 29 mutants
+over all modules, judged two equivalent, and caught 20 of 20 in control
+logic. The survivor, 20, sets the pending mark of a result half file at the
+first iteration of its output, the change of the row "seed 3, 20", which
+stays as well. Both draws ran on 2026-12-21 with ``signoff`` 1.6d beside
+other runs, in ``build/signoff/lp-seed2`` and ``build/signoff/lp-seed3``.
+
+``scripts/enable_mutants.py`` (``make lp-mutants``) reads the lines that
+``eco/release_1.4_rtl.patch`` adds to the enables, the clock demands and the
+clocks of gated registers and units. Each enable is stuck at 0 and at 1 and
+inverted, and each of its terms is left out or inverted, each operator
+swapped, each bit select moved and each constant bit inverted. Registers
+behind an enable and load conditions that test an enable again take the
+operators of release 1.3's mask draw, and each gated register and each unit
+on a root gate is clocked from the gate's parent clock instead. It runs the power bench, and the locked bench with the gate
+checkers on its twelve entries and on the directed cases
+``tests/cases/enable_mutants/one_cycle_reset.hex`` and
+``shifter_self_select.hex``, on a copy of the tree for each mutant. A mutant
+is caught when a run fails or hangs, and a mutant that does not build fails
+the script. On the release 1.4 tree of commit ``2cf9254`` it caught 480 of
+547 mutants and fails, as it must while mutants survive::
+
+    FAIL enable-mutants: 67 of 547 mutants survive: 58 (caq_lane.sv:197, restart_q: constant 1'b0 bit 0 inverted (1'b1)); ...
+
+This is a listed miss. The survivors fall into five kinds, none of which
+changes a port or a value that a unit reads in the runs, and no better test
+was written for them in this release. The reasons in the table come from
+reading each mutated line against the RTL. No mutant's run was traced cycle by
+cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - kind
+     - survivors
+     - why no run sees it
+   * - a gated register clocked from the gate's parent clock
+     - 17: 85, 114 to 116, 152, 161, 170, 183, 192, 208, 242 to 245, 272,
+       302, 474
+     - The register's own load condition holds its value on the extra edges,
+       and the power bench counts edges at the gate cells, not at the
+       registers. Only the gate-level power sees it.
+   * - a term of a unit's ``clock_demand`` or of a root gate's enable left
+       out, or its OR made an AND
+     - 20: 122, 123, 126, 310 to 314, 319 to 322, 328, 329, 481, 482, 487,
+       501, 513, 522
+     - In every cycle of the runs in which the term matters, another term of
+       the same root's enable is high, so the root stays open whenever a
+       gate behind it is enabled, and the root checkers pass.
+   * - a term of a load condition or enable left out, so that the gate opens
+       in more cycles
+     - 17: 72, 108, 143 to 145, 156, 175, 195, 202, 263, 276, 293, 357,
+       404, 417, 453, 465
+     - The extra cycles are ones in which the register's own load condition
+       holds it, and their count stays inside the power bench's bound, which
+       leaves room for the workload's packet lengths.
+   * - the reset term of an enable left out or inverted, and two terms of
+       the link's east enable left out
+     - 11: 90, 106, 216, 219, 221, 348, 408, 411, 421, 424, 444
+     - The registers behind the gate are loaded before any run reads them
+       after a reset, so the reset value is never read. Mutants 216 and 219
+       leave out the spare and send terms of the link's east enable, which in
+       every run are high only while another term is.
+   * - the reset value of ``restart_q`` or ``cfg_load_q`` in a lane inverted
+     - 2: 58, 59
+     - The flag opens the lane's select and configuration gates for one cycle
+       after a reset, in which the registers behind them load values that
+       nothing reads before the next load.
+
+
+``make lp-mutants-bad`` runs the draw with every power bound out of reach
+(``tests/cases/enable_mutants/loose_bounds.py``) and must fail on the mutant
+that holds the link's east enable open.
+
+Known weaknesses of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The power bench's bounds come from one case, the workload. The bounds of
+  the link's write and send gates depend on the workload's packet lengths,
+  so a case with other lengths needs bounds of its own.
+* A mutant that clocks a register from its gate's parent clock changes no
+  value that an RTL simulation reads, where the register's load condition
+  already holds it, and the power bench counts the edges at the gate cells,
+  not at the registers. The unit-clock checker sees it for a unit's clock
+  pin, not for a single register.
+* An enable held open for one extra cycle beside a cycle that loads anyway
+  stays under its bound when the bound leaves room, so the bench cannot tell
+  it from a correct enable.
+* The checkers read signals inside the RTL, so they run on RTL only, and the
+  gate-level runs of the sign-off check the power bench's counts alone.
+
 Known weaknesses
 ----------------
 
