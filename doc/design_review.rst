@@ -1008,7 +1008,9 @@ scripts and the first routed layout, and found the four faults R1 to R4.
      - serious
      - Placement keeps none of its trial buffering, which halved the
        repair buffers, and each candidate layout is judged by the sign-off's
-       own power check.
+       own power check. That layout missed by 0.003 mW, and the scan bands
+       chained by nearest flip-flop on one clock net with a 3 ps hold
+       margin brought the release layout to 4.117 mW.
      - The sign-off's ``standard_cell_power_mw`` goal (``make lp-signoff``)
        and the run record's table of attempts (``runs/lp.rst``).
    * - R3
