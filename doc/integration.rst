@@ -571,8 +571,107 @@ its cells from the 565 spares left (1.04% of the logic cells, in all 41
 clusters). ``make spare-cells`` on the ECO layout counts them by kind and
 region.
 
+Release 1.4: the 800 MHz low-power part
+---------------------------------------
+
+Release 1.4 is the part for rows that run at 800 MHz. It has release 1.3's
+function, broadcast packets and ``LINK.BCAST_IGNORE`` included, and is laid
+out anew for power, with new masks. Its ports behave as release 1.3's, cycle
+for cycle, so a row of release 1.4 instances is driven as a row of release
+1.3 instances. Release 1.4 is not built for 1 GHz. Its constraints, Liberty
+views and row timing are at 1.25 ns.
+
+The footprint is release 1.1's. The outline, the pins, their shapes and the
+pin order are those of releases 1.1 to 1.3, which the sign-off's frozen check
+holds against release 1.1's routed DEF, and ``make lp-views`` writes release
+1.1's LEF abstract again from its routed design and checks that the two
+abstracts and the two pin-order files are the same files. A row floorplanned
+with any earlier abstract takes release 1.4 unchanged.
+
+Power
+~~~~~
+
+Release 1.4 gates the clock of every register that is not in the link's
+input stage, the chain ID registers or the reset pipeline, and six gates
+stop the clock tree ahead of the lanes, the control units and the memories
+while nothing behind them works (specification, section Clock gating and
+idle). Standard-cell power of each release, from its own sign-off report
+(``power_mw`` less ``macro_power_mw``, the ``func`` mode, the typical corner,
+the whole workload run) and from the idle-power script on the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - clock
+     - workload
+     - idle window
+   * - 1.0
+     - 800 MHz
+     - 5.159 mW
+     - 0.895 mW, 9.8% of full load
+   * - 1.1
+     - 800 MHz
+     - 5.160 mW
+     - 0.895 mW, 9.8% of full load
+   * - 1.2
+     - 1 GHz
+     - 6.864 mW
+     - 1.243 mW, 10.3% of full load
+   * - 1.3
+     - 1 GHz
+     - 6.866 mW
+     - 1.243 mW, 10.3% of full load
+   * - 1.4
+     - 800 MHz
+     - 4.117 mW
+     - 0.337 mW, 4.5% of full load
+
+The SRAMs come on top of each figure, at the specification's estimates (see
+Power above), which the 1 GHz releases scale to their clock. In idle release 1.4 still clocks the link's input stage
+at the write pointer, its chain ID registers and reset pipeline and the tree
+up to the gates, so an idle row of four draws about four times the idle
+figure in standard cells. Clock gating adds no cycle of latency at a port:
+forwarding stays within three cycles and the FIR within eight cycles an
+output.
+
+Timing and power views
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make lp-views`` writes the files of the table in Hand-off views into
+``build/lp/views`` from release 1.4's routed database and reads them back.
+Use them, and not those of release 1.1, for a row of release 1.4 instances:
+the netlist, the clock tree and the port timing are new. The block SDC per
+mode is release 1.1's, with ``clk`` at 1.25 ns and 625 ps port budgets, and
+the view checks time the row of four instances at 800 MHz: the worst
+boundary path meets setup by 552.0 ps at SS and hold by 79.6 ps at FF over
+the 237 boundary paths of both modes. The delivered SDC's port slacks differ
+from the project's by up to 1.53 ps on this layout, over the 1 ps that
+``block-sdc`` allows (see Known limits).
+
+From release 1.4 every Liberty model carries the block's power as well as its
+timing: the block's leakage at the corner, and an internal energy on ``clk``
+equal to the block's dynamic energy a cycle over the workload at the corner's
+voltage, from a gate-level simulation of the whole workload on the routed
+netlist with its SPEF. Both come from the Liberty views of the cells and of
+the SRAM macros as the kit gives them, not from the specification's SRAM
+estimates, and the script checks that the report's macro leakage is the sum
+of the macros' own figures. At TT release 1.4's model gives 0.805 mW of leakage and 6.676 pJ a cycle (1.045 mW and 5.639 pJ at SS, 0.793 mW and 8.266 pJ at FF). The
+views of the earlier releases carry timing only.
+
 Known limits
 ------------
+
+* On release 1.4's views ``block-sdc`` fails: 19 of its 24 slack figures
+  differ by more than 1 ps between the delivered and the project's SDC, at
+  most 1.53 ps, each on a path from or to a port, and the worst hold of all
+  paths matches. The delivered file counts its port delays from the register
+  nearest the mean of the early and late arrivals, which sits 0.9 ps off the
+  mean late arrival in release 1.4's deeper tree. A pin held to both means
+  cut the differences at SS to 0.15 ps and left 1.17 ps in setup at FF, so
+  the choice of pin is not the whole cause, and the writer was left as it is.
+  Until then, read port slacks of release 1.4 from its views with 1.5 ps of
+  doubt against the sign-off's constraints.
 
 * The GDS holds no layout of the SRAMs. The PDK gives their LEF and Liberty
   views only, so their cells are empty and the chip's GDS merge must supply

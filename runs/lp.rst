@@ -32,7 +32,8 @@ ref  release 1.0's tree stage, same measure        239 - 269   2.122  1.979  1.2
 2    link east and west gates, branch roots;       291 - 324   1.508  1.868  1.053  4.430  0.391
      release 1.1's tree cells, no setup margin,
      8 ps hold margin
-3    power recovery after the tree                 291 - 324   no cell changed
+3    power recovery after the tree, which changed  291 - 324   as 2   as 2   as 2   as 2   as 2
+     no cell
 4    70 ps skew aim, clusters of 30 sinks          287 - 323   1.508  1.861  0.993  4.363  0.317
 5    link data gates, low-threshold gates          247 - 298   1.448  1.830  1.000  4.279  0.352
 6    placement keeps no trial buffering            259 - 305   1.458  1.864  1.111  4.433  0.393
