@@ -708,3 +708,16 @@ lp-footprint: eco-layout
 	cmp flow/caqueta_dsp.pins build/lp/views/caqueta_dsp.pins
 	@echo "lp-footprint: the LEF and the pin file are release 1.1's, byte for byte"
 
+
+# Release 1.5: the compact part, release 1.4's RTL laid out in a smaller outline of its own
+# The tree takes release 1.4's patches by name, then release 1.5's bench patch, with clk at 1.25 ns.
+COMPACT_TREE := build/compact/tree
+COMPACT_PATCHES := $(LP_PATCHES) eco/release_1.5_bench.patch
+COMPACT_BUILD := $(CURDIR)/build/compact
+COMPACT_CONFIG := signoff/caqueta_dsp_compact.toml
+
+.PHONY: compact-tree
+
+compact-tree:
+	python3 eco/make_tree.py --tree $(COMPACT_TREE) --patches $(COMPACT_PATCHES) --period-ns 1.25 \
+	  --flow-config flow/compact.mk --flow-sdc constraints/func.sdc
