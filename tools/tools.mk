@@ -22,6 +22,8 @@ SYNTH_SCRIPT := $(PROJECT_ROOT)/tools/synth.tcl
 BLOCK_SDC := $(addprefix $(PROJECT_ROOT)/constraints/,func.sdc shift.sdc)
 FLOW_CONFIG := $(PROJECT_ROOT)/flow/config.mk
 # A flow setting that names further hook scripts lists them in FLOORPLAN_HOOKS, PLACE_HOOKS and CTS_HOOKS.
+# Settings given on the command line, which no file holds, are listed in FLOW_SETTINGS for the floorplan's stamp.
+FLOW_SETTINGS ?=
 FLOORPLAN_HOOKS ?=
 PLACE_HOOKS ?=
 CTS_HOOKS ?=
@@ -81,7 +83,7 @@ $(SYNTH_NETLIST): $(FLOW_STAMPS)/synth.sha
 floorplan: $(FLOORPLAN_DEF)
 
 $(FLOW_STAMPS)/floorplan.sha: $(SYNTH_NETLIST) FORCE
-	$(call update_stamp,$@,$(SYNTH_NETLIST) $(FLOORPLAN_INPUTS),$(shell $(PNR_EXE) -version 2>&1 | tail -1))
+	$(call update_stamp,$@,$(SYNTH_NETLIST) $(FLOORPLAN_INPUTS),$(strip $(shell $(PNR_EXE) -version 2>&1 | tail -1) $(FLOW_SETTINGS)))
 
 $(FLOORPLAN_DEF): $(FLOW_STAMPS)/floorplan.sha
 	rm -f $(FLOW_RESULTS)/1_* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
@@ -246,6 +248,20 @@ picture: $(FINAL_DEF)
 	@echo "Layout picture: from $(FINAL_DEF) to $(PICTURE_PNG)"
 	$(or $(PYTHON_EXE),python3) $(PROJECT_ROOT)/scripts/layout_picture.py --def $(FINAL_DEF) \
 	  --lef $(PICTURE_LEFS) --png $(PICTURE_PNG) --width 440
+
+# Picture of a stage, with the global router's last congestion report
+PICTURE_STAGE ?= 5_1_grt
+STAGE_CONGESTION = $(firstword $(wildcard $(addprefix $(FLOW_REPORTS)/,congestion_post_recover_power.rpt \
+  congestion_post_repair_timing.rpt congestion_post_repair_design.rpt congestion.rpt)))
+
+.PHONY: stage-picture
+
+stage-picture:
+	$(ORFS_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/write_def.tcl RUN_LOG_NAME_STEM=$(PICTURE_STAGE)_write_def \
+	  EXPORT_STAGE=$(PICTURE_STAGE) EXPORT_DEF=$(FLOW_BUILD)/$(PICTURE_STAGE).def > /dev/null
+	$(if $(STAGE_CONGESTION),,$(error No congestion report in $(FLOW_REPORTS)))
+	$(or $(PYTHON_EXE),python3) $(PROJECT_ROOT)/scripts/layout_picture.py --def $(FLOW_BUILD)/$(PICTURE_STAGE).def \
+	  --lef $(PICTURE_LEFS) --png $(PICTURE_PNG) --width 440 --congestion $(STAGE_CONGESTION)
 
 # Constraints and taps on the placed design
 early: $(PLACED_DEF)
