@@ -721,3 +721,48 @@ COMPACT_CONFIG := signoff/caqueta_dsp_compact.toml
 compact-tree:
 	python3 eco/make_tree.py --tree $(COMPACT_TREE) --patches $(COMPACT_PATCHES) --period-ns 1.25 \
 	  --flow-config flow/compact.mk --flow-sdc constraints/func.sdc
+
+COMPACT_FLOW_HOOKS = FLOORPLAN_HOOKS='$(addprefix $(CURDIR)/flow/,config.mk lp.mk compact.pins grade_floorplan.tcl fences.tcl)' \
+  PLACE_HOOKS='$(addprefix $(CURDIR)/flow/,compact_density.tcl grade_place.tcl spares.tcl lp_place.tcl scan_ports.tcl)' \
+  CTS_HOOKS='$(addprefix $(CURDIR)/flow/,lp_cts.tcl lp_post_cts.tcl)'
+
+# Trial outlines
+# Each trial sizes the die from the synthesized area at its starting utilization, with its lane strips ending
+# 11.34 um below its bank row's halo, and goes through global routing in a folder of its own. The RTL is
+# release 1.4's. The tops are the rows below each trial's bank row, which macros.tcl sets from the core.
+TRIALS := 63 65 67
+TRIAL_LANE_TOP_63 := 86.94
+TRIAL_LANE_TOP_65 := 84.78
+TRIAL_LANE_TOP_67 := 82.62
+TRIAL_SETTINGS = CORE_UTILIZATION_TARGET=$(1) LANE_BAND_TOP=$(TRIAL_LANE_TOP_$(1)) OUTLINE_WIDTH= OUTLINE_HEIGHT=
+TRIAL_FLOW = FLOW_BUILD=$(CURDIR)/build/compact-trials/u$(1) FLOW_CONFIG=$(CURDIR)/flow/compact.mk \
+  DESIGN_JSON=$(CURDIR)/$(LP_TREE)/design.json FLOW_THREADS=4 \
+  BLOCK_SDC='$(CURDIR)/constraints/func.sdc $(CURDIR)/constraints/shift.sdc' $(COMPACT_FLOW_HOOKS) \
+  $(call TRIAL_SETTINGS,$(1)) FLOW_SETTINGS='$(call TRIAL_SETTINGS,$(1))'
+
+.PHONY: compact-trials compact-trials-route $(addprefix compact-trial-,$(TRIALS)) $(addprefix compact-route-,$(TRIALS))
+
+# Every trial through global routing, three at a time
+compact-trials: lp-tree
+	$(MAKE) -j3 $(addprefix compact-trial-,$(TRIALS))
+
+$(addprefix compact-trial-,$(TRIALS)): compact-trial-%:
+	$(MAKE) grt $(call TRIAL_FLOW,$*) > $(CURDIR)/build/compact-trials/u$*.log 2>&1 || { tail -20 build/compact-trials/u$*.log; exit 1; }
+	@tail -n 40 build/compact-trials/u$*.log
+
+# A trial to the final report, with detailed routing
+$(addprefix compact-route-,$(TRIALS)): compact-route-%:
+	$(MAKE) final $(call TRIAL_FLOW,$*) > $(CURDIR)/build/compact-trials/u$*-route.log 2>&1 || { tail -20 build/compact-trials/u$*-route.log; exit 1; }
+	@tail -n 30 build/compact-trials/u$*-route.log
+
+# Standard-cell power of a trial at global route, on the workload, and its figures and picture
+$(addprefix compact-trial-power-,$(TRIALS)): compact-trial-power-%:
+	$(MAKE) --no-print-directory stage-power $(call TRIAL_FLOW,$*) POWER_STAGE=5_1_grt STAGE_POWER_CONFIG=$(CURDIR)/$(LP_CONFIG)
+
+compact-trial-figures:
+	python3 scripts/trial_summary.py $(LP_BUILD) $(addprefix build/compact-trials/u,$(TRIALS)) --judge
+
+# Picture of a trial at global route, with the routing cells that overflow
+$(addprefix compact-trial-picture-,$(TRIALS)): compact-trial-picture-%:
+	$(MAKE) --no-print-directory stage-picture $(call TRIAL_FLOW,$*) PICTURE_STAGE=5_1_grt \
+	  PICTURE_PNG=$(CURDIR)/doc/compact_trial_$*.png

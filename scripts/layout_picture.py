@@ -24,6 +24,7 @@ MACRO = "#202020"
 DIE = "#b0b0b0"
 TEXT = "#202020"
 TEXT_LEVELS = 6
+OVERFLOW = "#ff0000"
 PHYSICAL_CELL = re.compile(r"(FILLER|TAP|PHY_EDGE)_")
 
 
@@ -76,6 +77,19 @@ def read_components(def_file):
     return dbu, die, components
 
 
+def read_overflow(report, dbu):
+    boxes = []
+    pattern = re.compile(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\)")
+    with open(report) as text:
+        for line in text:
+            if "bbox" in line:
+                match = pattern.search(line)
+                if not match:
+                    raise ValueError(f"{report}: cannot read '{line.strip()}'")
+                boxes.append(db.Box(*[round(float(value) * dbu) for value in match.groups()]))
+    return boxes
+
+
 def write_png(path, index, palette, comment):
     def chunk(kind, data):
         return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data))
@@ -101,6 +115,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=440)
+    parser.add_argument("--congestion", help="global router's congestion report, whose cells are drawn in red")
     args = parser.parse_args()
 
     # Read the cell sizes and the placed components
@@ -135,7 +150,7 @@ def main():
     step = -(-die.width() // (args.width - 2 * margin))
     legend_top = -(-die.height() // step) + 2 * margin
     row_height = 24
-    legend_rows = 5
+    legend_rows = 6 if args.congestion else 5
     width = args.width
     height = legend_top + legend_rows * row_height + 2 * margin
 
@@ -177,10 +192,20 @@ def main():
         index[top:bottom + 1, left:right + 1] = 0
         frame(top, left, bottom, right, MACRO)
 
+    # Mark the overflowing routing cells
+    if args.congestion:
+        overflow = read_overflow(args.congestion, dbu)
+        for box in overflow:
+            top, left, bottom, right = pixel_box(box)
+            index[top - 1:bottom + 2, left - 1:right + 2] = color_index(OVERFLOW)
+        print(f"Layout picture: {len(overflow)} overflowing routing cells from {args.congestion}")
+
     # Draw the legend in two columns under the die
     entries = [(label, color) for label, color, _ in UNITS]
     entries[3:3] = [("no unit", OTHER), ("fill, taps", FILL)]
     entries.append(("SRAM", None))
+    if args.congestion:
+        entries.append(("overflow", OVERFLOW))
     font = db.TextGenerator.default_generator()
     text_height = 17
     swatch = 13

@@ -1,0 +1,22 @@
+# caqueta_dsp compact part flow settings
+
+include $(dir $(lastword $(MAKEFILE_LIST)))lp.mk
+
+# Floorplan
+# The compact part is release 1.4 in an outline of its own, sized at a higher starting utilization and the
+# same aspect. The trials size the die from the synthesized area, and the frozen outline is given in um.
+export CORE_UTILIZATION_TARGET = 63
+export OUTLINE_WIDTH =
+export OUTLINE_HEIGHT =
+export PIN_ORDER_FILE = $(FLOW_DIR)/compact.pins
+
+# Lane strips
+# The strips end 11.34 um below the bank row's halo, as in release 1.4, which leaves the crossbar band free.
+export LANE_BAND_BOTTOM = 21.0
+export LANE_BAND_TOP = 88.0
+
+# Placement
+# Each outline places at its own utilization plus a fixed headroom, since one fixed density would stop
+# the denser outlines.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/compact_density.tcl
+export PLACE_DENSITY_ADDON = 0.08
