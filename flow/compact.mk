@@ -20,3 +20,7 @@ export LANE_BAND_TOP = 88.0
 # the denser outlines.
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/compact_density.tcl
 export PLACE_DENSITY_ADDON = 0.08
+
+# Power grid
+# The straps keep release 1.4's widths and layers, at a pitch that divides the narrower core evenly.
+export PDN_FIT_PITCH = 1

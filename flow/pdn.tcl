@@ -6,11 +6,22 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Fit the strap pitch to the core
+# A part with its own outline spreads a whole number of upright strap pitches of about 5.4 um over the
+# core's width.
+set pitch 5.4
+if {[info exists ::env(PDN_FIT_PITCH)] && $::env(PDN_FIT_PITCH)} {
+  set core [[ord::get_db_block] getCoreArea]
+  set core_width [expr {double([$core dx]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set pitch [format "%.3f" [expr {$core_width / round($core_width / 5.4)}]]
+  puts "Grid: strap pitch $pitch um over a core $core_width um wide"
+}
+
 # Standard-cell grid, with the M9 straps as the block's supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Upper straps
@@ -19,7 +30,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # centre 3.18 um above the core's edge, modulo the pitch, and the M6 pairs sit at 1.45 to 2.12 um. The
 # 5.4 um pitch keeps the static drop at the list SRAMs under 3%.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.1
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.1
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $pitch -offset 2.1
 
 # Vias
 # Cuts from V6 up are spread to 114 nm, since pdngen's default arrays break the cut spacing there. The M5
