@@ -17,9 +17,10 @@ export LANE_BAND_TOP = 88.0
 
 # Placement
 # Each outline places at its own utilization plus a fixed headroom, since one fixed density would stop
-# the denser outlines.
+# the denser outlines. Release 1.4's movable cells took 48.98% of its free rows under a density of 0.62, so
+# the headroom is its 0.13.
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/compact_density.tcl
-export PLACE_DENSITY_ADDON = 0.08
+export PLACE_DENSITY_ADDON = 0.13
 
 # Power grid
 # The straps keep release 1.4's widths and layers, at a pitch that divides the narrower core evenly.
