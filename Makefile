@@ -125,8 +125,10 @@ slvt-share:
 slvt-share-bad:
 	$(call expect_failure,slvt-share,python3 scripts/slvt_share.py tests/cases/slvt_share/slvt_heavy.def,44.4% SLVT)
 
+OUTLINE_ARGS ?=
+
 outline:
-	$(call run_check,outline,python3 scripts/outline.py $(OUTLINE_REPORT))
+	$(call run_check,outline,python3 scripts/outline.py $(OUTLINE_REPORT) $(OUTLINE_ARGS))
 
 outline-bad:
 	$(call expect_failure,outline,python3 scripts/outline.py tests/cases/outline/square_outline.txt,aspect 1.0000)
@@ -246,6 +248,8 @@ VIEWS_DIR := build/views
 
 .PHONY: views views-files views-sdc block-sdc block-sdc-bad block-sdc-count-bad block-sdc-name-bad block-sdc-one-gate
 
+VIEWS_PINS ?= flow/caqueta_dsp.pins
+
 views: final
 	$(MAKE) views-files
 
@@ -258,7 +262,7 @@ views-files: liberty-models views-sdc
 	cp $(FINAL_DIR)/caqueta_dsp.gds $(FINAL_DIR)/caqueta_dsp.v $(FINAL_DIR)/caqueta_dsp.spef $(VIEWS_DIR)/
 	cp $(foreach corner,ss tt ff,$(CHECKS_BUILD)/liberty-models/caqueta_dsp_$(corner).lib \
 	  $(CHECKS_BUILD)/liberty-models/caqueta_dsp_$(corner)_early.lib) $(VIEWS_DIR)/
-	cp flow/caqueta_dsp.pins $(VIEWS_DIR)/
+	cp $(VIEWS_PINS) $(VIEWS_DIR)/caqueta_dsp.pins
 	@echo "views: $$(ls $(VIEWS_DIR) | grep -v log | wc -l) files in $(VIEWS_DIR)"
 
 # Block SDC for each mode, generated from the project's SDC and the routed tree
@@ -766,3 +770,93 @@ compact-trial-figures:
 $(addprefix compact-trial-picture-,$(TRIALS)): compact-trial-picture-%:
 	$(MAKE) --no-print-directory stage-picture $(call TRIAL_FLOW,$*) PICTURE_STAGE=5_1_grt \
 	  PICTURE_PNG=$(CURDIR)/doc/compact_trial_$*.png
+
+# The layout at the frozen outline, through the ECO stage, fill and GDS
+# The layout was made and judged at four threads, and the router's result follows the thread count.
+COMPACT_FINAL_DIR := $(COMPACT_BUILD)/final
+COMPACT_FLOW = FLOW_BUILD=$(COMPACT_BUILD) FLOW_CONFIG=$(CURDIR)/flow/compact.mk DESIGN_JSON=$(CURDIR)/$(COMPACT_TREE)/design.json \
+  FLOW_THREADS=4 BLOCK_SDC='$(CURDIR)/constraints/func.sdc $(CURDIR)/constraints/shift.sdc' $(COMPACT_FLOW_HOOKS)
+
+.PHONY: compact compact-function compact-place compact-cts compact-grt compact-paths compact-picture compact-stage-power
+
+compact: compact-tree
+	$(MAKE) final $(COMPACT_FLOW)
+
+# Lock, design description and benches of the release 1.5 tree on RTL
+compact-function: compact-tree
+	signoff run $(COMPACT_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/compact-function
+
+compact-place: compact-tree
+	$(MAKE) place $(COMPACT_FLOW)
+
+compact-cts: compact-tree
+	$(MAKE) cts $(COMPACT_FLOW)
+
+compact-grt: compact-tree
+	$(MAKE) grt $(COMPACT_FLOW)
+
+compact-paths:
+	$(MAKE) --no-print-directory stage-paths $(COMPACT_FLOW)
+
+compact-picture: compact
+	$(MAKE) picture $(COMPACT_FLOW) PICTURE_PNG=$(CURDIR)/doc/layout_compact.png
+
+compact-stage-power:
+	$(MAKE) --no-print-directory stage-power $(COMPACT_FLOW) STAGE_POWER_CONFIG=$(CURDIR)/$(COMPACT_CONFIG)
+
+# The sign-off's own power run on the routed layout
+compact-power: compact
+	signoff run $(COMPACT_CONFIG) --only power -j $(SIGNOFF_JOBS) --out build/signoff/compact-power
+
+# Whole sign-off of release 1.5, then the project's own scripts and the spare-cell count on its layout
+# The outline script reads the part's own floorplan report and holds it to the utilization, aspect and die of
+# the part's settings. The idle-power script judges the idle window against the part's absolute bound.
+COMPACT_SETTINGS := flow/config.mk flow/lp.mk flow/compact.mk
+COMPACT_CHECKS = CHECK_FINAL_DIR=$(COMPACT_FINAL_DIR) CHECKS_BUILD=$(COMPACT_BUILD)/checks IDLE_LIMIT_MW=0.45 \
+  OUTLINE_REPORT=$(COMPACT_BUILD)/orfs/reports/asap7/caqueta_dsp/base/outline.txt OUTLINE_ARGS='--settings $(COMPACT_SETTINGS)' \
+  CHECK_DESIGN_ARGS='--design $(COMPACT_TREE)/design.json --config $(COMPACT_CONFIG)'
+
+.PHONY: compact-signoff compact-signoff-scripts compact-outline-bad
+
+compact-signoff: compact lp
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/compact
+	$(MAKE) -k compact-signoff-scripts
+
+compact-signoff-scripts:
+	$(MAKE) -k signoff-scripts spare-cells compact-outline-bad $(COMPACT_CHECKS)
+
+# A die under the area cap, but 1.6 times as tall as wide, fails the compact part's outline
+compact-outline-bad:
+	$(call expect_failure,outline,python3 scripts/outline.py tests/cases/outline/compact_tall_outline.txt \
+	  --settings $(COMPACT_SETTINGS),aspect 1.6000)
+
+# Views of release 1.5, read back by the view checks and timed as a row at 800 MHz
+# The abstract is the compact part's own, and each of its edges must keep release 1.4's pin order, which is
+# read from an abstract written again from release 1.4's routed design.
+COMPACT_VIEWS = VIEWS_DIR=build/compact/views FINAL_DIR=$(COMPACT_FINAL_DIR) FINAL_DEF=$(COMPACT_FINAL_DIR)/caqueta_dsp.def \
+  VIEWS_PINS=flow/compact.pins $(COMPACT_CHECKS)
+EDGE_ORDER = python3 scripts/edge_order.py --reference build/compact/footprint/release_1.4.lef
+
+.PHONY: compact-views compact-footprint compact-edge-order compact-edge-order-bad
+
+compact-views: compact lp
+	$(MAKE) views-files $(COMPACT_VIEWS)
+	$(MAKE) liberty-power $(COMPACT_VIEWS) LIBERTY_POWER_MODELS=$(CURDIR)/build/compact/views
+	$(MAKE) compact-footprint
+	$(MAKE) -k view-checks liberty-power-bad compact-edge-order compact-edge-order-bad $(COMPACT_VIEWS)
+
+compact-footprint:
+	@mkdir -p build/compact/footprint
+	LEF_FILES='$(CHECK_LEFS)' DEF_FILE=$(LP_FINAL_DIR)/caqueta_dsp.def LEF_OUT=build/compact/footprint/release_1.4.lef \
+	  openroad -no_init -no_splash -exit scripts/write_lef.tcl > build/compact/footprint/write_lef.log 2>&1 \
+	  || { tail -5 build/compact/footprint/write_lef.log; exit 1; }
+
+compact-edge-order:
+	$(call run_check,edge-order,$(EDGE_ORDER) --lef build/compact/views/caqueta_dsp.lef)
+
+# The compact abstract with w_valid and w_sop trading places must fail
+compact-edge-order-bad:
+	@mkdir -p $(CHECKS_BUILD)/edge-order-bad
+	python3 tests/cases/edge_order/swap_pins.py build/compact/views/caqueta_dsp.lef \
+	  $(CHECKS_BUILD)/edge-order-bad/swapped.lef --pins w_valid w_sop
+	$(call expect_failure,edge-order,$(EDGE_ORDER) --lef $(CHECKS_BUILD)/edge-order-bad/swapped.lef,west edge differs)
