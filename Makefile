@@ -766,3 +766,18 @@ compact-trial-figures:
 $(addprefix compact-trial-picture-,$(TRIALS)): compact-trial-picture-%:
 	$(MAKE) --no-print-directory stage-picture $(call TRIAL_FLOW,$*) PICTURE_STAGE=5_1_grt \
 	  PICTURE_PNG=$(CURDIR)/doc/compact_trial_$*.png
+
+# Cell area by unit and kind, with the core, macros, halos and free core, by default of release 1.4's routed layout
+AREA_DEF ?= $(LP_FINAL_DIR)/caqueta_dsp.def
+AREA_BREAKDOWN = python3 scripts/area_breakdown.py --lef $(PICTURE_LEFS) --
+
+.PHONY: area-breakdown area-breakdown-bad
+
+area-breakdown:
+	@mkdir -p $(CHECKS_BUILD)
+	@$(AREA_BREAKDOWN) $(AREA_DEF) | tee $(CHECKS_BUILD)/area-breakdown.log; exit $${PIPESTATUS[0]}
+
+# An unknown master and an instance that no unit takes must each fail
+area-breakdown-bad:
+	$(call expect_failure,area-breakdown,$(AREA_BREAKDOWN) tests/cases/area_breakdown/unknown_master.def,NAND2x7_ASAP7_75t_R is in no LEF)
+	$(call expect_failure,area-breakdown,$(AREA_BREAKDOWN) tests/cases/area_breakdown/unknown_name.def,rescue7 .* matches no unit)
