@@ -845,3 +845,321 @@ table starts from release 1.1's routed DEF and keeps ``ports``, ``pins``,
 so the power run is the one that the locked limits fix. ``make lp-signoff``
 runs it and then the project's scripts, the idle-power script with its
 0.45 mW bound among them.
+
+Compact part: 800 MHz in a smaller outline (release 1.5)
+--------------------------------------------------------
+
+The modem's next die gives the engine row less room. Release 1.5 is release
+1.4's part, with its RTL, its function and its power on the workload at
+800 MHz, laid out in an outline at least 15% smaller than the 19,240.8 um2 of
+releases 1.0 to 1.4, with the die still 1.3 times as tall as wide. It has a
+footprint of its own: a new outline, new pin positions that keep each edge's
+pins and their order, a new abstract and new masks, so four copies abut in a
+row at a shorter pitch. Releases 1.0 to 1.4 stay as they are and keep
+building.
+
+The specification's 54% starting utilization sized the outline of releases
+1.0 to 1.4, and those releases keep it with every check of it, CI's floorplan
+check included. The compact part departs from it by design. Its starting
+utilization is the recorded figure of the outline that is frozen, and its
+checks read their targets from the compact part's own settings, never from
+the 54% of the other releases (finding C2).
+
+Targets
+~~~~~~~
+
+====================================  ============================================  ======================================
+target                                figure                                        judged by
+====================================  ============================================  ======================================
+die area                              at most 16,354 um2 (85% of 19,240.8 um2),     goal ``die_area_um2``
+                                      the smallest outline that meets the rest
+outline shape                         height over width 1.3, within 1.2935 to       goal ``die_aspect`` and the outline
+                                      1.3065                                        script against the frozen sizes
+standard-cell power                   at most 4.15 mW on the whole workload,        goal ``standard_cell_power_mw``
+                                      ``func`` mode, typical corner
+idle power                            at most 0.45 mW of standard cells in the      idle-power script with its
+                                      workload's idle window, and at most 15% of    absolute bound
+                                      the load window
+everything else                       release 1.4's targets at 800 MHz              the locked limits and the project's
+                                                                                    scripts
+====================================  ============================================  ======================================
+
+The goals are those of the locked limits of level ``caqueta_dsp_compact``.
+The other targets are release 1.4's: setup at SS with 5% OCV and 30 ps,
+hold at FF with 10 ps, shift at 100 MHz, 625 ps port budgets, forwarding in
+at most 3 cycles, the FIR in at most 8, insertion at most 350 ps and skew
+within 80 ps, SLVT at most 35%, drop at most 3%, signals on M1 to M7, and
+the pins of the block's edges.
+
+Where the area goes
+~~~~~~~~~~~~~~~~~~~
+
+The baseline is the routed layout of release 1.4's release run, commit
+``7616675``, measured by ``make area-breakdown`` (``scripts/area_breakdown.py``
+on its routed DEF and the kit's LEFs). Every instance is classified by its
+name and master, and the script fails on one that it cannot place in a unit
+and a kind. Fill is counted apart.
+
+=================================  ======  =======  =====
+unit                               cells   um2      share
+=================================  ======  =======  =====
+``g_lane[0]``                      8,533   1,236.4  16.2%
+``g_lane[1]``                      8,503   1,236.0  16.2%
+``g_lane[2]``                      8,504   1,234.6  16.2%
+``g_lane[3]``                      8,583   1,241.4  16.3%
+``g_channel[*]``                   1,170   187.5    2.5%
+``u_xbar``                         1,020   241.8    3.2%
+``u_link``                         1,877   372.6    4.9%
+``u_mop_queue``                    2,493   529.7    7.0%
+``u_xfer_queue``                   670     135.4    1.8%
+``u_result_reader``                705     170.1    2.2%
+``u_csr``                          632     203.7    2.7%
+``u_bank*``                        308     36.1     0.5%
+``u_mop_list``, ``u_xfer_list``    19      2.7      0.0%
+root gates                         13      1.5      0.0%
+reset pipeline                     18      5.4      0.1%
+top-level logic                    1,751   134.7    1.8%
+clock tree                         734     140.9    1.9%
+repair buffers                     3,150   233.3    3.1%
+logic rebuilt by repair            626     60.5     0.8%
+hold buffers                       845     68.2     0.9%
+spares                             555     71.2     0.9%
+taps and end caps                  2,273   66.3     0.9%
+total                              52,982  7,610.0  100%
+=================================  ======  =======  =====
+
+=================================  ======  =======  =====
+kind                               cells   um2      share
+=================================  ======  =======  =====
+logic                              37,111  4,182.0  55.0%
+flip-flops and latches             7,542   2,749.3  36.1%
+clock tree                         880     179.2    2.4%
+repair buffers                     3,150   233.3    3.1%
+logic rebuilt by repair            626     60.5     0.8%
+hold buffers                       845     68.2     0.9%
+spares                             555     71.2     0.9%
+taps and end caps                  2,273   66.3     0.9%
+total                              52,982  7,610.0  100%
+=================================  ======  =======  =====
+
+The clock tree holds the 734 tree buffers and the 146 clock gates. Repair
+buffers are the ``rebuffer``, ``load_slew``, port and scan-port buffers, and
+the layout holds no ``split``, ``wire`` or ``max_length`` buffer. The
+``remap`` cells are gates, not buffers, with which timing repair after the
+tree and at global routing rebuilt cones of logic, so they are counted
+apart. The layout holds
+no latch, and the spares include their 74 flip-flops.
+
+The core of 119.448 x 156.060 um (18,641.1 um2) holds the six macros
+(3,521.2 um2) and 813.2 um2 of their 2.16 um halos, which leaves 14,306.6 um2
+of free core. The cells take 53.2% of it and fill takes the rest of the rows.
+Synthesis of release 1.4's RTL gave 6,422.3 um2 of cells (the floorplan
+report), so the layout holds 18.5% more. By the same script on the stage
+DEFs of the same build, the floorplan holds 7,038.8 um2 with the scan
+flip-flops and the taps, global placement 7,120.9 um2 with the spares and
+placement 7,273.1 um2. From the floorplan to the routed layout the
+tree adds 140.9 um2, repair buffers 229.4 um2, hold buffers 68.1 um2 and
+rebuilt logic 60.5 um2, while the design's own logic and flip-flops stay
+within 1.1 um2. A smaller outline keeps the lanes, the flip-flops and the
+queues as they are, so it must hold about 7,600 um2 of routed cells in less
+free core.
+
+Outline
+~~~~~~~
+
+The outline is sized as in release 1.0, from the synthesized area of
+release 1.4's RTL and the macro area, at a starting utilization ``u`` of
+its own and the same 1.08 um margin:
+
+.. code-block:: none
+
+   A_core = (6422.3 + 3521.2) / u
+   A_core = (W - 2.16) * (1.3 * W - 2.16)
+   H      = 1.3 * W
+
+with the core's width on whole sites and its height on whole rows.
+
+At the die area cap of 16,354 um2 and an aspect of 1.3 the die is
+112.16 x 145.81 um, its core 15,801.5 um2, so the starting utilization must be
+at least 62.9%. The trials take about 63%, 65% and 67%. Their sizes are those
+of the first trial run (``make compact-trials``, four threads), and the free
+core is the area script's on each trial's global routing:
+
+==========================  ===========  ===========  ===========  ===========
+figure                      release 1.4  63%          65%          67%
+==========================  ===========  ===========  ===========  ===========
+die (um)                    121.608 x    112.104 x    110.376 x    108.756 x
+                            158.220      145.800      143.370      141.480
+die area (um2)              19,240.8     16,344.8     15,824.6     15,386.8
+against release 1.4         100%         84.95%       82.25%       79.97%
+aspect                      1.3011       1.3006       1.2989       1.3009
+core (um2)                  18,641.1     15,792.4     15,281.2     14,851.0
+starting utilization        53.34%       62.96%       65.07%       66.96%
+free core (um2)             14,306.6     11,417.1     10,926.3     10,475.7
+cells at global route       n/a          66.5%        68.6%        72.2%
+7,610 um2 of cells          53.2%        66.7%        69.6%        72.6%
+==========================  ===========  ===========  ===========  ===========
+
+The last row is release 1.4's routed cell area in each free core, which is
+what each outline leaves for the cells if the routed layout grows as release
+1.4's did. The 63% outline is the largest that fits under the cap, with
+9.2 um2 to spare. The row pitch of four abutted copies is the die width.
+
+Macros
+~~~~~~
+
+The macros keep release 1.4's arrangement, placed by the same script on the
+new core. The banks form a row on the north edge as two mirrored pairs,
+bank0 (MY) with bank1 (R0) and bank2 (MY) with bank3 (R0), with the outer
+banks flush with the core edges and banks 1 and 2 back to back, so the pins
+of each pair face a crossbar channel. The transfer list (MY) sits in the
+south-west corner and the macro-operation list (R0) in the south-east, pins
+toward the queues. Every macro keeps a 2.16 um halo on every side.
+
+Each bank has 139 signal pins, 64 read data bits, 64 write data bits, 8
+address bits, the write and chip enables and the clock, so a pair's channel
+carries 278 signals south. With half of the vertical tracks of M3, M5 and M7
+usable, 32 tracks per um, the wires need about 9 um of channel. The banks
+take 4 x 16.72 = 66.88 um of the core's width, and the two channels share
+the rest, so they narrow with the outline:
+
+=================  ===========  =========  =========  =========
+channel (um)       release 1.4  63%        65%        67%
+=================  ===========  =========  =========  =========
+bank0 to bank1     26.210       21.458     20.594     19.784
+bank2 to bank3     26.264       21.512     20.648     19.838
+=================  ===========  =========  =========  =========
+
+The macro places are those of the first trial run's floorplans. Every
+channel keeps more than twice the width that its wires need, and between its
+halos 15.5 to 17.1 um are left for cells in the trials. The 512 data wires
+(a read and a write of 64 bits for each bank) then turn east and west in the
+crossbar band under the bank row toward the lanes. The band is kept free of the lanes'
+strips, 11.34 um tall as in release 1.4, and the overflow there is judged on
+its own at global routing.
+
+Lanes
+~~~~~
+
+Each lane takes a strip a quarter of the core wide, from 21 um above the
+core's south edge to 11.34 um below the bank row's halo, snapped to rows, as
+in release 1.4. The strips steer global placement only and are released
+after it, so the tree and repair buffers land among their loads. Each lane
+holds about 1,237 um2 of routed cells in release 1.4.
+
+==================  ===========  ==========  ==========  ==========
+strip               release 1.4  63%         65%         67%
+==================  ===========  ==========  ==========  ==========
+rows (um)           21.87 to     21.87 to    21.87 to    21.87 to
+                    100.98       88.02       85.86       83.70
+width (um)          29.862       27.486      27.054      26.649
+area (um2)          2,362.4      1,818.2     1,731.2     1,647.7
+lane's routed       52.4%        68.0%       71.5%       75.1%
+cells
+==================  ===========  ==========  ==========  ==========
+
+In every outline lane 0's strip loses 257.2 um2 to the transfer list and
+its halo, and lane 3's strip 76.5 um2 to the macro-operation list's halo.
+
+Pins
+~~~~
+
+The pins follow release 1.0's rule in ``flow/compact.pins``, as fractions of
+the outline, and each edge keeps release 1.4's pin order. The stream, ready
+and chain ID pins share the span 0.599 to 0.678 of the height on the west
+and east edges, level with the 65% trial's crossbar band, with each west pin
+level with its east partner. The scan pins sit at the middles of eight bands
+of equal flip-flop count, the mean of the 63% and 65% trials' placements,
+and the scan bands are balanced for the new height. ``scan_in[5]`` stays
+below the stream span and ``scan_in[6]`` above it, as in release 1.4, so no
+scan pin passes a stream pin. ``clk`` stays at the middle of the south edge
+with ``rst_n`` and ``scan_en`` west of it and ``test_mode`` east of it. When
+the outline is frozen, you write its sizes into ``flow/compact.mk``
+(``OUTLINE_WIDTH``, ``OUTLINE_HEIGHT``), and the pins follow from the
+fractions.
+
+Power grid
+~~~~~~~~~~
+
+The grid is release 1.4's: M1 and M2 followpins, M5 and M6 straps at a
+5.4 um pitch, M8 and M9 straps at the same pitch, M9 as the block's supply
+pins, and the SRAM grids over the macros. The same six SRAMs draw the same
+17 mW estimate from a smaller grid, and the drop limit stays 3% per rail.
+The trials keep the 5.4 um pitch. For the frozen outline the strap pitch is
+fitted to the core's width, so that the straps lie evenly across it. The
+sign-off's drop figure is in the run record (``runs/compact.rst``).
+
+Clock tree
+~~~~~~~~~~
+
+The tree keeps release 1.4's two gate levels, the six branch-root gates and
+the unit gates behind them, with release 1.4's cells, skew aim and clusters
+and the low-threshold gate cell. Insertion must stay at most 350 ps and skew
+within 80 ps over every sink, the ungated link branch included. At global
+routing the first trial run gave 323.0, 312.6 and 305.0 ps of insertion and
+42.0, 45.1 and 45.7 ps of skew at SS for the 63%, 65% and 67% outlines,
+against 315.0 and 45.8 ps for release 1.4's build at the same stage.
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+Release 1.4 places at a fixed density of 0.62, which would stop the denser
+outlines. Each trial therefore places at its own uniform placement
+utilization plus a fixed 0.08, the same for every trial
+(``flow/compact_density.tcl``, finding C1), and records both figures. In the
+first trial run the placement utilization was 46%, 48% and 49%, so the
+target densities were 0.54, 0.56 and 0.57. By the area script on the same run's floorplans
+the movable cells take 61.1%, 63.8% and 66.6% of the free rows, so the
+placer's figure is not a share of the free rows, and the run record must
+say what it counts.
+
+Power and spares
+~~~~~~~~~~~~~~~~
+
+The power settings are release 1.4's, and any change against them must be
+justified from a report. Release 1.4's release run took 4.117 mW over the
+workload and 0.337 mW in the idle window. The RTL, the gates and the tree
+settings are release 1.4's, so the power changes with the wire load and with
+the buffers that repair and hold fixing add. The spares are release 1.4's
+clusters of 15 cells, 1.2% of the logic cells at global placement, which gave
+37 clusters in the 63% trial as in release 1.4. Release 1.4's 518 spare
+cells are 1.03% of its routed layout's logic cells (its release run).
+
+Choosing the outline
+~~~~~~~~~~~~~~~~~~~~
+
+You judge each trial at global routing against release 1.4's build at the
+same stage (findings C3 and C4). A trial passes when:
+
+* its overflow is no worse than that of release 1.4's build (10 routing
+  cells and 12 tracks in the first trial run's figures),
+* no routing cell overflows in the crossbar band,
+* setup at SS and hold at FF are at least 0 ps on estimated wires.
+
+The stage power estimate, the tree's insertion and skew and a picture with
+the overflowing cells are recorded beside them. The two smallest passing
+trials are routed in detail. The frozen outline is the smallest whose routed
+layout has no router violation, meets setup and hold in the flow's final
+report, takes at most 4.15 mW of standard cells in the sign-off's own power
+run (``signoff run signoff/caqueta_dsp_compact.toml --only power`` with its
+own ``--out``) and at most 0.45 mW in the idle-power script. The next of the
+two is the fallback.
+
+In the first trial run the 63% and 65% outlines passed (3 and 5 overflowing
+routing cells, setup +21.6 and +17.9 ps at SS, hold +7.7 and +10.5 ps at FF)
+and the 67% outline failed with 20 overflowing routing cells against 10, so
+the 65% and 63% outlines are the ones to route. The routed figures, the
+sign-off power of each candidate and the frozen sizes are in the run record.
+
+The release's own files so far are:
+
+===========================================  ==========================================
+File                                         Contents
+===========================================  ==========================================
+``flow/compact.mk``                          flow settings, on top of ``flow/lp.mk``
+``flow/compact.pins``                        the pins as fractions of the outline
+``flow/compact_density.tcl``                 placement density from the utilization
+``scripts/trial_summary.py``                 the trials' figures at global routing
+``scripts/area_breakdown.py``                cell area by unit and kind, with the core
+``signoff/caqueta_dsp_compact.limits.toml``  locked limits, level ``caqueta_dsp_compact``
+===========================================  ==========================================
