@@ -21,7 +21,7 @@ UNITS = (
     (r"u_(mop|xfer)_list\.", "u_mop_list, u_xfer_list"),
     (r"u_(control|memory)_root_gate\.", "root gates"),
     (r"u_reset_sync\.|reset_stage\$|[a-z]+_rst_n(\[\d+\])?\$", "reset pipeline"),
-    (r"_\d+_$", "top-level logic"),
+    (r"_\d+_(_\d+)?$", "top-level logic"),
     (r"clk(buf|load)_\w+$", "clock tree"),
     (r"(rebuffer|load_slew|split|wire|max_length|input|output)\d+$|scan_(in|out)\d+_buffer$", "repair buffers"),
     (r"remap\d+$", "logic rebuilt by repair"),
