@@ -52,6 +52,10 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) CAQ_NETLIST=$(SYNTH_NETLIST) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ*'
 
+# Checks of the built design, and the cell models that their simulations read
+CHECKS_BUILD := $(PROJECT_ROOT)/build/checks
+CHECK_CELLS := $(CHECKS_BUILD)/cells/cells_tt.v
+
 # Rewrite a stamp only when the hash of its inputs changes, so that a stage restarts on content, not dates
 # $(1) stamp, $(2) input files, $(3) settings and versions
 define update_stamp
@@ -433,7 +437,6 @@ equivalence-reset-bypass-bad:
 	fi; }
 
 # Project sign-off scripts on the simulator: unknown outputs after reset, idle power
-CHECKS_BUILD := $(PROJECT_ROOT)/build/checks
 CHECK_FINAL_DIR := $(FLOW_BUILD)/final
 CHECK_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECK_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
@@ -443,7 +446,6 @@ CHECK_LEFS := $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef \
   $(foreach macro,$(CHECK_SRAMS),$(CHECK_LEF_DIR)/$(macro).lef)
 check_cell_libs = $(sort $(wildcard $(foreach vt,L R SL,$(CHECK_LIB_DIR)/asap7sc7p5t_*_$(vt)VT_$(1)_nldm_2*.lib*)))
 check_libs = $(call check_cell_libs,$(1)) $(foreach macro,$(CHECK_SRAMS),$(CHECK_LIB_DIR)/$(macro).lib)
-CHECK_CELLS := $(CHECKS_BUILD)/cells/cells_tt.v
 CHECK_NETLIST ?= $(CHECK_FINAL_DIR)/caqueta_dsp.v
 CHECK_SPEF ?= $(CHECK_FINAL_DIR)/caqueta_dsp.spef
 CHECK_DESIGN_ARGS ?=
