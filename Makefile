@@ -726,25 +726,22 @@ compact-tree:
 	python3 eco/make_tree.py --tree $(COMPACT_TREE) --patches $(COMPACT_PATCHES) --period-ns 1.25 \
 	  --flow-config flow/compact.mk --flow-sdc constraints/func.sdc
 
-COMPACT_FLOW_HOOKS = FLOORPLAN_HOOKS='$(addprefix $(CURDIR)/flow/,config.mk lp.mk compact.pins grade_floorplan.tcl fences.tcl)' \
-  PLACE_HOOKS='$(addprefix $(CURDIR)/flow/,compact_density.tcl grade_place.tcl spares.tcl lp_place.tcl scan_ports.tcl)' \
+COMPACT_FLOW_HOOKS = FLOORPLAN_HOOKS='$(addprefix $(CURDIR)/flow/,config.mk lp.mk compact.pins)' \
+  PLACE_HOOKS='$(addprefix $(CURDIR)/flow/,compact_density.tcl compact_fences.tcl grade_place.tcl spares.tcl lp_place.tcl scan_ports.tcl)' \
   CTS_HOOKS='$(addprefix $(CURDIR)/flow/,lp_cts.tcl lp_post_cts.tcl)'
 
 # Trial outlines
-# Each trial sizes the die from the synthesized area at its starting utilization, with its lane strips ending
-# 11.34 um below its bank row's halo, and goes through global routing in a folder of its own. The RTL is
-# release 1.4's. The tops are the rows below each trial's bank row, which macros.tcl sets from the core.
+# Each trial sizes the die from the synthesized area at its starting utilization and goes through global
+# routing in a folder of its own. The RTL is release 1.4's.
 TRIALS := 63 65 67
-TRIAL_LANE_TOP_63 := 86.94
-TRIAL_LANE_TOP_65 := 84.78
-TRIAL_LANE_TOP_67 := 82.62
-TRIAL_SETTINGS = CORE_UTILIZATION_TARGET=$(1) LANE_BAND_TOP=$(TRIAL_LANE_TOP_$(1)) OUTLINE_WIDTH= OUTLINE_HEIGHT=
+TRIAL_SETTINGS = CORE_UTILIZATION_TARGET=$(1) OUTLINE_WIDTH= OUTLINE_HEIGHT=
 TRIAL_FLOW = FLOW_BUILD=$(CURDIR)/build/compact-trials/u$(1) FLOW_CONFIG=$(CURDIR)/flow/compact.mk \
   DESIGN_JSON=$(CURDIR)/$(LP_TREE)/design.json FLOW_THREADS=4 \
   BLOCK_SDC='$(CURDIR)/constraints/func.sdc $(CURDIR)/constraints/shift.sdc' $(COMPACT_FLOW_HOOKS) \
   $(call TRIAL_SETTINGS,$(1)) FLOW_SETTINGS='$(call TRIAL_SETTINGS,$(1))'
 
-.PHONY: compact-trials compact-trials-route $(addprefix compact-trial-,$(TRIALS)) $(addprefix compact-route-,$(TRIALS))
+.PHONY: compact-trials $(addprefix compact-trial-,$(TRIALS)) $(addprefix compact-route-,$(TRIALS)) \
+  $(addprefix compact-candidate-,$(TRIALS))
 
 # Every trial through global routing, three at a time
 compact-trials: lp-tree
@@ -875,3 +872,12 @@ area-breakdown:
 area-breakdown-bad:
 	$(call expect_failure,area-breakdown,$(AREA_BREAKDOWN) tests/cases/area_breakdown/unknown_master.def,NAND2x7_ASAP7_75t_R is in no LEF)
 	$(call expect_failure,area-breakdown,$(AREA_BREAKDOWN) tests/cases/area_breakdown/unknown_name.def,rescue7 .* matches no unit)
+
+# A routed trial judged as the frozen outline would be: the sign-off's own power run, the idle window and the
+# clock tree
+$(addprefix compact-candidate-,$(TRIALS)): compact-candidate-%: compact-tree
+	signoff run $(COMPACT_CONFIG) -D build=build/compact-trials/u$* --only power -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/compact-power-u$*
+	$(MAKE) -k idle-power clock-tree CHECK_FINAL_DIR=$(CURDIR)/build/compact-trials/u$*/final \
+	  CHECKS_BUILD=$(CURDIR)/build/compact-trials/u$*/checks IDLE_LIMIT_MW=0.45 \
+	  CHECK_DESIGN_ARGS='--design $(COMPACT_TREE)/design.json --config $(COMPACT_CONFIG)'

@@ -11,9 +11,12 @@ export OUTLINE_HEIGHT =
 export PIN_ORDER_FILE = $(FLOW_DIR)/compact.pins
 
 # Lane strips
-# The strips end 11.34 um below the bank row's halo, as in release 1.4, which leaves the crossbar band free.
+# The lane regions are made before global placement, once the macros stand. The strips end 11.34 um below
+# the bank row's halo, as in release 1.4, which leaves the crossbar band free, and the outer strips widen
+# over the list SRAMs so that every strip holds the same free area.
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export LANE_BAND_BOTTOM = 21.0
-export LANE_BAND_TOP = 88.0
+export LANE_CROSSBAR_BAND = 11.34
 
 # Placement
 # Each outline places at its own utilization plus a fixed headroom, since one fixed density would stop

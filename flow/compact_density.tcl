@@ -1,4 +1,6 @@
-# Placement density from the utilization
+# Compact part global placement hook
+
+source [file join [file dirname [info script]] compact_fences.tcl]
 
 # Measure the placement utilization
 # The movable cells are counted against the rows less the fixed cells, over the whole core. The placer's own

@@ -45,13 +45,14 @@ def read_overflow(path):
     return boxes, tracks
 
 
-def find(pattern, path, what):
-    with open(path) as text:
-        for line in text:
-            match = re.search(pattern, line)
-            if match:
-                return match
-    raise ValueError(f"{path}: no {what}")
+def find(pattern, paths, what):
+    for path in paths:
+        with open(path) as text:
+            for line in text:
+                match = re.search(pattern, line)
+                if match:
+                    return match
+    raise ValueError(f"{', '.join(paths)}: no {what}")
 
 
 def summarize(build):
@@ -70,8 +71,8 @@ def summarize(build):
         figures["place_density"] = float(placement["place_density"][0])
 
     # Find the crossbar band between the lane strips and the bank row's halo
-    lane = find(r"Fences: lane0 at \S+ (\S+) \S+ (\S+) um", os.path.join(logs, "2_1_floorplan.log"), "lane strip")
-    bank = find(r"Macros: u_bank0\S* \S+ at \S+ (\S+)", os.path.join(logs, "2_2_floorplan_macro.log"), "bank row")
+    lane = find(r"Fences: lane0 at \S+ (\S+) \S+ (\S+) um", [os.path.join(logs, name) for name in ("3_3_place_gp.log", "2_1_floorplan.log")], "lane strip")
+    bank = find(r"Macros: u_bank0\S* \S+ at \S+ (\S+)", [os.path.join(logs, "2_2_floorplan_macro.log")], "bank row")
     band = (float(lane.group(2)), float(bank.group(1)) - HALO_UM)
     figures["crossbar_band_um"] = f"{band[0]:.2f}-{band[1]:.2f}"
 
@@ -95,8 +96,18 @@ def summarize(build):
     boxes, tracks = read_overflow(report)
     figures["overflow_cells"] = len(boxes)
     figures["overflow_tracks"] = tracks
-    figures["overflow_in_band"] = sum(1 for box in boxes if box[3] > band[0] and box[1] < band[1])
+    places = {"queue band": (float("-inf"), float(lane.group(1))), "lane band": (float(lane.group(1)), band[0]),
+              "crossbar band": band, "bank row": (band[1], float("inf"))}
+    for place, (low, high) in places.items():
+        figures[f"overflow_{place.replace(' ', '_')}"] = sum(1 for box in boxes if box[3] > low and box[1] < high)
     figures["congestion_report"] = os.path.basename(report)
+
+    # Refuse reports left from an earlier run of a stage
+    order = [os.path.join(reports, "outline.txt"), os.path.join(logs, "3_3_place_gp.log"), report,
+             os.path.join(reports, "5_1_grt_summary.txt")]
+    for earlier, later in zip(order, order[1:]):
+        if os.path.getmtime(later) < os.path.getmtime(earlier):
+            raise ValueError(f"{later} is older than {earlier}, so it is left from an earlier run")
     return figures
 
 
@@ -127,8 +138,9 @@ def main():
         problems = []
         if figures["overflow_cells"] > reference["overflow_cells"]:
             problems.append(f"{figures['overflow_cells']} overflowing routing cells against {reference['overflow_cells']}")
-        if figures["overflow_in_band"]:
-            problems.append(f"{figures['overflow_in_band']} of them in the crossbar band")
+        for place in ("crossbar_band", "bank_row"):
+            if figures[f"overflow_{place}"]:
+                problems.append(f"{figures[f'overflow_{place}']} of them in the {place.replace('_', ' ')}")
         if figures["setup_ss_ps"] < 0 or figures["hold_ff_ps"] < 0:
             problems.append(f"setup {figures['setup_ss_ps']} ps at SS, hold {figures['hold_ff_ps']} ps at FF")
         name = os.path.basename(build.rstrip("/"))

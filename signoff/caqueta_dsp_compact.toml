@@ -3,10 +3,14 @@ name = "caqueta_dsp_compact"
 design = "build/compact/tree/design.json"
 
 # Release 1.5, the compact part, release 1.4's RTL laid out in a smaller outline
+# A routed trial outline is judged with -D build=build/compact-trials/uNN.
+[vars]
+build = "build/compact"
+
 [files]
-synth = "build/compact/synth/caqueta_dsp.v"
-def = "build/compact/final/caqueta_dsp.def"
-gds = "build/compact/final/caqueta_dsp.gds"
+synth = "$build/synth/caqueta_dsp.v"
+def = "$build/final/caqueta_dsp.def"
+gds = "$build/final/caqueta_dsp.gds"
 
 [[mode]]
 name = "func"
