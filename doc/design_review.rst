@@ -1035,3 +1035,260 @@ scripts and the first routed layout, and found the four faults R1 to R4.
        netlist from ``clk``.
      - ``make power-breakdown`` on release 1.4's sign-off run and on the
        baseline runs, with its failing case.
+
+Compact part: 800 MHz in a smaller outline (release 1.5)
+--------------------------------------------------------
+
+The plan of release 1.5 had two reviews. The first read the specification, the
+whole plan with its section on release 1.5, the locked limits of
+``caqueta_dsp_lp``, the draft limits of ``caqueta_dsp_compact``, and release
+1.4's run record, flow settings and floorplan with its areas and figures. It
+hunted for what would stop the compact part from placing, routing, closing and
+being signed off, and its five findings (C1 to C5) changed the plan and the
+locked limits. The second, a fresh review by one reviewer, read the plan's
+section as written with the earlier sections that it leans on (Floorplan,
+Power grid, the speed grade's Floorplan and the low-power part), the
+specification, the flow settings and hooks of the compact part
+(``flow/compact.mk``, ``flow/compact_density.tcl``, ``flow/compact.pins``,
+``flow/lp.mk``, ``flow/config.mk``, ``flow/pdn.tcl``, ``flow/macros.tcl``,
+``flow/fences.tcl``, ``flow/grade_floorplan.tcl``, ``flow/scan_stitch.tcl``),
+the sign-off configuration and the locked limits of ``caqueta_dsp_compact``,
+the Makefile's release 1.5 targets, and the outline, edge-order and
+trial-summary scripts. It recomputed the outline sizes, channel widths, strip
+heights, pin spans, densities and strap pitches, and read release 1.4's build
+and the three trial builds (``build/lp``, ``build/compact-trials/u63``,
+``u65`` and ``u67``) through global routing, their reports and logs, without
+building anything. It found the five faults K1 to K5, which are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 18 27 7 25 18
+
+   * - id
+     - finding
+     - failing case
+     - severity
+     - fix
+     - test or run that covers it
+   * - C1
+     - Release 1.4's placement density stops global placement in the denser
+       trials.
+     - 0.62 is below the placement utilization of the 65% and 67% trials.
+     - serious
+     - ``flow/compact_density.tcl`` sets each trial's density to its
+       placement utilization (movable cells over the free rows) plus
+       ``PLACE_DENSITY_ADDON`` from ``flow/compact.mk``, now 0.13, and
+       records both figures in ``place_density.txt``, which the trial
+       summary prints. The plan's paragraph still gives 0.08 on the placer's
+       own figure (K5), and the addon reaches only the cells outside the lane
+       strips (K1).
+     - ``make compact-trials`` and ``make compact-trial-figures``. No trial
+       with the committed addon had finished at this review, so the figures
+       are still to come in ``runs/compact.rst``.
+   * - C2
+     - The compact outline cannot keep the specification's 54% starting
+       utilization, and the base block's floorplan checks would fail it.
+     - A 16,354 um2 die at an aspect of 1.3 needs at least 62.9% to hold the
+       cells and macros, and the floorplan checks hold every floorplan to 54%.
+     - serious
+     - The plan's section says that the compact part departs from the 54% by
+       design. The outline script takes ``--settings`` (``flow/config.mk``,
+       ``flow/lp.mk``, ``flow/compact.mk``) and holds the part's floorplan
+       report to its own utilization, aspect and frozen die. Releases 1.0 to
+       1.4 keep the 54% default and CI's floorplan check.
+     - ``make compact-signoff-scripts`` (outline) and
+       ``make compact-outline-bad``. Open until the sizes are frozen in
+       ``flow/compact.mk`` (K3).
+   * - C3
+     - The selection rule selects nothing.
+     - "No overflow" rejects every denser trial, "timing nearly met" has no
+       threshold, and a pin-access failure at the SRAMs' M4 pins would
+       appear only after the freeze.
+     - serious
+     - A trial passes at global routing with overflow no worse than release
+       1.4's build at that stage, none in the crossbar band, and setup at SS
+       and hold at FF at least 0 ps. The two smallest passing trials are
+       routed in detail, and the smallest that routes with no violation,
+       meets timing and meets both power bounds is frozen.
+       ``scripts/trial_summary.py --judge`` applies the first part.
+     - ``make compact-trial-figures`` (63% and 65% passed in the first trial
+       run, 67% failed with 20 overflowing routing cells against 10), then
+       ``make compact-route-63`` and ``make compact-route-65``, still to come
+       in ``runs/compact.rst``. See K2 and K5.
+   * - C4
+     - The power goal was not measured before the outline was frozen.
+     - Release 1.4 met 4.15 mW by 0.033 mW, and no power figure of a compact
+       layout was asked for before the freeze.
+     - serious
+     - The outline is frozen only when its routed layout passes the
+       sign-off's own power run (``--only power`` with its own ``--out``) at
+       4.15 mW and the idle-power script at 0.45 mW, and the next routed
+       trial is the fallback. ``make compact-trial-power-NN`` adds the stage
+       estimate at global routing.
+     - Open. The candidates' power runs are still to come in
+       ``runs/compact.rst``. The sign-off run cannot yet reach a trial, and
+       the stage estimate does not run from a clean checkout (K4).
+   * - C5
+     - The draft limits did not hold the outline.
+     - Only the die area was bounded, so a die of 100 x 160 um passed.
+     - serious
+     - The locked limits hold ``die_area_um2`` at most 16,354 um2 and
+       ``die_aspect`` (``die_height_um / die_width_um``) within 1.2935 to
+       1.3065, and the outline script holds the floorplan to the frozen
+       sizes. ``tests/cases/outline/compact_tall_outline.txt`` is the
+       100 x 160 um die.
+     - The sign-off's goals (``make compact-signoff``) and
+       ``make compact-outline-bad``.
+   * - K1
+     - The fixed density addon reaches only the cells outside the lane
+       strips. Each lane places at its own utilization with no headroom, and
+       lane 0 is packed solid.
+     - The placer takes every lane region on its own. In the first trial run
+       lane 0, whose strip loses 257.2 um2 to the transfer list, filled its
+       strip to 79.6%, 84.3% and 89.4% in the 63%, 65% and 67% outlines,
+       and the placer raised its target to 0.80, 0.85 and 0.90
+       (``GPL-0302``). Lane 3 ran at 71.4%, 75.2% and 79.2%. The plan's
+       strip table gives 68.0%, 71.5% and 75.1% for every lane. Only the
+       2,047 um2 outside the strips (46.1%, 47.6%, 48.9%) places at the set
+       target, which the committed addon makes 0.744, 0.772 and 0.800, 0.28
+       to 0.31 above them, against 0.22 in release 1.4 (39.7% under 0.62)
+       and 3 to 10 points in its lanes. The committed targets stay below
+       lane 0's utilization, so the placer raises them again. Four of the
+       65% trial's five overflowing routing cells lie in lane 0's strip, and
+       six of the 67% trial's 20 in lane 3's.
+     - serious
+     - Size the strips from area, not from the band alone. Each lane's strip
+       holds its cells at the core's placement utilization, lane 0's
+       widened by the transfer list's 257.2 um2 and lane 3's by the
+       macro-operation list's 76.5 um2, so that every region places with
+       the same addon. Otherwise, place the compact part without lane
+       regions. The trial summary reads each region's utilization and target
+       from the global placement log and fails a trial in which the placer
+       raised a target.
+     - Open. A failing case of the trial summary on the 65% trial's global
+       placement log (lane 0 raised to 0.85), and the three trials run again
+       with their figures by region in ``runs/compact.rst``.
+   * - K2
+     - The overflow rule looks at the band under the bank row, while the
+       compact trials overflow in the bank row itself, at and over the banks'
+       pin edges, where C3 placed the pin-access risk.
+     - The 63% trial's three overflowing routing cells lie at x 71.25 to
+       71.82 um and y 102.60 to 108.87 um, within 1.6 um of bank2's pin edge
+       (x 72.77 um) and above the band (88.02 to 99.36 um), so the trial
+       summary counts none in the band and passes the trial. In the 67% trial
+       14 of the 20 lie in the bank row, at bank1's pin edge (x 37.62 to
+       38.19 um) and over bank2, 1.0 to 7.8 um inside its pin edge (x 63.27 to
+       70.11 um), at y 99.75 to 119.13 um. Release 1.4's
+       ten lie in lane 0 (x 15.96 to 24.51 um, y 51.87 to 55.29 um), so the
+       count sets congestion at the SRAM pins against congestion inside a
+       lane.
+     - serious
+     - Treat the bank row with its two crossbar channels, and the list
+       SRAMs with their halos, as the band is treated, with no overflowing
+       routing cell allowed, since release 1.4 had none there. The trial
+       summary prints the overflow by place (band, bank row and channels,
+       list SRAMs, lane strips, the rest), and the detailed routes of the
+       candidates list the router's violations at the SRAM pins.
+     - Open. A failing case of the trial summary on the 63% trial's
+       congestion report (three cells beside bank2's pins), and
+       ``make compact-route-63`` and ``make compact-route-65`` with their
+       violations by place in ``runs/compact.rst``.
+   * - K3
+     - ``make compact`` does not build the trial that was judged.
+       ``flow/compact.mk`` keeps ``LANE_BAND_TOP = 88.0`` and
+       ``CORE_UTILIZATION_TARGET = 63``, and the plan says to write only the
+       two sizes into it at the freeze.
+     - The trials get ``LANE_BAND_TOP`` 86.94, 84.78 and 82.62 um on the
+       command line, and ``make compact`` gets none. With 88.0 the strip top
+       snaps to 88.83 um in every outline. Frozen at 65%, the smallest
+       passing trial and the one that the rule freezes if it routes, the
+       crossbar band is 8.37 um tall instead of 11.34 um and each strip 4.6%
+       taller. The outline script on the 65% trial's report, with only the
+       two sizes written, prints ``FAIL outline: ... utilization 65.07%,
+       target 63% +- 0.5``. At 63% the band shrinks to 10.53 um.
+     - serious
+     - Make the strip top follow the bank row in every build, for example by
+       making the regions in the macro placement step after the banks are
+       placed, 11.34 um below the bank row's halo, or write
+       ``LANE_BAND_TOP`` and ``CORE_UTILIZATION_TARGET`` with the sizes and
+       name all four in the plan's freeze step. A check compares the outline
+       report, the strips and the band of ``build/compact`` with those of the
+       frozen trial.
+     - Open. ``make compact-signoff-scripts`` (outline on the frozen
+       settings), and the trial summary on ``build/compact`` beside the
+       frozen trial in ``runs/compact.rst``.
+   * - K4
+     - A routed candidate's power and timing cannot be judged as the freeze
+       rule says.
+     - ``signoff/caqueta_dsp_compact.toml`` names ``build/compact/synth``,
+       ``build/compact/final`` and ``build/compact/tree/design.json``, while
+       ``make compact-route-63`` writes ``build/compact-trials/u63/final``.
+       The plan's ``signoff run signoff/caqueta_dsp_compact.toml --only
+       power`` therefore reads ``build/compact/final``, which is missing or
+       holds the 63% default of ``flow/compact.mk``, and gives both
+       candidates one figure or none. The estimate at global routing does
+       not run from a clean checkout: ``tools/tools.mk`` lists
+       ``$(CHECK_CELLS)`` as the prerequisite of ``stage-power`` before it
+       defines it, so ``make -p`` shows the target with none, and all three
+       trials' ``stage-power.log`` read ``FAIL stage-power: missing
+       .../build/checks/cells/cells_tt.v``. Timing comes from the flow's
+       final report, which sign-off has read up to 1.2 ps lower in hold
+       (``flow/lp.mk``).
+     - serious
+     - Give the compact configuration ``[vars]`` for its build folder and
+       tree, and add a target that runs ``signoff run ... -D
+       build=build/compact-trials/uNN -D tree=build/lp/tree --only
+       slack,electrical,power`` with its own ``--out`` on each candidate, then
+       the idle-power and clock-tree scripts with ``CHECK_FINAL_DIR`` on the
+       trial. Move the ``stage-power`` rule below the definition of
+       ``CHECK_CELLS``.
+     - Open. ``make compact-trial-power-63`` from a clean checkout, and each
+       candidate's sign-off report, with the DEF that it read, in
+       ``runs/compact.rst``.
+   * - K5
+     - The trial figures are not tied to the flow that made them.
+     - The plan's placement density paragraph and its trial figures come
+       from a run at the placer's own figure plus 0.08 (0.54, 0.56, 0.57),
+       while ``flow/compact.mk`` now adds 0.13 to the free-row figure
+       (0.7441, 0.7718, 0.7995). The flow never removes a report, and the
+       trial summary reads whatever lies in the folder. While the trials
+       were run again, ``--judge`` printed the new densities beside the
+       overflow and setup of the run at 0.54 to 0.57, whose reports the
+       rerun had not yet reached, and printed ``PASS trial u63`` and ``PASS
+       trial u65``. The script has no failing case, and it judges the count
+       of overflowing cells only, not the overflowing tracks.
+     - moderate
+     - The floorplan and global route targets delete the reports that they
+       write (outline, density, stage summaries, congestion) before they
+       run. The trial summary fails where a report is older than the trial's
+       outline report and prints the commit and settings of the run. The
+       three trials are run again with the committed flow, and the plan's
+       figures are replaced with theirs.
+     - Open. A failing case of the trial summary on a folder with a stale
+       congestion report, and the trial run with its commit in
+       ``runs/compact.rst``.
+
+Lesser points:
+
+* ``eco/release_1.5_bench.patch`` is named in the compact tree's patches but
+  does not exist yet, so ``make compact`` stops at ``compact-tree``, and the
+  compact configuration runs no bench of release 1.5.
+* With ``OUTLINE_WIDTH`` empty the outline script fails on the settings
+  (``could not convert string to float``), and ``make compact-outline-bad``
+  then misses its expected ``aspect 1.6000`` line. Once the sizes are written,
+  the tall case also fails on utilization and on the frozen die, so it does
+  not isolate the aspect.
+* The plan says that the trials keep the 5.4 um strap pitch, but they read
+  ``PDN_FIT_PITCH`` from ``flow/compact.mk`` and were built at 5.497, 5.411
+  and 5.330 um.
+* The stream span was fitted to the 65% trial's band. At 63% it starts
+  0.69 um below the band (87.33 against 88.02 um), and at 67% it ends
+  0.88 um above it (95.92 against 95.04 um). The pin order is kept either way.
+* The scan pins' fractions come from the placements at the superseded
+  densities, so they need checking against the bands of the committed run.
+* The trials build in release 1.4's tree (``build/lp/tree``). Three tree
+  builds that ran at once failed on each other's copy (``Directory not empty:
+  'cases'``), so only one target may make that tree at a time.
+* The pass rule leaves insertion to the record. Release 1.4's insertion rose
+  by 11.9 ps from global routing to sign-off, which would leave the 63% trial
+  (323.0 ps) about 15 ps below the 350 ps limit.
