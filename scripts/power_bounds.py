@@ -6,6 +6,7 @@ import contextlib
 import difflib
 import math
 import os
+import re
 import sys
 import tempfile
 
@@ -201,7 +202,7 @@ def units_used(datapath):
 
 
 # Count what the reference model does on a case, by a block that counts its own events
-def model_counts(tree, case_name, root):
+def model_counts(tree, case_name, root, idle_window=True):
     sys.dont_write_bytecode = True
     sys.path.insert(0, os.path.join(root, tree, "model"))
     import caqueta_model
@@ -301,11 +302,15 @@ def model_counts(tree, case_name, root):
             return moved
 
     gen_cases.Block = CountingBlock
-    case = getattr(gen_cases, f"case_{case_name}")()
+    seeded = re.fullmatch(r"(\w+)_(\d+)", case_name)
+    if not hasattr(gen_cases, f"case_{case_name}") and seeded:
+        case = getattr(gen_cases, f"case_{seeded.group(1)}")(int(seeded.group(2)))
+    else:
+        case = getattr(gen_cases, f"case_{case_name}")()
 
     # Write the case again and require it to equal the tree's, so that the counts belong to the bench's case
     with tempfile.TemporaryDirectory() as folder:
-        path = os.path.join(folder, f"{case_name}.hex")
+        path = os.path.join(folder, f"{os.path.basename(case_name)}.hex")
         with contextlib.redirect_stdout(None):
             case.write(path)
         written = open(path).read().splitlines()[1:]
@@ -317,7 +322,9 @@ def model_counts(tree, case_name, root):
     # Find the idle window between the marks
     marks = {data: index for index, (tag, data) in enumerate(case.commands) if tag == gen_cases.MARK}
     if gen_cases.MARK_IDLE_START not in marks or gen_cases.MARK_IDLE_END not in marks:
-        raise RuntimeError(f"the {case_name} case marks no idle window")
+        if idle_window:
+            raise RuntimeError(f"the {case_name} case marks no idle window")
+        marks = {gen_cases.MARK_IDLE_START: -1, gen_cases.MARK_IDLE_END: -1}
     window = case.commands[marks[gen_cases.MARK_IDLE_START]:marks[gen_cases.MARK_IDLE_END]]
 
     counts = case.model.counts
@@ -344,8 +351,11 @@ def model_counts(tree, case_name, root):
             counts[f"entry {pointer} cycles"] += data
         elif tag == gen_cases.RESET:
             pointer = 0
-        elif tag == gen_cases.LOST_RESET:
+        elif tag == gen_cases.LOST_RESET and idle_window:
             raise RuntimeError(f"the {case_name} case loses words in a reset, which the entry count cannot follow")
+        elif tag == gen_cases.LOST_RESET:
+            counts["lost resets"] += 1
+            pointer = 0
         elif tag != gen_cases.END:
             counts[f"entry {pointer} cycles"] += 1
 
