@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Release 1.4 bench patch from a tree's files
+# Bench patch of a release from a tree's files
 import argparse
 import os
 import re
@@ -40,11 +40,13 @@ def patch_files(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write release 1.4's bench patch, which adds the power bench, its "
-                                                 "enables file and the clock-gate checkers to a tree.")
+    parser = argparse.ArgumentParser(description="Write a bench patch, which adds the named files of a tree to the "
+                                                 "tree of the patches before it (release 1.4's: the power bench, its "
+                                                 "enables file and the clock-gate checkers).")
     parser.add_argument("--root", default=".", help="project root")
     parser.add_argument("--tree", required=True, help="tree that holds the files, relative to the root")
     parser.add_argument("--out", default="eco/release_1.4_bench.patch", help="patch, relative to the root")
+    parser.add_argument("--files", nargs="+", default=FILES, help="files that the patch adds, relative to the tree")
     parser.add_argument("--check", action="store_true", help="write nothing, and fail when the patch differs")
     args = parser.parse_args()
 
@@ -53,7 +55,7 @@ def main():
 
     # Read the files, with the case paths of the tree put back as make_tree.py found them
     sections = []
-    for name in FILES:
+    for name in args.files:
         path = os.path.join(root, tree, name)
         if not os.path.isfile(path):
             print(f"FAIL bench-patch: {tree}/{name} does not exist")
@@ -72,11 +74,11 @@ def main():
         if not os.path.isfile(out) or open(out).read() != patch:
             print(f"FAIL bench-patch: {args.out} is not made of the files in {tree}; write it again")
             return 1
-        print(f"PASS bench-patch: {args.out} holds the {len(FILES)} files of {tree}")
+        print(f"PASS bench-patch: {args.out} holds the {len(args.files)} files of {tree}")
         return 0
     with open(out, "w") as handle:
         handle.write(patch)
-    print(f"PASS bench-patch: {len(FILES)} files written to {args.out}")
+    print(f"PASS bench-patch: {len(args.files)} files written to {args.out}")
     return 0
 
 
