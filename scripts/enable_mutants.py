@@ -7,6 +7,7 @@ import itertools
 import os
 import re
 import shlex
+import shutil
 import subprocess
 import sys
 
@@ -28,6 +29,7 @@ CLOCKED = re.compile(r"^(\s*always_ff\s*@\(\s*posedge\s+)(\w+)(\[[^\]]*\])?(\s*\
 CLOCK_PIN = re.compile(r"^(\s*\.clk\s*\(\s*)(\w+)(\s*\).*)$")
 INSTANCE = re.compile(r"^\s*(?:\w+\s+|\)\s*)?(u_\w+)\s*\(")
 TOKEN = re.compile(r"\s*(\d+'[bdh][0-9a-fA-F_]+|\d+'\(\w+\)|\d+|[A-Za-z_]\w*(?:\[[^\]]+\])?|\|\||&&|==|!=|[|&!~()])")
+CLOCK_KIND = re.compile(r"^(register clock .* made .*, gate bypassed|clock of .* made .*, .* gate bypassed)$")
 ERROR_LINE = re.compile(r"^(ERROR|FATAL)\b|: error: |BENCH FAIL|LP GATE FAIL|^FAIL |assertion failed", re.IGNORECASE)
 SWAPS = {"||": "&&", "&&": "||", "|": "&", "&": "|", "==": "!=", "!=": "=="}
 
@@ -405,6 +407,15 @@ def main():
     parser.add_argument("--power-bench", nargs="+",
                         help="power bench files after the locked bench, relative to the root (default: the "
                              "tree's tests/caqueta_dsp_power_enables.sv and tests/caqueta_dsp_power_tb.sv)")
+    parser.add_argument("--locked-top",
+                        help="top that wraps the locked bench, run in its place on every locked entry and case")
+    parser.add_argument("--locked-files", nargs="+", default=[],
+                        help="files of that top after the locked bench, relative to the root")
+    parser.add_argument("--clock-check",
+                        help="command run on each mutant that clocks a register or unit from its gate's parent "
+                             "clock, from the root, with {tree} (a copy of the tree with the mutant), {file} (the "
+                             "mutated file in it) and {mutant} (its number); exit 1 catches the mutant, exit 0 "
+                             "leaves it, any other status fails the draw")
     parser.add_argument("--cases", nargs="+", default=[],
                         help="directed cases of the locked bench, by name below the tree's tests/cases")
     parser.add_argument("--only", nargs="+", type=int, help="run only these mutants, by number")
@@ -439,7 +450,8 @@ def main():
         if missing:
             raise RuntimeError("no case file for " + ", ".join(missing))
         power_bench = args.power_bench or [f"{tree}/tests/{name}" for name in POWER_BENCH]
-        locked_files = source_files(root, args.config, root, [*locked["files"], *checkers], design_path)
+        locked_files = source_files(root, args.config, root, [*locked["files"], *args.locked_files, *checkers],
+                                    design_path)
         power_files = source_files(root, args.config, root, [*locked["files"], *power_bench], design_path)
         mutants, names = draw(os.path.join(root, tree), args.patch)
     except (OSError, RuntimeError, KeyError, IndexError, ValueError) as error:
@@ -467,8 +479,8 @@ def main():
     runs = [("power", POWER_TOP, power_files, [POWER_CASE, period], True)]
     for entry in locked["plusargs"] + [f"+test={name}" for name in args.cases]:
         words = shlex.split(entry)
-        runs.append((",".join(word.lstrip("+") for word in words), locked["top"], locked_files, words + [period],
-                     False))
+        runs.append((",".join(word.lstrip("+") for word in words), args.locked_top or locked["top"], locked_files,
+                     words + [period], False))
 
     def write_lists(folder, replace=None):
         os.makedirs(folder, exist_ok=True)
@@ -523,6 +535,43 @@ def main():
                        f"{mutant['original']}\n{mutant['text'].strip()}\n")
         lists[number] = write_lists(folder, {source: copy})
 
+    # Run the clock check on each mutant of the clock kind, in a copy of the tree
+    # The command sees the whole tree with the mutated file in place, so that it can build a netlist of it.
+    clock_verdicts = {}
+    if args.clock_check:
+        for number in chosen:
+            mutant = mutants[number - 1]
+            if not CLOCK_KIND.search(mutant["change"]):
+                continue
+            folder = os.path.join(out, "mutants", f"{number:03d}")
+            copy_tree = os.path.join(folder, "tree")
+            shutil.rmtree(copy_tree, ignore_errors=True)
+            shutil.copytree(os.path.join(root, tree), copy_tree, ignore=shutil.ignore_patterns("*.f"))
+            shutil.copy(os.path.join(folder, os.path.basename(mutant["file"])), os.path.join(copy_tree, mutant["file"]))
+            description = os.path.join(copy_tree, "design.json")
+            with open(description) as text:
+                content = text.read().replace(f'"{tree}/', f'"{os.path.relpath(copy_tree, root)}/')
+            with open(description, "w") as text:
+                text.write(content)
+            command = (args.clock_check.replace("{tree}", os.path.relpath(copy_tree, root))
+                       .replace("{file}", os.path.relpath(os.path.join(copy_tree, mutant["file"]), root))
+                       .replace("{mutant}", str(number)))
+            try:
+                result = subprocess.run(command, shell=True, cwd=root, capture_output=True, text=True,
+                                        timeout=args.timeout)
+                status = result.returncode
+                output = result.stdout + result.stderr
+            except subprocess.TimeoutExpired:
+                status, output = -1, f"no end after {args.timeout} s"
+            with open(os.path.join(folder, "clock_check.log"), "w") as log:
+                log.write(f"{command}\n{output}")
+            if status not in (0, 1):
+                print(f"FAIL {CHECK}: the clock check did not run on mutant {number} (exit {status}, log "
+                      f"{os.path.join(folder, 'clock_check.log')})")
+                return 1
+            clock_verdicts[number] = ("fail", "clock check") if status == 1 else ("pass", "clock check passed")
+            print(f"{CHECK}: clock check on mutant {number}: {'caught' if status == 1 else 'passed'}", flush=True)
+
     # Run the mutants
     results = {number: {} for number in chosen}
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs_at_once) as pool:
@@ -537,9 +586,12 @@ def main():
             remaining[number] -= 1
             if remaining[number]:
                 continue
+            if number in clock_verdicts:
+                results[number]["clock"] = clock_verdicts[number]
             mutant = mutants[number - 1]
             place = f"{os.path.basename(mutant['file'])}:{mutant['line'] + 1}"
-            caught = [name for name, *_ in runs if results[number][name][0] in ("fail", "hang")]
+            caught = [name for name in [*(name for name, *_ in runs), "clock"]
+                      if results[number].get(name, ("pass",))[0] in ("fail", "hang")]
             errors = [name for name, *_ in runs if results[number][name][0] == "error"]
             if errors:
                 state = f"did not build: {results[number][errors[0]][1]}"
@@ -567,7 +619,7 @@ def main():
             else:
                 survivors.append(number)
                 verdict = "survives"
-            order = [name for name, *_ in runs if name in caught]
+            order = [name for name in [*(name for name, *_ in runs), "clock"] if name in caught]
             table.write(f"{number}\t{mutant['file']}\t{mutant['line'] + 1}\t{mutant['change']}\t"
                         f"{mutant['direction']}\t{verdict}\t{' '.join(order)}\n")
 
