@@ -1055,3 +1055,127 @@ lp-mutants-bad: lp-tree
 	$(ENABLE_MUTANTS_LOOSE) --out $(CHECKS_BUILD)/loose_bounds.sv
 	$(call expect_failure,enable-mutants,$(ENABLE_MUTANTS) --out $(CHECKS_BUILD)/enable-mutants-bad \
 	  --power-bench $(CHECKS_BUILD)/loose_bounds.sv $(LP_TREE)/tests/caqueta_dsp_power_tb.sv,$(ENABLE_MUTANTS_MISSED))
+
+# Release 1.5: clock-gate counts on every locked case and the directed cases, against the reference model
+# The gate bench, its counts file, the directed cases of the survivors and the bench's failing case reach the tree
+# only through release 1.5's bench patch. The counts file is generated from the tree's model and cases. The bench
+# runs the locked bench on a case, checks that every gate with a reset term passes an edge in each cycle in which
+# its unit is in reset, compares the gates that the model counts exactly, and holds the power bench's enables to
+# bounds from the case's model counts.
+# To change these files, edit them in the tree and run compact-bench-patch before any target that makes the tree
+# again, since that would replace them with the patch's copies.
+COMPACT_BENCH_PATCH := eco/release_1.5_bench.patch
+COMPACT_DIRECTED := tests/cases/enable_mutants/enable_cases.py tests/cases/survivor_mutants/survivor_cases.py
+COMPACT_BENCH_FILES := tests/caqueta_dsp_gate_counts.sv tests/caqueta_dsp_gate_tb.sv \
+  tests/cases/survivor_mutants/survivor_cases.py tests/cases/survivor_mutants/idle_credit_clear.hex \
+  tests/cases/gate_bench/store_enable_without_reset.patch
+GATE_COUNTS = python3 $(PROJECT_ROOT)/scripts/gate_counts.py --root $(PROJECT_ROOT) --tree $(COMPACT_TREE) \
+  --directed $(COMPACT_DIRECTED)
+COMPACT_PATCH_WRITER = python3 $(PROJECT_ROOT)/eco/bench_patch.py --root $(PROJECT_ROOT) --tree $(COMPACT_TREE) \
+  --out $(COMPACT_BENCH_PATCH) --files $(COMPACT_BENCH_FILES)
+GATE_BENCH_SIM = poppy sim --top caqueta_dsp_gate_tb --seed 1 --threads 1 -f
+GATE_BENCH_CASES := test=workload test=backpressure,seed=1 test=backpressure,seed=2 test=reset test=fir_extremes \
+  test=ring_laps test=contention test=mop_runs test=transfer_shapes test=packets test=arithmetic test=handshake \
+  test=enable_mutants/one_cycle_reset test=enable_mutants/shifter_self_select test=survivor_mutants/idle_credit_clear
+GATE_BENCH_BAD_TREE := build/compact/gate_bench_bad
+GATE_BENCH_BAD_CASE = $(COMPACT_TREE)/tests/cases/gate_bench/store_enable_without_reset.patch
+GATE_BENCH_MISSED := BENCH FAIL test=workload: g_lane\[0\].u_lane.u_store_gate passed 0 edges in the 11 cycles of reset
+
+# File list of the gate bench on a tree's RTL
+# $(1) tree folder
+define gate_bench_files
+	@cd $(PROJECT_ROOT) && { python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
+	  $(1)/design.json && ls $(1)/models/*.sv && printf '%s\n' $(addprefix $(1)/tests/,icg_cell.sv reset_cells.sv) \
+	  $(1)/tb/caqueta_dsp_tb.sv $(addprefix $(1)/tests/,caqueta_dsp_gate_counts.sv caqueta_dsp_gate_tb.sv); } \
+	  > $(1)/gate_bench.f
+endef
+
+# Run the gate bench on each case, four at a time, each passing only when its last line is BENCH PASS
+# $(1) check name, $(2) tree folder, $(3) cases
+define gate_bench_run
+	@mkdir -p $(CHECKS_BUILD)/$(1)
+	@echo "$(1): $(words $(3)) runs, logs in $(CHECKS_BUILD)/$(1)"
+	@cd $(PROJECT_ROOT) && printf '%s\n' $(3) | xargs -P 4 -I {} sh -c 'log=$(CHECKS_BUILD)/$(1)/$$(echo {} | tr "/=," "___").log; \
+	  $(GATE_BENCH_SIM) $(2)/gate_bench.f $$(echo +{} | sed "s/,/ +/g") +period_ns=1.25 > $$log 2>&1; \
+	  if [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then echo "$(1): {} passed"; \
+	  else grep "BENCH FAIL" $$log | head -3; echo "$(1): {} failed"; fi' > $(CHECKS_BUILD)/$(1).log 2>&1; \
+	cat $(CHECKS_BUILD)/$(1).log; \
+	if grep -q "failed$$" $(CHECKS_BUILD)/$(1).log || [ "$$(grep -c "passed$$" $(CHECKS_BUILD)/$(1).log)" != "$(words $(3))" ]; then \
+	  echo "FAIL $(1): the gate bench did not pass every case"; exit 1; \
+	else \
+	  echo "PASS $(1): every case passed with its reset windows, exact counts and bounds"; \
+	fi
+endef
+
+.PHONY: compact-gate-counts compact-bench-patch compact-gate-counts-check compact-gate-bench compact-gate-bench-bad
+
+compact-gate-counts compact-gate-counts-check compact-gate-bench compact-gate-bench-bad: \
+  override CHECKS_BUILD = $(COMPACT_BUILD)/checks
+
+# Write the counts file into the tree and the bench patch again, for a commit
+compact-gate-counts: compact-tree
+	$(GATE_COUNTS)
+	$(COMPACT_PATCH_WRITER)
+
+# Write the bench patch from the tree's files as they stand
+compact-bench-patch:
+	$(COMPACT_PATCH_WRITER)
+
+compact-gate-counts-check: compact-tree
+	$(call run_check,gate-counts,$(GATE_COUNTS) --check)
+	$(call run_check,bench-patch,$(COMPACT_PATCH_WRITER) --check)
+
+compact-gate-bench: compact-gate-counts-check
+	$(call gate_bench_files,$(COMPACT_TREE))
+	$(call gate_bench_run,gate-bench,$(COMPACT_TREE),$(GATE_BENCH_CASES))
+
+# The release 1.4 RTL whose lane store enable lost its reset term passes the locked bench and the power bench,
+# and must fail the gate bench in the reset window
+compact-gate-bench-bad: compact-gate-counts-check
+	cd $(PROJECT_ROOT) && python3 eco/make_tree.py --tree $(GATE_BENCH_BAD_TREE) \
+	  --patches $(COMPACT_PATCHES) $(GATE_BENCH_BAD_CASE) --period-ns 1.25 --flow-config flow/compact.mk \
+	  --flow-sdc constraints/func.sdc
+	$(call gate_bench_files,$(GATE_BENCH_BAD_TREE))
+	@mkdir -p $(CHECKS_BUILD)
+	@echo "gate-bench-bad: running the gate bench with the store enable's reset term left out, which must fail"
+	@cd $(PROJECT_ROOT) && $(GATE_BENCH_SIM) $(GATE_BENCH_BAD_TREE)/gate_bench.f +test=workload +period_ns=1.25 \
+	  > $(CHECKS_BUILD)/gate-bench-bad.log 2>&1; status=$$?; \
+	grep -E "BENCH (PASS|FAIL)" $(CHECKS_BUILD)/gate-bench-bad.log | head -5; \
+	if [ $$status -ne 0 ] && grep -q "$(GATE_BENCH_MISSED)" $(CHECKS_BUILD)/gate-bench-bad.log && \
+	  [ "$$(tail -1 $(CHECKS_BUILD)/gate-bench-bad.log)" != "BENCH PASS" ]; then \
+	  echo "gate-bench-bad: the gate bench failed on the store enable, as it must"; \
+	else \
+	  echo "gate-bench-bad: the gate bench did not fail as it must (exit $$status)"; exit 1; \
+	fi
+
+# Release 1.5: release 1.4's targeted draw on release 1.5's tree, with the gate bench in place of the locked bench
+# The gate bench wraps the locked bench, so each of its runs is a locked run as well, and the gate checkers are
+# compiled into it. COMPACT_CLOCK_CHECK names a command for the mutants that clock a register or unit from its
+# gate's parent clock, run on a copy of the tree with the mutant (see scripts/enable_mutants.py --clock-check).
+COMPACT_MUTANT_CASES := enable_mutants/one_cycle_reset enable_mutants/shifter_self_select \
+  survivor_mutants/idle_credit_clear
+COMPACT_CLOCK_CHECK ?=
+COMPACT_MUTANTS = python3 $(PROJECT_ROOT)/scripts/enable_mutants.py --simulator '$(ENABLE_MUTANT_SIM)' \
+  --root $(PROJECT_ROOT) --tree $(COMPACT_TREE) --patch eco/release_1.4_rtl.patch --config $(LP_CONFIG) --jobs 4 \
+  --cases $(COMPACT_MUTANT_CASES) --checkers $(COMPACT_TREE)/tests/lp_gate_checks.sv \
+  --locked-top caqueta_dsp_gate_tb $(if $(strip $(COMPACT_CLOCK_CHECK)),--clock-check '$(COMPACT_CLOCK_CHECK)')
+COMPACT_MUTANTS_BAD_ONLY := 212
+
+.PHONY: compact-mutants compact-mutants-bad
+
+compact-mutants compact-mutants-bad: override CHECKS_BUILD = $(COMPACT_BUILD)/checks
+
+compact-mutants: compact-gate-counts-check
+	$(call run_check,enable-mutants,$(COMPACT_MUTANTS) \
+	  --locked-files $(addprefix $(COMPACT_TREE)/tests/,caqueta_dsp_gate_counts.sv caqueta_dsp_gate_tb.sv) \
+	  --out $(CHECKS_BUILD)/enable-mutants)
+
+# The power bench and the gate bench with every bound out of reach let the link's output stage enable stay open
+compact-mutants-bad: compact-gate-counts-check
+	@mkdir -p $(CHECKS_BUILD)
+	$(subst /$(LP_TREE)/,/$(COMPACT_TREE)/,$(ENABLE_MUTANTS_LOOSE)) --out $(CHECKS_BUILD)/loose_bounds.sv
+	$(GATE_COUNTS) --loose $(CHECKS_BUILD)/loose_counts.sv
+	$(call expect_failure,enable-mutants,$(COMPACT_MUTANTS) --only $(COMPACT_MUTANTS_BAD_ONLY) \
+	  --locked-files $(CHECKS_BUILD)/loose_counts.sv $(COMPACT_TREE)/tests/caqueta_dsp_gate_tb.sv \
+	  --power-bench $(CHECKS_BUILD)/loose_bounds.sv $(COMPACT_TREE)/tests/caqueta_dsp_power_tb.sv \
+	  --out $(CHECKS_BUILD)/enable-mutants-bad,$(ENABLE_MUTANTS_MISSED))
