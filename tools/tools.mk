@@ -1055,3 +1055,50 @@ lp-mutants-bad: lp-tree
 	$(ENABLE_MUTANTS_LOOSE) --out $(CHECKS_BUILD)/loose_bounds.sv
 	$(call expect_failure,enable-mutants,$(ENABLE_MUTANTS) --out $(CHECKS_BUILD)/enable-mutants-bad \
 	  --power-bench $(CHECKS_BUILD)/loose_bounds.sv $(LP_TREE)/tests/caqueta_dsp_power_tb.sv,$(ENABLE_MUTANTS_MISSED))
+
+# Release 1.4: the clock of every flip-flop, macro and clock gate of a netlist, against the clock gates of its RTL
+# The RTL is elaborated flat with the library cells and macros as boxes, and each clock pin of the netlist is
+# traced back through buffers and inverters to its clock gate or port. The netlist is read through the synthesis
+# tool's JSON writer. The release 1.4 netlist is synthesized into its own folder, so that the layout's stamps stay
+# as they are. The sweep synthesizes each mutant of the targeted draw that clocks a gated register or a unit from
+# the gate's parent clock, three at a time at four threads each, and checks its netlist against the release 1.4 RTL.
+GATE_CLOCKS_BUILD := $(PROJECT_ROOT)/build/lp-synth
+GATE_CLOCKS_DESIGN ?= $(PROJECT_ROOT)/$(LP_TREE)/design.json
+GATE_CLOCKS_NETLIST ?= $(GATE_CLOCKS_BUILD)/synth/caqueta_dsp.v
+GATE_CLOCKS_LIBS = $(call check_libs,SS)
+GATE_CLOCKS_READER = $(SYNTH_EXE) json $(addprefix --lib ,$(GATE_CLOCKS_LIBS)) --top {top} -o {json} {netlist}
+GATE_CLOCKS_SYNTH = $(MAKE) --no-print-directory -C $(PROJECT_ROOT) synth FLOW_BUILD={build} DESIGN_JSON={design} \
+  FLOW_THREADS=4
+GATE_CLOCKS = python3 $(PROJECT_ROOT)/scripts/gate_clocks.py --root $(PROJECT_ROOT) --liberty $(GATE_CLOCKS_LIBS) \
+  --reader '$(GATE_CLOCKS_READER)'
+GATE_CLOCKS_BAD_CASE := $(PROJECT_ROOT)/tests/cases/gate_clocks/parent_clock.py
+GATE_CLOCKS_MISSED := u_link.write_data\[0\] is clocked by port clk, where the RTL clocks it by u_link.u_write_gate.u_icg
+CLOCK_MUTANTS_BUILD := $(PROJECT_ROOT)/build/lp-clock-mutants
+
+.PHONY: lp-gate-clocks-netlist lp-gate-clocks gate-clocks gate-clocks-bad compact-clock-mutants
+
+gate-clocks gate-clocks-bad: override CHECKS_BUILD = $(GATE_CLOCKS_BUILD)/checks
+
+lp-gate-clocks-netlist: lp-tree
+	$(MAKE) --no-print-directory synth FLOW_BUILD=$(GATE_CLOCKS_BUILD) DESIGN_JSON=$(PROJECT_ROOT)/$(LP_TREE)/design.json \
+	  FLOW_THREADS=4
+
+lp-gate-clocks: lp-gate-clocks-netlist
+	$(MAKE) --no-print-directory gate-clocks
+
+gate-clocks:
+	$(call run_check,gate-clocks,$(GATE_CLOCKS) --design $(GATE_CLOCKS_DESIGN) --netlist $(GATE_CLOCKS_NETLIST) \
+	  --out $(CHECKS_BUILD)/gate-clocks)
+
+# The release 1.4 netlist with the link's first write data bit on its gate's parent clock must fail
+gate-clocks-bad: lp-gate-clocks-netlist
+	@mkdir -p $(CHECKS_BUILD)
+	python3 $(GATE_CLOCKS_BAD_CASE) $(GATE_CLOCKS_BUILD)/synth/caqueta_dsp.v $(CHECKS_BUILD)/parent_clock.v
+	$(call expect_failure,gate-clocks,$(GATE_CLOCKS) --design $(PROJECT_ROOT)/$(LP_TREE)/design.json \
+	  --netlist $(CHECKS_BUILD)/parent_clock.v --out $(CHECKS_BUILD)/gate-clocks-bad,$(GATE_CLOCKS_MISSED))
+
+compact-clock-mutants: override CHECKS_BUILD = $(CLOCK_MUTANTS_BUILD)
+
+compact-clock-mutants: lp-tree
+	$(call run_check,clock-mutants,$(GATE_CLOCKS) --mutants --tree $(LP_TREE) --patch eco/release_1.4_rtl.patch \
+	  --synthesize '$(GATE_CLOCKS_SYNTH)' --jobs 3 --out $(CLOCK_MUTANTS_BUILD))
