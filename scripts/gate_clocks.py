@@ -252,7 +252,7 @@ def rtl_clocks(design_path, root, libraries, liberty, yosys, work):
 
 
 # Actual clocks in the netlist: each flip-flop, macro clock pin and clock gate with the gate or port behind it
-def netlist_clocks(netlist, reader, liberty, top, work):
+def netlist_clocks(netlist, reader, liberty, top, work, skip=None):
     if not os.path.isfile(netlist):
         raise CheckError(f"no netlist {netlist}")
     os.makedirs(work, exist_ok=True)
@@ -269,6 +269,7 @@ def netlist_clocks(netlist, reader, liberty, top, work):
         raise CheckError(f"the netlist {netlist} has no module {top}")
     module = modules[top]
     cells = module["cells"]
+    skipped = {name: cell["type"] for name, cell in cells.items() if skip and re.fullmatch(skip, name)}
     unknown = sorted({cell["type"] for cell in cells.values() if cell["type"] not in liberty})
     if unknown:
         raise CheckError(f"cells of types that no library describes: {', '.join(unknown[:10])}")
@@ -283,6 +284,8 @@ def netlist_clocks(netlist, reader, liberty, top, work):
 
     flops, macros, gates = {}, {}, {}
     for name, cell in cells.items():
+        if skip and re.fullmatch(skip, name):
+            continue
         library = liberty[cell["type"]]
         if library["kind"] == "register":
             source = trace(cell["connections"][library["clock"]][0], drivers, cells, classify)
@@ -292,7 +295,7 @@ def netlist_clocks(netlist, reader, liberty, top, work):
         elif library["kind"] == "macro":
             for pin in library["clocks"]:
                 macros[f"{name}/{pin}"] = trace(cell["connections"][pin][0], drivers, cells, classify)
-    return {"flops": flops, "macros": macros, "gates": gates}
+    return {"flops": flops, "macros": macros, "gates": gates, "skipped": skipped}
 
 
 # Compare the netlist against the RTL, and count what each gate clocks
@@ -368,12 +371,13 @@ def verdict(misses, unmapped, missing):
 # The draw calls judge_mutant with a mutant of enable_mutants.draw, and reads caught as True, False or None (the
 # mutant could not be judged).
 class GateClocks:
-    def __init__(self, root, libraries, reader, yosys="yosys", top="caqueta_dsp"):
+    def __init__(self, root, libraries, reader, yosys="yosys", top="caqueta_dsp", skip=None):
         self.root = os.path.abspath(root)
         self.libraries = libraries
         self.reader = reader
         self.yosys = yosys
         self.top = top
+        self.skip = skip
         missing = [path for path in libraries if not os.path.isfile(path)]
         if missing:
             raise CheckError("missing libraries: " + ", ".join(missing))
@@ -388,7 +392,7 @@ class GateClocks:
 
     def check(self, design, netlist, work):
         expected = self.expected(design, os.path.join(work, "rtl"))
-        actual = netlist_clocks(os.path.abspath(netlist), self.reader, self.cells, self.top, work)
+        actual = netlist_clocks(os.path.abspath(netlist), self.reader, self.cells, self.top, work, self.skip)
         return expected, actual, compare(expected, actual)
 
     # Check one netlist: (pass, fail or error, message)
@@ -468,7 +472,11 @@ def run_check(args, checker):
         f"{len(expected['macros'])} macro clock pins and {len(expected['gates'])} clock gates")
     _, actual, (misses, unmapped, missing, counts) = checker.check(design, args.netlist, args.out)
     say(f"the netlist holds {len(actual['flops'])} flip-flops, {len(actual['macros'])} macro clock pins and "
-        f"{len(actual['gates'])} clock gates")
+        f"{len(actual['gates'])} clock gates to check")
+    if actual["skipped"]:
+        kinds = [checker.cells.get(kind, {}).get("kind") for kind in actual["skipped"].values()]
+        say(f"{len(kinds)} cells named by {args.skip} are not checked, {kinds.count('register')} of them flip-flops "
+            f"and {kinds.count('gate')} clock gates: {', '.join(sorted(actual['skipped'])[:4])}, ...")
     write_table(os.path.join(args.out, "gate_counts.tsv"), counts)
     width = max([len(key) for key in counts] + [5])
     say(f"{'clock':{width}}  flip-flops  macros  gates")
@@ -493,7 +501,8 @@ def run_check(args, checker):
     behind = sum(counts[key]["flip-flops"] for key in gated)
     print(f"PASS {CHECK}: {len(actual['flops'])} flip-flops ({behind} behind {len(gated)} clock gates), "
           f"{len(actual['macros'])} macro clock pins and {len(actual['gates'])} clock gates are clocked as the RTL "
-          f"clocks them")
+          f"clocks them" + (f", {len(actual['skipped'])} cells named by {args.skip} not checked" if actual["skipped"]
+                            else ""))
     return 0
 
 
@@ -574,6 +583,7 @@ def main():
     parser.add_argument("--reader", required=True,
                         help="command that writes a netlist as JSON, with {netlist}, {json} and {top}")
     parser.add_argument("--yosys", default="yosys", help="elaborator of the RTL")
+    parser.add_argument("--skip", help="netlist cells left out by name, a regular expression (such as spare cells)")
     parser.add_argument("--mutants", action="store_true",
                         help="synthesize and check every mutant of the draw that moves a clock")
     parser.add_argument("--tree", help="tree of the draw, relative to the root")
@@ -589,7 +599,7 @@ def main():
     name = SWEEP if args.mutants else CHECK
     try:
         say(f"reading {len(args.liberty)} libraries")
-        checker = GateClocks(args.root, args.liberty, args.reader, args.yosys)
+        checker = GateClocks(args.root, args.liberty, args.reader, args.yosys, skip=args.skip)
         if args.mutants:
             if not (args.tree and args.patch and args.synthesize):
                 raise CheckError("the sweep needs --tree, --patch and --synthesize")

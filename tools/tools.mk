@@ -1065,6 +1065,8 @@ lp-mutants-bad: lp-tree
 GATE_CLOCKS_BUILD := $(PROJECT_ROOT)/build/lp-synth
 GATE_CLOCKS_DESIGN ?= $(PROJECT_ROOT)/$(LP_TREE)/design.json
 GATE_CLOCKS_NETLIST ?= $(GATE_CLOCKS_BUILD)/synth/caqueta_dsp.v
+# A routed netlist holds the spare cells, which the RTL does not name: give GATE_CLOCKS_SKIP='spare_.*'.
+GATE_CLOCKS_SKIP ?=
 GATE_CLOCKS_LIBS = $(call check_libs,SS)
 GATE_CLOCKS_READER = $(SYNTH_EXE) json $(addprefix --lib ,$(GATE_CLOCKS_LIBS)) --top {top} -o {json} {netlist}
 GATE_CLOCKS_SYNTH = $(MAKE) --no-print-directory -C $(PROJECT_ROOT) synth FLOW_BUILD={build} DESIGN_JSON={design} \
@@ -1088,7 +1090,7 @@ lp-gate-clocks: lp-gate-clocks-netlist
 
 gate-clocks:
 	$(call run_check,gate-clocks,$(GATE_CLOCKS) --design $(GATE_CLOCKS_DESIGN) --netlist $(GATE_CLOCKS_NETLIST) \
-	  --out $(CHECKS_BUILD)/gate-clocks)
+	  $(if $(GATE_CLOCKS_SKIP),--skip '$(GATE_CLOCKS_SKIP)') --out $(CHECKS_BUILD)/gate-clocks)
 
 # The release 1.4 netlist with the link's first write data bit on its gate's parent clock must fail
 gate-clocks-bad: lp-gate-clocks-netlist
