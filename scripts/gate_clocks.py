@@ -197,6 +197,7 @@ def rtl_clocks(design_path, root, libraries, liberty, yosys, work):
     for name, cell in cells.items():
         kind = cell["type"]
         if kind in REGISTER_TYPES:
+            variable = name.removeprefix("$driver$")
             clock = cell["connections"]["CLK"]
             source = trace(clock[0], drivers, cells, classify)
             edge = int(cell["parameters"].get("CLK_POLARITY", "1"), 2) ^ source[2]
@@ -205,6 +206,10 @@ def rtl_clocks(design_path, root, libraries, liberty, yosys, work):
                 if not labels:
                     problems.append(f"a register bit of {name} has no name in the RTL")
                     continue
+                # Name the bit after its register first, since a register that drives a port of its unit shares
+                # its bits with the nets that the port reaches
+                labels = sorted(labels, key=lambda label: (re.sub(r"\[\d+\]$", "", label) != variable,
+                                                           -label.count(".")))
                 entry = {"names": labels, "source": source, "edge": edge}
                 for label in labels:
                     registers[label] = entry
@@ -352,14 +357,20 @@ def write_table(path, counts):
             text.write(f"{key}\t{row['flip-flops']}\t{row['macros']}\t{row['gates']}\n")
 
 
+def count(items, one, many=None):
+    return f"{len(items)} {one if len(items) == 1 else many or one + 's'}"
+
+
 def verdict(misses, unmapped, missing):
     parts = []
     if misses:
-        parts.append(f"{len(misses)} clock pin{'s differ' if len(misses) != 1 else ' differs'} from the RTL's: {misses[0]}")
+        parts.append(f"{count(misses, 'clock pin')} {'differ' if len(misses) != 1 else 'differs'} from the RTL's: "
+                     f"{misses[0]}")
     if unmapped:
-        parts.append(f"{len(unmapped)} netlist cells match no RTL register or gate ({', '.join(unmapped[:5])})")
+        parts.append(f"{count(unmapped, 'netlist cell')} without an RTL register or gate ({', '.join(unmapped[:5])})")
     if missing:
-        parts.append(f"{len(missing)} RTL registers or gates have no cell in the netlist ({', '.join(missing[:5])})")
+        parts.append(f"{count(missing, 'RTL register or gate', 'RTL registers or gates')} without a cell in the "
+                     f"netlist ({', '.join(missing[:5])})")
     if misses:
         return "fail", "; ".join(parts)
     if parts:
