@@ -20,10 +20,12 @@ export LANE_CROSSBAR_BAND = 11.34
 
 # Placement
 # Each outline places at its own utilization plus a fixed headroom, since one fixed density would stop
-# the denser outlines. Release 1.4's movable cells took 48.98% of its free rows under a density of 0.62, so
-# the headroom is its 0.13.
+# the denser outlines. The lane strips fill about ten points above the core's utilization, and a headroom
+# of 0.10 puts the target at that fill, so the lanes spread over their strips. Release 1.4's headroom, 0.13
+# above its 48.98%, let the lanes crowd, and the trials ended global routing with 37 to 45 overflowing
+# routing cells in the lane band.
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/compact_density.tcl
-export PLACE_DENSITY_ADDON = 0.13
+export PLACE_DENSITY_ADDON = 0.10
 
 # Power grid
 # The straps keep release 1.4's widths and layers, at a pitch that divides the narrower core evenly.
