@@ -469,7 +469,7 @@ def mutant_design(root, tree, mutant, folder):
     path = os.path.join(folder, "design.json")
     with open(path, "w") as text:
         json.dump(design, text, indent=2)
-    with open(os.path.join(folder, "change.txt"), "w") as text:
+    with open(os.path.join(folder, "mutant.txt"), "w") as text:
         text.write(f"{mutant['file']}:{mutant['line'] + 1}: {mutant['change']}\n{mutant['original']}\n"
                    f"{mutant['text'].strip()}\n")
     return path
