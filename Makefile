@@ -807,7 +807,8 @@ compact-power: compact
 
 # Whole sign-off of release 1.5, then the project's own scripts and the spare-cell count on its layout
 # The outline script reads the part's own floorplan report and holds it to the utilization, aspect and die of
-# the part's settings. The idle-power script judges the idle window against the part's absolute bound.
+# the part's settings. The idle-power script judges the idle window against the part's absolute bound, and the
+# gate clock check traces every routed flip-flop, spares aside, to the clock gate of its RTL.
 COMPACT_SETTINGS := flow/config.mk flow/lp.mk flow/compact.mk
 COMPACT_CHECKS = CHECK_FINAL_DIR=$(COMPACT_FINAL_DIR) CHECKS_BUILD=$(COMPACT_BUILD)/checks IDLE_LIMIT_MW=0.45 \
   OUTLINE_REPORT=$(COMPACT_BUILD)/orfs/reports/asap7/caqueta_dsp/base/outline.txt OUTLINE_ARGS='--settings $(COMPACT_SETTINGS)' \
@@ -820,7 +821,9 @@ compact-signoff: compact lp
 	$(MAKE) -k compact-signoff-scripts
 
 compact-signoff-scripts:
-	$(MAKE) -k signoff-scripts spare-cells compact-outline-bad $(COMPACT_CHECKS)
+	$(MAKE) -k signoff-scripts spare-cells compact-outline-bad gate-clocks $(COMPACT_CHECKS) \
+	  GATE_CLOCKS_NETLIST=$(COMPACT_FINAL_DIR)/caqueta_dsp.v GATE_CLOCKS_DESIGN=$(CURDIR)/$(COMPACT_TREE)/design.json \
+	  GATE_CLOCKS_SKIP='spare_.*'
 
 # A die under the area cap, but 1.6 times as tall as wide, fails the compact part's outline
 compact-outline-bad:

@@ -17,6 +17,8 @@ export PIN_ORDER_FILE = $(FLOW_DIR)/compact.pins
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export LANE_BAND_BOTTOM = 21.0
 export LANE_CROSSBAR_BAND = 11.34
+# The placement step drops the macro halo settings, so the strips read the halo from a setting of their own.
+export LANE_MACRO_HALO = 2.16
 
 # Placement
 # Each outline places at its own utilization plus a fixed headroom, since one fixed density would stop

@@ -7,7 +7,7 @@ set core [$block getCoreArea]
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
-set halo [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set halo [expr {round($::env(LANE_MACRO_HALO) * $dbu)}]
 set blocked {}
 set bank_bottom [$core yMax]
 foreach inst [$block getInsts] {
