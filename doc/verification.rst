@@ -1009,6 +1009,140 @@ Known weaknesses of release 1.4
 * The checkers read signals inside the RTL, so they run on RTL only, and the
   gate-level runs of the sign-off check the power bench's counts alone.
 
+Release 1.5: tests for release 1.4's survivors
+----------------------------------------------
+
+Release 1.5 carries release 1.4's RTL, so its new tests run on release 1.4's
+tree. ``eco/release_1.5_bench.patch`` adds them to that tree in
+``build/compact/tree`` (``make compact-tree``), and is written from the
+tree's files by ``make compact-bench-patch``, as release 1.4's patch is.
+
+Gate bench
+~~~~~~~~~~
+
+``tests/caqueta_dsp_gate_tb.sv`` wraps the locked testbench on any of its
+cases and binds a probe into each clock gate cell, which counts the edges
+that the gate passes from cycle 6 on, inside and outside the reset windows.
+A unit is in reset four edges after ``rst_n`` is low, through the
+synchronizer and the reset pipeline, so the bench delays ``rst_n`` by four
+edges to mark the windows. ``tests/caqueta_dsp_gate_counts.sv`` is written by
+``scripts/gate_counts.py`` from the reference model's counts on each of the
+twelve locked cases and the directed cases, and the bench checks three
+things:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - rule
+   * - reset windows
+     - Each of the 55 gates whose enable has a reset term, directly or through
+       its unit's ``clock_demand``, passes an edge in every cycle of every
+       reset window. The cycles with ``rst_n`` low must equal the case's
+       resets.
+   * - exact counts
+     - Outside the reset windows, the link's packet gate passes exactly one
+       edge for each west header and payload word, each lane's store gate one
+       for each result, and each lane's select gate one for each RUN entry and
+       two for each output. A case with a reset command gets no exact count,
+       because the model forgets the work that the reset cuts off, and the
+       select count is left out where a run of inner count 1 has more than one
+       output, because such outputs restart in consecutive cycles unless they
+       stall.
+   * - bounds
+     - The 51 enables of the power bench are held to bounds from the case's
+       model counts, with release 1.4's terms, except that a configuration
+       load comes with every RUN entry and the write gate counts every payload
+       word. The core, east, write and send enables may add one edge for each
+       cycle in which a port holds a word. The lane, root and transfer-buffer
+       enables stay open while a run or transfer waits, which the model does
+       not time, so they are bounded on the workload only, and the reset case
+       is not bounded.
+
+``make compact-gate-bench`` runs the bench on the twelve locked cases and the
+three directed cases, four at a time, in about 16 s, and ``make
+compact-gate-counts-check`` fails when the committed counts or the patch are
+not what the generator writes. ``make compact-gate-bench-bad`` runs the
+workload on the RTL with ``tests/cases/gate_bench/store_enable_without_reset.patch``,
+which leaves the reset term out of the lane store enable. The locked bench and
+the power bench pass on that RTL, and the gate bench must fail with
+``g_lane[0].u_lane.u_store_gate passed 0 edges in the 11 cycles of reset``.
+
+``tests/cases/survivor_mutants/idle_credit_clear.hex``, written by
+``survivor_cases.py`` beside it, raises the sample credit with both queues
+idle and clears it with a CONTROL write alone, the only cycle in the runs in
+which the clear is the transfer queue's only clock demand.
+
+Draw on release 1.5's tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make compact-mutants`` runs release 1.4's draw of the same 547 mutants on
+release 1.5's tree, with the gate bench in place of the locked bench for the
+twelve locked entries and the directed cases (one of them the case above), the
+gate checkers compiled in, and the power bench as before.
+``COMPACT_CLOCK_CHECK`` can name a command that the draw runs on a copy of the
+tree for each mutant of the clock kind, which catches the mutant by exiting
+with 1. ``make compact-mutants-bad`` runs mutant 212 (the link's east enable
+stuck at 1) with every bound of both benches out of reach, and must report it.
+
+On the tree of this change, with the machine shared with other runs, the
+gate bench alone caught 14 of the 18 mutants it was written for: 58, 59, 90,
+106, 143 to 145, 175, 202, 221, 348, 444, 482 and 487. A whole draw was stopped
+after 316 of the 547 mutants, 33 of which survived, every one of them a
+survivor of release 1.4. The whole draw has not been run to its end, so its
+count is open.
+
+The survivors that stay, and why:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - survivors
+     - reason
+   * - 85, 114 to 116, 152, 161, 170, 183, 192, 208, 242 to 245, 272, 302, 474
+     - A gated register clocked from the gate's parent clock. No RTL run sees
+       it, and it waits for the netlist check of the clock kind.
+   * - 156, 219
+     - Not equivalent, and no test catches them. 156 opens the link's write
+       gate while a packet's next payload word has not arrived, which the
+       bound leaves room for, since the wait of a forwarded word is timed by
+       the east port. 219 closes the east gate while a sender waits for a
+       result word with nothing else in the output stage, which no run
+       reaches, and it then holds ``e_data`` while ``e_valid`` is low.
+   * - 263, 276, 404, 408, 411, 417, 421, 424, 453, 311 to 314, 320 to 322,
+       328, 329, 513, 522
+     - Equivalent for every state: the term left out or changed is implied by
+       another term of the same expression (a state other than IDLE makes
+       ``mop_busy`` and so ``main_enable`` high, ``sw_valid``, ``mem_load``
+       and ``mem_reader`` are terms of ``pipeline_busy``, ``capture`` holds
+       ``busy``, a DEFA or DEFB write and ``finish`` need a state other than
+       IDLE, and each bank's ``ce`` is a term of the crossbar's demand).
+   * - 72, 108, 122, 123, 126, 216, 310, 319, 357, 465, 481, 501
+     - Equivalent in every state that the design reaches from reset: while
+       ``lane_active`` is low, ``restart``, ``restart_q``, ``cfg_load_q``,
+       ``cfg_load``, ``read_valid_q`` and ``result_we`` are low, a word in
+       flight to the list slots implies a state other than IDLE,
+       ``spare_valid`` implies ``e_valid``, a reader word arrives only while
+       the reader has it in flight, ``current_valid`` implies ``busy``, and
+       the transfer queue stays busy until the result reader is idle.
+   * - 195
+     - The load condition repeats the gate's own enable, so it holds on every
+       edge that the gate passes while ``scan_en`` is low.
+
+These proofs come from reading the RTL. No formal tool was run on them.
+
+Known weaknesses of release 1.5's tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The lane, root and transfer-buffer gates and the control and memory roots
+  are bounded on the workload only, because their open cycles include stalls
+  that the model does not time.
+* The reset case has reset windows checked but no bound and no exact count.
+* The bench reads the reset windows from ``rst_n`` with a fixed delay of four
+  edges, which a change of the reset pipeline would move.
+
 Known weaknesses
 ----------------
 
