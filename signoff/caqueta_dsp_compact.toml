@@ -56,6 +56,22 @@ files = ["build/compact/tree/tb/caqueta_dsp_tb.sv", "build/compact/tree/tests/ca
          "build/compact/tree/tests/caqueta_dsp_power_tb.sv"]
 plusargs = ["+test=workload"]
 
+# Clock-gate counts of release 1.5 on every locked case and the survivors' directed cases, against the model
+[[extra_bench]]
+top = "caqueta_dsp_gate_tb"
+files = ["build/compact/tree/tb/caqueta_dsp_tb.sv", "build/compact/tree/tests/caqueta_dsp_gate_counts.sv",
+         "build/compact/tree/tests/caqueta_dsp_gate_tb.sv"]
+plusargs = ["+test=workload", "+test=backpressure +seed=1", "+test=backpressure +seed=2", "+test=reset",
+            "+test=fir_extremes", "+test=ring_laps", "+test=contention", "+test=mop_runs", "+test=transfer_shapes",
+            "+test=packets", "+test=arithmetic", "+test=handshake"]
+
+[[extra_bench]]
+top = "caqueta_dsp_gate_tb"
+files = ["build/compact/tree/tb/caqueta_dsp_tb.sv", "build/compact/tree/tests/caqueta_dsp_gate_counts.sv",
+         "build/compact/tree/tests/caqueta_dsp_gate_tb.sv"]
+plusargs = ["+test=enable_mutants/one_cycle_reset", "+test=enable_mutants/shifter_self_select",
+            "+test=survivor_mutants/idle_credit_clear"]
+
 # Release 1.4's ports and pin order, in an outline and pin places of the compact part's own
 [frozen]
 start = "build/lp/final/caqueta_dsp.def"
