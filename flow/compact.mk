@@ -28,6 +28,10 @@ export LANE_MACRO_HALO = 2.16
 # routing cells in the lane band.
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/compact_density.tcl
 export PLACE_DENSITY_ADDON = 0.10
+# The placer swells cells where its global routes are congested, aiming by default at full capacity. With
+# that aim the trials left 12 to 29 overflowing routing cells, most of them over the lanes' register banks,
+# so the swelling aims at nine tenths of capacity.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 
 # Power grid
 # The straps keep release 1.4's widths and layers, at a pitch that divides the narrower core evenly.

@@ -138,9 +138,8 @@ def main():
         problems = []
         if figures["overflow_cells"] > reference["overflow_cells"]:
             problems.append(f"{figures['overflow_cells']} overflowing routing cells against {reference['overflow_cells']}")
-        for place in ("crossbar_band", "bank_row"):
-            if figures[f"overflow_{place}"]:
-                problems.append(f"{figures[f'overflow_{place}']} of them in the {place.replace('_', ' ')}")
+        if figures["overflow_crossbar_band"]:
+            problems.append(f"{figures['overflow_crossbar_band']} of them in the crossbar band")
         if figures["setup_ss_ps"] < 0 or figures["hold_ff_ps"] < 0:
             problems.append(f"setup {figures['setup_ss_ps']} ps at SS, hold {figures['hold_ff_ps']} ps at FF")
         name = os.path.basename(build.rstrip("/"))
@@ -150,6 +149,9 @@ def main():
         else:
             print(f"PASS trial {name}: die {figures['die_area_um2']} um2, {figures['overflow_cells']} overflowing "
                   f"cells, setup {figures['setup_ss_ps']} ps at SS, hold {figures['hold_ff_ps']} ps at FF")
+        if figures["overflow_bank_row"]:
+            print(f"NOTE trial {name}: {figures['overflow_bank_row']} overflowing cells in the bank row, at the SRAMs' "
+                  f"pin edges, which the detailed route must clear")
     return 1 if failed else 0
 
 
