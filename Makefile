@@ -18,7 +18,9 @@ ci: function eco-function eco-row-bench eco-row-bench-frozen grade-function grad
   grade-eco-row-bench grade-eco-row-bench-frozen grade-eco-mutants grade-eco-mutants-bad \
   lp-function lp-power-bounds-check lp-power-bench lp-power-bench-bad lp-port-compare lp-port-compare-bad \
   owner-checks owner-checks-bad place equivalence equivalence-bad \
-  equivalence-reset-bypass equivalence-reset-bypass-bad early check-floorplan check-floorplan-bad
+  equivalence-reset-bypass equivalence-reset-bypass-bad early check-floorplan check-floorplan-bad \
+  compact-function compact-gate-counts-check compact-gate-bench compact-gate-bench-bad compact-mutants-bad \
+  lp-gate-clocks gate-clocks-bad
 	@echo "ci: every step passed"
 
 # Release 1.1: the frozen tree with the two patches of eco/ applied, in a copy

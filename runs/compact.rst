@@ -1,0 +1,148 @@
+Compact part (release 1.5)
+==========================
+
+Release 1.5 is release 1.4's RTL in an outline of its own, at least 15%
+smaller than the 19,240.8 um2 of releases 1.0 to 1.4 and still 1.3 times as
+tall as wide (plan, section Compact part). The outline was chosen by trial
+layouts, each taken through global routing with the same settings, and the
+passing ones were routed in detail and judged by the sign-off's own power
+run. ``make compact-trials`` builds the trials in ``build/compact-trials`` at
+four threads from release 1.4's tree, ``make compact-route-NN`` routes one,
+``make compact-candidate-NN`` judges a routed trial, and ``make
+compact-trial-figures`` prints the table below from the trials' reports
+(``scripts/trial_summary.py``).
+
+Baseline
+--------
+
+Release 1.4's routed layout holds 7,610.0 um2 of cells in 14,306.6 um2 of
+free core (53.2%): 4,182.0 um2 of logic, 2,749.3 um2 of flip-flops,
+179.2 um2 of clock tree and gates, 233.3 um2 of repair buffers, 60.5 um2 of
+logic that repair rebuilt, 68.2 um2 of hold buffers, 71.2 um2 of spares and
+66.3 um2 of taps (``make area-breakdown``, the plan's tables). At global
+route it ended with 10 overflowing routing cells, all of them in lane 0's
+register bank, and none in the crossbar band or the bank row.
+
+Trials
+------
+
+The trials size the die from the synthesized area (6,422.3 um2 of cells and
+3,521.2 um2 of macros) at 63%, 65% and 67% starting utilization. A trial
+passes at global route with no more overflowing routing cells than release
+1.4 (10), none in the crossbar band, and setup and hold at least 0 ps at SS
+and FF on the global routes (findings C1 and C3).
+
+===========================  ===========  ===========  ===========  ===========
+figure                       release 1.4  63%          65%          67%
+===========================  ===========  ===========  ===========  ===========
+die (um)                     121.608 x    112.104 x    110.376 x    108.756 x
+                             158.220      145.800      143.370      141.480
+die area (um2)               19,240.8     16,344.8     15,824.6     15,386.8
+aspect                       1.3011       1.3006       1.2989       1.3009
+starting utilization         53.34%       62.96%       65.07%       66.96%
+placement utilization        48.98%       61.41%       64.18%       66.95%
+crossbar band (um)           100.98 to    88.02 to     85.86 to     83.70 to
+                             112.32       99.36        97.20        95.04
+strap pitch (um)             5.4          5.497        5.411        5.330
+===========================  ===========  ===========  ===========  ===========
+
+Four trial runs were made, each with every outline. Each changed one thing,
+chosen from the last run's congestion report:
+
+===  ================================================================
+run  settings
+===  ================================================================
+1    density 0.08 over the placer's own uniform density, which counts
+     only the cells outside the lane regions (0.54 to 0.57); strips of
+     equal width made at the floorplan; straps at 5.4 um
+4    density 0.13 over the movable cells' share of the free rows of the
+     whole core (release 1.4's headroom over its 48.98%); straps fitted
+     to the core; scan pins moved to the trials' bands
+5    lane strips made before global placement, ending 11.34 um below the
+     placed bank row, each holding the same free area around the list
+     SRAMs; density 0.10 over the free-row share
+6    the placer's swelling aimed at 0.9 of routing capacity
+===  ================================================================
+
+Runs 2 and 3 were stopped during placement, once the placer's uniform
+density was seen to leave the lanes out (finding K1 of the review).
+
+Overflowing routing cells at the end of global routing, by place, and timing
+on the global routes:
+
+=====  =======  ===========  ===========  =============  =========  =======  =======
+run    outline  all (tracks) lane band    crossbar band  bank row   setup    hold
+=====  =======  ===========  ===========  =============  =========  =======  =======
+1      63%      3 (3)        n.k.         0              n.k.       +21.6    +7.7
+1      65%      5 (1)        n.k.         0              n.k.       +17.9    +10.5
+1      67%      20 (16)      n.k.         0              n.k.       +17.0    +10.2
+4      63%      45 (20)      45           0              0          +20.3    +10.7
+4      65%      37 (9)       37           0              0          +27.1    +9.7
+4      67%      42 (20)      35           3              4          +14.9    +9.6
+5      63%      23 (21)      22           0              1          +14.3    +9.0
+5      65%      29 (15)      27           0              2          +16.9    +10.2
+5      67%      12 (8)       8            1              3          +31.4    +11.0
+6      63%      23 (24)      0            4              20         +20.4    +10.6
+6      65%      24 (21)      4            3              17         +14.1    +10.5
+6      67%      9 (9)        5            0              4          +26.8    +9.9
+=====  =======  ===========  ===========  =============  =========  =======  =======
+
+Setup in ps at SS and hold in ps at FF, each against the constraints'
+uncertainty. Run 1's script split off only the crossbar band, and later runs
+overwrote its congestion reports, so its other places were not kept (n.k.).
+The review read them before that: the 63% trial's three cells at bank 2's
+pin edge, four of the 65% trial's five in lane 0's strip, and 14 of the 67%
+trial's 20 over banks 1 and 2 with six in lane 3's strip.
+
+* Run 1 measured the wrong utilization. The placer's uniform density counts
+  only the cells outside the lane regions, so the density of 0.54 to 0.57
+  held the top-level cells loose while the placer raised each lane's target
+  to the lane's own fill (0.68 to 0.90, lane 0 highest, since the transfer
+  list SRAM stands in its strip).
+* Run 4 placed at release 1.4's headroom over the whole core's
+  utilization. The lanes, at 68% to 80% of their strips, could then crowd up
+  to 0.74 to 0.80, and 35 to 45 routing cells overflowed in the lane band,
+  most of them in lanes 2 and 3.
+* Run 5 gave every strip the same free area and the lanes a target at their
+  fill. The lane band still overflowed in lanes 0 and 1 at mid height, over
+  the register banks, whose read logic makes up 680 of the 776 cells in
+  that spot of the 63% trial.
+* Run 6 cleared the lane band (0 to 5 cells). In the 63% and 65% trials the
+  overflow moved to the bank row and the crossbar band, in columns at the
+  pin edges of the inner banks (bank 1 at x = 39.33 um and bank 2 at
+  x = 71.25 um in the 63% trial), where a routing cell holds one to three
+  horizontal tracks over the SRAM.
+
+Only the 67% trial of run 6 passed: 9 overflowing cells against 10, none in
+the crossbar band, four in the bank row at the pin edges of banks 1 and 2.
+The rule then routes the two smallest passing trials in detail, so the 65%
+trial of run 6 was routed as the fallback although it had failed at global
+route.
+
+.. image:: ../doc/compact_trial_67.png
+   :width: 300
+   :alt: cells of the 67% trial at global route by unit, with its overflowing routing cells in red
+
+The picture shows the 67% trial of run 6 at global route (``make
+compact-trial-picture-67``), with each overflowing routing cell in red.
+
+Routed candidates
+-----------------
+
+Both candidates routed with no router violation, and the ECO stage changed
+nothing:
+
+============================  ===========  ===========
+figure                        65%          67%
+============================  ===========  ===========
+router violations             0            0
+setup at SS (ps)              +22.6        +34.9
+hold at FF (ps)               +9.9         +9.7
+clock arrivals at SS (ps)     244.1 to     250.5 to
+                              292.0        293.6
+cells                         51,813       51,721
+cell area (um2)               7,539.2      7,523.6
+utilization                   72.38%       74.37%
+============================  ===========  ===========
+
+From the flow's final report with extracted parasitics.
