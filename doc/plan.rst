@@ -1041,25 +1041,27 @@ its own at global routing.
 Lanes
 ~~~~~
 
-Each lane takes a strip a quarter of the core wide, from 21 um above the
-core's south edge to 11.34 um below the bank row's halo, snapped to rows, as
-in release 1.4. The strips steer global placement only and are released
-after it, so the tree and repair buffers land among their loads. Each lane
-holds about 1,237 um2 of routed cells in release 1.4.
+Each lane takes a strip from 21 um above the core's south edge to 11.34 um
+below the bank row's halo, snapped to rows, as in release 1.4. The strips are
+made before global placement, once the macros stand, so their top follows the
+placed bank row in every outline, and the outer strips widen over the list
+SRAMs so that every strip holds the same free row area
+(``flow/compact_fences.tcl``). Lane 0's strip would otherwise lose
+257.2 um2 to the transfer list and its halo and lane 3's 76.5 um2 to the
+macro-operation list's. The strips steer global placement only and are
+released after it, so the tree and repair buffers land among their loads.
+Each lane holds about 1,234 um2 of cells at global placement.
 
 ==================  ===========  ==========  ==========  ==========
 strip               release 1.4  63%         65%         67%
 ==================  ===========  ==========  ==========  ==========
 rows (um)           21.87 to     21.87 to    21.87 to    21.87 to
                     100.98       88.02       85.86       83.70
-width (um)          29.862       27.486      27.054      26.649
-area (um2)          2,362.4      1,818.2     1,731.2     1,647.7
-lane's routed       52.4%        68.0%       71.5%       75.1%
-cells
+free rows (um2)     2,362.4      1,735       1,648       1,564
+                    (lane 1)
+lane's cells at     52%          71%         75%         79%
+global placement
 ==================  ===========  ==========  ==========  ==========
-
-In every outline lane 0's strip loses 257.2 um2 to the transfer list and
-its halo, and lane 3's strip 76.5 um2 to the macro-operation list's halo.
 
 Pins
 ~~~~
@@ -1074,20 +1076,21 @@ and the scan bands are balanced for the new height. ``scan_in[5]`` stays
 below the stream span and ``scan_in[6]`` above it, as in release 1.4, so no
 scan pin passes a stream pin. ``clk`` stays at the middle of the south edge
 with ``rst_n`` and ``scan_en`` west of it and ``test_mode`` east of it. When
-the outline is frozen, you write its sizes into ``flow/compact.mk``
-(``OUTLINE_WIDTH``, ``OUTLINE_HEIGHT``), and the pins follow from the
-fractions.
+the outline is frozen, you write its sizes and starting utilization into
+``flow/compact.mk`` (``OUTLINE_WIDTH``, ``OUTLINE_HEIGHT``,
+``CORE_UTILIZATION_TARGET``), and the pins and strips follow.
 
 Power grid
 ~~~~~~~~~~
 
-The grid is release 1.4's: M1 and M2 followpins, M5 and M6 straps at a
-5.4 um pitch, M8 and M9 straps at the same pitch, M9 as the block's supply
-pins, and the SRAM grids over the macros. The same six SRAMs draw the same
-17 mW estimate from a smaller grid, and the drop limit stays 3% per rail.
-The trials keep the 5.4 um pitch. For the frozen outline the strap pitch is
-fitted to the core's width, so that the straps lie evenly across it. The
-sign-off's drop figure is in the run record (``runs/compact.rst``).
+The grid is release 1.4's: M1 and M2 followpins, M5 and M6 straps, M8 and M9
+straps, M9 as the block's supply pins, and the SRAM grids over the macros.
+The upright straps (M5 and M9) take a pitch that spreads a whole number of
+pitches of about 5.4 um over the core's width (``PDN_FIT_PITCH``), 5.497,
+5.411 and 5.330 um in the three trials, and the horizontal ones keep 5.4 um
+so that the M8 straps stay clear of the M6 pairs. The same six SRAMs draw the
+same 17 mW estimate from a smaller grid, and the drop limit stays 3% per
+rail. The sign-off's drop figure is in the run record (``runs/compact.rst``).
 
 Clock tree
 ~~~~~~~~~~
@@ -1104,14 +1107,18 @@ Placement density
 ~~~~~~~~~~~~~~~~~
 
 Release 1.4 places at a fixed density of 0.62, which would stop the denser
-outlines. Each trial therefore places at its own uniform placement
-utilization plus a fixed 0.08, the same for every trial
-(``flow/compact_density.tcl``, finding C1), and records both figures. In the
-first trial run the placement utilization was 46%, 48% and 49%, so the
-target densities were 0.54, 0.56 and 0.57. By the area script on the same run's floorplans
-the movable cells take 61.1%, 63.8% and 66.6% of the free rows, so the
-placer's figure is not a share of the free rows, and the run record must
-say what it counts.
+outlines. Each trial therefore places at its own placement utilization plus
+a fixed headroom of 0.10, the same for every trial
+(``flow/compact_density.tcl``, finding C1). The utilization is the movable
+cells' share of the free rows of the whole core, 61.41%, 64.18% and 66.95%
+in the three trials against release 1.4's 48.98%, so the targets are 0.714,
+0.742 and 0.770. The placer's own uniform density counts only the cells
+outside the lane regions and is not used. The lanes fill their strips about
+ten points above the core's utilization, so a headroom of 0.10 puts the
+target at their fill. Release 1.4's own headroom of 0.13 let the lanes crowd
+and overflow in the lane band (run record, run 4). The placer's swelling for
+routes aims at 0.9 of capacity instead of full capacity, which cleared the
+lane band's overflow at the register banks (run 6).
 
 Power and spares
 ~~~~~~~~~~~~~~~~
@@ -1145,11 +1152,15 @@ run (``signoff run signoff/caqueta_dsp_compact.toml --only power`` with its
 own ``--out``) and at most 0.45 mW in the idle-power script. The next of the
 two is the fallback.
 
-In the first trial run the 63% and 65% outlines passed (3 and 5 overflowing
-routing cells, setup +21.6 and +17.9 ps at SS, hold +7.7 and +10.5 ps at FF)
-and the 67% outline failed with 20 overflowing routing cells against 10, so
-the 65% and 63% outlines are the ones to route. The routed figures, the
-sign-off power of each candidate and the frozen sizes are in the run record.
+Overflow in the bank row sits at the SRAMs' pin edges, where a routing cell
+holds one to three tracks over the macro. It is recorded by place, and the
+detailed route must leave no violation there.
+
+Four trial runs were needed, each with a change chosen from the last one's
+congestion report. In the last run only the 67% outline passed, and it and
+the 65% outline were routed. The figures of every run, the routed
+candidates, their sign-off power and the frozen sizes are in the run record
+(``runs/compact.rst``).
 
 The release's own files so far are:
 
@@ -1159,6 +1170,7 @@ File                                         Contents
 ``flow/compact.mk``                          flow settings, on top of ``flow/lp.mk``
 ``flow/compact.pins``                        the pins as fractions of the outline
 ``flow/compact_density.tcl``                 placement density from the utilization
+``flow/compact_fences.tcl``                  lane strips of equal free area
 ``scripts/trial_summary.py``                 the trials' figures at global routing
 ``scripts/area_breakdown.py``                cell area by unit and kind, with the core
 ``signoff/caqueta_dsp_compact.limits.toml``  locked limits, level ``caqueta_dsp_compact``
