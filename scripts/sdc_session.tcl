@@ -110,13 +110,26 @@ if {[info exists ::env(CASE_LOADS)] && $::env(CASE_LOADS) ne ""} {
   }
 }
 
-# Read the constraints on the built tree
-# The project's SDC measures the registers' clock arrival while it is read, so for the slack the wires are
-# annotated first and the tree is marked as built, which makes its port delays count from the mean arrival as
-# in sign-off. The latency needs no port delays.
-if {$::env(MEASURE) eq "slack"} {
-  set ::clock_tree_built 1
+# Note the pin that the port delays count from, where the session asks for it
+if {[info exists ::env(REFERENCE)] && $::env(REFERENCE) ne ""} {
+  set ::reference_pins {}
+  foreach command {set_input_delay set_output_delay} {
+    rename $command sdc_$command
+    proc $command {args} [format {
+      set at [lsearch -exact $args -reference_pin]
+      if {$at >= 0} {
+        lappend ::reference_pins [get_full_name [lindex $args $at+1]]
+      }
+      sdc_%s {*}$args
+    } $command]
+  }
 }
+
+# Read the constraints on the built tree
+# The project's SDC measures the registers' clock arrival while it is read, so the wires are annotated first and
+# the tree is marked as built, which makes its port delays count from the register nearest this corner's mean
+# arrival, as in sign-off.
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 puts "sdc_session: constraints from $::env(SDC_FILE)"
@@ -137,6 +150,20 @@ if {[info exists ::clock_gates]} {
       }
     }
   }
+}
+
+# Write the early and late clock arrival at the project's reference pin
+if {[info exists ::reference_pins]} {
+  set names [lsort -unique $::reference_pins]
+  if {[llength $names] != 1} {
+    puts "sdc_session: the port delays count from [llength $names] reference pins, not one: $names"
+    exit 1
+  }
+  set pin [get_pins [lindex $names 0]]
+  set report [open $::env(REFERENCE) w]
+  puts $report "[get_full_name $pin]\t[get_property $pin arrival_min_rise]\t[get_property $pin arrival_max_rise]"
+  close $report
+  puts "sdc_session: port delays count from [get_full_name $pin], written to $::env(REFERENCE)"
 }
 
 # Write the early and late clock arrival at each register
