@@ -514,15 +514,26 @@ Writing the files
 ``make views-sdc``, which ``make views`` runs, calls ``scripts/block_sdc.py``.
 It times the routed netlist with its SPEF under ``constraints/func.sdc`` and
 ``constraints/shift.sdc`` at SS and FF, each in an OpenSTA session of its own
-with the clock propagated, and takes the latency of every rising-edge register
-midway between its early and late clock arrival. The SRAMs are left out, and
+with the clock propagated and the tree marked as built, and takes the early and
+late clock arrival of every rising-edge register. The SRAMs are left out, and
 so is a register that the clock does not reach in the mode. Where a port's case
 value would hold a clock gate's SE or ENA pin at 1, as ``scan_en`` does in the
 ``shift`` mode, the value is set on the other loads of the port's buffer tree
 instead, because OpenSTA passes no rising edge through such a gate
-(``runs/shift_sdc.rst``). The reference is
-the register whose larger distance from the two corners' means is the
-smallest, by name among equals.
+(``runs/shift_sdc.rst``). Each session also notes the pin that the project's
+port delays count from, with its early and late arrival. Sign-off times each
+corner in a session of its own, so this is the register nearest the mean at
+that one corner, and it need not be the same register at SS and at FF.
+
+The reference is the register whose early and late arrivals at SS and FF lie
+nearest those of the project's two registers, that is, whose largest distance
+from the four arrivals is the smallest, by name among equals. A register's
+setup figures follow its late arrival and its hold figures its early one, and
+registers with the same midpoint differ in the spread between the two by the
+clock gates and loads above them, so a register chosen by its midpoint alone
+can be more than 1 ps off in both (run record Block SDC reference register).
+The comment above the port delays names the project's registers and the
+distance at each corner.
 
 The script then evaluates each mode's SDC in ``tclsh`` with
 ``scripts/sdc_commands.tcl``, which records every constraint with the
@@ -603,11 +614,12 @@ the routed design of commit ``35e5bc2``.
      - 52.43
      - 0.43
 
-The differences come from the reference register, which is not the same one.
+The differences came from the reference register, which was not the same one.
 In each session the block's own file takes the register nearest the mean at
 that one corner, over every register that OpenSTA lists, the six SRAMs among
-them, because the session reads no LEF. The writer takes the register nearest
-the mean at both corners without the SRAMs. In the ``shift`` mode these
+them, because the session reads no LEF. The writer then took the register
+nearest the mean at both corners without the SRAMs. It now takes the register
+nearest the project's own ones, as described above. In the ``shift`` mode these
 figures of the release 1.0 file cover only the 289 registers that the clock
 reached. The current file clocks all 7,531, and ``runs/shift_sdc.rst`` gives
 its figures.
