@@ -229,9 +229,12 @@ the cell and SRAM Liberty files of one corner first:
 
 The port delays count from the mean clock arrival at the block's registers,
 as the specification's budgets do. Each file gives that arrival as the clock
-pin of one register (``-reference_pin``), the one whose latency lies nearest
-the mean at both SS and FF, and its comment names the register and the mean
-latency at each corner. The arrival at that pin follows the corner and the
+pin of one register (``-reference_pin``). The sign-off times each corner on
+its own and counts from the register nearest that corner's mean, which is a
+different register at SS and at FF. The file names the register whose early
+and late arrivals lie nearest those of the sign-off's two registers, and its
+comment names them, the mean latency at each corner and how far the named
+pin lies from them. The arrival at that pin follows the corner and the
 early or late analysis, so one file serves every corner. A latency written as
 a number would not, because the mean latency is 255 ps at SS and 145 ps at FF
 in the release run, and the early and late arrivals at a register lie about
@@ -645,8 +648,8 @@ the netlist, the clock tree and the port timing are new. The block SDC per
 mode is release 1.1's, with ``clk`` at 1.25 ns and 625 ps port budgets, and
 the view checks time the row of four instances at 800 MHz: the worst
 boundary path meets setup by 552.0 ps at SS and hold by 79.6 ps at FF over
-the 237 boundary paths of both modes. The delivered SDC's port slacks differ
-from the project's by up to 1.53 ps on this layout, over the 1 ps that
+the 237 boundary paths of both modes. The delivered SDC's port slacks lie
+within 0.85 ps of the project's on this layout, against the 1 ps that
 ``block-sdc`` allows (see Known limits).
 
 From release 1.4 every Liberty model carries the block's power as well as its
@@ -662,16 +665,13 @@ views of the earlier releases carry timing only.
 Known limits
 ------------
 
-* On release 1.4's views ``block-sdc`` fails: 19 of its 24 slack figures
-  differ by more than 1 ps between the delivered and the project's SDC, at
-  most 1.53 ps, each on a path from or to a port, and the worst hold of all
-  paths matches. The delivered file counts its port delays from the register
-  nearest the mean of the early and late arrivals, which sits 0.9 ps off the
-  mean late arrival in release 1.4's deeper tree. A pin held to both means
-  cut the differences at SS to 0.15 ps and left 1.17 ps in setup at FF, so
-  the choice of pin is not the whole cause, and the writer was left as it is.
-  Until then, read port slacks of release 1.4 from its views with 1.5 ps of
-  doubt against the sign-off's constraints.
+* Each block SDC names one reference register for both corners, while the
+  sign-off counts at each corner from a register of its own. The file's port
+  slacks therefore differ from those of the block's own constraints by the
+  distance between these registers' arrivals, which no single register closes: at
+  most 0.85 ps on release 1.4's views, at FF, and at most 0.36 ps on those of
+  the earlier releases. A later layout can leave no register within the
+  1 ps that ``block-sdc`` allows.
 
 * The GDS holds no layout of the SRAMs. The PDK gives their LEF and Liberty
   views only, so their cells are empty and the chip's GDS merge must supply
