@@ -4,10 +4,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))lp.mk
 
 # Floorplan
 # The compact part is release 1.4 in an outline of its own, sized at a higher starting utilization and the
-# same aspect. The trials size the die from the synthesized area, and the frozen outline is given in um.
-export CORE_UTILIZATION_TARGET = 63
-export OUTLINE_WIDTH =
-export OUTLINE_HEIGHT =
+# same aspect. The trials size the die from the synthesized area. The outline was frozen from the 67% trial,
+# whose routed layout met every target, at 66.96% starting utilization: 15,386.8 um2, 80% of release 1.4's.
+export CORE_UTILIZATION_TARGET = 67
+export OUTLINE_WIDTH = 108.756
+export OUTLINE_HEIGHT = 141.480
 export PIN_ORDER_FILE = $(FLOW_DIR)/compact.pins
 
 # Lane strips
