@@ -416,6 +416,8 @@ def main():
                              "clock, from the root, with {tree} (a copy of the tree with the mutant), {file} (the "
                              "mutated file in it) and {mutant} (its number); exit 1 catches the mutant, exit 0 "
                              "leaves it, any other status fails the draw")
+    parser.add_argument("--clock-timeout", type=int, default=900,
+                        help="seconds for the clock check of one mutant, which synthesizes the tree")
     parser.add_argument("--cases", nargs="+", default=[],
                         help="directed cases of the locked bench, by name below the tree's tests/cases")
     parser.add_argument("--only", nargs="+", type=int, help="run only these mutants, by number")
@@ -558,11 +560,11 @@ def main():
                        .replace("{mutant}", str(number)))
             try:
                 result = subprocess.run(command, shell=True, cwd=root, capture_output=True, text=True,
-                                        timeout=args.timeout)
+                                        timeout=args.clock_timeout)
                 status = result.returncode
                 output = result.stdout + result.stderr
             except subprocess.TimeoutExpired:
-                status, output = -1, f"no end after {args.timeout} s"
+                status, output = -1, f"no end after {args.clock_timeout} s"
             with open(os.path.join(folder, "clock_check.log"), "w") as log:
                 log.write(f"{command}\n{output}")
             if status not in (0, 1):

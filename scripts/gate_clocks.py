@@ -13,6 +13,7 @@ import time
 
 CHECK = "gate-clocks"
 SWEEP = "clock-mutants"
+TREE = "clock-tree-check"
 REGISTER_TYPES = {"$dff", "$dffe", "$adff", "$adffe", "$sdff", "$sdffe", "$sdffce", "$dffsr", "$dffsre", "$aldff",
                   "$aldffe"}
 BUFFER_TYPES = {"$buf", "$pos"}
@@ -517,6 +518,33 @@ def run_check(args, checker):
     return 0
 
 
+# Synthesize a mutated tree and check its netlist against the reference RTL
+# The draw runs this on each mutant of the clock kind, and reads exit 1 as caught, 0 as passed and any other
+# status as a check that did not run.
+def run_tree(args, checker):
+    reference = os.path.abspath(args.design)
+    mutated = os.path.join(os.path.abspath(args.mutated), "design.json")
+    if not os.path.isfile(mutated):
+        raise CheckError(f"no design description {mutated}")
+    print(f"{TREE}: synthesizing {os.path.relpath(mutated, checker.root)}", flush=True)
+    started = time.monotonic()
+    netlist, reason = checker.synthesize(args.synthesize, mutated, os.path.join(args.out, "synth"))
+    if netlist is None:
+        print(f"ERROR {TREE}: {reason}")
+        return 2
+    print(f"{TREE}: synthesized in {time.monotonic() - started:.0f} s, checking against "
+          f"{os.path.relpath(reference, checker.root)}", flush=True)
+    state, message = checker.judge(reference, netlist, os.path.join(args.out, "check"))
+    if state == "pass":
+        print(f"PASS {TREE}: {message}")
+        return 0
+    if state == "fail":
+        print(f"FAIL {TREE}: {message}")
+        return 1
+    print(f"ERROR {TREE}: {message}")
+    return 2
+
+
 def run_sweep(args, checker):
     sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
     from enable_mutants import draw
@@ -600,6 +628,9 @@ def main():
     parser.add_argument("--tree", help="tree of the draw, relative to the root")
     parser.add_argument("--patch", help="RTL patch of the draw")
     parser.add_argument("--synthesize", help="synthesis command, with {design} and {build}")
+    parser.add_argument("--mutated", help="tree with a mutant, relative to the root, synthesized with --synthesize "
+                                           "and checked against --design; exit 1 on a differing clock, 0 on a "
+                                           "pass and 2 where the check could not run")
     parser.add_argument("--only", nargs="+", type=int, help="run only these mutants of the draw, by number")
     parser.add_argument("--jobs", type=int, default=3, help="syntheses at once, at most 3")
     parser.add_argument("--out", required=True, help="folder for the reports")
@@ -607,10 +638,14 @@ def main():
     args.out = os.path.abspath(args.out)
     os.makedirs(args.out, exist_ok=True)
 
-    name = SWEEP if args.mutants else CHECK
+    name = SWEEP if args.mutants else TREE if args.mutated else CHECK
     try:
         say(f"reading {len(args.liberty)} libraries")
         checker = GateClocks(args.root, args.liberty, args.reader, args.yosys, skip=args.skip)
+        if args.mutated:
+            if not (args.design and args.synthesize):
+                raise CheckError("the tree check needs --design and --synthesize")
+            return run_tree(args, checker)
         if args.mutants:
             if not (args.tree and args.patch and args.synthesize):
                 raise CheckError("the sweep needs --tree, --patch and --synthesize")
@@ -619,8 +654,17 @@ def main():
             raise CheckError("the check needs --design and --netlist")
         return run_check(args, checker)
     except (CheckError, OSError, KeyError, ValueError) as error:
+        if args.mutated:
+            print(f"ERROR {name}: {error}")
+            return 2
         print(f"FAIL {name}: {error}")
         return 1
+    # Keep a crash of the tree check apart from a caught mutant, since Python exits with 1 on one
+    except Exception as error:
+        if not args.mutated:
+            raise
+        print(f"ERROR {name}: {type(error).__name__}: {error}")
+        return 2
 
 
 if __name__ == "__main__":

@@ -1170,16 +1170,20 @@ compact-gate-bench-bad: compact-gate-counts-check
 # The gate bench wraps the locked bench, so each of its runs is a locked run as well, and the gate checkers are
 # compiled into it. COMPACT_CLOCK_CHECK names a command for the mutants that clock a register or unit from its
 # gate's parent clock, run on a copy of the tree with the mutant (see scripts/enable_mutants.py --clock-check).
+# By default it synthesizes the copy at four threads and checks the netlist's clocks against the RTL of the tree
+# itself, which is release 1.4's, and exits with 1 where a clock differs. Give COMPACT_CLOCK_CHECK= to leave it out.
 COMPACT_MUTANT_CASES := enable_mutants/one_cycle_reset enable_mutants/shifter_self_select \
   survivor_mutants/idle_credit_clear
-COMPACT_CLOCK_CHECK ?=
+COMPACT_CLOCK_CHECK ?= python3 $(PROJECT_ROOT)/scripts/gate_clocks.py --root $(PROJECT_ROOT) \
+  --liberty $(GATE_CLOCKS_LIBS) --reader "$(GATE_CLOCKS_READER)" --synthesize "$(GATE_CLOCKS_SYNTH)" \
+  --design $(PROJECT_ROOT)/$(COMPACT_TREE)/design.json --mutated {tree} --out {tree}/../clock-check
 COMPACT_MUTANTS = python3 $(PROJECT_ROOT)/scripts/enable_mutants.py --simulator '$(ENABLE_MUTANT_SIM)' \
   --root $(PROJECT_ROOT) --tree $(COMPACT_TREE) --patch eco/release_1.4_rtl.patch --config $(LP_CONFIG) --jobs 4 \
   --cases $(COMPACT_MUTANT_CASES) --checkers $(COMPACT_TREE)/tests/lp_gate_checks.sv \
   --locked-top caqueta_dsp_gate_tb $(if $(strip $(COMPACT_CLOCK_CHECK)),--clock-check '$(COMPACT_CLOCK_CHECK)')
 COMPACT_MUTANTS_BAD_ONLY := 212
 
-.PHONY: compact-mutants compact-mutants-bad
+.PHONY: compact-mutants compact-mutants-bad compact-clock-check
 
 compact-mutants compact-mutants-bad: override CHECKS_BUILD = $(COMPACT_BUILD)/checks
 
@@ -1187,6 +1191,14 @@ compact-mutants: compact-gate-counts-check
 	$(call run_check,enable-mutants,$(COMPACT_MUTANTS) \
 	  --locked-files $(addprefix $(COMPACT_TREE)/tests/,caqueta_dsp_gate_counts.sv caqueta_dsp_gate_tb.sv) \
 	  --out $(CHECKS_BUILD)/enable-mutants)
+
+# Run the draw's clock check on one tree, by default release 1.5's own, which must pass
+CLOCK_CHECK_TREE ?= $(COMPACT_TREE)
+
+compact-clock-check: compact-tree
+	@mkdir -p $(COMPACT_BUILD)/checks
+	cd $(PROJECT_ROOT) && $(subst {tree},$(CLOCK_CHECK_TREE),$(COMPACT_CLOCK_CHECK)) \
+	  | tee $(COMPACT_BUILD)/checks/clock-tree-check.log; exit $${PIPESTATUS[0]}
 
 # The power bench and the gate bench with every bound out of reach let the link's output stage enable stay open
 compact-mutants-bad: compact-gate-counts-check
