@@ -35,8 +35,10 @@ HELD = {
 
 # Terms of the enables whose release 1.4 bound held only on the workload
 # A configuration load comes with every RUN entry, those of no output included, and the write gate opens for
-# every payload word at the head of the west stage, forwarded ones too.
+# every payload word at the head of the west stage, forwarded ones too. A pause inside a packet lets the write of
+# the word before it take a core cycle of its own, which a following word would otherwise share.
 TERMS = {
+    "u_link.core_enable": [("west words", 1), ("east words", 1), ("status replies", 8), ("payload pauses", 1)],
     "select_enable": [("select bound", 1)],
     "shf_enable": [("shifter reads", 1), ("shifter results", 1), ("shifter runs", 12), ("run entries", 1)],
     "u_link.write_load": [("payload words", 1), ("sent words", 1), ("status replies", 1)],
@@ -85,6 +87,7 @@ MODEL_TERMS = [
     ("select cycles", "configuration loads, restart cycles and the cycles after them"),
     ("stalling runs", "runs with an inner count of 1 and more than one output"),
     ("reset commands", "resets after the first"),
+    ("payload pauses", "idle or drain commands between two words of a packet"),
 ]
 
 
@@ -146,8 +149,16 @@ def case_counts(root, tree, name, builder):
     header, commands = 6, int(lines[0][2:], 16)
     # The bench lowers rst_n for a lost reset in the cycle that starts its count, so it stays low a cycle less
     counts["reset cycles"] = INITIAL_RESET
+    counts["payload pauses"] = 0
+    remaining = 0
     for line in lines[header:header + commands]:
         tag, data = int(line[:2], 16), int(line[2:], 16)
+        if tag & 0xF0 == gen_cases.WORD:
+            remaining = (data >> 32) & 0xFFFF if tag & 1 else max(remaining - 1, 0)
+        elif tag in (gen_cases.IDLE, gen_cases.DRAIN):
+            counts["payload pauses"] += int(remaining > 0)
+        elif tag in (gen_cases.RESET, gen_cases.LOST_RESET):
+            remaining = 0
         if tag == gen_cases.RESET:
             counts["reset cycles"] += data
         elif tag == gen_cases.LOST_RESET:

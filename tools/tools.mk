@@ -1086,7 +1086,7 @@ COMPACT_BENCH_PATCH := eco/release_1.5_bench.patch
 COMPACT_DIRECTED := tests/cases/enable_mutants/enable_cases.py tests/cases/survivor_mutants/survivor_cases.py
 COMPACT_BENCH_FILES := tests/caqueta_dsp_gate_counts.sv tests/caqueta_dsp_gate_tb.sv \
   tests/cases/survivor_mutants/survivor_cases.py tests/cases/survivor_mutants/idle_credit_clear.hex \
-  tests/cases/gate_bench/store_enable_without_reset.patch
+  tests/cases/survivor_mutants/payload_gaps.hex tests/cases/gate_bench/store_enable_without_reset.patch
 GATE_COUNTS = python3 $(PROJECT_ROOT)/scripts/gate_counts.py --root $(PROJECT_ROOT) --tree $(COMPACT_TREE) \
   --directed $(COMPACT_DIRECTED)
 COMPACT_PATCH_WRITER = python3 $(PROJECT_ROOT)/eco/bench_patch.py --root $(PROJECT_ROOT) --tree $(COMPACT_TREE) \
@@ -1094,7 +1094,8 @@ COMPACT_PATCH_WRITER = python3 $(PROJECT_ROOT)/eco/bench_patch.py --root $(PROJE
 GATE_BENCH_SIM = poppy sim --top caqueta_dsp_gate_tb --seed 1 --threads 1 -f
 GATE_BENCH_CASES := test=workload test=backpressure,seed=1 test=backpressure,seed=2 test=reset test=fir_extremes \
   test=ring_laps test=contention test=mop_runs test=transfer_shapes test=packets test=arithmetic test=handshake \
-  test=enable_mutants/one_cycle_reset test=enable_mutants/shifter_self_select test=survivor_mutants/idle_credit_clear
+  test=enable_mutants/one_cycle_reset test=enable_mutants/shifter_self_select test=survivor_mutants/idle_credit_clear \
+  test=survivor_mutants/payload_gaps
 GATE_BENCH_BAD_TREE := build/compact/gate_bench_bad
 GATE_BENCH_BAD_CASE = $(COMPACT_TREE)/tests/cases/gate_bench/store_enable_without_reset.patch
 GATE_BENCH_MISSED := BENCH FAIL test=workload: g_lane\[0\].u_lane.u_store_gate passed 0 edges in the 11 cycles of reset
@@ -1173,7 +1174,7 @@ compact-gate-bench-bad: compact-gate-counts-check
 # By default it synthesizes the copy at four threads and checks the netlist's clocks against the RTL of the tree
 # itself, which is release 1.4's, and exits with 1 where a clock differs. Give COMPACT_CLOCK_CHECK= to leave it out.
 COMPACT_MUTANT_CASES := enable_mutants/one_cycle_reset enable_mutants/shifter_self_select \
-  survivor_mutants/idle_credit_clear
+  survivor_mutants/idle_credit_clear survivor_mutants/payload_gaps
 COMPACT_CLOCK_CHECK ?= python3 $(PROJECT_ROOT)/scripts/gate_clocks.py --root $(PROJECT_ROOT) \
   --liberty $(GATE_CLOCKS_LIBS) --reader "$(GATE_CLOCKS_READER)" --synthesize "$(GATE_CLOCKS_SYNTH)" \
   --design $(PROJECT_ROOT)/$(COMPACT_TREE)/design.json --mutated {tree} --out {tree}/../clock-check
