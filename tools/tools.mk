@@ -1211,6 +1211,30 @@ compact-mutants-bad: compact-gate-counts-check
 	  --power-bench $(CHECKS_BUILD)/loose_bounds.sv $(COMPACT_TREE)/tests/caqueta_dsp_power_tb.sv \
 	  --out $(CHECKS_BUILD)/enable-mutants-bad,$(ENABLE_MUTANTS_MISSED))
 
+# Release 1.5: proofs that the draw's survivors claimed equivalent to release 1.4's RTL are so
+# Each proof compares the mutated module with the original on the same inputs and register state: every output,
+# every pin of each clock gate and the next state of each register whose clock is open. A claim for every state
+# is proven on the module alone with its registers cut to free inputs, in one SAT step. A claim for the states
+# reachable from reset is proven over the whole block, with the registers driven by the original's own from a
+# reset, by k-induction or PDR. Every proof holds scan_en and test_mode low, and an undecided proof fails.
+MUTANT_PROOFS = python3 $(PROJECT_ROOT)/scripts/mutant_proofs.py --root $(PROJECT_ROOT) --tree $(COMPACT_TREE) \
+  --patch eco/release_1.4_rtl.patch --jobs 2
+MUTANT_PROOFS_BAD := 212:every:unit 213:reachable:top
+MUTANT_PROOFS_MISSED := not proven: 212 (FAIL), 213 (FAIL)
+
+.PHONY: compact-mutant-proofs compact-mutant-proofs-bad
+
+compact-mutant-proofs compact-mutant-proofs-bad: override CHECKS_BUILD = $(COMPACT_BUILD)/checks
+
+compact-mutant-proofs: compact-tree
+	$(call run_check,mutant-proofs,$(MUTANT_PROOFS) --out $(CHECKS_BUILD)/mutant-proofs)
+
+# The link's east enable stuck at 1, claimed equivalent in every state of the link, and stuck at 0, claimed
+# equivalent from reset over the block, must both end in a counterexample
+compact-mutant-proofs-bad: compact-tree
+	$(call expect_failure,mutant-proofs,$(MUTANT_PROOFS) --claim $(MUTANT_PROOFS_BAD) \
+	  --out $(CHECKS_BUILD)/mutant-proofs-bad,$(MUTANT_PROOFS_MISSED))
+
 # Release 1.4: the clock of every flip-flop, macro and clock gate of a netlist, against the clock gates of its RTL
 # The RTL is elaborated flat with the library cells and macros as boxes, and each clock pin of the netlist is
 # traced back through buffers and inverters to its clock gate or port. The netlist is read through the synthesis
