@@ -1086,7 +1086,7 @@ COMPACT_BENCH_PATCH := eco/release_1.5_bench.patch
 COMPACT_DIRECTED := tests/cases/enable_mutants/enable_cases.py tests/cases/survivor_mutants/survivor_cases.py
 COMPACT_BENCH_FILES := tests/caqueta_dsp_gate_counts.sv tests/caqueta_dsp_gate_tb.sv \
   tests/cases/survivor_mutants/survivor_cases.py tests/cases/survivor_mutants/idle_credit_clear.hex \
-  tests/cases/gate_bench/store_enable_without_reset.patch
+  tests/cases/survivor_mutants/payload_gaps.hex tests/cases/gate_bench/store_enable_without_reset.patch
 GATE_COUNTS = python3 $(PROJECT_ROOT)/scripts/gate_counts.py --root $(PROJECT_ROOT) --tree $(COMPACT_TREE) \
   --directed $(COMPACT_DIRECTED)
 COMPACT_PATCH_WRITER = python3 $(PROJECT_ROOT)/eco/bench_patch.py --root $(PROJECT_ROOT) --tree $(COMPACT_TREE) \
@@ -1094,7 +1094,8 @@ COMPACT_PATCH_WRITER = python3 $(PROJECT_ROOT)/eco/bench_patch.py --root $(PROJE
 GATE_BENCH_SIM = poppy sim --top caqueta_dsp_gate_tb --seed 1 --threads 1 -f
 GATE_BENCH_CASES := test=workload test=backpressure,seed=1 test=backpressure,seed=2 test=reset test=fir_extremes \
   test=ring_laps test=contention test=mop_runs test=transfer_shapes test=packets test=arithmetic test=handshake \
-  test=enable_mutants/one_cycle_reset test=enable_mutants/shifter_self_select test=survivor_mutants/idle_credit_clear
+  test=enable_mutants/one_cycle_reset test=enable_mutants/shifter_self_select test=survivor_mutants/idle_credit_clear \
+  test=survivor_mutants/payload_gaps
 GATE_BENCH_BAD_TREE := build/compact/gate_bench_bad
 GATE_BENCH_BAD_CASE = $(COMPACT_TREE)/tests/cases/gate_bench/store_enable_without_reset.patch
 GATE_BENCH_MISSED := BENCH FAIL test=workload: g_lane\[0\].u_lane.u_store_gate passed 0 edges in the 11 cycles of reset
@@ -1170,16 +1171,20 @@ compact-gate-bench-bad: compact-gate-counts-check
 # The gate bench wraps the locked bench, so each of its runs is a locked run as well, and the gate checkers are
 # compiled into it. COMPACT_CLOCK_CHECK names a command for the mutants that clock a register or unit from its
 # gate's parent clock, run on a copy of the tree with the mutant (see scripts/enable_mutants.py --clock-check).
+# By default it synthesizes the copy at four threads and checks the netlist's clocks against the RTL of the tree
+# itself, which is release 1.4's, and exits with 1 where a clock differs. Give COMPACT_CLOCK_CHECK= to leave it out.
 COMPACT_MUTANT_CASES := enable_mutants/one_cycle_reset enable_mutants/shifter_self_select \
-  survivor_mutants/idle_credit_clear
-COMPACT_CLOCK_CHECK ?=
+  survivor_mutants/idle_credit_clear survivor_mutants/payload_gaps
+COMPACT_CLOCK_CHECK ?= python3 $(PROJECT_ROOT)/scripts/gate_clocks.py --root $(PROJECT_ROOT) \
+  --liberty $(GATE_CLOCKS_LIBS) --reader "$(GATE_CLOCKS_READER)" --synthesize "$(GATE_CLOCKS_SYNTH)" \
+  --design $(PROJECT_ROOT)/$(COMPACT_TREE)/design.json --mutated {tree} --out {tree}/../clock-check
 COMPACT_MUTANTS = python3 $(PROJECT_ROOT)/scripts/enable_mutants.py --simulator '$(ENABLE_MUTANT_SIM)' \
   --root $(PROJECT_ROOT) --tree $(COMPACT_TREE) --patch eco/release_1.4_rtl.patch --config $(LP_CONFIG) --jobs 4 \
   --cases $(COMPACT_MUTANT_CASES) --checkers $(COMPACT_TREE)/tests/lp_gate_checks.sv \
   --locked-top caqueta_dsp_gate_tb $(if $(strip $(COMPACT_CLOCK_CHECK)),--clock-check '$(COMPACT_CLOCK_CHECK)')
 COMPACT_MUTANTS_BAD_ONLY := 212
 
-.PHONY: compact-mutants compact-mutants-bad
+.PHONY: compact-mutants compact-mutants-bad compact-clock-check
 
 compact-mutants compact-mutants-bad: override CHECKS_BUILD = $(COMPACT_BUILD)/checks
 
@@ -1187,6 +1192,14 @@ compact-mutants: compact-gate-counts-check
 	$(call run_check,enable-mutants,$(COMPACT_MUTANTS) \
 	  --locked-files $(addprefix $(COMPACT_TREE)/tests/,caqueta_dsp_gate_counts.sv caqueta_dsp_gate_tb.sv) \
 	  --out $(CHECKS_BUILD)/enable-mutants)
+
+# Run the draw's clock check on one tree, by default release 1.5's own, which must pass
+CLOCK_CHECK_TREE ?= $(COMPACT_TREE)
+
+compact-clock-check: compact-tree
+	@mkdir -p $(COMPACT_BUILD)/checks
+	cd $(PROJECT_ROOT) && $(subst {tree},$(CLOCK_CHECK_TREE),$(COMPACT_CLOCK_CHECK)) \
+	  | tee $(COMPACT_BUILD)/checks/clock-tree-check.log; exit $${PIPESTATUS[0]}
 
 # The power bench and the gate bench with every bound out of reach let the link's output stage enable stay open
 compact-mutants-bad: compact-gate-counts-check
@@ -1197,6 +1210,30 @@ compact-mutants-bad: compact-gate-counts-check
 	  --locked-files $(CHECKS_BUILD)/loose_counts.sv $(COMPACT_TREE)/tests/caqueta_dsp_gate_tb.sv \
 	  --power-bench $(CHECKS_BUILD)/loose_bounds.sv $(COMPACT_TREE)/tests/caqueta_dsp_power_tb.sv \
 	  --out $(CHECKS_BUILD)/enable-mutants-bad,$(ENABLE_MUTANTS_MISSED))
+
+# Release 1.5: proofs that the draw's survivors claimed equivalent to release 1.4's RTL are so
+# Each proof compares the mutated module with the original on the same inputs and register state: every output,
+# every pin of each clock gate and the next state of each register whose clock is open. A claim for every state
+# is proven on the module alone with its registers cut to free inputs, in one SAT step. A claim for the states
+# reachable from reset is proven over the whole block, with the registers driven by the original's own from a
+# reset, by k-induction or PDR. Every proof holds scan_en and test_mode low, and an undecided proof fails.
+MUTANT_PROOFS = python3 $(PROJECT_ROOT)/scripts/mutant_proofs.py --root $(PROJECT_ROOT) --tree $(COMPACT_TREE) \
+  --patch eco/release_1.4_rtl.patch --jobs 2
+MUTANT_PROOFS_BAD := 212:every:unit 213:reachable:top
+MUTANT_PROOFS_MISSED := not proven: 212 (FAIL), 213 (FAIL)
+
+.PHONY: compact-mutant-proofs compact-mutant-proofs-bad
+
+compact-mutant-proofs compact-mutant-proofs-bad: override CHECKS_BUILD = $(COMPACT_BUILD)/checks
+
+compact-mutant-proofs: compact-tree
+	$(call run_check,mutant-proofs,$(MUTANT_PROOFS) --out $(CHECKS_BUILD)/mutant-proofs)
+
+# The link's east enable stuck at 1, claimed equivalent in every state of the link, and stuck at 0, claimed
+# equivalent from reset over the block, must both end in a counterexample
+compact-mutant-proofs-bad: compact-tree
+	$(call expect_failure,mutant-proofs,$(MUTANT_PROOFS) --claim $(MUTANT_PROOFS_BAD) \
+	  --out $(CHECKS_BUILD)/mutant-proofs-bad,$(MUTANT_PROOFS_MISSED))
 
 # Release 1.4: the clock of every flip-flop, macro and clock gate of a netlist, against the clock gates of its RTL
 # The RTL is elaborated flat with the library cells and macros as boxes, and each clock pin of the netlist is
