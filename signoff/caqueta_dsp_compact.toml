@@ -70,7 +70,7 @@ top = "caqueta_dsp_gate_tb"
 files = ["build/compact/tree/tb/caqueta_dsp_tb.sv", "build/compact/tree/tests/caqueta_dsp_gate_counts.sv",
          "build/compact/tree/tests/caqueta_dsp_gate_tb.sv"]
 plusargs = ["+test=enable_mutants/one_cycle_reset", "+test=enable_mutants/shifter_self_select",
-            "+test=survivor_mutants/idle_credit_clear"]
+            "+test=survivor_mutants/idle_credit_clear", "+test=survivor_mutants/payload_gaps"]
 
 # Release 1.4's ports and pin order, in an outline and pin places of the compact part's own
 [frozen]
