@@ -742,7 +742,7 @@ TRIAL_FLOW = FLOW_BUILD=$(CURDIR)/build/compact-trials/u$(1) FLOW_CONFIG=$(CURDI
   BLOCK_SDC='$(CURDIR)/constraints/func.sdc $(CURDIR)/constraints/shift.sdc' $(COMPACT_FLOW_HOOKS) \
   $(call TRIAL_SETTINGS,$(1)) FLOW_SETTINGS='$(call TRIAL_SETTINGS,$(1))'
 
-.PHONY: compact-trials $(addprefix compact-trial-,$(TRIALS)) $(addprefix compact-route-,$(TRIALS)) \
+.PHONY: compact-trials compact-trial-figures compact-trial-figures-bad $(addprefix compact-trial-,$(TRIALS)) $(addprefix compact-route-,$(TRIALS)) \
   $(addprefix compact-candidate-,$(TRIALS))
 
 # Every trial through global routing, three at a time
@@ -764,6 +764,13 @@ $(addprefix compact-trial-power-,$(TRIALS)): compact-trial-power-%:
 
 compact-trial-figures:
 	python3 scripts/trial_summary.py $(LP_BUILD) $(addprefix build/compact-trials/u,$(TRIALS)) --judge
+
+# The 67% trial's reports with its congestion reports dated before its placement must be refused
+compact-trial-figures-bad: override CHECKS_BUILD = $(CURDIR)/build/compact-trials/checks
+compact-trial-figures-bad:
+	python3 tests/cases/trial_summary/stale_report.py build/compact-trials/u67 $(CHECKS_BUILD)/stale/u67
+	$(call expect_failure,trial-summary,python3 scripts/trial_summary.py $(LP_BUILD) $(CHECKS_BUILD)/stale/u67 \
+	  --judge,congestion_post_recover_power.rpt is older than)
 
 # Picture of a trial at global route, with the routing cells that overflow
 $(addprefix compact-trial-picture-,$(TRIALS)): compact-trial-picture-%:
