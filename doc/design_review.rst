@@ -1162,9 +1162,10 @@ cover them.
        and the outer ones widen over the list SRAMs so that every strip holds
        the same free area (``flow/compact_fences.tcl``). The headroom is
        0.10 over the whole core's utilization, which puts the target at the
-       lanes' fill. The placer still raises the lanes' target by under one
-       point in the 65% and 67% outlines (to 0.75 and 0.80). The trial
-       summary does not fail a raised target.
+       lanes' fill. The lanes fill their strips 10 to 12 points above the
+       core, so the placer still raises their targets, by up to 1, 2 and 3
+       points in the 63%, 65% and 67% outlines (to 0.72, 0.76 and 0.80).
+       The trial summary does not fail a raised target.
      - Runs 5 and 6 in ``runs/compact.rst``: the four strips hold 1,735,
        1,648 and 1,564 um2 of free rows each, within 0.4%, in the three
        outlines, and run 6 left 0 to 5 overflowing cells in the lane band.
