@@ -146,3 +146,82 @@ utilization                   72.38%       74.37%
 ============================  ===========  ===========
 
 From the flow's final report with extracted parasitics.
+
+Both were then judged as the frozen layout would be, by ``make
+compact-candidate-67`` and ``make compact-candidate-65``: the sign-off's own
+power check (``signoff run signoff/caqueta_dsp_compact.toml -D
+build=build/compact-trials/uNN --only power``, each with its own ``--out``),
+then the idle-power script with the 0.45 mW bound and the clock-tree script
+on the trial's routed netlist and SPEF:
+
+=====================================  ===========  ===========  ===========
+figure                                 release 1.4  65%          67%
+=====================================  ===========  ===========  ===========
+standard-cell power, whole workload    4.117        4.144        4.040
+(mW)
+clock network (mW)                     0.953        0.997        0.937
+flip-flops (mW)                        1.393        1.395        1.387
+combinational logic (mW)               1.772        1.753        1.715
+idle window (mW)                       0.337        0.379        0.302
+idle against load window               4.5%         5.0%         4.0%
+=====================================  ===========  ===========  ===========
+
+Release 1.4's figures are those of its release run. The 65% layout met the
+goal by 0.006 mW and the 67% layout by 0.110 mW, which is more than the
+0.06 mW by which layouts of one RTL varied in release 1.4's runs. The power
+check took 29 minutes on each, beside other runs.
+
+Frozen outline
+--------------
+
+The 67% outline was frozen: it is the smaller of the two, and its routed
+layout had no router violation, met setup and hold in the flow's final
+report, and met both power bounds. ``flow/compact.mk`` holds its sizes
+(108.756 x 141.480 um) and its starting utilization (67, recorded as
+66.96%). ``make compact`` with these settings rebuilt the trial's routed
+DEF, its netlist and its synthesized netlist byte for byte. The 65% outline
+is the fallback.
+
+Cells and utilization by stage, for the frozen layout and release 1.4, with
+the utilization counting the macros:
+
+=================  ====================  ====================
+stage              release 1.4           release 1.5
+=================  ====================  ====================
+global placement   7,120.9 um2, 57.09%   7,112.5 um2, 71.60%
+placement          7,273.1 um2, 57.91%   7,196.1 um2, 72.17%
+clock tree         7,559.1 um2, 59.44%   7,472.6 um2, 74.03%
+global route       7,610.0 um2, 59.71%   7,523.6 um2, 74.37%
+final              7,610.0 um2, 59.71%   7,523.6 um2, 74.37%
+=================  ====================  ====================
+
+By kind (``make area-breakdown`` on the routed DEF) the compact layout holds
+4,216.1 um2 of logic, 2,749.3 um2 of flip-flops, 173.8 um2 of clock tree and
+gates, 184.5 um2 of repair buffers, 70.8 um2 of hold buffers, 71.2 um2 of
+spares and 57.9 um2 of taps and end caps, 71.8% of its 10,475.7 um2 of free
+core. Against release 1.4 it holds 48.8 um2 less of repair buffers, 5.4 um2
+less of tree and 2.6 um2 more of hold buffers, and none of the logic that
+release 1.4's repair rebuilt (60.5 um2 there).
+
+Timing and clock against release 1.4, from each flow's final report:
+
+==============================  ===========  ===========
+figure                          release 1.4  release 1.5
+==============================  ===========  ===========
+setup at SS (ps)                +23.3        +34.9
+hold at FF (ps)                 +9.3         +9.7
+clock arrivals at SS (ps)       251.5 to     250.5 to
+                                299.2        293.6
+clock spread at SS (ps)         47.7         43.0
+==============================  ===========  ===========
+
+Attempts that did not pay
+-------------------------
+
+* Release 1.4's density headroom of 0.13 (run 4) crowded the lanes and
+  left 35 to 45 overflowing routing cells in the lane band.
+* Strips of equal free area alone (run 5) left 8 to 27 in the lane band,
+  over the register banks.
+* The placer's routing aim at 0.9 (run 6) cleared the lane band, but moved
+  the 63% and 65% trials' overflow to the inner banks' pin edges and the
+  crossbar band below them.
