@@ -152,7 +152,8 @@ compact-candidate-67`` and ``make compact-candidate-65``: the sign-off's own
 power check (``signoff run signoff/caqueta_dsp_compact.toml -D
 build=build/compact-trials/uNN --only power``, each with its own ``--out``),
 then the idle-power script with the 0.45 mW bound and the clock-tree script
-on the trial's routed netlist and SPEF:
+(over every clock pin, the ungated link branch included) on the trial's
+routed netlist and SPEF:
 
 =====================================  ===========  ===========  ===========
 figure                                 release 1.4  65%          67%
@@ -164,6 +165,8 @@ flip-flops (mW)                        1.393        1.395        1.387
 combinational logic (mW)               1.772        1.753        1.715
 idle window (mW)                       0.337        0.379        0.302
 idle against load window               4.5%         5.0%         4.0%
+insertion at SS (ps)                   326.9        318.8        317.7
+skew at SS (ps)                        53.2         46.3         52.7
 =====================================  ===========  ===========  ===========
 
 Release 1.4's figures are those of its release run. The 65% layout met the
