@@ -19,16 +19,18 @@ MODULE = re.compile(r"^\s*module\s+(\w+)", re.M)
 CELL_MODELS = ["tests/icg_cell.sv", "tests/reset_cells.sv"]
 MACRO_MODELS = "models"
 GATE_MODULE = "caq_clock_gate"
-# A unit sees its reset one edge after rst_n, and the top's units four edges after it
+# Cycles with rst_n low at the start of a proof from reset
+# A unit sees its reset at the next edge, and the top's units four edges after rst_n, through the synchronizer
+# and the reset pipeline.
 RESET_CYCLES = {"unit": 1, "top": 8}
 RESET_CELLS = ("INVx1_ASAP7_75t_R", "AO22x1_ASAP7_75t_R")
 GATE_PINS = ("clk", "enable", "test_enable", "gated_clk")
 REGISTER_TYPES = "t:$dff"
 UNREAD_TYPES = ("t:$adff t:$adffe t:$aldff t:$aldffe t:$dffsr t:$dffsre t:$sdff t:$sdffe t:$sdffce t:$dffe "
                 "t:$dlatch t:$adlatch t:$dlatchsr t:$sr t:$mem_v2 t:$mem t:$memwr_v2 t:$memrd_v2 t:$ff")
-SAT_DONE = re.compile(r"^(?:SBY\s+[\d:]+\s+\S+\s+)?DONE \((PASS|FAIL|UNKNOWN|ERROR|TIMEOUT)", re.M)
+SBY_DONE = re.compile(r"^(?:SBY\s+[\d:]+\s+\S+\s+)?DONE \((PASS|FAIL|UNKNOWN|ERROR|TIMEOUT)", re.M)
 
-# Mutants claimed equivalent, by number: the claim, and the unit that the proof of a reachable claim runs on
+# Mutants claimed equivalent, by number: the claim, and the scope of its proof
 # A claim for every state is proven on the mutated module with its registers cut to free inputs, alone or, where
 # the claim rests on the units below it, with them. A claim for the states reachable from reset is proven on the
 # same comparison over the whole block, with the registers driven by the original's own registers from a reset,
@@ -256,7 +258,7 @@ def prove(args, root, tree, mutant, number, claim, out):
     status = run(["sby", "-f", "proof.sby"], os.path.join(folder, "sby.log"), folder, args.timeout)
     with open(os.path.join(folder, "sby.log")) as text:
         log = text.read()
-    verdict = SAT_DONE.findall(log)
+    verdict = SBY_DONE.findall(log)
     elapsed = time.monotonic() - started
     summary = (f"{top}, {len(registers)} registers and {len(gates)} clock gates, {compared} outputs and pins "
                f"compared")
