@@ -56,7 +56,11 @@ The draw can judge one mutant through the class ``GateClocks`` of the
 script. Its ``judge_mutant`` writes the mutant's file and design description
 into a folder of its own, synthesizes them with the command that it is given
 and returns whether the netlist fails the check, with the first differing
-clock, or ``None`` where the synthesis or the check could not run.
+clock, or ``None`` where the synthesis or the check could not run. The
+release 1.5 draw calls the script with ``--mutated TREE`` instead, which
+synthesizes a copy of the tree with the mutant and exits with 1 where a clock
+differs from the reference RTL, 0 where none does and 2 where the synthesis
+or the check cannot run.
 
 The runs below were made on 2026-12-21 on the release 1.4 tree that
 ``make lp-tree`` builds, with the script of commit ``e97c737``. The sweep

@@ -1055,13 +1055,15 @@ things:
        model counts, with release 1.4's terms, except that a configuration
        load comes with every RUN entry and the write gate counts every payload
        word. The core, east, write and send enables may add one edge for each
-       cycle in which a port holds a word. The lane, root and transfer-buffer
+       cycle in which a port holds a word, and the core enable one for each
+       pause inside a packet, because the write of the word before the pause
+       then takes a cycle of its own. The lane, root and transfer-buffer
        enables stay open while a run or transfer waits, which the model does
        not time, so they are bounded on the workload only, and the reset case
        is not bounded.
 
 ``make compact-gate-bench`` runs the bench on the twelve locked cases and the
-three directed cases, four at a time, in about 16 s, and ``make
+four directed cases, four at a time, in about 16 s, and ``make
 compact-gate-counts-check`` fails when the committed counts or the patch are
 not what the generator writes. ``make compact-gate-bench-bad`` runs the
 workload on the RTL with ``tests/cases/gate_bench/store_enable_without_reset.patch``,
@@ -1073,65 +1075,186 @@ the power bench pass on that RTL, and the gate bench must fail with
 ``survivor_cases.py`` beside it, raises the sample credit with both queues
 idle and clears it with a CONTROL write alone, the only cycle in the runs in
 which the clear is the transfer queue's only clock demand.
+``payload_gaps.hex``, from the same generator, sends a sample packet of 24
+words four cycles apart, so that the link holds an open packet with no word
+at the head of its west stage for three cycles after each word. Release
+1.4's RTL keeps the write gate within its bound of 33 edges on this case,
+and mutant 156 opens it for 116.
 
 Draw on release 1.5's tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make compact-mutants`` runs release 1.4's draw of the same 547 mutants on
 release 1.5's tree, with the gate bench in place of the locked bench for the
-twelve locked entries and the directed cases (one of them the case above), the
-gate checkers compiled in, and the power bench as before.
-``COMPACT_CLOCK_CHECK`` can name a command that the draw runs on a copy of the
-tree for each mutant of the clock kind, which catches the mutant by exiting
-with 1. ``make compact-mutants-bad`` runs mutant 212 (the link's east enable
-stuck at 1) with every bound of both benches out of reach, and must report it.
+twelve locked entries and the directed cases (two of them the cases above),
+the gate checkers compiled in, and the power bench as before. For each of the
+37 mutants that clock a register or a unit from its gate's parent clock, the
+draw first runs ``COMPACT_CLOCK_CHECK`` on a copy of the tree with the
+mutant. By default this is ``scripts/gate_clocks.py --mutated``, which
+synthesizes the copy at four threads and checks the netlist's clocks against
+the RTL of release 1.5's own tree, which is release 1.4's. It exits with 1
+where a clock differs, which catches the mutant, with 0 where every clock is
+the RTL's, and with 2 where synthesis or the check cannot run, which fails
+the draw. The draw allows it 900 s a mutant (``--clock-timeout``). Give
+``COMPACT_CLOCK_CHECK=`` to run the draw without it, and ``make
+compact-clock-check CLOCK_CHECK_TREE=TREE`` to run it on one tree.
+``make compact-mutants-bad`` runs mutant 212 (the link's east enable stuck
+at 1) with every bound of both benches out of reach, and must report it.
 
-On the tree of this change, with the machine shared with other runs, the
-gate bench alone caught 14 of the 18 mutants it was written for: 58, 59, 90,
-106, 143 to 145, 175, 202, 221, 348, 444, 482 and 487. A whole draw was stopped
-after 316 of the 547 mutants, 33 of which survived, every one of them a
-survivor of release 1.4. The whole draw has not been run to its end, so its
-count is open.
+The clock check was run on its own on 2026-12-21 at commit ``63b86c0``:
 
-The survivors that stay, and why:
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - tree
+     - result
+   * - release 1.5's own tree (``make compact-clock-check``)
+     - exit 0, every clock is the RTL's, 58 s
+   * - mutant 263, a term left out of an enable, not of the clock kind
+     - exit 0, every clock is the RTL's
+   * - mutant 245, ``e_sop`` on ``clk`` (through the draw, ``--only 245 263``)
+     - exit 1, caught: ``u_link.e_sop is clocked by port clk, where the RTL
+       clocks it by u_link.u_east_gate.u_icg``
+
+The whole draw ran on 2026-12-21 at commit ``63b86c0`` with ``--jobs 4``,
+on the machine shared with other runs, in 60 min 22 s, of which the 37 clock
+checks took about 36 min one after the other. It caught 511 of the 547
+mutants and left 36. The clock check caught all 37 mutants of its kind, and
+it alone caught the 17 that every RTL run leaves: 85, 114 to 116, 152, 161,
+170, 183, 192, 208, 242 to 245, 272, 302 and 474.
+
+::
+
+    FAIL enable-mutants: 36 of 547 mutants survive: 72 (caq_lane.sv:218, term lane_active left out in select_enable); ...
+
+That draw had the three directed cases of commit ``63b86c0``.
+``payload_gaps`` came after it, and a draw of mutant 156 alone
+(``--only 156``) with the four directed cases at commit ``58504dd`` caught
+it on that case, with the write gate at 116 edges against its bound of 33.
+The core gate's bound grew by one edge on ``packets`` alone, and no mutant of
+the whole draw was caught by that bound on ``packets`` alone, so the other
+results stand. ``make compact-mutants-bad`` still fails on mutant 212 as it
+must.
+
+Equivalence proofs
+~~~~~~~~~~~~~~~~~~
+
+``make compact-mutant-proofs`` proves each survivor that is claimed
+equivalent with ``scripts/mutant_proofs.py``, which holds the list of claims.
+Yosys elaborates the original and the mutated module with ``read_slang``,
+with the clock gates, the macros and, for a unit on its own, every other
+module as boxes. It then cuts every register into a free input for its value
+and an output for its next value, and every box into outputs for its inputs
+and free inputs for its outputs. A proof module drives both copies with the
+same inputs and register values and asserts that the two agree on:
+
+* every output of the module,
+* every pin of every clock gate and of every other box, the enables
+  included,
+* the next value of every register in each cycle in which every gate on
+  its clock path is open.
+
+``scan_en`` and ``test_mode`` are held low. SymbiYosys proves the
+assertions, and only its PASS counts. A claim for every state is proven with
+the register values free, which one SAT step with Yices settles completely.
+It runs on the mutated module alone, except for 513 and 522, whose claim
+rests on the crossbar and the banks and is proven over the whole block. A
+claim for the states reachable from reset is proven over the whole block,
+with the register values taken from registers of the original that load
+their next values where their gates are open. ``rst_n`` is held low for the
+first 8 cycles and the assertions hold from then on. Yices runs k-induction
+to a depth of 20 beside ABC's PDR, and the first to finish decides.
+``make compact-mutant-proofs-bad`` claims mutant 212 equivalent in every
+state of the link and mutant 213 (the east enable stuck at 0) from reset,
+and must end with a counterexample for both.
+
+The proofs ran on 2026-12-21 with the script of commit ``80158c4``, two at a
+time, on release 1.4's tree (``--tree build/lp/tree``), whose RTL is release
+1.5's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - mutants
+     - result
+     - method
+   * - 263, 276, 311 to 314, 320 to 322, 328, 329, 404, 408, 411, 417, 421,
+       424, 453
+     - 18 proven
+     - every state of the module, 3 to 7 s each
+   * - 513, 522
+     - 2 proven
+     - every state of the block, 53 and 55 s
+   * - 72, 108, 122, 123, 126, 310, 319, 357, 465, 481, 501
+     - 11 proven
+     - from reset over the block, PDR, 74 to 94 s each
+   * - 195, 216
+     - 2 proven
+     - from reset over the block, k-induction, 77 and 74 s
+   * - 212 and 213, the failing case
+     - 2 counterexamples
+     - 3 s and 86 s
+
+::
+
+    PASS mutant-proofs: 33 of 33 mutants proven equivalent in function and gate activity
+    FAIL mutant-proofs: 0 of 2 mutants proven, not proven: 212 (FAIL), 213 (FAIL)
+
+A first run had 513 and 522 on the top module alone, with the crossbar and
+the banks as boxes, and both failed, because the boxes' outputs were free.
+The whole run took 10 min 36 s.
+
+The survivors of the draw that stay, and why:
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - survivors
-     - reason
-   * - 85, 114 to 116, 152, 161, 170, 183, 192, 208, 242 to 245, 272, 302, 474
-     - A gated register clocked from the gate's parent clock. No RTL run sees
-       it, and it waits for the netlist check of the clock kind.
-   * - 156, 219
-     - Not equivalent, and no test catches them. 156 opens the link's write
-       gate while a packet's next payload word has not arrived, which the
-       bound leaves room for, since the wait of a forwarded word is timed by
-       the east port. 219 closes the east gate while a sender waits for a
-       result word with nothing else in the output stage, which no run
-       reaches, and it then holds ``e_data`` while ``e_valid`` is low.
-   * - 263, 276, 404, 408, 411, 417, 421, 424, 453, 311 to 314, 320 to 322,
-       328, 329, 513, 522
-     - Equivalent for every state: the term left out or changed is implied by
-       another term of the same expression (a state other than IDLE makes
-       ``mop_busy`` and so ``main_enable`` high, ``sw_valid``, ``mem_load``
-       and ``mem_reader`` are terms of ``pipeline_busy``, ``capture`` holds
-       ``busy``, a DEFA or DEFB write and ``finish`` need a state other than
-       IDLE, and each bank's ``ce`` is a term of the crossbar's demand).
-   * - 72, 108, 122, 123, 126, 216, 310, 319, 357, 465, 481, 501
-     - Equivalent in every state that the design reaches from reset: while
+     - status
+   * - 263, 276, 311 to 314, 320 to 322, 328, 329, 404, 408, 411, 417, 421,
+       424, 453, 513, 522
+     - Proven equivalent in every state. The term left out or changed is
+       implied by another term of the same expression (a state other than
+       IDLE makes ``mop_busy`` and so ``main_enable`` high, ``sw_valid``,
+       ``mem_load`` and ``mem_reader`` are terms of ``pipeline_busy``,
+       ``capture`` holds ``busy``, a DEFA or DEFB write and ``finish`` need a
+       state other than IDLE, and each bank's ``ce`` is a term of the
+       crossbar's demand).
+   * - 72, 108, 122, 123, 126, 195, 216, 310, 319, 357, 465, 481, 501
+     - Proven equivalent in every state reached from reset. While
        ``lane_active`` is low, ``restart``, ``restart_q``, ``cfg_load_q``,
        ``cfg_load``, ``read_valid_q`` and ``result_we`` are low, a word in
        flight to the list slots implies a state other than IDLE,
        ``spare_valid`` implies ``e_valid``, a reader word arrives only while
-       the reader has it in flight, ``current_valid`` implies ``busy``, and
-       the transfer queue stays busy until the result reader is idle.
-   * - 195
-     - The load condition repeats the gate's own enable, so it holds on every
-       edge that the gate passes while ``scan_en`` is low.
-
-These proofs come from reading the RTL. No formal tool was run on them.
+       the reader has it in flight, ``current_valid`` implies ``busy``, the
+       transfer queue stays busy until the result reader is idle, and the
+       load condition of 195 repeats its gate's enable.
+   * - 156
+     - Not equivalent. It opens the link's write gate while a packet's next
+       payload word has not arrived, which the bound of every earlier case
+       leaves room for. ``payload_gaps`` catches it, as above. The proof
+       from reset ends in a counterexample, as it must.
+   * - 219
+     - Not equivalent, and a listed miss. It closes the east gate while the
+       sender waits for a result word with nothing else in the output stage,
+       and then holds ``e_data`` while ``e_valid`` is low, so the gate passes
+       fewer edges and the ports differ only in data that no reader may take.
+       No run reaches that state. A trial case that streams sample words into
+       the banks behind a SEND did not reach it either, because the sample
+       writer steps to the next bank in each cycle, so it holds the reader
+       for one cycle at a time, and the sender needs two cycles without a
+       word to empty the output stage. The proof from reset was stopped
+       undecided after 1,200 s, with PDR at frame 30 and no counterexample.
+   * - 293
+     - Unproven, and a listed miss. It leaves ``main_enable`` out of the
+       mop queue's write enable, as 263 and 276 do in their enables, but
+       ``store_take`` is not implied by a state other than IDLE, and the
+       proof for every state ends in a counterexample. The proof from reset
+       was stopped undecided after 900 s. The list of survivors before this
+       run left 293 out, although the stopped draw had it among its 33.
 
 Known weaknesses of release 1.5's tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1142,6 +1265,16 @@ Known weaknesses of release 1.5's tests
 * The reset case has reset windows checked but no bound and no exact count.
 * The bench reads the reset windows from ``rst_n`` with a fixed delay of four
   edges, which a change of the reset pipeline would move.
+* Mutants 219 and 293 survive without a test or a proof.
+* The proofs hold ``scan_en`` and ``test_mode`` low, so they say nothing of
+  scan shifting. Within a unit proven on its own, the boxes' outputs are
+  free in every cycle, and over the block the macros' read data are free,
+  which covers more behaviour than the design has, never less.
+* The clock check runs on synthesized netlists of the draw's mutants only.
+  It does not run in CI, and it synthesizes each of the 37 mutants anew,
+  which is most of the draw's time.
+* The whole draw ran before ``payload_gaps`` was added, and only mutant 156
+  was drawn again with it.
 
 Known weaknesses
 ----------------
