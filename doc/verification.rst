@@ -1204,7 +1204,9 @@ time, on release 1.4's tree (``--tree build/lp/tree``), whose RTL is release
 
 A first run had 513 and 522 on the top module alone, with the crossbar and
 the banks as boxes, and both failed, because the boxes' outputs were free.
-The whole run took 10 min 36 s.
+The whole run took 10 min 36 s. ``make compact-mutant-proofs`` then gave
+the same 33 of 33 on release 1.5's tree at commit ``1f5176e`` in 11 min 11 s,
+and ``make compact-mutant-proofs-bad`` failed as it must in 1 min 41 s.
 
 The survivors of the draw that stay, and why:
 
