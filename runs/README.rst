@@ -64,3 +64,11 @@ standard-cell power goes, by group, unit and clock gate, on the workload and in 
 attempts that did not pay, the sign-off power of each routed candidate, and the timing and clock tree
 figures. ``signoff.csv`` holds its figures under ``caqueta_dsp_lp``, and ``make lp-signoff`` holds a new
 run to them.
+
+Release 1.5, the compact part, is release 1.4's RTL in an outline of its own, laid out in ``build/compact``
+at four threads. ``compact.rst`` records its four trial runs at 63%, 65% and 67% starting utilization with
+their overflow by place and timing at global route, the two routed candidates with their sign-off power,
+idle power and clock tree, the frozen 67% outline, area and timing by stage against release 1.4, and the
+release run. ``block_sdc.rst`` records the block SDC's reference register, which the views of all releases
+now take from both corners. ``signoff.csv`` holds release 1.5's figures under ``caqueta_dsp_compact``, and
+``make compact-signoff`` holds a new run to them.
