@@ -141,6 +141,12 @@ fill, decaps and macros, which would otherwise dilute the share.
 ``outline`` recomputes utilization and aspect from the sizes in the floorplan
 report, fails when the report's own figures disagree with them, and allows
 0.5 points of utilization and 0.5% of aspect for the row and site grid.
+Releases 1.0 to 1.4 are held to 54% and 1.3. With ``--settings`` (the
+compact part's ``OUTLINE_ARGS``) the script reads its targets from the flow
+settings files instead, the later file winning: the starting utilization,
+the aspect and the frozen width and height, which the die must equal to
+0.5 nm. ``make compact-outline-bad`` gives it a die under the area cap but
+1.6 times as tall as wide, which must fail.
 
 Clock tree
 ~~~~~~~~~~
@@ -734,3 +740,20 @@ launch without the tree and subtracts the early tree at the capture, which
 leaves out the spread between the early and late trees (48 ps at SS). The
 row's netlist, path list and session logs are kept in
 ``build/checks/row-timing/``.
+
+Release 1.5 checks
+~~~~~~~~~~~~~~~~~~
+
+``scripts/edge_order.py`` (``make compact-edge-order``) reads two LEF
+abstracts, sorts each signal pin onto the edge that it lies on, and fails
+unless every edge of the compact abstract lists the pins of release 1.4's
+abstract in the same order, south to north and west to east. Release 1.4's
+abstract is written again from its routed design. ``make
+compact-edge-order-bad`` swaps ``w_valid`` and ``w_sop`` in a copy, which
+must fail. ``scripts/gate_clocks.py`` (``make gate-clocks``) traces the clock
+of every flip-flop, macro and clock gate of a netlist to its clock gate and
+compares it with the RTL's, and the compact sign-off runs it on the routed
+netlist with the spares left out (``doc/verification.rst``).
+``scripts/trial_summary.py`` prints a trial outline's figures at global
+route and judges it, and ``scripts/area_breakdown.py`` gives the cell area by
+unit and kind. Each fails on a report or component that it cannot read.
