@@ -165,8 +165,8 @@ flip-flops (mW)                        1.393        1.395        1.387
 combinational logic (mW)               1.772        1.753        1.715
 idle window (mW)                       0.337        0.379        0.302
 idle against load window               4.5%         5.0%         4.0%
-insertion at SS (ps)                   326.9        318.8        317.7
-skew at SS (ps)                        53.2         46.3         52.7
+insertion at SS (ps)                   326.9        317.7        318.8
+skew at SS (ps)                        53.2         52.7         46.3
 =====================================  ===========  ===========  ===========
 
 Release 1.4's figures are those of its release run. The 65% layout met the
