@@ -629,6 +629,10 @@ the whole workload run) and from the idle-power script on the same layout:
      - 800 MHz
      - 4.117 mW
      - 0.337 mW, 4.5% of full load
+   * - 1.5
+     - 800 MHz
+     - 4.040 mW
+     - 0.302 mW, 4.0% of full load
 
 The SRAMs come on top of each figure, at the specification's estimates (see
 Power above), which the 1 GHz releases scale to their clock. In idle release 1.4 still clocks the link's input stage
@@ -661,6 +665,55 @@ the SRAM macros as the kit gives them, not from the specification's SRAM
 estimates, and the script checks that the report's macro leakage is the sum
 of the macros' own figures. At TT release 1.4's model gives 0.805 mW of leakage and 6.676 pJ a cycle (1.045 mW and 5.639 pJ at SS, 0.793 mW and 8.266 pJ at FF). The
 views of the earlier releases carry timing only.
+
+Release 1.5: the compact part
+-----------------------------
+
+Release 1.5 is release 1.4's part, with its function, ports, timing at
+800 MHz and power, in a smaller outline for rows with less room. Its ports
+behave as release 1.4's, cycle for cycle, and release 1.4's views describe
+its behaviour. Releases 1.0 to 1.4 keep the block's footprint of
+121.608 x 158.220 um; only release 1.5 takes the footprint below.
+
+==========================  ==============================================
+figure                      release 1.5
+==========================  ==============================================
+die                         108.756 x 141.480 um (15,386.8 um2), 80% of
+                            the block's 19,240.8 um2
+core                        106.596 x 139.320 um inside a 1.08 um margin
+row pitch                   108.756 um, so a row of four is 435.024 um
+                            long against 486.432 um
+supply pins                 M9 straps across the die at a 5.330 um pitch
+==========================  ==============================================
+
+Every edge keeps release 1.4's pins and their order, and each west pin is
+level with its east partner, so the row connects straight across as before.
+The positions are new and follow ``flow/compact.pins``, as fractions of the
+outline:
+
+==========================================  ========================
+pins, south to north on the west and east    height (um)
+==========================================  ========================
+``scan_in[0]`` to ``scan_in[5]``             7.212, 21.084, 37.644,
+                                             52.476, 65.916, 81.084
+``chain_id_in``, ``w_ready``, ``w_valid``,   84.828 to 95.868
+``w_sop``, ``w_data[0]`` to ``w_data[63]``
+``scan_in[6]``, ``scan_in[7]``               97.212, 122.796
+==========================================  ========================
+
+On the south edge ``rst_n``, ``scan_en``, ``clk`` and ``test_mode`` sit at
+x = 51.660, 52.764, 54.396 and 56.556 um. ``make compact-views`` writes the
+files of the table in Hand-off views into ``build/compact/views`` from
+release 1.5's routed database and reads them back: the block SDC per mode,
+the abstract of the compact outline, row abutment and timing of four
+abstracts at 800 MHz, and a check that each edge of the abstract keeps
+release 1.4's pin order. Use these views, and not release 1.4's, for a row
+of release 1.5 instances. A row floorplanned with an earlier abstract needs
+the new one, since the outline and the pin positions change.
+
+Release 1.5's standard cells take 4.040 mW over the workload and
+0.302 mW in the idle window, from its release run, with the SRAMs on
+top at the specification's estimates.
 
 Known limits
 ------------

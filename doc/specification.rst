@@ -933,6 +933,14 @@ no path around the two stages in functional mode. The ARRIVE review's first
 two findings then turned the sample count into the sample credit, with its
 status fields and its clear bit. The outline stayed as frozen.
 
+Release 1.5, the compact part, keeps release 1.4's RTL in an outline of its
+own, 108.756 x 141.480 um (15,386.8 um2), frozen from a trial layout at
+66.96% starting utilization with the same aspect and margin. It departs from
+the 54% starting utilization by design, since its purpose is a smaller
+outline for the same cells. Releases 1.0 to 1.4 keep the outline above. The
+compact part's pin positions, row pitch, power and views are in the
+integration notes.
+
 Release 1.1 adds broadcast packets as an ECO on the routed database of
 release 1.0. The files under ``rtl/`` stay those of release 1.0, and the RTL
 of release 1.1 is release 1.0 with the patch in ``eco/`` applied.
