@@ -67,11 +67,11 @@ run  settings
 Runs 2 and 3 were stopped during placement, once the placer's uniform
 density was seen to leave the lanes out (finding K1 of the review).
 
-Overflowing routing cells at the end of global routing, by place, and timing
+Overflowing routing cells (and tracks) at the end of global routing, by place, and timing
 on the global routes:
 
 =====  =======  ===========  ===========  =============  =========  =======  =======
-run    outline  all (tracks) lane band    crossbar band  bank row   setup    hold
+run    outline  all, tracks  lane band    crossbar band  bank row   setup    hold
 =====  =======  ===========  ===========  =============  =========  =======  =======
 1      63%      3 (3)        n.k.         0              n.k.       +21.6    +7.7
 1      65%      5 (1)        n.k.         0              n.k.       +17.9    +10.5
@@ -228,3 +228,60 @@ Attempts that did not pay
 * The placer's routing aim at 0.9 (run 6) cleared the lane band, but moved
   the 63% and 65% trials' overflow to the inner banks' pin edges and the
   crossbar band below them.
+
+Release run
+-----------
+
+The release run is a clean clone of ``427f71e`` with an empty build folder,
+at four threads, on 2026-12-21, beside other runs. ``make compact-signoff
+SIGNOFF_RECORD=--record`` rebuilt release 1.4 and release 1.5 from the RTL,
+the latter's final DEF the same file as the 67% trial's, and gave:
+
+.. code-block:: text
+
+    PASS  frozen       2 of 2 items passed, 474 s
+    PASS  power        3 of 3 items passed, 2951 s
+    PASS  goals        7 of 7 items passed, 0 s
+    figures: ... die_area_um2=15387 ... power_mw=22.978 period_ns=1.25 setup_slack_ns=0.043694 hold_slack_ns=0.00933 ...
+    SIGNOFF PASS caqueta_dsp_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    PASS scan-shift: 8 chains of 942 to 943 flip-flops (7542 in all) shift 2929 cycles from scan_in to scan_out in caqueta_dsp.v
+    PASS slvt-share: 4.2% SLVT (2082 of 49735 cells), limit 35%
+    PASS outline: starting utilization 66.96%, height over width 1.3009, targets 67% and 1.3, die as frozen
+    PASS clock-tree: insertion 318.8 ps (limit 350), skew 46.3 ps (limit 80) over 7548 clock pins at SS, with extracted parasitics from caqueta_dsp.spef
+    PASS idle-power: idle 0.302 mW (bound 0.450 mW) against 7.467 mW at full load, 4.0% (limit 15%), standard cells of caqueta_dsp.v with caqueta_dsp.spef
+    PASS spare-cells: 518 spare cells in 37 clusters, 1.05% of 49180 logic cells (limit 0.8%), every region not mostly under macros has a cluster, every input tied and every output open
+    PASS gate-clocks: 7542 flip-flops (7514 behind 134 clock gates), 6 macro clock pins and 146 clock gates are clocked as the RTL clocks them, 555 cells named by spare_.* not checked
+
+The goals read 15,387 um2 of die (15,386.8), a height over width of 1.3009
+and 4.0397 mW of standard cells. The drop was 0.35% on VDD and 0.36% on VSS
+at the macro-operation list, the DRC deck ran on 36 of the die's 165 windows
+with no marker beyond a stock block's, and the default mutant draw caught 28
+of 30 mutants (one more proved equivalent) and 20 of 20 in control logic. By
+group the standard cells take 0.937 mW in the clock network, 1.387 mW in the
+flip-flops and 1.715 mW in combinational logic, each below release 1.4's.
+The Liberty models came within 2.1, 1.9 and 1.7 ps of flat timing at SS, TT
+and FF.
+
+``make compact-views`` in the same clone then wrote release 1.5's views and
+read them back. ``block-sdc`` passed with all 7,542 registers and the six
+SRAMs clocked in both modes and the 24 worst slack figures within 0.28 ps,
+``row-abutment`` passed with 237 of 237 pin pairs meeting, ``row-timing``
+passed at 800 MHz with setup +540.6 ps at SS and hold +89.5 ps at FF over 237
+boundary paths, and ``edge-order`` found all 162 pins in release 1.4's order
+on every edge. ``row-gds`` failed on the six empty SRAM cells, as for every
+release, and each check failed on its bad input. The Liberty models carry
+0.806 mW of leakage and 6.574 pJ a cycle at TT (1.046 mW and 5.580 pJ at SS,
+0.794 mW and 8.139 pJ at FF).
+
+What was not checked
+--------------------
+
+Each trial was run once at each setting, and layouts of one RTL vary by a
+few overflowing routing cells from run to run, so the runs' differences in
+overflow rest on one draw each. No stage power estimate was made for the
+trials of run 6, since the routed candidates went to the sign-off's own power
+check. The candidates' slack and electrical checks were not run before the
+freeze. The stream pins were placed level with the 65% trial's crossbar band
+and not moved for the frozen outline, where they end up to 0.9 um above its
+band. The halos stay release 1.4's 2.16 um, since the routed layouts left no
+violation at the banks' pins.

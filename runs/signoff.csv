@@ -79,6 +79,28 @@ caqueta_dsp_1g-eco,setup_slack_ns,0.052061
 caqueta_dsp_1g-eco,synth_cells,47787
 caqueta_dsp_1g-eco,timed_endpoints,31299
 caqueta_dsp_1g-eco,wire_length_um,448806
+caqueta_dsp_compact,bench_cycles,1679
+caqueta_dsp_compact,bench_fir_cycles_per_output,8
+caqueta_dsp_compact,bench_forward_latency_cycles,3
+caqueta_dsp_compact,bench_idle_end_ns,2047.5
+caqueta_dsp_compact,bench_idle_start_ns,1483.75
+caqueta_dsp_compact,bench_load_end_ns,1425
+caqueta_dsp_compact,bench_load_start_ns,361.25
+caqueta_dsp_compact,cell_area_um2,7465.69
+caqueta_dsp_compact,core_area_um2,14851
+caqueta_dsp_compact,die_area_um2,15386.8
+caqueta_dsp_compact,die_aspect,1.30089
+caqueta_dsp_compact,excepted_endpoints,8
+caqueta_dsp_compact,exceptions,8
+caqueta_dsp_compact,hold_slack_ns,0.00933
+caqueta_dsp_compact,max_delays_ns,11.25
+caqueta_dsp_compact,period_ns,1.25
+caqueta_dsp_compact,power_mw,22.978
+caqueta_dsp_compact,setup_slack_ns,0.043694
+caqueta_dsp_compact,standard_cell_power_mw,4.03973
+caqueta_dsp_compact,synth_cells,45333
+caqueta_dsp_compact,timed_endpoints,31427
+caqueta_dsp_compact,wire_length_um,370919
 caqueta_dsp_lp,bench_cycles,1679
 caqueta_dsp_lp,bench_fir_cycles_per_output,8
 caqueta_dsp_lp,bench_forward_latency_cycles,3
