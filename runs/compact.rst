@@ -125,6 +125,9 @@ route.
 
 The picture shows the 67% trial of run 6 at global route (``make
 compact-trial-picture-67``), with each overflowing routing cell in red.
+``doc/compact_trial_63.png`` and ``doc/compact_trial_65.png`` show the other
+two trials of run 6, with their columns of overflow at the inner banks' pin
+edges.
 
 Routed candidates
 -----------------
