@@ -1,6 +1,6 @@
 --- a/rtl/caq_link.sv
 +++ b/rtl/caq_link.sv
-@@ -72,6 +72,16 @@
+@@ -73,6 +73,16 @@
          addressed_here = (route[7:4] == id) && (route[3:0] != TYPE_RESULT) && (route[3:0] != TYPE_STATUS_REPLY);
      endfunction
  
@@ -17,7 +17,7 @@
      logic        core_clk;
      logic        core_enable;
  
-@@ -87,6 +97,7 @@
+@@ -88,6 +98,7 @@
      logic        head_sop;
      logic        head_valid;
      logic        head_here;
@@ -25,7 +25,7 @@
      logic        head_forward;
      logic        head_payload;
      logic        head_taken;
-@@ -96,6 +107,7 @@
+@@ -97,6 +108,7 @@
  
      logic        packet_open;
      logic [2:0]  packet_kind;
@@ -33,7 +33,7 @@
      logic [15:0] packet_remaining;
      logic [9:0]  packet_addr;
      logic        packet_beyond;
-@@ -198,8 +210,9 @@
+@@ -203,8 +215,9 @@
  
      // Classify the head word
      assign head_here = addressed_here(head_data[63:56], own_id);
@@ -44,7 +44,7 @@
      assign status_request = head_sop && head_here && (head_data[59:56] == TYPE_STATUS_REQUEST);
      assign status_stall = status_request && (status_pending == 2'd3);
  
-@@ -217,7 +230,7 @@
+@@ -222,7 +235,7 @@
      assign middle_pop = middle_valid && (send_state == SEND_IDLE) && !spare_valid;
      assign middle_push = head_valid && head_forward && (!middle_valid || middle_pop);
      assign head_taken = head_valid && (head_forward ? (!middle_valid || middle_pop) : !status_stall);
@@ -53,7 +53,7 @@
  
      // Gate the router, middle stage, writers and local senders
      assign core_enable = head_valid || middle_valid || sw_valid || cfg_we || mop_list_we || xfer_list_we || rs_valid || (local_valid != 2'b00) || (send_state != SEND_IDLE) || (status_pending != 2'd0) || !rst_n;
-@@ -244,7 +257,16 @@
+@@ -249,7 +262,16 @@
          if (!rst_n) begin
              packet_kind <= KIND_DROP;
          end else if (head_taken && head_sop) begin
@@ -71,7 +71,7 @@
          end
      end
  
-@@ -357,11 +379,11 @@
+@@ -362,11 +384,11 @@
      assign status_word = {credit, sample_count, result_count, owner, 5'd0, arrive_waiting, xfer_busy, mop_busy};
  
      // Find forwarded words that a local packet would delay

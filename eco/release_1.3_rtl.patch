@@ -1,6 +1,6 @@
 --- a/rtl/caq_link.sv
 +++ b/rtl/caq_link.sv
-@@ -63,6 +63,8 @@
+@@ -64,6 +64,8 @@
      localparam logic [2:0] KIND_XFER_LIST = 3'd4;
      localparam logic [2:0] KIND_DROP = 3'd5;
  
@@ -9,7 +9,7 @@
      localparam logic [1:0] SEND_IDLE = 2'd0;
      localparam logic [1:0] SEND_RESULT = 2'd1;
      localparam logic [1:0] SEND_STATUS = 2'd2;
-@@ -101,6 +103,7 @@
+@@ -102,6 +104,7 @@
      logic        head_forward;
      logic        head_payload;
      logic        head_taken;
@@ -17,7 +17,7 @@
      logic        status_request;
      logic        status_stall;
      logic [2:0]  head_kind;
-@@ -112,6 +115,10 @@
+@@ -113,6 +116,10 @@
      logic [9:0]  packet_addr;
      logic        packet_beyond;
  
@@ -28,7 +28,7 @@
      logic        consume_word;
      logic [63:0] write_data;
      logic [9:0]  write_addr;
-@@ -253,11 +260,15 @@
+@@ -258,11 +265,15 @@
          end
      end
  
@@ -45,7 +45,7 @@
          end
      end
  
-@@ -314,6 +325,18 @@
+@@ -319,6 +330,18 @@
      assign xfer_list_waddr = write_addr[7:0];
      assign xfer_list_wdata = write_data[31:0];
  
@@ -64,7 +64,7 @@
      // Count sample writes
      always_ff @(posedge core_clk) begin
          if (!rst_n) begin
-@@ -376,7 +399,7 @@
+@@ -381,7 +404,7 @@
  
      // Build the status reply
      assign status_header = {own_id, TYPE_STATUS_REPLY, 8'd0, 16'd1, 32'd0};

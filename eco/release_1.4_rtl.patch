@@ -200,7 +200,7 @@ diff -ruN a/rtl/caq_lane.sv b/rtl/caq_lane.sv
 diff -ruN a/rtl/caq_link.sv b/rtl/caq_link.sv
 --- a/rtl/caq_link.sv
 +++ b/rtl/caq_link.sv
-@@ -86,6 +86,23 @@
+@@ -87,6 +87,23 @@
  
      logic        core_clk;
      logic        core_enable;
@@ -224,7 +224,7 @@ diff -ruN a/rtl/caq_link.sv b/rtl/caq_link.sv
  
      logic [1:0][63:0] in_data;
      logic [1:0]  in_sop;
-@@ -173,12 +190,27 @@
+@@ -178,12 +195,27 @@
          chain_id_out <= chain_id_in + 4'd1;
      end
  
@@ -257,7 +257,7 @@ diff -ruN a/rtl/caq_link.sv b/rtl/caq_link.sv
      end
  
      // Count the words held after this edge
-@@ -281,7 +313,17 @@
+@@ -286,7 +318,17 @@
          end
      end
  
@@ -276,7 +276,7 @@ diff -ruN a/rtl/caq_link.sv b/rtl/caq_link.sv
          if (head_taken && head_sop) begin
              packet_remaining <= head_data[47:32];
              packet_addr <= head_data[9:0];
-@@ -294,7 +336,16 @@
+@@ -299,7 +341,16 @@
      end
  
      // Register consumed payload words
@@ -294,7 +294,7 @@ diff -ruN a/rtl/caq_link.sv b/rtl/caq_link.sv
          if (head_valid && head_payload) begin
              write_data <= head_data;
              write_addr <= packet_addr;
-@@ -338,7 +389,16 @@
+@@ -343,7 +394,16 @@
      end
  
      // Count sample writes
@@ -312,7 +312,7 @@ diff -ruN a/rtl/caq_link.sv b/rtl/caq_link.sv
          if (!rst_n) begin
              sample_count <= 16'd0;
          end else if (sw_valid) begin
-@@ -357,8 +417,18 @@
+@@ -362,8 +422,18 @@
          end
      end
  
@@ -333,7 +333,7 @@ diff -ruN a/rtl/caq_link.sv b/rtl/caq_link.sv
          if (!middle_valid || middle_pop) begin
              middle_data <= head_data;
              middle_sop <= head_sop;
-@@ -390,11 +460,30 @@
+@@ -395,11 +465,30 @@
          end
      end
  
@@ -368,7 +368,7 @@ diff -ruN a/rtl/caq_link.sv b/rtl/caq_link.sv
      end
  
      // Build the status reply
-@@ -464,7 +553,18 @@
+@@ -469,7 +558,18 @@
      end
  
      // Load the length while idle, so that the start decision reaches no counter flop
@@ -388,7 +388,7 @@ diff -ruN a/rtl/caq_link.sv b/rtl/caq_link.sv
          if (send_state == SEND_IDLE) begin
              send_remaining <= local_head_data[47:32];
          end else if (result_pop) begin
-@@ -483,13 +583,31 @@
+@@ -488,13 +588,31 @@
          end
      end
  
@@ -421,7 +421,7 @@ diff -ruN a/rtl/caq_link.sv b/rtl/caq_link.sv
          if (!spare_valid) begin
              spare_data <= merge_data;
              spare_sop <= merge_sop;
-@@ -497,7 +615,7 @@
+@@ -502,7 +620,7 @@
      end
  
      // Only the output flops and the spare flag see e_ready, as a hold select, which keeps the port path short
@@ -430,7 +430,7 @@ diff -ruN a/rtl/caq_link.sv b/rtl/caq_link.sv
          if (!rst_n) begin
              e_valid <= 1'b0;
              spare_valid <= 1'b0;
-@@ -510,7 +628,7 @@
+@@ -515,7 +633,7 @@
          end
      end
  
@@ -439,7 +439,7 @@ diff -ruN a/rtl/caq_link.sv b/rtl/caq_link.sv
          if (e_ready) begin
              e_data <= taken_data;
          end else begin
-@@ -519,7 +637,7 @@
+@@ -524,7 +642,7 @@
      end
  
      // Keep e_sop low with e_valid, so that no control output is unknown after reset
@@ -448,6 +448,15 @@ diff -ruN a/rtl/caq_link.sv b/rtl/caq_link.sv
          if (!rst_n) begin
              e_sop <= 1'b0;
          end else if (e_ready) begin
+@@ -538,7 +656,7 @@
+     assign taken_result = spare_valid ? spare_result : local_pop;
+     assign held_result = e_valid ? e_result : taken_result;
+ 
+-    always_ff @(posedge clk) begin
++    always_ff @(posedge east_clk) begin
+         if (!rst_n) begin
+             spare_result <= 1'b0;
+             e_result <= 1'b0;
 diff -ruN a/rtl/caq_mop_queue.sv b/rtl/caq_mop_queue.sv
 --- a/rtl/caq_mop_queue.sv
 +++ b/rtl/caq_mop_queue.sv
@@ -780,7 +789,7 @@ diff -ruN a/rtl/caq_xfer_queue.sv b/rtl/caq_xfer_queue.sv
  
      // control and status
      input  logic                     xfer_start,
-@@ -120,11 +121,14 @@
+@@ -121,11 +122,14 @@
      logic              arrive_taken;
      logic [15:0]       credit_left;
  
@@ -796,7 +805,7 @@ diff -ruN a/rtl/caq_xfer_queue.sv b/rtl/caq_xfer_queue.sv
          .test_enable(scan_en),
          .gated_clk  (gated_clk)
      );
-@@ -311,15 +315,47 @@
+@@ -313,15 +317,47 @@
          end else if (fetch_gnt) begin
              fetch_addr <= fetch_addr + 8'd1;
          end
@@ -847,7 +856,7 @@ diff -ruN a/rtl/caq_xfer_queue.sv b/rtl/caq_xfer_queue.sv
          if (take) begin
              shape <= head[27:26];
              pair <= head[19];
-@@ -346,4 +382,6 @@
+@@ -348,4 +384,6 @@
          end
      end
  
@@ -857,7 +866,7 @@ diff -ruN a/rtl/caq_xfer_queue.sv b/rtl/caq_xfer_queue.sv
 diff -ruN a/rtl/caqueta_dsp.sv b/rtl/caqueta_dsp.sv
 --- a/rtl/caqueta_dsp.sv
 +++ b/rtl/caqueta_dsp.sv
-@@ -136,6 +136,21 @@
+@@ -137,6 +137,21 @@
      logic [3:0][2:0]   xr_entry;
      logic [3:0][63:0]  xr_data;
  
@@ -879,7 +888,7 @@ diff -ruN a/rtl/caqueta_dsp.sv b/rtl/caqueta_dsp.sv
      // Tie the scan outputs until the chains are stitched
      assign scan_out = 8'd0;
  
-@@ -204,11 +219,32 @@
+@@ -206,11 +221,32 @@
          .result_count   (result_count)
      );
  
@@ -913,7 +922,7 @@ diff -ruN a/rtl/caqueta_dsp.sv b/rtl/caqueta_dsp.sv
          .cfg_we      (cfg_we),
          .cfg_index   (cfg_index),
          .cfg_data    (cfg_data),
-@@ -222,21 +258,23 @@
+@@ -224,21 +260,23 @@
  
      // Macro-operation list and queue
      caq_sram_mop u_mop_list (
@@ -947,7 +956,7 @@ diff -ruN a/rtl/caqueta_dsp.sv b/rtl/caqueta_dsp.sv
          .mop_start   (mop_start),
          .mop_base    (mop_base),
          .fetch_req   (mop_fetch_req),
-@@ -272,6 +310,10 @@
+@@ -274,6 +312,10 @@
          logic [15:0]      rb_wdata;
          logic [3:0][15:0] lane_xw_data;
          logic [3:0][15:0] lane_xr_data;
@@ -958,7 +967,7 @@ diff -ruN a/rtl/caqueta_dsp.sv b/rtl/caqueta_dsp.sv
  
          // Slice the lane words
          for (genvar p = 0; p < 8; p++) begin : g_param
-@@ -283,71 +325,85 @@
+@@ -285,71 +327,85 @@
              assign xr_data[b][16*l+15:16*l] = lane_xr_data[b];
          end
  
@@ -1092,7 +1101,7 @@ diff -ruN a/rtl/caqueta_dsp.sv b/rtl/caqueta_dsp.sv
          .xfer_start    (xfer_start),
          .xfer_base     (xfer_base),
          .busy          (xfer_busy),
-@@ -384,29 +440,31 @@
+@@ -387,29 +443,31 @@
          caq_channel #(
              .STORE(c >= LOADS)
          ) u_channel (
@@ -1140,7 +1149,7 @@ diff -ruN a/rtl/caqueta_dsp.sv b/rtl/caqueta_dsp.sv
          .chain_id    (own_id),
          .send_valid  (send_valid),
          .send_tag    (send_tag),
-@@ -438,9 +496,10 @@
+@@ -441,9 +499,10 @@
          .LOADS (LOADS),
          .STORES(STORES)
      ) u_xbar (
@@ -1152,7 +1161,7 @@ diff -ruN a/rtl/caqueta_dsp.sv b/rtl/caqueta_dsp.sv
          .chan_req_valid   (chan_req_valid),
          .chan_req_addr    (chan_req_addr),
          .chan_req_file    (chan_req_file),
-@@ -471,43 +530,47 @@
+@@ -474,43 +533,47 @@
  
      // Data banks
      caq_sram_bank u_bank0 (

@@ -39,6 +39,7 @@ module caq_link (
     input  logic        rs_sop,
     input  logic [63:0] rs_data,
     output logic        rs_ready,
+    output logic        result_held,
 
     input  logic        mop_busy,
     input  logic        xfer_busy,
@@ -147,6 +148,10 @@ module caq_link (
     logic        taken_sop;
     logic [63:0] held_data;
     logic        held_sop;
+    logic        spare_result;
+    logic        e_result;
+    logic        taken_result;
+    logic        held_result;
 
     // Chain ID registers
     always_ff @(posedge clk) begin
@@ -483,5 +488,28 @@ module caq_link (
             e_sop <= (e_valid || merge_push) && held_sop;
         end
     end
+
+    // Mark the result words of the output stage, which the merge takes only from the local result buffer
+    assign taken_result = spare_valid ? spare_result : local_pop;
+    assign held_result = e_valid ? e_result : taken_result;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            spare_result <= 1'b0;
+            e_result <= 1'b0;
+        end else begin
+            if (!spare_valid) begin
+                spare_result <= local_pop;
+            end
+            if (e_ready) begin
+                e_result <= (spare_valid || merge_push) && taken_result;
+            end else begin
+                e_result <= (e_valid || merge_push) && held_result;
+            end
+        end
+    end
+
+    // A result word is held here from the local result buffer until the east edge takes it
+    assign result_held = (local_valid != 2'b00) || (send_state == SEND_RESULT) || (spare_valid && spare_result) || (e_valid && e_result);
 
 endmodule

@@ -46,7 +46,8 @@ module caq_xfer_queue #(
     output logic [8:0]               send_last,
     input  logic                     send_ready,
     input  logic                     send_reading,
-    input  logic                     send_busy
+    input  logic                     send_busy,
+    input  logic                     result_held
 );
 
     localparam int CHANNELS = LOADS + STORES;
@@ -211,7 +212,8 @@ module caq_xfer_queue #(
     // A swap also waits for earlier stores, which read the register bank over several cycles
     assign swap_valid = current_valid & (current_op == OP_SWAP) & owned & transfers_done;
     assign send_valid = current_valid & (current_op == OP_SEND) & stores_done & send_ready;
-    assign stop = current_valid & (current_op == OP_END) & transfers_done & !send_busy;
+    // A send has completed when its last word has left on the east edge, so END also waits for the link's result words
+    assign stop = current_valid & (current_op == OP_END) & transfers_done & !send_busy & !result_held;
     assign credit_enough = credit >= first_low;
     assign arrive_taken = current_valid & (current_op == OP_ARRIVE) & credit_enough;
     assign arrive_waiting = current_valid & (current_op == OP_ARRIVE) & !credit_enough;

@@ -115,6 +115,7 @@ module caqueta_dsp #(
     logic              send_ready;
     logic              send_reading;
     logic              send_busy;
+    logic              result_held;
     logic              reader_req_valid;
     logic [9:0]        reader_req_addr;
     logic              reader_gnt;
@@ -196,6 +197,7 @@ module caqueta_dsp #(
         .rs_sop         (rs_sop),
         .rs_data        (rs_data),
         .rs_ready       (rs_ready),
+        .result_held    (result_held),
         .mop_busy       (mop_busy),
         .xfer_busy      (xfer_busy),
         .arrive_waiting (arrive_waiting),
@@ -376,7 +378,8 @@ module caqueta_dsp #(
         .send_last     (send_last),
         .send_ready    (send_ready),
         .send_reading  (send_reading),
-        .send_busy     (send_busy)
+        .send_busy     (send_busy),
+        .result_held   (result_held)
     );
 
     // Load channels first, then store channels
