@@ -64,8 +64,9 @@ take it too, so a modem port that holds ``e_ready`` low also holds up the
 broadcast in every instance and, once the buffers fill, the whole row.
 
 A reset of one instance while a broadcast packet passes leaves that instance
-and those east of it with only the part that came before the reset. Send the
-packet again after the reset. Release 1.0 ignores bit 55, so a row of release
+and those east of it with only the part that came before the reset. Recover
+the reset instance and those east of it by address, as the specification gives
+in Broadcast packets. Release 1.0 ignores bit 55, so a row of release
 1.0 blocks routes such a packet by its chain field.
 
 Clock

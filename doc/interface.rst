@@ -132,8 +132,10 @@ Stream handshake
 
 On the west edge the block takes a word in every cycle in which ``w_valid`` and
 ``w_ready`` are both high. ``w_ready`` is driven from a register, so it never
-depends on ``w_valid`` in the same cycle. While ``w_ready`` is low the block
-takes nothing and ignores ``w_data``, ``w_valid`` and ``w_sop``. A two-entry skid
+depends on ``w_valid`` in the same cycle. ``w_ready`` is low only while the
+link is in reset or both entries of the skid buffer hold a word. While
+``w_ready`` is low the block takes nothing, and a header offered then can only
+hold back the start of a result or status reply. A two-entry skid
 buffer behind the west input stage takes the word that arrives in the cycle
 after the forward path stalls, before the registered ``w_ready`` has fallen.
 
@@ -216,8 +218,9 @@ Forward latency
 The forward path has three registers: the west input stage, a middle stage and
 the east output buffer. A forwarded word taken at the west edge in cycle ``c``
 is on ``e_data`` with ``e_valid`` high in cycle ``c + 3`` when the east link is
-free, which means that ``e_ready`` is high, no result or status reply of this
-block is on the east link and no earlier word is waiting ahead of it.
+free from cycle ``c`` to ``c + 3``, which means that ``e_ready`` is high, no
+result or status reply of this block is on the east link and no earlier word
+is waiting ahead of it.
 
 Control registers
 -----------------
@@ -358,6 +361,8 @@ order.
    * - LOAD or STORE against a half file that the compute side owns
      - The transfer is not dispatched until the transfer side owns every half
        file that it touches, and the entries after it wait.
+   * - GIVE against a SWAP of the same half file
+     - The order is free, so the half file ends with either side.
    * - SWAP against transfers in flight
      - The SWAP waits until the transfer side owns every half file in its mask
        and every load and store dispatched before it has completed.

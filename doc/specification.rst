@@ -69,7 +69,7 @@ Every packet starts with a header word, marked by ``sop`` high, and carries
      - number of payload words (0 to 65535)
    * - 31:0
      - address
-     - meaning by type
+     - meaning by type; bits above the type's field are ignored
 
 .. list-table:: Packet types
    :header-rows: 1
@@ -194,7 +194,8 @@ because a second copy would raise the sample credit of the instances that
 applied the first one whole. Send lists and configuration again as a broadcast
 without CONTROL start bits. Send the missing samples as packets addressed to
 the reset instance and to each instance east of it, from the first word that
-each one's sample count (status bits 47:32) shows missing.
+each one's sample count (status bits 47:32) shows missing. The reset
+instance's count starts again at zero, so send it the whole packet.
 
 The link's list writes of a broadcast packet have priority over the queues'
 fetches, as for an addressed packet (see the interface, Where requests meet),
@@ -264,6 +265,8 @@ with its own chain ID, type 6, length 1 and address 0.
      - transfer queue waits at an ARRIVE
    * - 3
      - ``LINK.BCAST_IGNORE`` (release 1.3; 0 before)
+   * - 7:4
+     - reserved, 0
    * - 15:8
      - half-file owners, bit ``h`` is 1 when the compute side owns half file ``h``
    * - 31:16
@@ -296,7 +299,9 @@ ignored. No register can be read except through the status word.
      - CONTROL
      - bit 0 starts the macro-operation queue, bit 1 starts the transfer queue,
        bit 2 clears the sample credit and finishes an ARRIVE that waits. A
-       start of a queue that is busy is ignored. The bits are not stored.
+       start of a queue that is busy is ignored. A start and a clear in one
+       word clear the credit before the started list runs. The bits are not
+       stored.
    * - 0x01
      - MOP_BASE
      - ``[6:0]`` first macro-operation list entry
@@ -643,7 +648,9 @@ compute side owns every half file that pointers A and B read during the output
 and the half file that its result goes to. It also waits while a result in the
 pipeline is due to hand back that result half file. If either check fails, the
 issue stage stalls all lanes before that output, and the units already in
-flight finish.
+flight finish. The issue check does not wait for the hand-back of a half file
+that the output only reads, so an output must not read a half file that a
+result still in the pipeline hands back.
 
 A stall stops only the issue of new outputs. The iterations already issued
 run on to the store stage, their results are written, and the result rule
@@ -767,7 +774,7 @@ Bits ``[31:28]`` give the operation.
 
    * - shape
      - words
-     - word ``i`` at bank address ``a + i``
+     - word ``i`` at bank address ``a + i`` (modulo 1024)
    * - full file
      - 8
      - entry ``i`` of the file
@@ -789,8 +796,9 @@ outside the files 0 to 3 is not defined.
 
 A SEND has ``[15:0]`` tag in its first entry and, in its second, the first bank
 word address in ``[9:0]`` and ``length - 1`` in ``[18:10]`` (1 to 512 words).
-It waits until every store dispatched before it has completed. The queue
-dispatches no LOAD or STORE until the send has read its last bank word, so a
+Word ``i`` of the packet is bank word ``address + i`` (modulo 1024). It waits
+until every store dispatched before it has completed. The queue dispatches no
+LOAD or STORE until the send has read its last bank word, so a
 later store cannot overtake it. A load has completed when its last word is in
 the register bank, a store when its last word is in the bank, and a send when
 its last word has left on the east edge. The result packet carries the own chain ID, type 4,
@@ -830,8 +838,8 @@ An ARRIVE whose words never come holds the transfer queue, and with it every
 SWAP behind it, so the macro-operation queue stalls too. The status word shows
 the credit and whether the queue waits at an ARRIVE. The modem can send the
 missing words, or clear the credit with bit 2 of CONTROL, which also finishes
-the ARRIVE that waits. A sample word written in the cycle of the clear is not
-counted. A reset clears the credit.
+the ARRIVE that waits. The clear removes every sample word that came before
+the CONTROL word on the stream, and none after it. A reset clears the credit.
 
 Bank access
 -----------
@@ -854,7 +862,8 @@ boundary is the end of the packet that the router has open: its last payload
 word taken, or a header that cuts it short. A forwarded or broadcast packet
 that is cut short further west, or that pauses on the stream, stays open until
 its length is reached or the next header arrives, and results and status
-replies wait until then.
+replies wait until then. A packet that is consumed here and not broadcast
+sends nothing east, so a result or status reply can start while it is open.
 
 ``w_ready`` is registered. It is low in every cycle in which the link is in
 reset. ``e_ready`` acts in its own cycle: a word is taken by the neighbour in
