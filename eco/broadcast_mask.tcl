@@ -95,17 +95,17 @@ proc tap_net {name driver fanout} {
 }
 
 # Tap the link's nets
-set index_low [tap_net _3674_ _5647_/Y 2]
-set addr0_n [tap_net _0735_ {u_link.write_addr\[0\]$_DFFE_PP_/QN} 3]
-set addr1_n [tap_net _0736_ {u_link.write_addr\[1\]$_DFFE_PP_/QN} 4]
-set data0_n [tap_net _0752_ {u_link.write_data\[0\]$_DFFE_PP_/QN} 2]
-set reset_n [tap_net _2266_ {link_rst_n$_DFF_P_/QN} 7]
-set head_here [tap_net u_link._1406_ remap5641/Y 4]
-set head_broadcast [tap_net u_link._1396_ remap5621/Y 3]
-set head_broadcast_n [tap_net net5324 remap5657/Y 1]
-set apply [tap_net u_link._1897_ u_link._3392_/Y 3]
-set merge_bit3_n [tap_net u_link._0526_ u_link._2021_/Y 2]
-set status_state_n [tap_net u_link._0502_ u_link._1997_/Y 21]
+set index_low [tap_net _4483_ _6465_/Y 3]
+set addr0_n [tap_net _0737_ {u_link.write_addr\[0\]$_DFFE_PP_/QN} 2]
+set addr1_n [tap_net _0738_ {u_link.write_addr\[1\]$_DFFE_PP_/QN} 7]
+set data0_n [tap_net _0754_ {u_link.write_data\[0\]$_DFFE_PP_/QN} 3]
+set reset_n [tap_net _2269_ {link_rst_n$_DFF_P_/QN} 11]
+set head_here [tap_net u_link._0502_ u_link._2005_/Y 3]
+set head_broadcast [tap_net u_link._0507_ u_link._2010_/Y 3]
+set head_broadcast_n [tap_net u_link._0508_ u_link._2011_/Y 1]
+set apply [tap_net u_link._1897_ u_link._3400_/Y 3]
+set merge_bit3_n [tap_net u_link._0567_ u_link._2070_/Y 2]
+set status_state_n [tap_net u_link._0544_ u_link._2047_/Y 6]
 
 # Find the nearest free spare of a kind
 set taken {}
@@ -163,8 +163,8 @@ global_route -start_incremental
 # Take the spares beside the link's write registers and beside its router
 # The decode and the hold multiplexer sit by the write registers, and the register by the router, whose
 # packet-kind select it feeds and whose reset it takes.
-lassign [centre {_5647_ {u_link.write_data\[0\]$_DFFE_PP_} {u_link.write_addr\[0\]$_DFFE_PP_}}] write_x write_y
-lassign [centre {u_link._3394_ u_link._3397_ u_link._3399_ u_link._2022_}] router_x router_y
+lassign [centre {_6465_ {u_link.write_data\[0\]$_DFFE_PP_} {u_link.write_addr\[0\]$_DFFE_PP_}}] write_x write_y
+lassign [centre {u_link._3404_ u_link._3407_ u_link._3409_ u_link._2071_}] router_x router_y
 set index_gate [take_spare nor2 $write_x $write_y index_decode]
 set write_n_gate [take_spare nand2 $write_x $write_y write_strobe_n]
 set write_gate [take_spare inv $write_x $write_y write_strobe]
@@ -300,7 +300,7 @@ wire_pin $apply_gate A1 $head_here
 wire_pin $apply_gate A2 $head_broadcast_n
 wire_pin $apply_gate B1 $head_broadcast
 wire_pin $apply_gate B2 $mask_net(ignore_next_n)
-[[$block findInst u_link._3392_] findITerm Y] disconnect
+[[$block findInst u_link._3400_] findITerm Y] disconnect
 wire_pin $apply_gate Y $apply
 
 # Report the bit in status word bit 3
@@ -311,7 +311,7 @@ wire_pin $status_gate B $merge_bit3_n
 wire_pin $status_gate Y $mask_net(status_bit3_n)
 wire_pin $status_inverter A $mask_net(status_bit3_n)
 wire_pin $status_inverter Y $mask_net(status_bit3)
-set merge_bit3 [$block findInst u_link._2022_]
+set merge_bit3 [$block findInst u_link._2071_]
 wire_pin $merge_bit3 A2 $mask_net(status_bit3)
 wire_pin $merge_bit3 A3 $mask_net(status_bit3)
 
