@@ -232,6 +232,27 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# Rename each new cell that took the name of a removed start cell
+# The netlist update names new gates as the target netlist does, and its numbering can reuse the name of a start
+# cell that the update removed. Such a gate is a new cell of another kind in another place.
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isFiller] || ![dict exists $start_cells $name]} {
+    continue
+  }
+  lassign [dict get $start_cells $name] master location
+  if {$master ne [[$inst getMaster] getName] && $location ne [$inst getLocation]} {
+    if {[$block findInst ${name}_eco] ne "NULL"} {
+      error "ECO: cannot rename $name, ${name}_eco is taken"
+    }
+    $inst rename ${name}_eco
+    incr renamed
+    puts "ECO: new [[$inst getMaster] getName] cell $name, where the start had a $master, renamed ${name}_eco"
+  }
+}
+puts "ECO: $renamed new cells renamed from the names of removed start cells"
+
 # Count the changes against the start
 set added 0
 set removed 0
