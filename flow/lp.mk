@@ -46,13 +46,15 @@ export SCAN_COLUMN_UM = 15
 export SCAN_CLOCK_PENALTY_UM = 10
 
 # Clock tree
-# Release 1.1's tree cells, BUFx16f at the root and BUFx6f to BUFx16f below. The skew aim leaves the tree
-# builder the room that it asks for beside its routing reserve (67 ps), within the 80 ps limit, so that it adds
-# no balancing buffers the limit does not need. Leaf clusters may take up to 30 sinks within 60 um, against
-# 14 sinks on average before, though the builder kept about as many leaf buffers.
+# BUFx16f at the root and BUFx2 to BUFx16f below. The skew aim leaves the tree builder the room that it asks for
+# beside its routing reserve (67 ps), within the 80 ps limit, so that it adds no balancing buffers the limit
+# does not need. Leaf clusters may take up to 30 sinks within 60 um, against 14 sinks on average before, though
+# the builder kept about as many leaf buffers. The ungated trunk delays each of the link's gates to the lanes'
+# deeper branches through chains of one-load buffers, which switch in every cycle, so BUFx2 and BUFx4f are
+# listed for them: the trunk took 0.156 mW with 28 BUFx2 in it, against 0.201 mW without.
 export PRE_CTS_TCL = $(FLOW_DIR)/lp_cts.tcl
 export CTS_ARGS = -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -buf_list {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -max_skew 70 -max_sink_slew 55 -sink_clustering_size 30 -sink_clustering_max_diameter 60
 
 # Timing repair
