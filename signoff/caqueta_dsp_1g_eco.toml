@@ -68,7 +68,7 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# 2% of release 1.2's 55,146 signal nets
+# 2% of release 1.2's 56,609 signal nets
 [[goal]]
 figure = "nets_rerouted"
-max = 1102
+max = 1132

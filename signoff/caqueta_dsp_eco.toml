@@ -47,14 +47,14 @@ start = "build/flow/final/caqueta_dsp.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "functional ECO of release 1.1 on the routed database of release 1.0"
 
-# ECO targets: no start cell moves, and at most 2% of the start's 54,538 signal nets are routed again
+# ECO targets: no start cell moves, and at most 2% of the start's 54,332 signal nets are routed again
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1090
+max = 1086
 
 [[goal]]
 figure = "cells_added"
