@@ -20,7 +20,7 @@ ci: function eco-function eco-row-bench eco-row-bench-frozen grade-function grad
   owner-checks owner-checks-bad place equivalence equivalence-bad \
   equivalence-reset-bypass equivalence-reset-bypass-bad early check-floorplan check-floorplan-bad \
   compact-function compact-gate-counts-check compact-gate-bench compact-gate-bench-bad compact-mutants-bad \
-  lp-gate-clocks gate-clocks-bad send-complete send-complete-bad
+  lp-gate-clocks gate-clocks-bad send-complete send-complete-bad send-complete-held-bad
 	@echo "ci: every step passed"
 
 # Release 1.1: the frozen tree with the two patches of eco/ applied, in a copy

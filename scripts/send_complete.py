@@ -15,9 +15,14 @@ TESTBENCH = "tests/send_complete_tb.sv"
 
 CASE_LINE = re.compile(r"^SENDDONE CASE (\d+) first=(\d+) delay=(\d+) ready=(\S+) forward=(-?\d+) request=(-?\d+) "
                        r"reply=(-?\d+) last=(-?\d+) order=(\S+) busy=([01]) final=([01]) (PASS|MISS)(?: (.+))?$")
+HOLD_LINE = re.compile(r"^SENDDONE HOLD (\d+) first=(\d+) from=(last|header) hold=(\d+) start=(\d+) low=(-?\d+) "
+                       r"left=(-?\d+) order=(\S+) final=([01]) (PASS|MISS)(?: (.+))?$")
 SUMMARY_LINE = re.compile(r"^SENDDONE SUMMARY cases=(\d+) missed=(\d+) checked=(\d+) cycles=(\d+)$")
 SWEEP_LENGTHS = (1, 3, 6)
 SWEEP_DELAYS = range(25)
+START_MARGIN = 6
+HOLD_SWEEP = {(first, where, hold, start) for first in SWEEP_LENGTHS for where in ("last", "header")
+              for hold in (9, 14, 20) for start in (2, hold - START_MARGIN)}
 
 
 def run_design(command, label, files, period_ns, out, timeout):
@@ -48,6 +53,10 @@ def run_design(command, label, files, period_ns, out, timeout):
             cases.append({"number": int(match.group(1)), "first": int(match.group(2)), "delay": int(match.group(3)),
                           "ready": match.group(4), "verdict": match.group(12), "misses": match.group(13) or "",
                           "line": line})
+        elif match := HOLD_LINE.match(line):
+            cases.append({"number": int(match.group(1)), "first": int(match.group(2)), "ready": "hold",
+                          "hold": (int(match.group(2)), match.group(3), int(match.group(4)), int(match.group(5))),
+                          "verdict": match.group(10), "misses": match.group(11) or "", "line": line})
         elif match := SUMMARY_LINE.match(line):
             summary = [int(value) for value in match.groups()]
         else:
@@ -68,9 +77,15 @@ def run_design(command, label, files, period_ns, out, timeout):
     absent = [(first, delay) for first in SWEEP_LENGTHS for delay in SWEEP_DELAYS if (first, delay) not in sweep]
     if absent:
         return None, f"{len(absent)} cases of the sweep did not run, first {absent[0]}"
+    held = [case for case in cases if case["ready"] == "hold"]
+    hold_runs = Counter(case["hold"] for case in held)
+    if set(hold_runs) != HOLD_SWEEP or max(hold_runs.values()) != 1:
+        absent = sorted(HOLD_SWEEP - set(hold_runs))
+        return None, f"the held-word cases do not match their sweep, {len(absent)} absent, {len(held)} run"
     if checked == 0:
         return None, "no status reply left before the last result word, so bit 1 was never judged"
-    return {"cases": cases, "missed": missed_lines, "checked": checked, "cycles": cycles, "seconds": seconds}, None
+    return {"cases": cases, "missed": missed_lines, "checked": checked, "held": held, "cycles": cycles,
+            "seconds": seconds}, None
 
 
 def main():
@@ -118,8 +133,10 @@ def main():
             print(f"FAIL send-complete: {label}: {error}")
             return 1
         total += len(run["cases"])
+        held_missed = sum(case["verdict"] == "MISS" for case in run["held"])
         print(f"send-complete: {label}: {len(run['cases'])} cases, {len(run['missed'])} missed, {run['checked']} with "
-              f"the reply before the last result word, {run['cycles']} cycles in {run['seconds']:.1f} s", flush=True)
+              f"the reply before the last result word, {len(run['held'])} with the last result word held "
+              f"({held_missed} missed), {run['cycles']} cycles in {run['seconds']:.1f} s", flush=True)
         for case in run["missed"][:5]:
             print("  " + case["line"])
         if run["missed"]:
@@ -131,8 +148,8 @@ def main():
     if failures:
         print(f"FAIL send-complete: {'; '.join(failures)}")
         return 1
-    print(f"PASS send-complete: {total} cases on {len(runs)} trees, every reply before the last result word busy "
-          f"and every final reply idle")
+    print(f"PASS send-complete: {total} cases on {len(runs)} trees, every reply before the last result word busy, "
+          f"every start while the last result word waited ignored and every final reply idle")
     return 0
 
 

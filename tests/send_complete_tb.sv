@@ -12,6 +12,7 @@ module send_complete_tb;
   localparam int READY_LIMIT = 40;
   localparam int DRAIN_LIMIT = 600;
   localparam int SETTLE_CYCLES = 30;
+  localparam int START_MARGIN = 6;
 
   localparam logic [3:0] TYPE_SAMPLE = 4'd0;
   localparam logic [3:0] TYPE_CONFIG = 4'd1;
@@ -23,6 +24,7 @@ module send_complete_tb;
   localparam int READY_HIGH = 0;
   localparam int READY_WINDOW = 1;
   localparam int READY_RANDOM = 2;
+  localparam int READY_HOLD = 3;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -75,6 +77,14 @@ module send_complete_tb;
   int window_length = 0;
   string ready_name = "high";
 
+  // Hold of the last result word
+  bit hold_from_header = 1'b0;
+  int hold_cycles = 0;
+  int hold_begin = -1;
+  int hold_end = 0;
+  logic [63:0] held_word;
+  bit held_changed = 1'b0;
+
   // Cycle count and the cycle in which the CONTROL word was taken
   int cycle = 0;
   int control_cycle = -1;
@@ -121,6 +131,18 @@ module send_complete_tb;
   // Choose e_ready for this cycle
   function automatic logic ready_now();
     int offset;
+    if (ready_mode == READY_HOLD) begin
+      if (hold_begin < 0 && hold_word_on_east()) begin
+        hold_begin = cycle;
+        hold_end = cycle + hold_cycles;
+        held_word = e_data;
+      end else if (hold_begin >= 0 && cycle <= hold_end && !held_changed &&
+                   (e_valid !== 1'b1 || e_data !== held_word)) begin
+        held_changed = 1'b1;
+        miss($sformatf("e_data changed in cycle %0d of the hold", cycle - hold_begin));
+      end
+      return !(hold_begin >= 0 && cycle < hold_end);
+    end
     if (ready_mode == READY_RANDOM) begin
       return $urandom_range(0, 9) < 6;
     end
@@ -254,6 +276,17 @@ module send_complete_tb;
     return count;
   endfunction
 
+  // Find the word that starts the hold, the last result word or the header ahead of it
+  function automatic bit hold_word_on_east();
+    if (e_valid !== 1'b1 || count_of(TYPE_RESULT, -1) != 1) begin
+      return 1'b0;
+    end
+    if (hold_from_header) begin
+      return e_sop === 1'b1 && e_data[59:56] == TYPE_RESULT;
+    end
+    return e_sop === 1'b0 && packet_open && open_packet.header[59:56] == TYPE_RESULT && payload_left == 1;
+  endfunction
+
   function automatic bit drained(input int replies);
     return count_of(TYPE_RESULT, -1) >= 2 && count_of(TYPE_STATUS_REPLY, -1) >= replies &&
            count_of(TYPE_CONFIG, -1) >= 1 && !packet_open;
@@ -282,9 +315,26 @@ module send_complete_tb;
     return packet.last_cycle;
   endfunction
 
+  // Write the list, XFER_BASE and CONTROL
+  task automatic start_list(input int length);
+    logic [63:0] payload [$];
+    int taken;
+    payload.push_back({32'd0, 4'd4, 12'd0, 16'd1});
+    payload.push_back({32'd0, 13'd0, 9'(length - 1), 10'd0});
+    payload.push_back({32'd0, 4'd4, 12'd0, 16'd2});
+    payload.push_back({32'd0, 13'd0, 9'd0, 10'(SECOND_ADDRESS)});
+    payload.push_back(64'd0);
+    send_packet(header(OWN_ID, TYPE_XFER_LIST, payload.size(), {24'd0, LIST_ENTRY}), payload, taken);
+    payload.delete();
+    payload.push_back({56'd0, LIST_ENTRY});
+    send_packet(header(OWN_ID, TYPE_CONFIG, 1, 32'h0000_0002), payload, taken);
+    payload.delete();
+    payload.push_back(64'd2);
+    send_packet(header(OWN_ID, TYPE_CONFIG, 1, 32'h0000_0000), payload, control_cycle);
+  endtask
+
   // Run one case and print its line
   task automatic run_case(input int length, input int gap, input int mode, input int start, input int span);
-    logic [63:0] payload [$];
     logic [63:0] status;
     int taken;
     int forward_cycle;
@@ -316,20 +366,7 @@ module send_complete_tb;
     control_cycle = -1;
     reset_block();
 
-    // Write the list, XFER_BASE and CONTROL
-    payload.delete();
-    payload.push_back({32'd0, 4'd4, 12'd0, 16'd1});
-    payload.push_back({32'd0, 13'd0, 9'(length - 1), 10'd0});
-    payload.push_back({32'd0, 4'd4, 12'd0, 16'd2});
-    payload.push_back({32'd0, 13'd0, 9'd0, 10'(SECOND_ADDRESS)});
-    payload.push_back(64'd0);
-    send_packet(header(OWN_ID, TYPE_XFER_LIST, payload.size(), {24'd0, LIST_ENTRY}), payload, taken);
-    payload.delete();
-    payload.push_back({56'd0, LIST_ENTRY});
-    send_packet(header(OWN_ID, TYPE_CONFIG, 1, 32'h0000_0002), payload, taken);
-    payload.delete();
-    payload.push_back(64'd2);
-    send_packet(header(OWN_ID, TYPE_CONFIG, 1, 32'h0000_0000), payload, control_cycle);
+    start_list(length);
 
     // Send the forwarded packet after the gap, then the status request
     idle(gap);
@@ -443,9 +480,161 @@ module send_complete_tb;
     $display("%s", line);
   endtask
 
+  // Run one case with the last result word held, start the queue while it waits, and print its line
+  task automatic run_hold_case(input int length, input bit from_header, input int hold, input int start);
+    logic [63:0] payload [$];
+    logic [63:0] status;
+    int taken;
+    int start_taken;
+    int waited;
+    int results;
+    int held_left;
+    int replies;
+    bit final_busy;
+    string order;
+    string verdict;
+    string line;
+
+    case_number++;
+    ready_mode = READY_HIGH;
+    start_taken = -1;
+    misses.delete();
+    control_cycle = -1;
+    reset_block();
+
+    // Arm the hold once the packets of the last case are cleared
+    hold_from_header = from_header;
+    hold_cycles = hold;
+    hold_begin = -1;
+    hold_end = 0;
+    held_changed = 1'b0;
+    ready_mode = READY_HOLD;
+    start_list(length);
+
+    // Wait for the word that starts the hold
+    waited = 0;
+    while (hold_begin < 0 && waited < DRAIN_LIMIT) begin
+      tick();
+      waited++;
+    end
+
+    // Start the transfer queue while the last result word waits
+    if (hold_begin < 0) begin
+      miss("the last result word never reached e_data");
+    end else begin
+      idle(start - 2);
+      payload.push_back(64'd2);
+      send_packet(header(OWN_ID, TYPE_CONFIG, 1, 32'h0000_0000), payload, start_taken);
+
+      // Keep e_ready low for START_MARGIN cycles after the start word, because the specification gives no
+      // latency from a CONTROL write to the queue and a start that acts after the word has left may be taken.
+      hold_end = later(hold_end, start_taken + START_MARGIN);
+    end
+
+    // Let the results drain, then ask for the status
+    waited = 0;
+    while ((count_of(TYPE_RESULT, -1) < 2 || packet_open) && waited < DRAIN_LIMIT) begin
+      tick();
+      waited++;
+    end
+    if (count_of(TYPE_RESULT, -1) < 2) begin
+      miss($sformatf("%0d result packets %0d cycles after the hold", count_of(TYPE_RESULT, -1), DRAIN_LIMIT));
+    end
+    idle(SETTLE_CYCLES);
+    offer(1'b1, header(OWN_ID, TYPE_STATUS_REQUEST, 0, 32'd0), taken);
+    waited = 0;
+    while ((count_of(TYPE_STATUS_REPLY, -1) < 1 || packet_open) && waited < DRAIN_LIMIT) begin
+      tick();
+      waited++;
+    end
+    if (count_of(TYPE_STATUS_REPLY, -1) < 1) begin
+      miss("no reply to the final status request");
+    end
+    idle(SETTLE_CYCLES);
+
+    // Check the packets in the order they left
+    results = 0;
+    held_left = -1;
+    replies = 0;
+    final_busy = 1'b0;
+    order = "";
+    foreach (packets[i]) begin
+      case (packets[i].header[59:56])
+        TYPE_RESULT: begin
+          results++;
+          if (packets[i].header[31:16] == 16'd1) begin
+            order = {order, "1"};
+            void'(check_result(packets[i], 1, 0, length));
+          end else begin
+            order = {order, "2"};
+            void'(check_result(packets[i], 2, SECOND_ADDRESS, 1));
+          end
+          if (results == 2) begin
+            held_left = packets[i].last_cycle;
+          end
+        end
+        TYPE_STATUS_REPLY: begin
+          order = {order, "S"};
+          replies++;
+          if (packets[i].header !== header(OWN_ID, TYPE_STATUS_REPLY, 1, 32'd0) ||
+              packets[i].payload.size() != 1) begin
+            miss($sformatf("status reply header %016h", packets[i].header));
+            continue;
+          end
+          status = packets[i].payload[0];
+          if ({status[63:2], status[0]} !== '0) begin
+            miss($sformatf("status word %016h has fields set other than bit 1", status));
+          end
+          final_busy = status[1];
+        end
+        default: begin
+          order = {order, "F"};
+          miss($sformatf("unexpected packet %016h on the east edge", packets[i].header));
+        end
+      endcase
+    end
+
+    // Judge the results and the final busy bit
+    if (count_of(TYPE_RESULT, 1) > 1 || count_of(TYPE_RESULT, 2) > 1) begin
+      miss("start taken while the last result word waited");
+    end else if (count_of(TYPE_RESULT, 1) != 1 || count_of(TYPE_RESULT, 2) != 1) begin
+      miss($sformatf("east packets %s, expected each result once", order == "" ? "-" : order));
+    end
+    if (replies != 1) begin
+      miss($sformatf("%0d status replies to one request", replies));
+    end
+    if (final_busy) begin
+      miss("busy set after the list drained");
+    end
+
+    // Confirm that the word still waited when the start could act
+    if (start_taken >= 0 && held_left >= 0 && held_left - start_taken < START_MARGIN) begin
+      miss($sformatf("last result word left %0d cycles after the start, fewer than %0d", held_left - start_taken,
+                     START_MARGIN));
+    end
+
+    cases_run++;
+    if (misses.size() > 0) begin
+      cases_missed++;
+      verdict = "MISS";
+      foreach (misses[i]) begin
+        verdict = {verdict, i == 0 ? " " : "; ", misses[i]};
+      end
+    end else begin
+      verdict = "PASS";
+    end
+    line = $sformatf("SENDDONE HOLD %0d first=%0d from=%s hold=%0d start=%0d", case_number, length,
+                     from_header ? "header" : "last", hold, start);
+    line = {line, $sformatf(" low=%0d left=%0d order=%s final=%0d %s", hold_begin < 0 ? -1 : hold_end - hold_begin,
+                            start_taken < 0 || held_left < 0 ? -1 : held_left - start_taken,
+                            order == "" ? "-" : order, final_busy, verdict)};
+    $display("%s", line);
+  endtask
+
   initial begin
     static int lengths [3] = '{1, 3, 6};
     static int window_gaps [3] = '{4, 16, 22};
+    static int hold_lengths [3] = '{9, 14, 20};
 
     // Leave the first reset and load the banks
     $display("send-complete: own chain ID %0d, clock %0.3f ns", OWN_ID, period_ns);
@@ -473,6 +662,16 @@ module send_complete_tb;
     foreach (lengths[index]) begin
       for (int gap = 0; gap <= 24; gap += 3) begin
         run_case(lengths[index], gap, READY_RANDOM, 0, 0);
+      end
+    end
+
+    // Hold the last result word, or the header ahead of it, and start the queue early and late in the hold
+    foreach (lengths[index]) begin
+      foreach (hold_lengths[slot]) begin
+        for (int from_header = 0; from_header <= 1; from_header++) begin
+          run_hold_case(lengths[index], from_header, hold_lengths[slot], 2);
+          run_hold_case(lengths[index], from_header, hold_lengths[slot], hold_lengths[slot] - START_MARGIN);
+        end
       end
     end
 
