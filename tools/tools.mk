@@ -1285,14 +1285,16 @@ compact-clock-mutants: lp-tree
 	  --synthesize '$(GATE_CLOCKS_SYNTH)' --jobs 3 --out $(CLOCK_MUTANTS_BUILD))
 
 # Send completion at END on the RTL of every release: a status reply that leaves east ahead of the list's last
-# result word must show the transfer queue busy. The trees are made first, each by its own target.
+# result word must show the transfer queue busy, and a start while that word waits must be ignored. The trees are
+# made first, each by its own target.
 SEND_COMPLETE_SIM = poppy sim --top send_complete_tb --seed 1 --threads 4 -f {files}
 SEND_COMPLETE = python3 $(PROJECT_ROOT)/scripts/send_complete.py --simulator '$(SEND_COMPLETE_SIM)' --root $(PROJECT_ROOT)
 SEND_COMPLETE_TREES = 1.0=design.json 1.1=$(ECO_TREE)/design.json 1.2=$(GRADE_TREE)/design.json \
   1.3=$(GRADE_ECO_TREE)/design.json 1.4=$(LP_TREE)/design.json 1.5=$(COMPACT_TREE)/design.json
 SEND_COMPLETE_MISSED := busy clear before the last result word
+SEND_COMPLETE_HELD_MISSED := start taken while the last result word waited
 
-.PHONY: send-complete send-complete-bad
+.PHONY: send-complete send-complete-bad send-complete-held-bad
 
 send-complete: eco-tree grade-tree grade-eco-tree lp-tree compact-tree
 	$(call run_check,send-complete,$(SEND_COMPLETE) --design $(SEND_COMPLETE_TREES) --out $(CHECKS_BUILD)/send-complete)
@@ -1301,3 +1303,13 @@ send-complete: eco-tree grade-tree grade-eco-tree lp-tree compact-tree
 send-complete-bad:
 	$(call expect_failure,send-complete,$(SEND_COMPLETE) --design 1.0=design.json --out $(CHECKS_BUILD)/send-complete-bad \
 	  --patch $(PROJECT_ROOT)/tests/cases/send_complete/end_without_link_wait.patch,$(SEND_COMPLETE_MISSED))
+
+# Release 1.0's RTL that drops the flag of a result word held on e_data must take a start while that word waits.
+# Its own folder keeps the log of send-complete-bad.
+SEND_COMPLETE_HELD_BUILD := $(CHECKS_BUILD)/send-complete-held
+
+send-complete-held-bad: override CHECKS_BUILD = $(SEND_COMPLETE_HELD_BUILD)
+
+send-complete-held-bad:
+	$(call expect_failure,send-complete,$(SEND_COMPLETE) --design 1.0=design.json --out $(CHECKS_BUILD)/run \
+	  --patch $(PROJECT_ROOT)/tests/cases/send_complete/held_flag_lost.patch,$(SEND_COMPLETE_HELD_MISSED))
