@@ -72,3 +72,9 @@ idle power and clock tree, the frozen 67% outline, area and timing by stage agai
 release run. ``block_sdc.rst`` records the block SDC's reference register, which the views of all releases
 now take from both corners. ``signoff.csv`` holds release 1.5's figures under ``caqueta_dsp_compact``, and
 ``make compact-signoff`` holds a new run to them.
+
+``send_complete.rst`` records the END mend in every release: the new layout runs of releases 1.0, 1.2,
+1.4 and 1.5, the ECOs of releases 1.1 and 1.3 on them, the ECO cells renamed in release 1.1, the taps of
+release 1.3 found again, and the tree cells that brought release 1.4 back under its power goal. The
+layouts that the other records describe were built from the RTL before the mend, and their figures are
+those of those layouts. ``signoff.csv`` holds the figures of the runs of ``send_complete.rst``.

@@ -1,6 +1,9 @@
 Compact part (release 1.5)
 ==========================
 
+This record describes the layout built from the RTL before the END mend. The
+release's layout with the mend and its sign-off are in ``send_complete.rst``.
+
 Release 1.5 is release 1.4's RTL in an outline of its own, at least 15%
 smaller than the 19,240.8 um2 of releases 1.0 to 1.4 and still 1.3 times as
 tall as wide (plan, section Compact part). The outline was chosen by trial

@@ -1,6 +1,9 @@
 Broadcast packets ECO (release 1.1)
 ===================================
 
+This record describes the layout built from the RTL before the END mend. The
+release's layout with the mend and its sign-off are in ``send_complete.rst``.
+
 Release 1.1 gives header bit 55 on packet types 0 to 3 its broadcast meaning
 (specification, section Broadcast packets). The change was made as an ECO on
 the routed database of release 1.0, which ``make final`` rebuilds unchanged

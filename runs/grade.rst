@@ -1,6 +1,9 @@
 1 GHz speed grade (release 1.2)
 ===============================
 
+This record describes the layout built from the RTL before the END mend. The
+release's layout with the mend and its sign-off are in ``send_complete.rst``.
+
 Release 1.2 is the function of release 1.1 closed at a 1.0 ns clock in release
 1.1's outline, with its ports, pin shapes and pin order, laid out anew with
 spare cells (plan, section Speed grade: 1 GHz). It is built by ``make grade``

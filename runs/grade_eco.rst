@@ -1,6 +1,9 @@
 Release 1.3: broadcast mask, metal-only ECO
 ===========================================
 
+This record describes the layout built from the RTL before the END mend. The
+release's layout with the mend and its sign-off are in ``send_complete.rst``.
+
 Release 1.3 adds ``LINK.BCAST_IGNORE`` to release 1.2's routed layout by wiring
 nine spare cells. No cell was added, removed, resized or moved, fill
 included, and 26 nets have new wires. ``make grade-eco`` checks the rebuilt

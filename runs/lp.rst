@@ -1,6 +1,9 @@
 800 MHz low-power part (release 1.4)
 ====================================
 
+This record describes the layout built from the RTL before the END mend. The
+release's layout with the mend and its sign-off are in ``send_complete.rst``.
+
 Release 1.4 is release 1.3's function laid out anew at 1.25 ns for power, in
 release 1.1's outline with its ports, pin shapes and pin order (plan, section
 Low-power part: 800 MHz). ``make lp`` builds the release 1.4 tree (release

@@ -1,6 +1,9 @@
 Release sign-off run
 ====================
 
+This record describes the layout built from the RTL before the END mend. The
+release's layout with the mend and its sign-off are in ``send_complete.rst``.
+
 This is release 1.0: ``make signoff`` on a clean checkout of commit ``35e5bc2`` with an empty build
 folder, followed by ``make views`` and ``make -k view-checks`` in the same checkout. ``make signoff``
 rebuilt the design from the RTL through synthesis, layout, the ECO stage and GDS, ran
