@@ -237,7 +237,7 @@ and late arrivals lie nearest those of the sign-off's two registers, and its
 comment names them, the mean latency at each corner and how far the named
 pin lies from them. The arrival at that pin follows the corner and the
 early or late analysis, so one file serves every corner. A latency written as
-a number would not, because the mean latency is 255 ps at SS and 145 ps at FF
+a number would not, because the mean latency is 258 ps at SS and 147 ps at FF
 in the release run, and the early and late arrivals at a register lie about
 45 ps apart at SS. Times are in ps and
 loads in fF, as the files declare with ``set_units``.
@@ -248,44 +248,44 @@ each gate that reads ``scan_en`` takes the value that the port gives it, but
 the SE pins of the 100 clock gates carry no case value. OpenSTA lets no rising
 clock edge through an ASAP7 clock gate whose SE or ENA pin is a constant 1. The
 constant enables the gate's conditional CLK to GCLK arcs, which carry only the
-falling edge, and OpenSTA then disables its unconditional arc. The release 1.0
-file held the port, and a plain OpenSTA session gave a clock to only 289 of the
-7,531 registers and to none of the six SRAMs. The current file gives a clock
-to all of them at SS and FF, and its mean clock latency is taken over
-all 7,531 registers, as in ``func``.
+falling edge, and OpenSTA then disables its unconditional arc. A file that
+holds the port gives a clock to only 291 of release 1.0's 7,533 registers and
+to none of the six SRAMs in a plain OpenSTA session. The delivered file gives
+a clock to all of them at SS and FF, and its mean clock latency is taken over
+all 7,533 registers, as in ``func``.
 
 .. list-table::
    :header-rows: 1
 
    * - ``shift`` figure, plain OpenSTA session
-     - release 1.0 file
+     - ``scan_en`` held at the port
      - delivered file
-   * - registers with a clock, SS and FF
-     - 289 of 7,531
-     - 7,531 of 7,531
-   * - SRAMs with a clock, SS and FF
+   * - registers with a clock, SS
+     - 291 of 7,533
+     - 7,533 of 7,533
+   * - SRAMs with a clock, SS
      - 0 of 6
      - 6 of 6
    * - worst setup slack at SS
-     - 4414.68 ps
-     - 4413.07 ps
+     - 9187.02 ps, over the clocked registers only
+     - 4433.21 ps
    * - worst hold slack at SS
-     - 46.46 ps
-     - 42.55 ps
+     - 53.17 ps
+     - 41.79 ps
    * - worst setup slack at FF
-     - 4671.60 ps
-     - 4674.06 ps
+     - not timed
+     - 4684.70 ps
    * - worst hold slack at FF
-     - 15.80 ps
-     - 15.12 ps
+     - not timed
+     - 15.06 ps
 
 The delivered figures come from ``make views-sdc block-sdc`` on the release 1.0
-netlist and SPEF. They differ from the sign-off's ``shift`` slacks of the same
-layout (``signoff run`` with ``--only slack``) by exactly what the ``func``
-file's figures differ from the sign-off's ``func`` slacks, at most 6.24 ps
-(setup at SS). The release 1.0 figures come from
-``scripts/block_sdc_check.py`` in the ``shift`` mode on the release 1.0 views,
-which it fails. The clock gates' ENA setup and hold checks, which a
+netlist and SPEF, and the other column from ``make block-sdc-count-bad``,
+which holds ``scan_en`` on the port and fails. On the layout before the END
+mend the delivered figures differed from the sign-off's ``shift`` slacks
+(``signoff run`` with ``--only slack``) by exactly what the ``func`` file's
+figures differed from the sign-off's ``func`` slacks, at most 6.24 ps (setup
+at SS), and that comparison was not made again. The clock gates' ENA setup and hold checks, which a
 constant SE turns off, are timed in the delivered file. If you merge the file
 into a chip SDC, keep its case values on the pins, because a case value of 1
 on the block's ``scan_en`` port takes the clock from the gated registers
@@ -414,7 +414,7 @@ takes the grade unchanged. The timing views and the layout behind them do change
 In the grade's ``caqueta_dsp_func.sdc`` the input delays of ``scan_en`` and
 ``test_mode`` are 0 rather than a port budget. The file holds both at 0, so
 this changes no slack. The port delays count from the mean clock arrival, as
-in release 1.1, and the grade's mean latency is 261.4 ps at SS and 149.7 ps at
+in release 1.1, and the grade's mean latency is 268.1 ps at SS and 152.5 ps at
 FF. The 500 ps budgets on the two sides of a boundary add up to the 1.0 ns
 period, so any skew between the ``clk`` pins of two neighbours comes out of
 that period. The grade's clock insertion delay and skew, its sign-off slacks,
@@ -442,30 +442,30 @@ slack is 9000 ps larger and each hold slack is the same.
      - setup at SS
      - hold at FF
    * - stream (``e_data``, ``e_valid``, ``e_sop``)
-     - 443.4
-     - 82.5
+     - 385.4
+     - 87.7
    * - ready (``w_ready`` to ``e_ready``)
-     - 405.4
-     - 127.6
+     - 475.1
+     - 141.1
    * - chain ID
-     - 536.4
-     - 97.7
+     - 529.9
+     - 83.6
    * - scan
-     - 584.4
-     - 81.9
+     - 560.8
+     - 80.5
 
 An instance whose clock lags its west neighbour's must therefore stay within
-81 ps of it at FF, and one whose clock leads within 127 ps. The bad case of
+80 ps of it at FF, and one whose clock leads within 141 ps. The bad case of
 the row timing keeps its ``e_data`` outputs 700 ps slower, and at 1 GHz it
-fails with -291.6 ps on the stream. The abutment check passes, and the GDS
+fails with -289.1 ps on the stream. The abutment check passes, and the GDS
 check fails as for release 1.1, because the SRAM cells are empty.
 
 The delivered block SDC files agree with the grade's own constraints within
-1 ps in every figure, with the largest difference 0.88 ps (setup at SS, in
-both modes).
+1 ps in every figure, with the largest difference 0.27 ps (setup at FF, in
+``func``).
 ``make block-sdc`` leaves out a register whose name begins with ``spare_`` only
 when it has no clock and a tie cell drives every input, as the clock-tree
-script does, so the grade's 82 spare flip-flops count under neither file and
+script does, so the grade's spare flip-flops count under neither file and
 every other register must be clocked. The figures of this section come from
 the view checks of ``make grade-views`` on the grade layout (see the grade's
 run record for the run).
@@ -473,7 +473,7 @@ run record for the run).
 Spare cells
 ~~~~~~~~~~~
 
-The grade carries 41 clusters of spare cells for metal-only fixes, 574 cells
+The grade carries 42 clusters of spare cells for metal-only fixes, 588 cells
 in all, each cluster with its own ``TIELOx1`` that ties every input. Outputs
 are open, no spare is in a scan chain or on the clock, and every spare is
 ``dont_touch``. Each name gives its cluster and kind (``spare_c07_nand2_1``),
@@ -560,18 +560,19 @@ that its base-layer masks fit. The layer-by-layer comparison of the release
 changed, M2 to M7 and V1 to V6. M1, V7, M8, V8, M9 and every layer below M1
 are release 1.2's (``runs/grade_eco.rst``).
 
-The new register is a spare scan flip-flop, stitched into scan chain 6 between
-``u_link.write_data[35]`` and ``u_link.write_data[34]``. Chain 6 grows from
-941 to 942 flip-flops, the length of the longest chains already, so a load of
-the row takes as many shift cycles as with release 1.2. The chains still
-shift at 100 MHz, with hold met at FF.
+The new register is a spare scan flip-flop, stitched into a scan chain between
+``u_link.middle_data[63]`` and ``u_link.local_data[31]``. That chain grows from
+942 to 943 flip-flops, one more than the longest chains of release 1.2, and
+the scan-shift check shifts 2,929 cycles from ``scan_in`` to ``scan_out``
+against release 1.2's 2,926. The chains still shift at 100 MHz, with hold met
+at FF.
 
 The ECO takes nine cells from two of release 1.2's spare clusters,
-``spare_c35`` beside the link's write registers and ``spare_c36`` beside its
+``spare_c35`` beside the link's write registers and ``spare_c40`` beside its
 router, and a used spare keeps its ``spare_`` name. The ECO writes every
 spare it takes, with its role, to ``build/grade-eco/spares_used.txt``. A spare
 on that list is a working cell and cannot serve a later fix, which must take
-its cells from the 565 spares left (1.04% of the logic cells, in all 41
+its cells from the 579 spares left (1.05% of the logic cells, in all 42
 clusters). ``make spare-cells`` on the ECO layout counts them by kind and
 region.
 
@@ -612,28 +613,28 @@ the whole workload run) and from the idle-power script on the same layout:
      - idle window
    * - 1.0
      - 800 MHz
-     - 5.159 mW
-     - 0.895 mW, 9.8% of full load
+     - 5.241 mW
+     - 0.949 mW, 10.3% of full load
    * - 1.1
      - 800 MHz
-     - 5.160 mW
-     - 0.895 mW, 9.8% of full load
+     - 5.243 mW
+     - 0.949 mW, 10.3% of full load
    * - 1.2
      - 1 GHz
-     - 6.864 mW
-     - 1.243 mW, 10.3% of full load
+     - 6.936 mW
+     - 1.255 mW, 10.3% of full load
    * - 1.3
      - 1 GHz
-     - 6.866 mW
-     - 1.243 mW, 10.3% of full load
+     - 6.937 mW
+     - 1.256 mW, 10.3% of full load
    * - 1.4
      - 800 MHz
-     - 4.117 mW
-     - 0.337 mW, 4.5% of full load
+     - 4.124 mW
+     - 0.348 mW, 4.6% of full load
    * - 1.5
      - 800 MHz
-     - 4.040 mW
-     - 0.302 mW, 4.0% of full load
+     - 3.976 mW
+     - 0.296 mW, 4.0% of full load
 
 The SRAMs come on top of each figure, at the specification's estimates (see
 Power above), which the 1 GHz releases scale to their clock. In idle release 1.4 still clocks the link's input stage
@@ -652,9 +653,9 @@ Use them, and not those of release 1.1, for a row of release 1.4 instances:
 the netlist, the clock tree and the port timing are new. The block SDC per
 mode is release 1.1's, with ``clk`` at 1.25 ns and 625 ps port budgets, and
 the view checks time the row of four instances at 800 MHz: the worst
-boundary path meets setup by 552.0 ps at SS and hold by 79.6 ps at FF over
-the 237 boundary paths of both modes. The delivered SDC's port slacks lie
-within 0.85 ps of the project's on this layout, against the 1 ps that
+boundary path meets setup by 567.1 ps at SS and hold by 92.3 ps at FF over
+the 237 boundary paths of both modes. The delivered SDC's slacks lie
+within 0.79 ps of the project's on this layout, against the 1 ps that
 ``block-sdc`` allows (see Known limits).
 
 From release 1.4 every Liberty model carries the block's power as well as its
@@ -664,7 +665,7 @@ voltage, from a gate-level simulation of the whole workload on the routed
 netlist with its SPEF. Both come from the Liberty views of the cells and of
 the SRAM macros as the kit gives them, not from the specification's SRAM
 estimates, and the script checks that the report's macro leakage is the sum
-of the macros' own figures. At TT release 1.4's model gives 0.805 mW of leakage and 6.676 pJ a cycle (1.045 mW and 5.639 pJ at SS, 0.793 mW and 8.266 pJ at FF). The
+of the macros' own figures. At TT release 1.4's model gives 0.811 mW of leakage and 6.677 pJ a cycle (1.084 mW and 5.657 pJ at SS, 0.797 mW and 8.260 pJ at FF). The
 views of the earlier releases carry timing only.
 
 Release 1.5: the compact part
@@ -712,8 +713,8 @@ release 1.4's pin order. Use these views, and not release 1.4's, for a row
 of release 1.5 instances. A row floorplanned with an earlier abstract needs
 the new one, since the outline and the pin positions change.
 
-Release 1.5's standard cells take 4.040 mW over the workload and
-0.302 mW in the idle window, from its release run, with the SRAMs on
+Release 1.5's standard cells take 3.976 mW over the workload and
+0.296 mW in the idle window, from its release run, with the SRAMs on
 top at the specification's estimates.
 
 Known limits
@@ -723,8 +724,8 @@ Known limits
   sign-off counts at each corner from a register of its own. The file's port
   slacks therefore differ from those of the block's own constraints by the
   distance between these registers' arrivals, which no single register closes: at
-  most 0.85 ps on release 1.4's views, at FF, and at most 0.36 ps on those of
-  the earlier releases. A later layout can leave no register within the
+  most 0.94 ps on release 1.5's views and 0.79 ps on release 1.4's, both in
+  ``shift`` at SS, and at most 0.51 ps on those of the earlier releases. A later layout can leave no register within the
   1 ps that ``block-sdc`` allows.
 
 * The GDS holds no layout of the SRAMs. The PDK gives their LEF and Liberty

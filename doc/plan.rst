@@ -525,7 +525,7 @@ Broadcast mask, Status word and Control registers.
 Release 1.2's masks are taken as made, so release 1.3 is a metal-only ECO on
 release 1.2's routed layout. Every cell, fill included, keeps its master,
 place and orientation, and the change is new wiring to the spare cells that
-release 1.2 holds (41 clusters, 574 cells). Releases 1.0, 1.1 and 1.2 stay as
+release 1.2 holds (42 clusters, 588 cells). Releases 1.0, 1.1 and 1.2 stay as
 they are and keep building with their figures.
 
 Method
@@ -787,9 +787,11 @@ Clock tree
 With two gate levels the insertion budget is 110 ps for the trunk, 90 ps for
 the two gates with their first buffers and 110 ps for the leaf tree, about
 310 ps against the 350 ps limit. The ungated link branch is balanced with the
-gated ones within the 80 ps skew limit. The tree keeps release 1.1's cells and
-aims at 70 ps of skew, the room that the builder asks for beside its routing
-reserve, so that it adds no balancing buffers that the limit does not need.
+gated ones within the 80 ps skew limit. The tree takes release 1.1's cells
+with BUFx2 and BUFx4f added, so that the chains which delay the link's shallow
+branches to the lanes' deeper ones use small cells, and aims at 70 ps of skew,
+the room that the builder asks for beside its routing reserve, so that it adds
+no balancing buffers that the limit does not need.
 The clock gates take the low-threshold cell of the same size before the tree
 is built, because the regular-threshold gate took about 50 ps at SS in each
 level of the first trees. The simulation models of the project's scripts

@@ -912,7 +912,9 @@ demand and the macro-operation queue's write enable open, and 107 of the
 control draw, which holds a lane's shifter enable open. The
 survivors, 24 and 30, change the register bank's choice between two
 transfer write paths of one row, as mutant 26 of release 1.0 does, which the
-known weaknesses explain. With
+known weaknesses explain. On the RTL with the END mend the same draw
+catches 19 of 20 in control logic, and the one left is the held flag of
+section Send completion at END. With
 ``--seed 2`` it caught 30 mutants over all modules, judged one equivalent and
 set one aside by its rule, and caught 19 of 20 in control logic. The
 survivor, 92, holds lane 2's select of the multiplier's own output for its
@@ -1481,6 +1483,90 @@ Known weaknesses of release 1.5's tests
   which is most of the draw's time.
 * The whole draw ran before ``payload_gaps`` was added, and only mutant 156
   was drawn again with it.
+
+Send completion at END
+----------------------
+
+END waits until every send has completed, and a send completes when its last
+word has left on the east edge (specification, section Transfers). The case
+files take every status word at a settle point, so they cannot see a reply
+that overtakes a result packet. ``tests/send_complete_tb.sv`` drives the ports
+directly. It loads 64 bank words, then for each case resets the block and
+writes a transfer list of a SEND of 1, 3 or 6 words, a SEND of one word and an
+END, and starts it. Most cases then send a two-word configuration packet for
+another chain and a status request behind it at a chosen cycle. The held cases
+instead hold ``e_ready`` low once the list's last result word, or the header
+ahead of it, is on ``e_data``, and write CONTROL with bit 1 set while the word
+waits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - cases
+     - count
+     - ``e_ready``
+   * - forwarded packet 0 to 24 cycles after the start
+     - 75
+     - high
+   * - low for six cycles, 2, 4 or 6 cycles after the forwarded header
+     - 27
+     - window
+   * - forwarded packet every third cycle
+     - 27
+     - random, 60% high
+   * - held, start 2 cycles into a hold of 9, 14 or 20 cycles, or 6 cycles
+       before its end
+     - 18
+     - low from the last result word
+   * - held, the same starts and holds
+     - 18
+     - low from the header ahead of the last result word
+
+Every status reply that leaves east before the list's last result word must
+show bit 1 set, and a reply requested after the block has drained must show it
+clear. The result packets and the forwarded packet are checked word for word,
+and every other status bit must be 0.
+
+In a held case the queue is busy until the last result word has left, so the
+start must be ignored (specification, section Control registers). Exactly one result packet of each tag must leave, and a
+status request sent after the drain must show bit 1 clear. The specification
+gives no latency from a CONTROL write to the queue, so ``e_ready`` stays low
+for at least 6 cycles after the start word is taken, and a case in which the
+word left earlier is a miss. The bench also checks that ``e_data`` holds the
+word for the whole hold.
+
+``make send-complete`` runs the bench on the RTL of all six releases. ``make
+send-complete-bad`` runs it on release 1.0's RTL with the ``result_held`` term
+taken out of END's stop condition, where 68 of the 165 cases miss: the 32 of
+the earlier cases and all 36 held cases. ``make send-complete-held-bad`` runs
+it on release 1.0's RTL with the deliberate bug of ``held_flag_lost.patch``
+(``tests/cases/send_complete/``), which loses the output stage's flag of a
+result word held on ``e_data`` after one cycle of ``e_ready`` low. There the
+18 held cases that hold the last word itself miss, because the start is taken
+and a second pair of result packets leaves, and every other case passes. All
+three are in CI. Before the mend, the RTL of every release missed the same 32
+of the 129 earlier cases, 14 of the 75 of the sweep among them.
+
+The check sees only the order at the ports. A reply whose header enters the
+output stage while the last result word waits on ``e_data`` leaves after that
+word, so there an early stop shows only as a start that is taken, never as a
+status bit. A queue that stops early but drops the start for another reason
+passes. A start that acts more than 6 cycles after its word, or a stop in the
+cycles after the last word has left, is not judged. The cases that hold the
+header keep the last word in the stages behind ``e_data``, so they pass with
+the flag of ``e_data`` lost. Every case starts from a reset, and no
+case restarts the queue without a reset other than by the start that must be
+ignored, mixes loads or stores into the list, or sends broadcast packets.
+
+The sign-off's default draw on the mended RTL of every release leaves one
+control mutant alive, the flag of ``e_data`` held at 0 in its hold select
+(``held_result``), number 97 on releases 1.0 to 1.3 and 98 on releases 1.4 and
+1.5, since no locked case takes a start while a result word waits on
+``e_data``. It is the change of ``held_flag_lost.patch``, which the held cases
+catch. The draws' other survivors are those of the releases before the mend:
+26 on releases 1.0 to 1.3 and 24 and 30 on releases 1.4 and 1.5, each in the
+register bank's choice between write paths of one row.
 
 Known weaknesses
 ----------------
