@@ -325,49 +325,49 @@ worst slack of each group of boundary paths, setup at SS and hold at FF, in ps.
      - hold at FF
    * - stream (``e_data``, ``e_valid``, ``e_sop``)
      - ``func``
-     - 513.6
-     - 85.2
+     - 518.2
+     - 82.3
    * - stream
      - ``shift``
-     - 9263.6
-     - 85.2
+     - 9268.2
+     - 82.3
    * - ready (``w_ready`` to ``e_ready``)
      - ``func``
-     - 682.4
-     - 124.6
+     - 631.0
+     - 128.2
    * - ready
      - ``shift``
-     - 9432.4
-     - 124.6
+     - 9381.0
+     - 128.2
    * - chain ID
      - ``func``
-     - 777.9
-     - 91.2
+     - 753.8
+     - 94.6
    * - chain ID
      - ``shift``
-     - 9527.9
-     - 91.2
+     - 9503.8
+     - 94.6
    * - scan
      - ``func``
-     - 818.6
-     - 72.2
+     - 810.1
+     - 76.7
    * - scan
      - ``shift``
-     - 9568.6
-     - 72.2
+     - 9560.1
+     - 76.7
 
-The figures come from ``make -k view-checks`` in the release run
-(``runs/signoff.rst``), on the views that ``make views`` wrote from the routed
-design of commit ``35e5bc2``. The models are written with ``scan_en`` and
+The figures come from ``make -k view-checks`` in the release run with the END
+mend (``runs/send_complete.rst``), on the views that ``make views`` wrote from
+release 1.0's routed design. The models are written with ``scan_en`` and
 ``test_mode`` at 0 and have no arcs on them, so the ``shift`` mode differs from
 ``func`` only in its period, and its hold slacks are those of ``func``.
 
 Skew between the ``clk`` pins of two neighbours comes out of these slacks. An
 instance whose clock lags its west neighbour's loses hold slack on the stream,
-chain ID and scan paths that it captures, so that lag must stay below 72 ps at
+chain ID and scan paths that it captures, so that lag must stay below 76 ps at
 FF. An instance whose clock leads its west neighbour's loses hold slack on the
 ready path, which the west neighbour captures, so that lead must stay below
-124 ps.
+128 ps.
 
 The GDS check fails on the delivered GDS. The six SRAM instances are in place,
 but their cells (``fakeram_256x64``, ``fakeram7_128x64`` and
