@@ -88,6 +88,27 @@ mend.
     SIGNOFF PASS caqueta_dsp_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS caqueta_dsp_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+Confirmation run
+----------------
+
+A second clean clone, of ``7950dab`` with an empty build folder and no update
+during the runs, ran ``make signoff``, ``make grade``, ``make lp`` and ``make
+compact`` side by side, then ``make eco-signoff``, ``make grade-signoff``,
+``make grade-eco``, ``make lp-signoff``, ``make compact-signoff`` and ``make
+grade-eco-signoff`` without ``--record``, from 07:53 to about 09:00. The final
+DEF of each of the six layouts was the same file, byte for byte, as in the
+first clone, and each sign-off gave the figures of the table above with its
+record check passing.
+
+.. code-block:: text
+
+    SIGNOFF PASS caqueta_dsp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS caqueta_dsp-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS caqueta_dsp_1g: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS caqueta_dsp_1g-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS caqueta_dsp_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS caqueta_dsp_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Release 1.1: new cells under old names
 --------------------------------------
 
