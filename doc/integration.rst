@@ -108,7 +108,7 @@ turn. Each chain holds the flip-flops of one horizontal band, and the bands
 hold equal numbers of flip-flops. While ``scan_en`` is 1 the SRAM enables are
 held low, so shifting leaves the memories unchanged.
 
-Each chain holds 941 or 942 flip-flops in one instance (7,531 in all), so a
+Each chain holds 941 or 942 flip-flops in one instance (7,533 in all), so a
 chain of the row holds at most 3,768 and one load takes 3,768 cycles, 37.7 us
 at 100 MHz. No chain ends on the first stage of the reset synchronizer, so no
 synchronizer stage drives a scan port.

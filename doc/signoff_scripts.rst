@@ -503,7 +503,7 @@ file's register total when it has no clock and a tie cell drives every input.
        delivered SDC, in both modes at SS and FF
      - every one of the netlist
      - ``release_case.py`` puts the release 1.0 case value back on the
-       ``scan_en`` port of the shift file, which clocks 289 of 7,531
+       ``scan_en`` port of the shift file, which clocks 291 of 7,533
        registers (``block-sdc-count-bad``)
    * - ``block-sdc``
      - cell inputs that the case values and tie cells hold at 0 and at 1
@@ -627,7 +627,7 @@ them, because the session reads no LEF. The writer then took the register
 nearest the mean at both corners without the SRAMs. It now takes the register
 nearest the project's own ones, as described above. In the ``shift`` mode these
 figures of the release 1.0 file cover only the 289 registers that the clock
-reached. The current file clocks all 7,531, and ``runs/shift_sdc.rst`` gives
+reached. The current file clocks all 7,533, and ``runs/shift_sdc.rst`` gives
 its figures.
 
 ``make block-sdc-bad`` on the same files failed as it must. The port figures of
