@@ -577,7 +577,7 @@ lp-baseline-idle:
 	  grep -E "^(PASS|FAIL) " $(LP_POWER_BUILD)/release-$$release/idle-breakdown.txt; \
 	done
 
-# Release 1.1's netlist, 0.895 mW in idle, must fail release 1.4's idle bound
+# Release 1.1's netlist, 0.949 mW in idle, must fail release 1.4's idle bound
 lp-idle-bound-bad:
 	$(MAKE) --no-print-directory idle-power-bound-bad $(LP_RELEASE_1.1) IDLE_LIMIT_MW=$(LP_IDLE_LIMIT_MW)
 
