@@ -903,7 +903,7 @@ arrives and no macro-operation or transfer runs.
 In releases 1.0 to 1.3 the clock tree runs up to every gate in idle, and the
 link's input stage, its output stage (``e_data``, ``e_sop``, ``e_valid`` and
 the spare word behind them), the chain ID registers and the reset pipeline are
-clocked in every cycle, 289 flip-flops in all.
+clocked in every cycle, 291 flip-flops in all.
 
 Release 1.4 clocks less in idle:
 
